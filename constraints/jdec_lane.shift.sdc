@@ -1,0 +1,27 @@
+source /opt/signoff/sdc.tcl
+
+# scan shift clock
+create_clock -name core_clk -period 50.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+set_clock_transition 0.15 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# shift mode
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads at the lane edge
+set lane_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $lane_inputs
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# tester budgets
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 20.0 $lane_inputs
+set_input_delay {*}$outside -min 0.0 $lane_inputs
+set_output_delay {*}$outside -max 20.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -1,0 +1,30 @@
+set sram_macros {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_512x16_c2_bm_bist
+}
+set block_lefs {}
+set block_libs {}
+
+set netlist build/jdec_lane/synth/jdec_lane.v
+set func_sdc constraints/jdec_lane.func.sdc
+
+# outline
+# 1,520 x 812 um holds the three memories (318,852 um2) and about 372,000 um2 of cells with scan flops
+# at 56% of the core.
+set die_width 1520.16
+set die_height 812.28
+set core_margin 11.34
+
+set top_signal_layer Metal5
+set placement_density 0.62
+
+set scan_chains 8
+set scan_exclude {}
+
+# floorplan figures, in um
+set macro_gap 60.0
+set macro_halo 5.0
+set pin_channel 20.0
+set pin_pitch 2.88
+set pin_group_gap 20.0

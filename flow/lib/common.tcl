@@ -1,0 +1,117 @@
+# shared by every stage: kit views, corners, parasitics and the block's own settings
+
+set block $::env(BLOCK)
+set results $::env(RESULTS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $results
+
+set_thread_count $::env(THREADS)
+
+source flow/$block/setup.tcl
+
+# technology and cells
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $sram_macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+foreach view $block_lefs {
+    read_lef $view
+}
+
+# corners
+# The memories have no -40 C view, so the fast corner takes their -55 C one.
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $sram_macros {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+foreach {corner view} $block_libs {
+    read_liberty -corner $corner $view
+}
+
+proc load_parasitic_model {} {
+    source $::platform/setRC.tcl
+}
+
+proc routing_layers {} {
+    set_routing_layers -signal Metal1-$::top_signal_layer -clock Metal1-$::top_signal_layer
+}
+
+proc save_stage {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+    write_verilog $::results/$name.v
+}
+
+proc report_stage {name} {
+    set report $::results/$name.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $report
+    report_checks -path_delay min -group_path_count 3 >> $report
+    report_tns >> $report
+    report_wns >> $report
+    report_worst_slack -max >> $report
+    report_worst_slack -min >> $report
+    report_design_area >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    puts "stage $name: wns [sta::format_time [sta::worst_slack_cmd max] 3] tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+}
+
+proc dbu {microns} {
+    ord::microns_to_dbu $microns
+}
+
+proc microns {dbu} {
+    ord::dbu_to_microns $dbu
+}
+
+# the one macro instance whose name matches
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "find_macro: [llength $found] macros match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc core_box {} {
+    set core [[ord::get_db_block] getCoreArea]
+    list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+proc inst_box {inst} {
+    set box [$inst getBBox]
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# ports of a bus or scalar in bit order
+proc port_names {pattern} {
+    set names [lmap bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        expr {[string match $pattern $name] ? $name : [continue]}
+    }]
+    lsort -dictionary $names
+}
+
+# pins in a row along the south or north edge, from x on at a fixed pitch; returns the next free x
+proc place_pin_row {names edge x pitch layer} {
+    set y [expr {$edge eq "south" ? 0.0 : $::die_height}]
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set x [expr {$x + $pitch}]
+    }
+    return $x
+}

@@ -1,0 +1,25 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+read_db $results/1_floorplan.odb
+read_sdc $func_sdc
+load_parasitic_model
+routing_layers
+source flow/$block/clock.tcl
+clock_estimate
+
+# placement
+global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+
+# chains by place
+source flow/$block/scan_chains.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+report_stage 2_place
+save_stage 2_place

@@ -1,0 +1,31 @@
+include = "signoff/jdec_lane.limits.toml"
+design = "designs/jdec_lane.json"
+patience = 2
+
+[files]
+synth = "build/jdec_lane/synth/jdec_lane.v"
+def = "build/jdec_lane/6_final.def"
+gds = "build/jdec_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jdec_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jdec_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place"
