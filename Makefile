@@ -1,0 +1,41 @@
+include tools/tools.mk
+
+BUILD ?= build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SLOW_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_bm_bist_slow_1p08V_125C.lib
+
+LANE_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
+LANE_SOURCES := $(shell cat rtl/jdec_lane.f)
+LANE_FLOW := flow/lib/common.tcl flow/lib/scan.tcl $(wildcard flow/jdec_lane/*.tcl)
+
+# content stamps: a stage runs again when what it reads changes, not when a checkout renews its dates
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ 2>/dev/null || sha256sum $(filter-out FORCE,$^) > $@
+endef
+FORCE:
+.PHONY: FORCE lane-synth lane-floorplan lane-place
+
+# lane
+$(BUILD)/jdec_lane/synth.stamp: rtl/jdec_lane.f $(LANE_SOURCES) constraints/jdec_lane.func.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec_lane/synth/jdec_lane.v: $(BUILD)/jdec_lane/synth.stamp
+	$(call synthesize,jdec_lane,rtl/jdec_lane.f,constraints/jdec_lane.func.sdc,$(BUILD)/jdec_lane/synth,$(LANE_LIBS),,HUFF_TABLES=4)
+
+$(BUILD)/jdec_lane/floorplan.stamp: $(BUILD)/jdec_lane/synth/jdec_lane.v flow/lib/floorplan.tcl $(LANE_FLOW) FORCE
+	$(stamp)
+$(BUILD)/jdec_lane/1_floorplan.odb: $(BUILD)/jdec_lane/floorplan.stamp
+	$(call layout,jdec_lane,floorplan)
+
+$(BUILD)/jdec_lane/place.stamp: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec_lane/2_place.odb: $(BUILD)/jdec_lane/place.stamp
+	$(call layout,jdec_lane,place)
+
+lane-synth: $(BUILD)/jdec_lane/synth/jdec_lane.v
+lane-floorplan: $(BUILD)/jdec_lane/1_floorplan.odb
+lane-place: $(BUILD)/jdec_lane/2_place.odb
