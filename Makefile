@@ -11,6 +11,10 @@ SRAM_SLOW = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_bm_bist_slow_1p08V_125C.li
 LANE_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
 LANE_SOURCES := $(shell cat rtl/jdec_lane.f)
 LANE_FLOW := flow/lib/common.tcl flow/lib/scan.tcl $(wildcard flow/jdec_lane/*.tcl)
+LANE_VIEWS := $(BUILD)/jdec_lane/abstract
+TOP_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,1P_512x64) $(LANE_VIEWS)/jdec_lane_slow.lib
+TOP_SOURCES := $(shell cat rtl/jdec.f)
+TOP_FLOW := flow/lib/common.tcl flow/lib/scan.tcl $(wildcard flow/jdec/*.tcl)
 
 # content stamps: a stage runs again when what it reads changes, not when a checkout renews its dates
 define stamp
@@ -18,7 +22,7 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ 2>/dev/null || sha256sum $(filter-out FORCE,$^) > $@
 endef
 FORCE:
-.PHONY: FORCE lane-synth lane-floorplan lane-place
+.PHONY: FORCE lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place
 
 # lane
 $(BUILD)/jdec_lane/synth.stamp: rtl/jdec_lane.f $(LANE_SOURCES) constraints/jdec_lane.func.sdc tools/synth.tcl FORCE
@@ -39,3 +43,32 @@ $(BUILD)/jdec_lane/2_place.odb: $(BUILD)/jdec_lane/place.stamp
 lane-synth: $(BUILD)/jdec_lane/synth/jdec_lane.v
 lane-floorplan: $(BUILD)/jdec_lane/1_floorplan.odb
 lane-place: $(BUILD)/jdec_lane/2_place.odb
+
+# lane views for the top, from the placed lane until the routed one exists
+LANE_VIEW_STAGE ?= 2_place
+$(LANE_VIEWS)/jdec_lane_slow.lib: $(BUILD)/jdec_lane/$(LANE_VIEW_STAGE).odb flow/lib/abstract.tcl
+	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) ABSTRACT_STAGE=$(LANE_VIEW_STAGE) ABSTRACT_CORNER=slow \
+	$(PNR) -exit flow/lib/abstract.tcl > $(BUILD)/jdec_lane/abstract_slow.log 2>&1
+	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) ABSTRACT_STAGE=$(LANE_VIEW_STAGE) ABSTRACT_CORNER=fast \
+	$(PNR) -exit flow/lib/abstract.tcl > $(BUILD)/jdec_lane/abstract_fast.log 2>&1
+lane-views: $(LANE_VIEWS)/jdec_lane_slow.lib
+
+# top
+$(BUILD)/jdec/synth.stamp: rtl/jdec.f $(TOP_SOURCES) constraints/jdec.func.sdc tools/synth.tcl $(LANE_VIEWS)/jdec_lane_slow.lib FORCE
+	$(stamp)
+$(BUILD)/jdec/synth/jdec.v: $(BUILD)/jdec/synth.stamp
+	$(call synthesize,jdec,rtl/jdec.f,constraints/jdec.func.sdc,$(BUILD)/jdec/synth,$(TOP_LIBS),jdec_lane,)
+
+$(BUILD)/jdec/floorplan.stamp: $(BUILD)/jdec/synth/jdec.v flow/lib/floorplan.tcl $(TOP_FLOW) FORCE
+	$(stamp)
+$(BUILD)/jdec/1_floorplan.odb: $(BUILD)/jdec/floorplan.stamp
+	$(call layout,jdec,floorplan)
+
+$(BUILD)/jdec/place.stamp: $(BUILD)/jdec/1_floorplan.odb flow/lib/place.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec/2_place.odb: $(BUILD)/jdec/place.stamp
+	$(call layout,jdec,place)
+
+top-synth: $(BUILD)/jdec/synth/jdec.v
+top-floorplan: $(BUILD)/jdec/1_floorplan.odb
+top-place: $(BUILD)/jdec/2_place.odb

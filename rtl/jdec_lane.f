@@ -6,6 +6,7 @@ rtl/lane/jdec_huff_predecode.sv
 rtl/lane/jdec_lane_intake.sv
 rtl/lane/jdec_bit_window.sv
 rtl/lane/jdec_huff_decoder.sv
+rtl/lane/jdec_qm_state_table.sv
 rtl/lane/jdec_qm_decoder.sv
 rtl/lane/jdec_lane_cfg.sv
 rtl/lane/jdec_coef_writer.sv

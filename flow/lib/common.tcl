@@ -115,3 +115,13 @@ proc place_pin_row {names edge x pitch layer} {
     }
     return $x
 }
+
+# pins in a column along the west or east edge, from y on at a fixed pitch; returns the next free y
+proc place_pin_column {names edge y pitch layer} {
+    set x [expr {$edge eq "west" ? 0.0 : $::die_width}]
+    foreach name $names {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $pitch}]
+    }
+    return $y
+}

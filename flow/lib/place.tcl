@@ -5,11 +5,20 @@ read_db $results/1_floorplan.odb
 read_sdc $func_sdc
 load_parasitic_model
 routing_layers
-source flow/$block/clock.tcl
-clock_estimate
+if {[file exists flow/$block/clock.tcl]} {
+    source flow/$block/clock.tcl
+}
+if {[info procs clock_estimate] ne ""} {
+    clock_estimate
+}
 
 # placement
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
+    source flow/lib/gate.tcl
+    save_stage 2_1_global
+    exit
+}
 
 # chains by place
 source flow/$block/scan_chains.tcl

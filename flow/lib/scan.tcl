@@ -136,7 +136,7 @@ proc scan_end {port net} {
 }
 
 # join cells into one chain from a scan-in net to a scan-out net
-proc scan_link {cells from_net to_net chain} {
+proc scan_link {cells from_net chain} {
     set block [ord::get_db_block]
     set net $from_net
     set index 0

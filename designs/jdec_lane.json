@@ -1,0 +1,79 @@
+{
+  "top": "jdec_lane",
+  "files": [
+    "rtl/common/jdec_sram_2p_512x32.sv",
+    "rtl/common/jdec_sram_1p_512x32.sv",
+    "rtl/common/jdec_sram_2p_512x16.sv",
+    "rtl/common/jdec_clock_gate.sv",
+    "rtl/lane/jdec_huff_predecode.sv",
+    "rtl/lane/jdec_lane_intake.sv",
+    "rtl/lane/jdec_bit_window.sv",
+    "rtl/lane/jdec_huff_decoder.sv",
+    "rtl/lane/jdec_qm_state_table.sv",
+    "rtl/lane/jdec_qm_decoder.sv",
+    "rtl/lane/jdec_lane_cfg.sv",
+    "rtl/lane/jdec_coef_writer.sv",
+    "rtl/lane/jdec_lane_drain.sv",
+    "rtl/lane/jdec_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "jdec_tb",
+    "files": [
+      "rtl/common/jdec_sram_1p_512x64.sv",
+      "rtl/common/jdec_reset_sync.sv",
+      "rtl/top/jdec_reset_ctrl.sv",
+      "rtl/top/jdec_axil_regs.sv",
+      "rtl/top/jdec_ctrl_bridge.sv",
+      "rtl/top/jdec_core_regs.sv",
+      "rtl/top/jdec_marker_scanner.sv",
+      "rtl/top/jdec_dispatcher.sv",
+      "rtl/top/jdec_reassembly.sv",
+      "rtl/top/jdec.sv",
+      "tb/jdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/jdec_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/jdec_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

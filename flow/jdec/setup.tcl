@@ -1,0 +1,29 @@
+set sram_macros {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set lane_views build/jdec_lane/abstract
+set block_lefs [list $lane_views/jdec_lane.lef]
+set block_libs [list slow $lane_views/jdec_lane_slow.lib fast $lane_views/jdec_lane_fast.lib]
+
+set netlist build/jdec/synth/jdec.v
+set func_sdc constraints/jdec.func.sdc
+
+# outline
+# The die is set by the lanes: two rows of two with a 25 um channel between the lanes of a row, a 650 um
+# spine between the rows, and a margin for the supply ring. That gives close to 4:3.
+set lane_channel 25.0
+set spine_height 650.0
+set core_margin 22.68
+
+set top_signal_layer TopMetal1
+set placement_density 0.55
+
+set scan_chains 8
+set scan_exclude {*u_reset*}
+
+# floorplan figures, in um
+set link_channel 110.0
+set bank_gap 20.0
+set macro_halo 5.0
+set pin_channel 15.0
+set pin_pitch 2.94

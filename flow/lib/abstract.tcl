@@ -1,0 +1,34 @@
+# hand-off views of a partition: one LEF, and one Liberty view per corner, each written in a session of its
+# own so that a view carries only its corner's delays
+source flow/lib/common.tcl
+
+set stage $::env(ABSTRACT_STAGE)
+set corner $::env(ABSTRACT_CORNER)
+set views $results/abstract
+file mkdir $views
+
+read_db $results/$stage.odb
+
+# the views take the functional constraints without the port drivers, which name the slow library and
+# would be counted into every arc
+set source [open $func_sdc]
+set text [read $source]
+close $source
+set copy [open $views/$corner.sdc w]
+foreach line [split $text "\n"] {
+    if {![string match "set_driving_cell*" $line]} {
+        puts $copy $line
+    }
+}
+close $copy
+read_sdc $views/$corner.sdc
+load_parasitic_model
+if {$stage ne "2_place"} {
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+write_timing_model -corner $corner -library_name ${block}_$corner $views/${block}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$block.lef
+}
