@@ -6,10 +6,10 @@ lassign [core_box] core_left core_bottom core_right core_top
 set lanes [lmap index {0 1 2 3} {find_macro *u_lane$index}]
 lassign [macro_size [lindex $lanes 0]] lane_width lane_height
 set east_column [expr {$core_left + $lane_width + $lane_channel}]
-place_macro -macro_name [[lindex $lanes 0] getName] -location [list $core_left [expr {$core_top - $lane_height}]] -orientation R0
-place_macro -macro_name [[lindex $lanes 1] getName] -location [list $east_column [expr {$core_top - $lane_height}]] -orientation R0
-place_macro -macro_name [[lindex $lanes 2] getName] -location [list $core_left $core_bottom] -orientation MX
-place_macro -macro_name [[lindex $lanes 3] getName] -location [list $east_column $core_bottom] -orientation MX
+place_macro -macro_name [[lindex $lanes 0] getName] -location [list $core_left [expr {$core_top - $lane_height}]] -orientation R0 -exact
+place_macro -macro_name [[lindex $lanes 1] getName] -location [list $east_column [expr {$core_top - $lane_height}]] -orientation R0 -exact
+place_macro -macro_name [[lindex $lanes 2] getName] -location [list $core_left $core_bottom] -orientation MX -exact
+place_macro -macro_name [[lindex $lanes 3] getName] -location [list $east_column $core_bottom] -orientation MX -exact
 set spine_bottom [expr {$core_bottom + $lane_height}]
 set spine_top [expr {$core_top - $lane_height}]
 
@@ -19,14 +19,14 @@ set spine_top [expr {$core_top - $lane_height}]
 # lanes' drain links and the gather registers.
 set banks [lmap index {0 1 2 3} {find_macro *u_bank$index*}]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
-set bank_east [expr {$core_right - $bank_width}]
-set bank_west [expr {$bank_east - $bank_gap - $bank_width}]
+set bank_east [snap_down [expr {$core_right - $bank_width}]]
+set bank_west [snap_down [expr {$bank_east - $bank_gap - $bank_width}]]
 set bank_upper [expr {$spine_top - $link_channel - $bank_height}]
 set bank_lower [expr {$spine_bottom + $link_channel}]
-place_macro -macro_name [[lindex $banks 0] getName] -location [list $bank_west $bank_upper] -orientation R0
-place_macro -macro_name [[lindex $banks 1] getName] -location [list $bank_east $bank_upper] -orientation R0
-place_macro -macro_name [[lindex $banks 2] getName] -location [list $bank_west $bank_lower] -orientation MX
-place_macro -macro_name [[lindex $banks 3] getName] -location [list $bank_east $bank_lower] -orientation MX
+place_macro -macro_name [[lindex $banks 0] getName] -location [list $bank_west $bank_upper] -orientation R0 -exact
+place_macro -macro_name [[lindex $banks 1] getName] -location [list $bank_east $bank_upper] -orientation R0 -exact
+place_macro -macro_name [[lindex $banks 2] getName] -location [list $bank_west $bank_lower] -orientation MX -exact
+place_macro -macro_name [[lindex $banks 3] getName] -location [list $bank_east $bank_lower] -orientation MX -exact
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # keep-outs

@@ -10,9 +10,9 @@ lassign [macro_size $ivl_buf] ivl_width ivl_height
 lassign [macro_size $table_ram] table_width table_height
 lassign [macro_size $blk_buf] blk_width blk_height
 
-place_macro -macro_name [$ivl_buf getName] -location [list $core_left [expr {$core_top - $ivl_height}]] -orientation R0
-place_macro -macro_name [$table_ram getName] -location [list [expr {$core_left + $ivl_width + $macro_gap}] [expr {$core_top - $table_height}]] -orientation R0
-place_macro -macro_name [$blk_buf getName] -location [list [expr {$core_right - $blk_width}] $core_bottom] -orientation MX
+place_macro -macro_name [$ivl_buf getName] -location [list $core_left [expr {$core_top - $ivl_height}]] -orientation R0 -exact
+place_macro -macro_name [$table_ram getName] -location [list [expr {$core_left + $ivl_width + $macro_gap}] [expr {$core_top - $table_height}]] -orientation R0 -exact
+place_macro -macro_name [$blk_buf getName] -location [list [snap_down [expr {$core_right - $blk_width}]] $core_bottom] -orientation MX -exact
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

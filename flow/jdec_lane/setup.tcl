@@ -28,3 +28,10 @@ set macro_halo 5.0
 set pin_channel 20.0
 set pin_pitch 2.88
 set pin_group_gap 20.0
+
+# targets held by flow/lib/targets.tcl
+set target_utilization {0.50 0.62}
+set target_orientation {*ivl_buf* R0 *table_ram* R0 *blk_buf* MX}
+set target_pin_sides {* south}
+set target_supply_layer TopMetal1
+set target_chains 8

@@ -125,3 +125,8 @@ proc place_pin_column {names edge y pitch layer} {
     }
     return $y
 }
+
+# a coordinate on the site grid, never past the given value
+proc snap_down {value} {
+    expr {floor($value / 0.48 + 1e-6) * 0.48}
+}

@@ -1,0 +1,211 @@
+# floorplan and scan targets, held against a placed database and the flow's settings
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+read_db $::env(TARGETS_DB)
+set block_db [ord::get_db_block]
+set faults 0
+
+proc fault {text} {
+    puts "targets: FAIL $text"
+    incr ::faults
+}
+
+proc pass {text} {
+    puts "targets: ok $text"
+}
+
+# utilization of the core by cells and macros
+set core_area [expr {[microns [[$block_db getCoreArea] dx]] * [microns [[$block_db getCoreArea] dy]]}]
+set used 0.0
+foreach inst [$block_db getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+        continue
+    }
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {$used / $core_area}]
+lassign $target_utilization low high
+if {$utilization < $low || $utilization > $high} {
+    fault [format "utilization %.3f outside %.3f to %.3f" $utilization $low $high]
+} else {
+    pass [format "utilization %.3f" $utilization]
+}
+
+# macro orientation
+dict for {pattern orient} $target_orientation {
+    set inst [find_macro $pattern]
+    if {[$inst getOrient] ne $orient} {
+        fault "[$inst getName] is [$inst getOrient], not $orient"
+    } else {
+        pass "[$inst getName] $orient"
+    }
+}
+
+# keep-outs along the memories' pin edges
+foreach inst [lmap inst [$block_db getInsts] {expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]}}] {
+    lassign [inst_box $inst] x0 y0 x1 y1
+    if {[$inst getOrient] eq "MX"} {
+        set strip [list $y1 [expr {$y1 + $pin_channel}]]
+    } else {
+        set strip [list [expr {$y0 - $pin_channel}] $y0]
+    }
+    set covered 0
+    foreach blockage [$block_db getBlockages] {
+        set box [$blockage getBBox]
+        if {[microns [$box xMin]] <= $x0 && [microns [$box xMax]] >= $x1 &&
+            [microns [$box yMin]] <= [lindex $strip 0] + 0.01 && [microns [$box yMax]] >= [lindex $strip 1] - 0.01} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fault "no $pin_channel um keep-out along the pin edge of [$inst getName]"
+    } else {
+        pass "keep-out along [$inst getName]"
+    }
+}
+
+# pin sides
+set die [$block_db getDieArea]
+foreach bterm [$block_db getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set side ""
+    if {[$box yMin] == [$die yMin]} {
+        set side south
+    } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+    } elseif {[$box xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+    }
+    set wanted ""
+    dict for {pattern edge} $target_pin_sides {
+        if {$wanted eq "" && [string match $pattern $name]} {
+            set wanted $edge
+        }
+    }
+    if {$side ne $wanted} {
+        fault "pin $name on the '$side' edge, not $wanted"
+    }
+}
+pass "pin sides checked"
+
+# routing and supply layers
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+foreach net [$block_db getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            set layer [$wire getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > [[$tech findLayer $target_supply_layer] getRoutingLevel]} {
+                fault "supply shape on [$layer getName] above $target_supply_layer"
+                break
+            }
+        }
+    }
+}
+foreach bterm [$block_db getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $target_supply_layer : $top_signal_layer}]
+            if {[$layer getRoutingLevel] > [[$tech findLayer $limit] getRoutingLevel]} {
+                fault "pin [$bterm getName] on [$layer getName] above $limit"
+            }
+        }
+    }
+}
+pass "layers checked"
+
+# scan chains: walk each from its scan-in port to its scan-out port
+# the next scan input on a net, through buffers that repair put on the chain
+proc chain_next {net depth} {
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD" || ([[$inst getMaster] isBlock] && [string match "scan_in*" $pin])} {
+            return $iterm
+        }
+    }
+    if {$depth == 0} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set found [chain_next [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+# the port at the end of a chain, through buffers
+proc chain_ports {net depth} {
+    set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+    if {$depth > 0} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend ports {*}[chain_ports [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $ports
+}
+
+# walk each chain from its scan-in port to its scan-out port
+proc chain_walk {index} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set cells {}
+    set clocks {}
+    while {[set next [chain_next $net 4]] ne ""} {
+        set inst [$next getInst]
+        lappend cells [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            set out [$inst findITerm [string map {scan_in scan_out} [[$next getMTerm] getName]]]
+        } else {
+            set out [$inst findITerm Q]
+            dict set clocks [scan_clock_root $inst] 1
+        }
+        set net [$out getNet]
+        if {$net eq "NULL" || [llength $cells] > 100000} {
+            break
+        }
+    }
+    list $cells [dict keys $clocks] [chain_ports $net 4]
+}
+
+set lengths {}
+for {set index 0} {$index < $target_chains} {incr index} {
+    lassign [chain_walk $index] cells clocks ends
+    if {"scan_out\[$index\]" ni $ends} {
+        fault "chain $index does not end at scan_out\[$index\]"
+    }
+    if {[llength $clocks] > 1} {
+        fault "chain $index mixes clocks $clocks"
+    }
+    foreach name $cells {
+        foreach pattern $scan_exclude {
+            if {[string match $pattern $name]} {
+                fault "chain $index passes through excluded flop $name"
+            }
+        }
+    }
+    lappend lengths [llength $cells]
+}
+pass "chains of $lengths cells"
+
+puts "targets: $faults faults"
+if {$faults > 0} {
+    exit 1
+}
