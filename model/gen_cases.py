@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import huffman
+import images
+import qm
+from case_files import write_case
+from jdec_model import decode_case, CODE, SHORT, RESTART, TRUNCATED
+from jpeg_tables import (STANDARD_DC_LUMINANCE, STANDARD_DC_CHROMINANCE,
+                         STANDARD_AC_LUMINANCE, STANDARD_AC_CHROMINANCE)
+from scan import Scan, pack_beats
+from schedule import bounds
+
+FLAG_NAMES = ['CODE', 'SHORT', 'RESTART', 'TRUNCATED', 'MARKER', 'EXTRA']
+
+
+def standard_tables():
+    return {
+        0: huffman.HuffmanTable(*STANDARD_DC_LUMINANCE),
+        1: huffman.HuffmanTable(*STANDARD_DC_CHROMINANCE),
+        2: huffman.HuffmanTable(*STANDARD_AC_LUMINANCE),
+        3: huffman.HuffmanTable(*STANDARD_AC_CHROMINANCE),
+    }
+
+
+def optimal_tables(scan):
+    statistics = huffman.scan_statistics(scan)
+    return dict((table, huffman.optimal_table(counts)) for table, counts in statistics.items())
+
+
+def monochrome(plane, precision, quantizer, restart, **options):
+    blocks = images.interleave([plane], precision, [quantizer], [(1, 1)])
+    scan = Scan(precision, [1], blocks, restart, **options)
+    scan.width = len(plane[0])
+    scan.height = len(plane)
+    return scan
+
+
+def sharpen(scan, plane, left, top, columns, rows):
+    # the extreme insert keeps step 1 so that the largest categories of the precision occur
+    fine = images.interleave([plane], scan.precision, [images.flat_quantizer(1)], [(1, 1)])
+    across = len(plane[0]) // 8
+    for row in range(top // 8, top // 8 + rows):
+        for column in range(left // 8, left // 8 + columns):
+            scan.blocks[row * across + column] = fine[row * across + column]
+
+
+def colour_420(planes, precision, quantizers, restart, **options):
+    blocks = images.interleave(planes, precision, quantizers, [(2, 2), (1, 1), (1, 1)])
+    scan = Scan(precision, [4, 1, 1], blocks, restart, dc_table=(0, 1, 1), ac_table=(0, 1, 1), **options)
+    scan.width = len(planes[0][0])
+    scan.height = len(planes[0])
+    return scan
+
+
+def colour_planes(width, height, seed, detail):
+    luma = images.test_card(width, height, seed, 8, detail)
+    blue = images.test_card(width // 2, height // 2, seed + 1, 8, detail // 2)
+    red = images.test_card(width // 2, height // 2, seed + 2, 8, detail // 2)
+    return [luma, blue, red]
+
+
+def assemble(segments, drop=(), fill=None, eoi=True):
+    # drop: numbers of the intervals whose closing marker is left out
+    # fill: extra 0xFF bytes placed before the marker that closes each interval (last entry: EOI)
+    data = bytearray()
+    for number, segment in enumerate(segments):
+        data += segment
+        last = number == len(segments) - 1
+        if last and not eoi:
+            break
+        if number in drop:
+            continue
+        if fill:
+            data += bytes([0xFF] * fill[number])
+        data += bytes([0xFF, 0xD9 if last else 0xD0 + number % 8])
+    return bytes(data)
+
+
+class Case:
+    def __init__(self, name, scan, tables=None, faults=(), positions=None):
+        self.name = name
+        self.scan = scan
+        self.tables = tables
+        if scan.arithmetic:
+            self.segments, self.symbols = qm.encode_scan(scan)
+        else:
+            self.segments, self.symbols = huffman.encode_scan(scan, tables, faults, positions)
+        self.writes = scan.register_writes(tables)
+        self.beats = pack_beats(assemble(self.segments))
+        self.expected_flags = 0
+        self.error_blocks = set()
+
+    def expect_errors(self, flags, blocks):
+        self.expected_flags = flags
+        self.error_blocks = set(blocks)
+
+    def finish(self, folder):
+        result = decode_case(self.writes, self.beats)
+        check_round_trip(self, result)
+        figures = bounds(result, len(self.beats))
+        write_case(os.path.join(folder, self.name), self.writes, self.beats, result, figures)
+        return result, figures
+
+
+def check_round_trip(case, result):
+    scan = case.scan
+    problems = []
+    if result.flags != case.expected_flags:
+        problems.append('flags %02x, expected %02x' % (result.flags, case.expected_flags))
+    for n, block in enumerate(result.blocks):
+        if n in case.error_blocks:
+            if not block.error or any(block.coefficients):
+                problems.append('block %d should be an error block' % n)
+        elif block.error or block.coefficients != scan.blocks[n]:
+            problems.append('block %d differs' % n)
+        if block.component != scan.components[n]:
+            problems.append('block %d component' % n)
+    if not case.error_blocks and result.symbols != case.symbols:
+        problems.append('decoded %d symbols, encoded %d' % (result.symbols, case.symbols))
+    if problems:
+        raise SystemExit('%s: round trip failed: %s' % (case.name, '; '.join(problems[:8])))
+
+
+def interval_of(scan, interval):
+    return scan.intervals()[interval]
+
+
+def workload():
+    plane = images.ct_slice(256, 256, 1001, body=(0.6, 0.52))
+    scan = monochrome(plane, 12, images.flat_quantizer(7), 16)
+    return Case('workload', scan, optimal_tables(scan))
+
+
+def three_comp():
+    planes = colour_planes(128, 96, 11, 24)
+    quantizers = [images.graded_quantizer(2, 1), images.graded_quantizer(3, 2), images.graded_quantizer(3, 2)]
+    scan = colour_420(planes, 8, quantizers, 7)
+    return Case('three_comp', scan, standard_tables())
+
+
+def arith8():
+    planes = [images.soft_plane(64, 64, 31, 8, 3), images.soft_plane(32, 32, 32, 8, 8),
+              images.soft_plane(32, 32, 33, 8, 8)]
+    quantizers = [images.graded_quantizer(6, 1), images.graded_quantizer(6, 2), images.graded_quantizer(6, 2)]
+    scan = colour_420(planes, 8, quantizers, 4, arithmetic=True,
+                      cond_lower=(0, 1), cond_upper=(1, 2), cond_kx=(5, 2))
+    return Case('arith8', scan)
+
+
+def arith12():
+    plane = images.ct_slice(64, 48, 41, body=(0.7, 0.7))
+    images.extreme_patch(plane, 16, 8, 12)
+    scan = monochrome(plane, 12, images.flat_quantizer(8), 6, arithmetic=True,
+                      cond_lower=(2, 0), cond_upper=(5, 1), cond_kx=(9, 5))
+    sharpen(scan, plane, 16, 8, 2, 3)
+    return Case('arith12', scan)
+
+
+def short_last():
+    # 17 x 17 blocks in intervals of 16 leave one block for the last interval
+    plane = images.ct_slice(136, 136, 51)
+    images.extreme_patch(plane, 64, 56, 12)
+    scan = monochrome(plane, 12, images.flat_quantizer(4), 16)
+    sharpen(scan, plane, 64, 56, 2, 3)
+    return Case('short_last', scan, optimal_tables(scan))
+
+
+def ri0():
+    plane = images.test_card(128, 64, 21, 8, 12)
+    scan = monochrome(plane, 8, images.graded_quantizer(3, 1), 0)
+    return Case('ri0', scan, optimal_tables(scan))
+
+
+def ri1():
+    plane = images.flat_plane(128, 128, 128)
+    scan = monochrome(plane, 8, images.flat_quantizer(4), 1)
+    return Case('ri1', scan, standard_tables())
+
+
+def lost_rst():
+    plane = images.test_card(128, 128, 61, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 8)
+    case = Case('lost_rst', scan, standard_tables())
+
+    # without RST7 the next marker is RST0, so interval 8 is lost across the wrap of the index
+    case.beats = pack_beats(assemble(case.segments, drop=(7,)))
+    case.expect_errors(RESTART, interval_of(scan, 8))
+    return case
+
+
+def bad_code():
+    plane = images.test_card(128, 64, 71, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 4)
+    case = Case('bad_code', scan, standard_tables(), faults=((5, 2, 3),))
+    case.expect_errors(CODE, interval_of(scan, 5)[2:])
+    return case
+
+
+def no_eoi():
+    plane = images.test_card(128, 80, 81, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 8)
+    positions = []
+    case = Case('no_eoi', scan, standard_tables(), positions=positions)
+    cut_interval = 13
+
+    # cut where a code word lies wholly inside the data and its magnitude bits run past the end
+    segment = case.segments[cut_interval]
+    plain = []
+    raw_index = []
+    index = 0
+    while index < len(segment):
+        plain.append(segment[index])
+        raw_index.append(index)
+        index += 2 if segment[index] == 0xFF else 1
+    middle = 8 * len(plain) // 2
+    for interval, block, start, length, size in positions:
+        if interval != cut_interval or start < middle or size < 4:
+            continue
+        code_end = start + length
+        cut = (code_end + 7) // 8
+        if 8 * cut < code_end + size and plain[cut - 1] != 0xFF:
+            break
+    data = assemble(case.segments[:cut_interval], eoi=False) + bytes([0xFF, 0xD0 + (cut_interval - 1) % 8])
+    data += segment[:raw_index[cut]]
+    case.beats = pack_beats(data)
+    case.expect_errors(SHORT | TRUNCATED, range(block, len(scan.blocks)))
+    return case
+
+
+def eoi_pad():
+    plane = images.test_card(128, 64, 91, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 8)
+    case = Case('eoi_pad', scan, standard_tables())
+
+    # fill bytes put the EOI marker in bytes 2 and 3 of its beat, and a lone 00 follows in the tlast beat
+    body = assemble(case.segments, eoi=False)
+    fill = (2 - len(body)) % 4
+    data = body + bytes([0xFF] * fill) + bytes([0xFF, 0xD9])
+    beats = pack_beats(data)
+    beats[-1] = (0,) + beats[-1][1:]
+    beats.append((1, 0x1, 0x00000000))
+    case.beats = beats
+    return case
+
+
+def scattered_beats(data, generator):
+    beats = []
+    position = 0
+    while position < len(data):
+        keep = generator.choice([0xF, 0xF, 0x0, 0x1, 0x2, 0x4, 0x8, 0x3, 0x6, 0xC, 0x5, 0xA, 0x9, 0x7, 0xE, 0xB, 0xD])
+        word = 0
+        for lane in range(4):
+            if keep >> lane & 1 and position < len(data):
+                byte = data[position]
+                position += 1
+            else:
+                keep &= ~(1 << lane)
+                byte = generator.choice([0xFF, 0xD0, 0xD9, 0x00, generator.randrange(256)])
+            word |= byte << (8 * lane)
+        beats.append((0, keep, word))
+    beats[-1] = (1,) + beats[-1][1:]
+    return beats
+
+
+def straddles(beats):
+    kept = []
+    for index, (_, keep, word) in enumerate(beats):
+        for lane in range(4):
+            if keep >> lane & 1:
+                kept.append((index, word >> (8 * lane) & 0xFF))
+    found = {'marker': 0, 'stuffed': 0, 'fill': 0}
+    for (beat, byte), (next_beat, next_byte) in zip(kept, kept[1:]):
+        if byte == 0xFF and beat != next_beat:
+            if 0xD0 <= next_byte <= 0xD9:
+                found['marker'] += 1
+            elif next_byte == 0x00:
+                found['stuffed'] += 1
+            elif next_byte == 0xFF:
+                found['fill'] += 1
+    return found
+
+
+def fill_tkeep():
+    plane = images.test_card(128, 64, 101, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 4)
+    case = Case('fill_tkeep', scan, standard_tables())
+    generator = random.Random(102)
+    fill = [generator.choice([0, 1, 1, 2, 3]) for _ in case.segments]
+    data = assemble(case.segments, fill=fill)
+    case.beats = scattered_beats(data, generator)
+    found = straddles(case.beats)
+    assert all(found.values()), found
+    return case
+
+
+def sparse_dense():
+    # top quarter flat, the rest dense
+    plane = images.ct_slice(128, 128, 111, body=(0.9, 0.9), noise_amplitude=12, flat_rows=4)
+    scan = monochrome(plane, 12, images.flat_quantizer(8), 16)
+    return Case('sparse_dense', scan, optimal_tables(scan))
+
+
+def slots_full():
+    plane = images.test_card(128, 128, 121, 8, 0)
+    scan = monochrome(plane, 8, images.flat_quantizer(32), 8)
+    return Case('slots_full', scan, standard_tables())
+
+
+def reload_a():
+    planes = colour_planes(64, 64, 131, 16)
+    quantizers = [images.graded_quantizer(3, 1), images.graded_quantizer(4, 2), images.graded_quantizer(4, 2)]
+    scan = colour_420(planes, 8, quantizers, 4)
+    return Case('reload_a', scan, standard_tables())
+
+
+def reload_arith():
+    planes = colour_planes(64, 32, 141, 8)
+    quantizers = [images.graded_quantizer(6, 2), images.graded_quantizer(8, 3), images.graded_quantizer(8, 3)]
+    scan = colour_420(planes, 8, quantizers, 1, arithmetic=True)
+    return Case('reload_arith', scan)
+
+
+def reload_b():
+    planes = colour_planes(64, 64, 151, 24)
+    quantizers = [images.graded_quantizer(2, 1), images.graded_quantizer(3, 1), images.graded_quantizer(3, 1)]
+    scan = colour_420(planes, 8, quantizers, 3)
+    return Case('reload_b', scan, optimal_tables(scan))
+
+
+CASES = [workload, three_comp, arith8, arith12, short_last, ri0, ri1, lost_rst, bad_code, no_eoi,
+         eoi_pad, fill_tkeep, sparse_dense, slots_full, reload_a, reload_arith, reload_b]
+
+
+def describe(name, result, figures):
+    flags = ' '.join(FLAG_NAMES[bit] for bit in range(6) if result.flags >> bit & 1) or '-'
+    kind = 'decisions' if result.arithmetic else 'symbols'
+    return ('%-12s blocks %5d  %-9s %6d (%5.1f a block)  intervals %3d  busy %6d  flags %-17s '
+            'bounds: lane %5d  output %5d  stream %5d  window %5d  ->  %5d' % (
+                name, len(result.blocks), kind, result.symbols, result.symbols / len(result.blocks),
+                result.intervals, result.busy, flags, figures['lane'], figures['output'],
+                figures['stream'], figures['window'], figures['bound']))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--out', default='tests/cases')
+    parser.add_argument('--only', nargs='*')
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for make in CASES:
+        if arguments.only and make.__name__ not in arguments.only:
+            continue
+        case = make()
+        result, figures = case.finish(arguments.out)
+        print(describe(case.name, result, figures))
+        if case.name == 'workload':
+            limit = 1.2 * result.busy / 4
+            print('%-12s limit 1.2 x busy / 4 = %d, window bound %d (%.3f of the limit)' % (
+                '', limit, figures['window'], figures['window'] / limit))
+    with open(os.path.join(arguments.out, 'README.rst'), 'w') as handle:
+        handle.write('The files in this folder are generated by model/gen_cases.py; '
+                     'rerun it from the project root with ``python3 model/gen_cases.py --out tests/cases``.\n')
+
+
+if __name__ == '__main__':
+    main()
