@@ -15,8 +15,9 @@ read_lef $::env(SYNTH_TECH_LEF)
 read_lef $::env(SYNTH_CELL_LEF)
 
 # cells that stay out of generated logic
-# the kit's clock gates and bus holder are used only where the RTL places them
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*}
+# clock gates come only from the RTL's wrappers, and no delay cells or three-state drivers are mapped
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*}
+unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # registers keep their names and are not joined, so the layout and the RTL pair one to one
@@ -42,6 +43,9 @@ foreach line [split [string trim [read [open $::env(SYNTH_FILES)]]] "\n"] {
 read_rtl {*}$read_args {*}$sources
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+if {$::env(SYNTH_EXTRA_SDC) ne ""} {
+    read_sdc $::env(SYNTH_EXTRA_SDC)
+}
 
 synthesize -effort high -stages $out/stages
 
