@@ -22,13 +22,13 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ 2>/dev/null || sha256sum $(filter-out FORCE,$^) > $@
 endef
 FORCE:
-.PHONY: FORCE lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place
+.PHONY: FORCE ci ci-cases ci-function ci-flow ci-equiv ci-early ci-targets model lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place
 
 # lane
-$(BUILD)/jdec_lane/synth.stamp: rtl/jdec_lane.f $(LANE_SOURCES) constraints/jdec_lane.func.sdc tools/synth.tcl FORCE
+$(BUILD)/jdec_lane/synth.stamp: rtl/jdec_lane.f $(LANE_SOURCES) constraints/jdec_lane.func.sdc flow/jdec_lane/synth.sdc tools/synth.tcl FORCE
 	$(stamp)
 $(BUILD)/jdec_lane/synth/jdec_lane.v: $(BUILD)/jdec_lane/synth.stamp
-	$(call synthesize,jdec_lane,rtl/jdec_lane.f,constraints/jdec_lane.func.sdc,$(BUILD)/jdec_lane/synth,$(LANE_LIBS),,HUFF_TABLES=4)
+	$(call synthesize,jdec_lane,rtl/jdec_lane.f,constraints/jdec_lane.func.sdc,$(BUILD)/jdec_lane/synth,$(LANE_LIBS),,HUFF_TABLES=4,flow/jdec_lane/synth.sdc)
 
 $(BUILD)/jdec_lane/floorplan.stamp: $(BUILD)/jdec_lane/synth/jdec_lane.v flow/lib/floorplan.tcl $(LANE_FLOW) FORCE
 	$(stamp)
@@ -72,3 +72,37 @@ $(BUILD)/jdec/2_place.odb: $(BUILD)/jdec/place.stamp
 top-synth: $(BUILD)/jdec/synth/jdec.v
 top-floorplan: $(BUILD)/jdec/1_floorplan.odb
 top-place: $(BUILD)/jdec/2_place.odb
+
+# continuous integration
+CI := $(BUILD)/ci
+LANE_EQUIV_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
+
+ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early
+
+ci-cases:
+	python3 model/check_cases.py
+
+ci-function:
+	signoff run signoff/jdec_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/jdec_lane.function
+	signoff run signoff/jdec.toml --only lock,design,bench -j $(THREADS) --out $(CI)/jdec.function
+
+$(BUILD)/jdec_lane/2_1_global.odb: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
+	mkdir -p $(BUILD)/jdec_lane
+	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) PLACE_UNTIL=global \
+	$(PNR) -exit flow/lib/place.tcl > $(BUILD)/jdec_lane/global.log 2>&1 || (tail -40 $(BUILD)/jdec_lane/global.log; exit 1)
+	grep -E "^(gate|scan)" $(BUILD)/jdec_lane/global.log
+	! grep -hE "STA-[0-9]+.*(not found|does nothing)" $(BUILD)/jdec_lane/floorplan.log $(BUILD)/jdec_lane/global.log
+
+ci-flow: $(BUILD)/jdec_lane/2_1_global.odb
+
+ci-targets: $(BUILD)/jdec_lane/2_1_global.odb
+	mkdir -p $(CI)
+	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) TARGETS_DB=$< \
+	$(PNR) -exit flow/lib/targets.tcl > $(CI)/targets.log 2>&1 || (grep targets: $(CI)/targets.log; exit 1)
+	grep targets: $(CI)/targets.log
+
+ci-equiv: $(BUILD)/jdec_lane/2_1_global.odb
+	$(EQUIV_RUN) jdec_lane rtl/jdec_lane.f $(BUILD)/jdec_lane/2_1_global.equiv.v $(BUILD)/jdec_lane/synth/stages $(CI)/equiv "$(LANE_EQUIV_LIBS)" "HUFF_TABLES=4"
+
+ci-early: $(BUILD)/jdec_lane/2_1_global.odb
+	signoff run signoff/jdec_lane.toml --early $(BUILD)/jdec_lane/2_1_global.def -j $(THREADS) --out $(CI)/jdec_lane.early

@@ -14,14 +14,22 @@ if {[info procs clock_estimate] ne ""} {
 
 # placement
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
-if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
-    source flow/lib/gate.tcl
-    save_stage 2_1_global
-    exit
-}
 
 # chains by place
 source flow/$block/scan_chains.tcl
+if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
+    source flow/lib/gate.tcl
+    save_stage 2_1_global
+
+    # a copy without the scan outputs, which the RTL does not drive, for the equivalence check
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+            odb::dbBTerm_destroy $bterm
+        }
+    }
+    write_verilog $results/2_1_global.equiv.v
+    exit
+}
 
 estimate_parasitics -placement
 repair_design
