@@ -1,0 +1,99 @@
+Design review
+=============
+
+The architecture was reviewed twice against the requirements before the design work, and every finding below gives its failing case, its severity, the change made or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1, busy counters on the control clock
+     - A lane busy in every core cycle is sampled on every second core edge. A workload of 65,536 busy cycles reads about 32,768, which sets the limit at 9,830 cycles, below the output port's own 16,384.
+     - high
+     - Each lane's busy cycles are counted on ``core_clk`` in the dispatcher, and the host reads a held snapshot through the bridge.
+     - bench run +test=workload (the sum of ``LANE_BUSY0`` to ``LANE_BUSY3`` equals the model's 90,656)
+   * - R2, Huffman cycle B after the table RAM
+     - The RAM answers at 6.5 ns (6.8 ns with OCV). A byte select, the size fan-out, a four-stage shifter and the load select after it miss a 1.98 to 2.17 ns budget at a 0.8 to 1.0 ns clock lead by 0.06 to 0.26 ns.
+     - high
+     - Two 16-bit entries a word with size and run pre-decoded at load, the halfword select known from cycle A, the size stored and applied to the window in the next cycle, next-table candidates prepared before the RAM answers, and a 1.2 ns lead (1.0 to 1.5) on the lane's macro clocks.
+     - lane placement timing at the slow corner with the lead as an ideal latency, then the lane's sign-off timing with the built tree
+   * - R3, reorder slot reused while its block leaves
+     - With all 128 slots full and ``m_axis_tready`` low after beat 1, a release at the block's first beat lets a lane drain block r + 128 into slot r, and beats 2 to 15 of block r are overwritten.
+     - high
+     - The release limit advances, and the slot is freed, only after the block's last beat has been read from its bank.
+     - bench run +test=slots_full, Murphi message model
+   * - R4, short last interval, lost RST marker and truncated scan
+     - A 200 x 200 12-bit scan at Ri 16 ends with a one-block interval, and decoding the padding sends 15 error blocks for a valid file. A lost RST3 merges two intervals and shifts every later block by 16, and ``tlast`` without EOI leaves a lane waiting forever.
+     - high
+     - The host writes the MCU count, interval i holds min(S, N - iS) blocks, Ri 0 makes one interval, intervals are numbered from the RST index, a lost interval and every interval missing at ``tlast`` complete as error blocks, and exactly N blocks leave.
+     - bench runs +test=intervals (``short_last``, ``ri0``) and +test=errors (``lost_rst``, ``no_eoi``)
+   * - R5, bridge replays or invents a transfer at a reset
+     - A core reset alone clears the core's copy of the request toggle while the control side still holds 1, so the last write (``START``) repeats. A control reset alone drops the toggle, and the core performs a write of address 0 and data 0 in the middle of a scan.
+     - high
+     - Each domain blocks its end of the bridge while the other is in reset and clears it, and a core-domain access during a core reset ends in SLVERR without reaching the core.
+     - bench runs +test=reset_core, +test=reset_ctrl and +test=reset_both
+   * - R6, descriptor queue overflow with tiny intervals
+     - An 8-bit flat image at Ri 1 has three bytes an interval with its marker, so 1.33 intervals arrive a cycle, and word credits alone allow 512 one-word intervals into a lane that keeps far fewer descriptors.
+     - high
+     - A descriptor credit for each lane beside the word credit, and a descriptor queue of 16.
+     - bench run +test=intervals (``ri1`` at full stream rate), the dispatcher's credit-bound assertions
+   * - R7, bank writes collide with the reader
+     - The reader takes beat b from bank b mod 4 in every cycle, and a lane writing beat j to bank j mod 4 every four cycles meets it on every beat. With one gather word a lane falls to 5 cycles a beat, 80 a block, and a scan takes 20,480 cycles against a limit of 19,661.
+     - high
+     - Four gathered beats are queued for each lane in the top, which covers the credit loop, the reader goes first and the lanes take turns.
+     - Murphi pipeline model, bench run +test=workload (throughput ratio)
+   * - R8, lanes 1 and 3 miss the 6-cycle release
+     - The drain pins of lanes 1 and 3 lie 1,000 um or more from a central gather, so a spine register adds a stage and the count reaches 7 or 8.
+     - high
+     - A block is finished when the top has taken its last coefficient into the lane-boundary register, the gather sits at each lane's drain pins, the slot flag is set with the bank write, and the count is fixed in the specification.
+     - assertion of the 6-cycle release in the reassembly RTL, in every bench run; Murphi pipeline model
+   * - R9, fixed 64-cycle drain of sparse blocks
+     - In a slice whose top 8 block rows are flat (2 symbols) and the rest hold 42 symbols, a mean of 32, each lane spends 3,584 cycles draining flat blocks and needs 19,712 cycles against a limit of 19,661.
+     - medium
+     - The drain sends only the written positions, so a block drains in as many cycles as it has coefficients.
+     - bench runs +test=workload and +test=sparse_dense (cycles against the model's bound)
+   * - R10, lane area underestimated
+     - 3,520 scan flops at 63.5 um2 take 223,520 of 330,000 um2 and leave 7.9 um2 for each other cell. At 11 um2 a cell the lane is 372,000 um2, and 1,420 x 820 um is 59.3% used.
+     - medium
+     - The lane outline is 1,520 x 812 um (1.23 mm2) for 56%, checked against the first synthesis (19,411 cells, 3,672 registers).
+     - the lane's floorplan target check on the synthesized netlist (utilization 0.50 to 0.62 of the core)
+   * - R11, spine too low for the banks and links
+     - The 2 x 2 bank group, 1,569 um wide, covers the whole pin edge of lanes 1 and 3, and a 515 um spine leaves 132 um for the central channel and both link gaps, against about 280 nets across the group and 175 boundary signals a lane.
+     - medium
+     - A 650 um spine with the bank group, its central channel and 110 um link channels above and below, and a die of about 3,111 x 2,321 um.
+     - global route of the top with no overflow
+   * - R12, ECO cannot swap cells in place
+     - Every banned cell is 0.48 to 2.88 um narrower than its drive-2 twin and almost every flop is drive 1, so legalization moves cells in most rows, and the clock leaves, the lead and hold must close again.
+     - medium
+     - The ECO resizes, legalizes with the outline, pins and macros fixed, repairs clock leaves, setup and hold, and reroutes what moved. The lane's free area carries the growth.
+     - ECO sign-off runs at both levels and the check of the frozen outline, pins and macro placements
+   * - S1, unwritten beats keep an older block's data
+     - Block 0 fills all 16 beats of slot 0 and leaves, then block 128 reuses the slot with only a DC coefficient and beats 1 to 15 still hold block 0's values. A written mask per beat costs 2,048 flops, and writing 15 zero beats first breaks the 6-cycle start.
+     - high
+     - Every bank word is written back to zero in the cycle after it is read, the slot is freed after its last clear, and all banks are cleared after a core reset before ``READY`` rises.
+     - bench runs +test=workload and +test=slots_full (every slot reused by sparse blocks), +test=reset_core (a scan after the reset); Murphi message model
+   * - S2, a reset of one domain disturbs the other
+     - With the request toggle at 1, a control reset alone drops it asynchronously, and the core samples the change as a synchronous crossing and performs a write nobody made before its view of the reset arrives. Clearing asynchronously instead lets live flops sample a change at any time, and a core reset alone does the same to the acknowledge.
+     - high
+     - Each pin is synchronized in its own domain, the own ports and the other domain's end of the bridge are blocked first, and the internal reset is asserted from a flop 3 core or 1 control cycle later. The delay is part of the minimum reset length.
+     - bench runs +test=reset_ctrl and +test=reset_core, +test=reset_both (control reset at every cycle of a write's transfer, both pins at the minimum length from a random state)
+   * - S3, bytes between EOI and ``tlast`` taken as the next scan
+     - EOI ends in byte 3 of a beat and a lone 0x00 pad follows in the ``tlast`` beat. A scanner that stops at EOI leaves the pad for the next scan, which then ends at ``tlast`` without EOI, and the real data lands in the scan after.
+     - high
+     - One packet per scan. Everything after EOI through the ``tlast`` beat is discarded, and ``DONE`` waits for both ``tlast`` and the last coefficient beat.
+     - bench run +test=errors (``eoi_pad``)
+   * - S4, a scan ending during a control reset is never reported
+     - The last block leaves while the control domain is in reset, the done event crosses as a handshake that the reset holds cleared, and after the reset ``DONE`` reads 0 and ``irq`` stays low. An error in the same period is lost too.
+     - high
+     - ``DONE`` and ``ERROR`` are levels in the core domain, held until the host clears them and sampled by the register file in every control cycle.
+     - bench run +test=reset_ctrl
+   * - S5, air blocks make the workload output-bound
+     - 256 air blocks (2 symbols), 512 dense blocks (62) and 256 air blocks average 32 symbols, a limit of 19,661 cycles. The dense blocks alone take 15,872 cycles and the last 256 blocks 4,096 more at the output, at least 19,968.
+     - medium
+     - The workload holds 44.3 symbols a block with air only in the corners (77 blocks). The model's lane, output and window bounds are 22,664, 16,384 and 23,499 cycles against the limit of 27,196.
+     - bench run +test=workload (throughput ratio), the model's case check, bench run +test=sparse_dense

@@ -1,0 +1,491 @@
+Specification
+=============
+
+Budgerigar-JDEC decodes the entropy-coded segment of a JPEG scan in the extended sequential DCT mode of ITU-T T.81 (Annex F) and delivers the quantized coefficients to the IDCT block in raster MCU order. It decodes Huffman and QM arithmetic coding at 8- and 12-bit precision, with up to three components and two DC and two AC tables. The host parses the headers, loads the tables and the scan configuration over AXI4-Lite and then sends the scan's data as one AXI4-Stream packet. Restart intervals are independent of one another, because the DC predictors and the arithmetic statistics restart at every RST marker and the data is byte aligned there. Four identical lanes therefore decode four intervals at once, and a reassembly unit puts their blocks back in order. The ports, registers and the lane boundary are specified in the Interface chapter.
+
+Levels and units
+----------------
+
+The design is built in two levels. The lane is hardened once and placed four times in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Clocks
+   * - lane
+     - ``jdec_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - ``core_clk``
+   * - top
+     - ``jdec``
+     - one
+     - ``core_clk``, ``ctrl_clk``
+
+Constraints are written for two modes, ``func`` and ``shift``. The parameter ``HUFF_TABLES`` sets the number of Huffman tables resident in a lane, 2 or 4. It changes the lane's size and not its throughput. With 2, only DC table 0 and AC table 0 are resident, which serves monochrome scans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``jdec_axil_regs``
+     - top, ``ctrl_clk``
+     - AXI4-Lite slave, local registers, status samples, ``irq``
+   * - ``jdec_ctrl_bridge``
+     - top, both clocks
+     - toggle handshake that carries one register access at a time to the core domain
+   * - ``jdec_core_regs``
+     - top
+     - core-domain registers, scan state, the ``cfg_`` write bus to the lanes
+   * - ``jdec_reset_ctrl``
+     - top, both clocks
+     - reset synchronizers, port blocking and the order of the two domains' internal resets
+   * - ``jdec_marker_scanner``
+     - top
+     - finds markers four bytes a cycle and cuts the stream into interval words
+   * - ``jdec_dispatcher``
+     - top
+     - numbers the intervals, sends each to a lane, keeps the credits, counts busy cycles
+   * - ``jdec_reassembly``
+     - top
+     - gathers the drained coefficients into beats, holds 128 blocks in four banks and releases them in order on ``m_axis_``
+   * - ``jdec_lane_intake``
+     - lane
+     - writes interval words into the interval buffer, keeps 16 descriptors, returns credits
+   * - ``jdec_bit_window``
+     - lane
+     - reads the interval buffer ahead, drops the stuffed zeros and presents the next 32 bits
+   * - ``jdec_huff_decoder``
+     - lane
+     - resident decision tables, code length decision, symbol lookup, magnitude and checks
+   * - ``jdec_qm_decoder``
+     - lane
+     - QM decoder with its Qe table in logic (``jdec_qm_state_table``), context selection and statistics
+   * - ``jdec_coef_writer``
+     - lane
+     - interval and block sequencing, DC prediction, de-zigzag, block buffer writes and written masks
+   * - ``jdec_lane_drain``
+     - lane
+     - reads the written positions of finished blocks in natural order onto the drain link
+   * - ``jdec_lane_cfg``
+     - lane
+     - decodes ``cfg_`` writes, pre-decodes Huffman symbols (``jdec_huff_predecode``), arbitrates the table RAM
+
+SRAMs, clock gates and synchronizers are instantiated only through their wrappers (``jdec_sram_*``, ``jdec_clock_gate``, ``jdec_reset_sync``). Flops that need a reset have an active-low asynchronous one.
+
+Clocks
+------
+
+``core_clk`` runs at 115 MHz (8.695 ns) and clocks the lanes, the scanner, the dispatcher, the reassembly, the core register file and the core end of the bridge. ``ctrl_clk`` runs at 57.5 MHz (17.39 ns) and clocks only the AXI4-Lite register file and the control end of the bridge. Both come from one source on their own pins with rising edges aligned, and every crossing between them is synchronous. Such a path is timed at one core period, and the two clock trees are balanced at the top. No synchronizer sits on data between the domains. In ``shift`` mode both clock pins carry the 20 MHz scan clock (50 ns).
+
+Timing is closed at the slow corner (1.08 V, 125 C) with 5% on-chip variation (derates 0.95 and 1.05), and hold also at the fast corner (1.32 V, -40 C). Clock uncertainty is 0.26 ns for setup and 0.05 ns for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``s_axis_``
+     - ``core_clk``
+     - 3.9
+     - 3.9
+   * - ``m_axis_``
+     - ``core_clk``
+     - 3.1
+     - 3.1
+   * - ``s_axil_``, ``irq``
+     - ``ctrl_clk``
+     - 8.7
+     - 8.7
+   * - lane ports at ``jdec_lane``
+     - ``core_clk``
+     - 2.5 (0.3 minimum)
+     - 2.5 (0.3 minimum)
+
+Every lane port except ``core_clk``, ``core_rst_n`` and ``scan_en`` is registered inside the lane and again in the top at the lane's pins, so each side of the boundary gets 2.5 ns of the period for its own flop, buffer and channel wire. The lane's ``core_rst_n`` is the top's internal core reset and is timed like data with the same budget. The reset pins of the top are asynchronous and reach only their synchronizers, within one core period.
+
+Control bridge
+~~~~~~~~~~~~~~
+
+The register file forwards an access to a core-domain register as a request (write flag, word address and data) that it holds stable for a full control period, and flips a request toggle. The core end performs the access in the first core cycle in which the toggle differs from its acknowledge toggle, captures the read data and the error, and copies the toggle. The control end sees the two toggles equal at its next edge and returns the response. Both paths are timed at one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``BVALID`` or ``RVALID`` after the edge that accepts the address (and the data)
+   * - local register (``ID``, ``IRQ_ENABLE``, ``STATUS``)
+     - 1 control cycle
+   * - core-domain register
+     - 2 control cycles
+   * - refused (``wstrb`` not 4'b1111, or the core domain in reset)
+     - 1 control cycle, SLVERR
+
+Accesses are carried one at a time. A new write address is accepted only after the previous write's response has been taken, so core-domain writes reach the core at least four control cycles (eight core cycles) apart, and a lane sees consecutive ``cfg_`` writes at least that far apart.
+
+Data flow
+---------
+
+Marker scanner
+~~~~~~~~~~~~~~
+
+The scanner holds up to two beats, which lets ``s_axis_tready`` come straight from flops. Its byte layer and framing layer follow the two-layer receiver of "HDLC Implementation in Wireless Sensor Networks", section 3.3. The byte layer looks at the four bytes of a beat at once, drops the first byte of an ``FF FF`` fill, passes ``FF 00`` through to the lane and finds RST, EOI and unexpected markers, also when a marker straddles two beats. The framing layer ends the current interval at an RST marker, compares the marker's index with the expected one, ends the scan's data at EOI and discards everything after EOI through the ``tlast`` beat. A word packer then forms interval words of four bytes, first byte in bits 7:0, in which only the last word of an interval may be short. The stream is taken at one beat a cycle while the dispatcher takes the words.
+
+Dispatcher
+~~~~~~~~~~
+
+After ``START`` the dispatcher works out the blocks per MCU (B), the scan's blocks (N) and the blocks of a full interval (S) over three cycles, while the scanner fills. It gives every interval the number of its first block and its block count, as described in Interface, section Restart intervals. At an interval's first word it chooses the lane with the most free interval-buffer words among those that also have a free descriptor, taking the lowest index on a tie, and then streams the interval's words to that lane while its word credits last. When none are left the scanner stalls. A lost interval, and at the end of a truncated scan every interval not received, is sent as a single zero-byte word marked first, last and skip. The dispatcher's lane outputs are registered, and it counts each lane's busy cycles (see `Busy cycles`_).
+
+Reassembly
+~~~~~~~~~~
+
+Each lane drains one coefficient a cycle. The reassembly gathers the coefficients of a group of four positions (4j to 4j + 3) into a 64-bit beat in a register at that lane's drain pins, passes the beat through a spine register and queues up to four beats for each lane. Beat b of block n is written to bank b mod 4 at word 4 (n mod 128) + b/4, and a block thus occupies one slot of 16 beats spread over the four banks. The bank reader has priority over every write, the lanes take turns in round-robin order, and each lane's beats reach the banks in the order it drained them. A complete flag for each of the 128 slots is set with the bank write of the block's last beat. The reader sends the blocks in number order. Every bank word it reads is written back to zero in the next cycle, so a later block that writes fewer beats into the slot still reads zeros elsewhere. The slot is freed, and the release limit advances, only after the clear of the block's last beat.
+
+Ordering and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Block n goes to slot n mod 128. A lane may drain block n only while n < ``rel_limit`` + 128, where ``rel_limit`` counts the blocks that have left. The 128 blocks from ``rel_limit`` on map to distinct slots, so the block that is next in order always has a free slot and the lane that holds it can always make progress. Intervals of up to 32 blocks overlap fully, because four of them span at most 128 blocks. Longer intervals still decode correctly, with less parallelism.
+
+No ready signal crosses the lane boundary. Three kinds of credit bound what is in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credit
+     - Held by
+     - After reset
+     - Spent for
+     - Returned when
+   * - word
+     - dispatcher, per lane
+     - 512
+     - each interval word sent
+     - the lane has read the word from its interval buffer
+   * - descriptor
+     - dispatcher, per lane
+     - 16
+     - each interval sent
+     - the lane has finished the interval and flushed its remaining words
+   * - gather
+     - lane
+     - 4
+     - each group in which it sends a coefficient
+     - the group's beat leaves the top's queue for a bank
+
+The word and descriptor credits match the interval buffer (512 words) and the descriptor queue (16). Neither can overflow, even with intervals of three bytes arriving 1.33 a cycle. A dense group takes four cycles on the drain link, and four gather credits keep the link busy while the credit loop stays within 16 cycles.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+A block is finished when the top has taken its last coefficient into its lane-boundary register. If the block is next in order and no other bank access competes, ``m_axis_tvalid`` rises with its first beat within 6 cycles. The reassembly carries an assertion of this bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - last coefficient in the top's lane-boundary register
+   * - 1
+     - beat complete in the gather register at the lane's drain pins
+   * - 2
+     - spine register
+   * - 3
+     - bank write, slot complete flag set
+   * - 4
+     - bank read of beat 0
+   * - 5
+     - bank output captured in the register at the macro
+   * - 6
+     - output register, ``m_axis_tvalid`` high
+
+Errors and short intervals
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every interval's block count is known before its data arrives, because the host writes the scan's MCU count. The last interval of a scan may hold fewer blocks than S. A lane decodes exactly the blocks of its interval, and a short last interval raises no error. An interval that is lost, holds a bad code or ends early is completed with error blocks, and so is every interval still missing when ``tlast`` arrives without EOI. Exactly N blocks therefore leave for every started scan, and the release never waits for a block that will not come. The rules and flags are given in Interface, sections Scan data stream and Restart intervals.
+
+Lane units
+----------
+
+Intake and bit window
+~~~~~~~~~~~~~~~~~~~~~
+
+The intake writes every interval word into the interval buffer at its write pointer and keeps a descriptor for each of up to 16 intervals (first block, block count, skip, and the address and byte count of the last word once it has arrived). The coefficient writer takes the head interval when its first word is present and a block slot is free.
+
+The bit window reads the interval buffer ahead through a two-word queue, drops the ``00`` after every ``FF`` (also across words) and keeps an 80-bit window, of which the decoders see the top 32 bits. The window is valid when it holds at least 32 bits. Past the interval's last byte it pads with 1s for Huffman and 0s for arithmetic coding, and a flag records that a bit past the end was taken. The shift taken in a cycle (0 to 16 bits) is stored, in binary and as a one-hot select, and applied to the window by an AND-OR shifter at the start of the next cycle. A late shift amount thus reaches a few flops and not the whole window, and the shifter needs no decode. When an interval ends, the window reads on to its last word to return the remaining credits.
+
+Huffman decoder
+~~~~~~~~~~~~~~~
+
+Each resident table is held in registers as the largest code, a present bit and an 8-bit offset for each code length, the decision form of ITU-T T.81, F.2.2.3. A table costs 280 flops (16 present bits, 136 code bits and 128 offset bits), which makes 1,120 for ``HUFF_TABLES`` = 4 and 560 for 2. The tables sit behind a clock gate that opens only for ``HUFF_CODE`` writes.
+
+A symbol takes exactly two cycles.
+
+- Cycle A compares the top 16 window bits with every length of the current table, picks the shortest match, shifts the window by its length and sends the symbol's address to the table RAM. This is the one-cycle loop of the design, in which the stored shift, the window shifter, the comparators and the one-hot length close within one cycle.
+- Cycle B takes the 16-bit entry from the table RAM, stores its size as the next window shift, decides whether the block ends, captures the magnitude bits and chooses the next table between two candidates (AC of this component, DC of the next) prepared before the RAM answers.
+
+The halfword of the RAM word is known from cycle A, and the entry carries its size and run pre-decoded, so after the RAM output cycle B holds only a halfword select and the end-of-block test. A third stage, overlapped with the next symbol, checks the symbol, forms the signed value and hands the item to the coefficient writer. A code that matches no length, a run past coefficient 63, an AC size of 0 other than EOB and ZRL, or a category above the precision's limit stops the interval with a ``CODE`` error, and a code or magnitude that reaches past the interval's data with a ``SHORT`` error.
+
+QM decoder
+~~~~~~~~~~
+
+The QM decoder follows ITU-T T.81, Annex D, with the context selection and conditioning (L, U and Kx) of Annex F. A decision takes exactly three cycles.
+
+- Cycle 1 reads the statistics byte, whose address was sent in the previous cycle 3, and captures the RAM word at the macro.
+- Cycle 2 looks up Qe in logic, makes the decision and writes the updated byte back by byte mask.
+- Cycle 3 renormalizes A and C, takes the new bits from the window, selects the next bin and sends its read.
+
+Each write lands before the next read, so no bypass is needed. The sign of an AC coefficient uses the fixed estimate of state 0 and touches no statistics byte. At the start of every arithmetic interval the decoder clears its 160 statistics words, one a cycle, and the first DC decision then takes its bin as cleared without a read.
+
+Coefficient writer and drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient writer follows the MCU layout to find each block's component, keeps one DC predictor per component (zero at the start of every interval), converts the zigzag index to the natural position and writes the value into the block buffer. It keeps eight block slots, each with a 64-bit mask of the written positions, its block number, component and error bit. A slot is marked full two cycles after its block ends, once its last value is written. A block is open for decoding only while its slot is free and, unless it is the interval's last, the slot after it too, because a decoder may start the next block before the end of this one is known. An error block is completed with an empty mask and its error bit set.
+
+The drain takes the full slots in order and sends only the written positions of a block, lowest first, one a cycle, while the block is below the release limit + 128 and it holds a gather credit for each new group. A block that has no written position drains a single zero at position 0. A block therefore takes as many drain cycles as it has coefficients, and at least one. The drain addresses the block buffer without a register in between, to keep the credit loop short, and the data is captured at the macro.
+
+Lane configuration
+~~~~~~~~~~~~~~~~~~
+
+The lane decodes the ``cfg_`` bus into its own copies of the scan configuration. A ``HUFF_SYMBOL`` write of four symbols becomes two table RAM words of two pre-decoded entries, written in the next two cycles. The configuration writes have priority at the table RAM, then the decoder of the scan's mode.
+
+Throughput
+----------
+
+Busy cycles
+~~~~~~~~~~~
+
+A lane is busy in a cycle in which its decoder performs a step of a Huffman symbol (2 cycles a symbol, counting DC, every AC symbol, ZRL and EOB), a step of a QM decision (3 cycles a decision) or a word of the statistics clear (160 cycles an arithmetic interval). Waiting for window data, waiting for a free block slot, completing error blocks and skipped intervals are not busy. Decoding stops at an error, and the symbol or decision that shows the error is counted. A scan's summed busy cycles are therefore exactly 2 x symbols, or 3 x decisions + 160 x intervals. Each lane reports busy on ``sts_busy``, and the dispatcher counts it per lane on ``core_clk``. The host reads the counts as held by the last snapshot.
+
+Budgets
+~~~~~~~
+
+At 2 cycles a symbol, a lane decodes a block of 32 symbols in 64 cycles, and four busy lanes finish one block every 16 cycles. That is the output port's rate of 16 beats a block. Because the drain skips unwritten positions, sparse blocks do not hold a lane back on the drain. A scan must finish within 1.2 x (summed busy cycles) / 4, counted from the first accepted stream beat to the last coefficient beat (``SCAN_CYCLES``).
+
+Workload
+~~~~~~~~
+
+The workload is a Huffman-coded 12-bit 256 x 256 CT-like slice of 1,024 blocks in 64 intervals of 16 blocks. It holds 45,328 symbols (44.3 a block), with flat air only in the corners of the raster (77 blocks of two symbols). The reference model gives its bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - Basis
+   * - summed busy cycles
+     - 90,656
+     - 2 x 45,328 symbols
+   * - lane bound
+     - 22,664
+     - busy cycles / 4
+   * - output bound
+     - 16,384
+     - 16 beats a block
+   * - window bound
+     - 23,499
+     - ideal schedule with the 128-block window, eight undrained blocks a lane and the 6-cycle release
+   * - limit
+     - 27,196
+     - 1.2 x 90,656 / 4
+
+The window bound is 0.864 of the limit. The remaining 3,697 cycles, about 58 an interval, cover the latencies that the ideal schedule leaves out.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Size (um)
+     - Clock to output, slow (ns)
+   * - lane ``u_ivl_buf``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - circular interval buffer of 512 words, written on port A and read on port B
+     - 685.49 x 219.77
+     - 6.45 to 6.86
+   * - lane ``u_table_ram``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Huffman symbol entries or QM statistics
+     - 416.64 x 191.34
+     - 6.27 to 6.69
+   * - lane ``u_blk_buf``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - eight blocks, position p of slot s at word 64 s + p
+     - 402.61 x 219.77
+     - 6.25 to 6.67
+   * - top ``u_bank0`` to ``u_bank3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 128 slots of 16 beats, beat b of slot s at word 4 s + b/4 of bank b mod 4
+     - 784.48 x 191.34
+     - 6.31 to 6.73
+
+In the table RAM, symbol i of Huffman table t is at word 128 t + i/2, in bits 15:0 for even i and 31:16 for odd i. An entry holds the symbol's size in bits 3:0, its run one-hot in two halves (bits 7:4 for run bits 1:0, bits 11:8 for run bits 3:2), EOB in bit 12 and ZRL in bit 13. Bits 15:14 are zero. The QM statistics take one byte a bin (bit 7 the MPS, bits 6:0 the state index) in the first 160 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bins
+     - Bytes
+     - Words
+   * - DC table t (S0, SS, SP and SN of five contexts at 4c, X at 32, M at 48)
+     - 64 t to 64 t + 63
+     - 16 t to 16 t + 15
+   * - AC table t (SE at k - 1, S0 at 64 + k - 1, SP, SN and X1 at 128 + k - 1, X and M from 192)
+     - 128 + 256 t to 383 + 256 t
+     - 32 + 64 t to 95 + 64 t
+
+An arithmetic scan therefore overwrites all symbols of Huffman table 0 and symbols 0 to 63 of table 1, which must be written again before the next Huffman scan.
+
+Every macro's output is captured in a register at its pins with no logic in between, except in cycle B of the Huffman decoder. The clock-to-output figures above span the slew and load range of the slow-corner tables, and the table RAM reaches about 6.8 ns at a typical load with the 5% derate. Hold at the macro inputs is up to 1.38 ns at the slow corner and 0.64 ns at the fast one. The signal pins are on one long edge, on Metal2 and Metal3, and the supplies are Metal4 stripes. BIST pins are tied inactive and ``A_DLY``, ``B_DLY`` tied to 1. Memory BIST is outside the design.
+
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+The lane's clock tree feeds every macro clock pin from its first level, and the macros' clock leads the register sinks by 1.2 ns (1.0 to 1.5 ns) at the slow corner. Cycle B then has 8.695 - 0.26 - 6.8 + 1.0 = 2.6 ns after the table RAM output at the 1.0 ns bound, and about 2.1 ns once the capture register's setup and the derating of both clock paths are taken off (estimate). The lead gives the other macros' output paths the same margin, and at their inputs it covers most of the hold requirement, which leaves little hold buffering. Until the tree is built, the flow applies the lead as an ideal latency on the macro clock pins.
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain by two flops that sample the pin as data, and the internal reset is asserted and released on a clock edge. ``test_mode`` bypasses the synchronizers and the sequence below, and the internal resets then follow the pins. Before a domain's internal reset is asserted, that domain blocks its own ports and the other domain blocks its end of the bridge, so the surviving domain never samples a flop that changes asynchronously and no access is replayed or invented. The other domain's view of the block is a single register in its own clock, which suffices because the clocks are related.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``core_rst_n`` (core edges)
+     - ``ctrl_rst_n`` (control edges)
+   * - pin synchronized
+     - 2
+     - 2
+   * - own ports and own bridge end blocked
+     - 3
+     - 3
+   * - other domain blocks its bridge end
+     - first control edge after 3 (core edge 4 or 5)
+     - first core edge after 3
+   * - internal reset asserted
+     - 6
+     - 4
+   * - after the pin rises, internal reset and ports released together
+     - 6
+     - 4
+
+Edges are counted from the first one that samples the pin in its new state. A blocked core domain holds ``s_axis_tready`` and ``m_axis_tvalid`` low. A blocked control domain holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The scan is abandoned and the stream port and the coefficient port close. An access in flight either completes before the block or ends in SLVERR, and whatever it wrote is cleared with the core's registers. Every access to a core-domain register during the reset ends in SLVERR without reaching the core, with read data 0. ``STATUS.CORE_RESET`` reads 1. The core's internal reset also resets the lanes. The configuration returns to its reset values and the Huffman decision tables become invalid. After the release the reassembly writes zero to every bank word (512 cycles, all four banks at once), and ``STATUS.READY`` rises only after that. The host must then write the configuration and tables again and restart the stream.
+
+Control reset alone
+~~~~~~~~~~~~~~~~~~~
+
+A running scan continues and finishes. The AXI4-Lite channels are reset and ``IRQ_ENABLE`` returns to 0, which holds ``irq`` low until it is written again. An access whose request was sent before the block is performed by the core exactly once, and its response is lost with the reset. ``DONE`` and ``ERROR`` are held as levels in the core domain until the host clears them, so a scan that ends during the control reset is reported when the register file samples them again after the release.
+
+Both resets
+~~~~~~~~~~~
+
+Each domain follows its own sequence. Neither end of the bridge can act, because each is blocked by its own reset and by the view of the other's, and both domains leave reset in the state of a power-up.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each pin must stay low for at least two cycles of its own clock, which is 17.4 ns for ``core_rst_n`` and 34.8 ns for ``ctrl_rst_n``. The synchronizer samples the pin as data, and two rising edges within the low time guarantee that at least one of them samples it cleanly. The internal reset then lasts at least one cycle, which clears every flop that has a reset, and the rest of the sequence runs from flops whose timing does not depend on the pin. A core reset seen for one cycle keeps the core blocked for four core cycles, and a control reset seen for one cycle keeps the control side blocked for three control cycles, so the other domain always samples the block and clears its end of the bridge before the internal reset. The same holds from a random start state, because the synchronizers and sequence flops are flushed by the pin itself. The bank clear after a core reset is not part of the minimum length, because ``READY`` covers it.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - ``jdec_axil_regs``
+     - 2,000
+   * - ``jdec_ctrl_bridge``
+     - 500
+   * - ``jdec_marker_scanner``
+     - 1,500
+   * - ``jdec_dispatcher``
+     - 2,500
+   * - ``jdec_reassembly``
+     - 5,000
+   * - wrappers, reset control, core registers and pipeline registers in the top
+     - 1,500
+   * - ``jdec_lane_intake``
+     - 1,000
+   * - ``jdec_bit_window``
+     - 1,500
+   * - ``jdec_huff_decoder``
+     - 7,000
+   * - ``jdec_qm_decoder``
+     - 3,500
+   * - ``jdec_coef_writer``
+     - 2,500
+   * - ``jdec_lane_drain``
+     - 800
+   * - ``jdec_lane_cfg``
+     - 700
+
+The estimate is about 17,000 cells a lane and 13,000 in the top's own logic, 81,000 in all. The first synthesis of an early draft of the lane, with ``HUFF_TABLES`` = 4, came to 19,411 cells and 3,672 registers. ``HUFF_TABLES`` is set to the value that brings the lane nearest 17,000 cells, and the final counts are recorded below.
+
+.. list-table:: Synthesis figures (from the synthesis run named in runs/)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+   * - ``jdec_lane`` with the chosen ``HUFF_TABLES``
+     - figures from the synthesis run named in runs/
+     - figures from the synthesis run named in runs/
+   * - ``jdec``, own logic
+     - figures from the synthesis run named in runs/
+     - figures from the synthesis run named in runs/
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane's cells with scan flops were estimated at about 372,000 um2 (3,520 scan flops at 63.5 um2 and 13,480 other cells at 11 um2). With the 318,852 um2 of its three macros at 56% utilization, the lane needs about 1.23 mm2. The outline is 1,520 x 812 um, which becomes 1,520.5 x 812.7 um on whole rows and sites (209 rows of 3,120 sites inside an 11.34 um margin). The floorplan check accepts a utilization of the core from 0.50 to 0.62, and the first synthesis sets the real figure. Resizing about 3,700 scan flops for the kit update adds 0.48 um each on a 3.78 um row, about 6,700 um2 or 0.5% of the outline, which fits in the 44% left free.
+
+``u_ivl_buf`` and ``u_table_ram`` sit side by side along the north edge, 60 um apart, with their pin edges facing south. ``u_blk_buf`` sits at the east end of the south edge, mirrored (MX) so that its pins face north. Every macro keeps a 20 um channel clear of cells along its pin edge and a 5 um halo elsewhere. All pins are on the south edge, on Metal4, which faces the top's spine. The interval pins are at the west end, followed by the configuration, clock, reset, scan, status and release pins, and the drain pins are at the east end beside ``u_blk_buf``. Data thus flows from west to east, as it does at the top. Signals use Metal1 to Metal5.
+
+Top
+~~~
+
+The die is set by the lanes. Lanes 0 and 1 form the north row (R0) and lanes 2 and 3 the south row (MX), so every lane's pin edge faces the spine between the rows. The only gap between lanes is a 25 um channel within each row. The core is 2 x 1,520.5 + 25 = 3,066 um wide and 2 x 812.7 + 650 = 2,275 um tall with a 650 um spine, and a 22.68 um margin for the supply ring makes the die about 3,111 x 2,321 um (1.34, close to 4:3).
+
+The spine runs west to east. Stream, register slave, interrupt, clock, reset and scan pins are on the west edge at the spine's height, on Metal3, next to the register file, the scanner and the dispatcher. The four banks form a 2 x 2 group at the east end, 1,589 um wide with a 20 um gap, the upper pair R0 and the lower pair MX. Their pin edges face each other across a 47 um central channel that holds the bank registers and the arbiter. Link channels of 110 um above and below the group carry the lanes' links, the gather registers at each lane's drain pins and the spine registers. Each bank keeps a 15 um channel along its pin edge. The ``m_axis_`` pins are on the east edge at the spine's height. Top signals use Metal1 to TopMetal1. The top's timing rests on the placed lane's abstract, and its figures are estimates until the lane is routed.
+
+Power
+-----
+
+The lane has Metal1 rails under every row and TopMetal1 straps that reach them, and its supply pins are the TopMetal1 straps. Over each macro, Metal5 straps cross the macro's Metal4 supply stripes and join the TopMetal1 straps. Metal5 is otherwise left to signals.
+
+The top has a TopMetal1 and TopMetal2 ring, whose TopMetal2 shapes are its supply pins, TopMetal2 straps across the whole die and TopMetal1 straps in the spine down to the Metal1 rails. The TopMetal2 straps cross each lane's TopMetal1 straps and connect to them. The banks get their own Metal5 straps across their Metal4 stripes, joined to TopMetal1 and TopMetal2 above.
+
+The static IR drop limit of 3% a rail is shared between the levels, because their drops add. The lane may drop 1.5% from its TopMetal1 pins to its cells, and the top 1.5% from its ring pins to the lanes' pins and its own cells.
+
+Scan
+----
+
+Scan flops replace all plain flops after the floorplan, and the chains are stitched by placement. A lane has eight chains of equal length within one flop, about 460 flops each at the first synthesis's 3,672 registers. At the top, chains 0 to 7 run through a segment of the top's own ``core_clk`` flops and then through chain i of lanes 0, 1, 2 and 3 in that order. Chain 8 holds the ``ctrl_clk`` flops, and no chain mixes clocks. The reset controller's synchronizer and sequence flops stay plain and belong to no chain, which keeps every chain off a synchronizer's first stage. Clock gates take ``scan_en`` as their test enable, and ``test_mode`` bypasses the reset synchronizers. ``scan_out`` is driven low in the RTL until the chains are stitched.
+
+Kit update and ECO
+------------------
+
+A script makes the updated kit at build time. It marks do-not-use every delay cell, the drive-1 flops ``dfrbp_1``, ``dfrbpq_1``, ``sdfrbp_1`` and ``sdfrbpq_1``, and the gates ``and4_1``, ``or4_1`` and ``nor4_1``, which all come in drive 2. It also adds 10% to the capacitance of Metal1 to Metal5 in the extraction rules and in the layer RC.
+
+The update is taken as an ECO on each signed-off database. It keeps the design's names and limits and runs under configurations of its own. Every banned instance is resized to its drive-2 twin, which is 0.48 to 2.88 um wider, and delay cells are replaced by buffers. The placement is legalized with the outline, the pins and the macros fixed, and the clock leaves, setup and hold are repaired under the new RC. What moved is rerouted. The lane's outline, pins and macro placements stay exactly as frozen, and no banned instance remains at either level. Hold buffers stay below 10% of the cell area. The frozen and the ECO databases are both rebuilt from the committed scripts.
