@@ -7,5 +7,6 @@ rtl/top/jdec_ctrl_bridge.sv
 rtl/top/jdec_core_regs.sv
 rtl/top/jdec_marker_scanner.sv
 rtl/top/jdec_dispatcher.sv
+rtl/top/jdec_lane_port.sv
 rtl/top/jdec_reassembly.sv
 rtl/top/jdec.sv

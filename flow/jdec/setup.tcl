@@ -1,19 +1,27 @@
 set sram_macros {
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
-set lane_views build/jdec_lane/abstract
+set lane_views [file dirname $results]/jdec_lane/abstract
 set block_lefs [list $lane_views/jdec_lane.lef]
 set block_libs [list slow $lane_views/jdec_lane_slow.lib fast $lane_views/jdec_lane_fast.lib]
 
-set netlist build/jdec/synth/jdec.v
+set netlist $results/synth/jdec.v
 set func_sdc constraints/jdec.func.sdc
 
 # outline
-# The die is set by the lanes: two rows of two with a 25 um channel between the lanes of a row, a 650 um
+# The die is set by the lanes: two rows of two with a 25 um channel between the lanes of a row, a 680 um
 # spine between the rows, and a margin for the supply ring. That gives close to 4:3.
 set lane_channel 25.0
-set spine_height 650.0
+set spine_height 680.0
 set core_margin 22.68
+
+proc block_outline {} {
+    set lane [[ord::get_db] findMaster jdec_lane]
+    set lane_width [microns [$lane getWidth]]
+    set lane_height [microns [$lane getHeight]]
+    set ::die_width [expr {2 * $lane_width + $::lane_channel + 2 * $::core_margin}]
+    set ::die_height [expr {2 * $lane_height + $::spine_height + 2 * $::core_margin}]
+}
 
 set top_signal_layer TopMetal1
 set placement_density 0.55

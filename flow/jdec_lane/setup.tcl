@@ -6,14 +6,14 @@ set sram_macros {
 set block_lefs {}
 set block_libs {}
 
-set netlist build/jdec_lane/synth/jdec_lane.v
+set netlist $results/synth/jdec_lane.v
 set func_sdc constraints/jdec_lane.func.sdc
 
 # outline
-# 1,520 x 812 um holds the three memories (318,852 um2) and about 372,000 um2 of cells with scan flops
-# at 56% of the core.
-set die_width 1520.16
-set die_height 812.28
+# The first synthesis with scan flops gave 388,200 um2 of cells beside the three memories' 318,852 um2,
+# so 56% of the core needs 1.26 mm2: 1,547 x 817 um inside an 11.34 um margin.
+set die_width 1570.08
+set die_height 839.7
 set core_margin 11.34
 
 set top_signal_layer Metal5

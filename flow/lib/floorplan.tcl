@@ -7,10 +7,13 @@ read_sdc $func_sdc
 load_parasitic_model
 
 # outline on whole rows and sites
+if {[info procs block_outline] ne ""} {
+    block_outline
+}
 set site_width 0.48
 set row_height 3.78
-set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
-set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(ceil(($die_height - 2 * $core_margin) / $row_height - 1e-6))}]
+set sites [expr {int(ceil(($die_width - 2 * $core_margin) / $site_width - 1e-6))}]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site CoreSite
 set die_width [microns [[[ord::get_db_block] getDieArea] xMax]]
 set die_height [microns [[[ord::get_db_block] getDieArea] yMax]]
