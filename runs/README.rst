@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow from the commit named. Timing is at the slow corner with 5% derates and the specification's uncertainty; before the clock tree it rests on ideal clocks and estimated wires. Records of the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - ``lane-p1``
+     - 9a632e9
+     - jdec_lane
+     - placement
+     - +1.11
+     - 0
+     - not run
+     - not run
+     - not run
+     - 724,533
+     - lane_placement.rst
+   * - ``lane-p2``
+     - 33cf50c
+     - jdec_lane
+     - placement
+     - +1.07
+     - 0
+     - not run
+     - not run
+     - not run
+     - 724,004
+     - lane_placement.rst
