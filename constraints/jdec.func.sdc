@@ -14,8 +14,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # functional mode: scan and reset bypass held off
-# scan_en drives the scan muxes and the clock gates' test pins, and test_mode the reset synchronizers' bypass.
+# scan_en low keeps the scan muxes and the clock gates' test pins out of the functional paths.
 set_case_analysis 0 [get_ports scan_en]
+# test_mode low routes both resets through their synchronizers.
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads

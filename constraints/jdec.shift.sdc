@@ -12,9 +12,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # shift mode
-# test_mode bypasses the reset synchronizers, so the reset pins reach the flops directly and are timed as
-# tester inputs.
+# scan_en high selects the scan path of every flop and opens the clock gates' test pins.
 set_case_analysis 1 [get_ports scan_en]
+# test_mode high bypasses the reset synchronizers, so the reset pins reach the flops directly and are timed
+# as tester inputs.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

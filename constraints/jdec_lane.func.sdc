@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads at the lane edge
 set lane_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $lane_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -11,11 +11,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # shift mode
+# scan_en high selects the scan path of every flop and opens the clock gates' test pins.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads at the lane edge
 set lane_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $lane_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -29,3 +29,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place"
+
+# lane edge budgets: every port is registered here and at the top
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.3, 2.5]
+output_ns = [0.3, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
