@@ -106,3 +106,6 @@ ci-equiv: $(BUILD)/jdec_lane/2_1_global.odb
 
 ci-early: $(BUILD)/jdec_lane/2_1_global.odb
 	signoff run signoff/jdec_lane.toml --early $(BUILD)/jdec_lane/2_1_global.def -j $(THREADS) --out $(CI)/jdec_lane.early
+
+# clock tree, routing and hand-off views
+-include flow/backend.mk
