@@ -400,7 +400,7 @@ Each domain follows its own sequence. Neither end of the bridge can act, because
 Minimum length
 ~~~~~~~~~~~~~~
 
-Each pin must stay low for at least two cycles of its own clock, which is 17.4 ns for ``core_rst_n`` and 34.8 ns for ``ctrl_rst_n``. The synchronizer samples the pin as data, and two rising edges within the low time guarantee that at least one of them samples it cleanly. The internal reset then lasts at least one cycle, which clears every flop that has a reset, and the rest of the sequence runs from flops whose timing does not depend on the pin. A core reset seen for one cycle keeps the core blocked for four core cycles, and a control reset seen for one cycle keeps the control side blocked for three control cycles, so the other domain always samples the block and clears its end of the bridge before the internal reset. The same holds from a random start state, because the synchronizers and sequence flops are flushed by the pin itself. The bank clear after a core reset is not part of the minimum length, because ``READY`` covers it.
+Each pin must stay low for at least 6 ``core_clk`` cycles (52.2 ns) for ``core_rst_n`` and 4 ``ctrl_clk`` cycles (69.6 ns) for ``ctrl_rst_n``. The synchronizer's first stage may resolve one edge late, so a domain's internal reset is asserted after edge DELAY + 2 or DELAY + 3 following the pin's fall (DELAY is 4 for the core and 2 for the control domain). A master that leaves reset together with the pin completes its first handshake no earlier than its second edge after the release, so the pin must stay low through edge DELAY + 2, which is DELAY + 2 cycles. With a shorter pulse the ports are still open when the pin rises, an access taken in the first cycle after it is then cut off by the block and the internal reset that follow, and its response is lost. The bridge needs no particular length, because once the pin is sampled the internal reset lasts as long as the pin was seen low. The same holds from a random start state, because the synchronizers and sequence flops are flushed by the pin itself. The bank clear after a core reset is not part of the minimum length, because ``READY`` covers it.
 
 Sizes
 -----
