@@ -1,0 +1,59 @@
+# scan-shift and four-state reset checks in the simulator
+
+CHECKS ?= $(BUILD)/checks
+SCAN_SEED ?= 1
+SCAN_LANE_NETLIST ?= $(BUILD)/jdec_lane/2_place.v
+SCAN_TOP_NETLIST ?= $(BUILD)/jdec/2_place.v
+SCAN_TOP_LANE_NETLIST ?= $(BUILD)/jdec_lane/$(LANE_VIEW_STAGE).v
+XPROP_LANE_NETLIST ?= $(SCAN_LANE_NETLIST)
+
+# kit models, the memories in their functional view
+SRAM_MODEL = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_$(1)_c2_bm_bist.v
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+LANE_MODELS = +define+FUNCTIONAL $(CELL_MODELS) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(call SRAM_MODEL,2P_512x32) $(call SRAM_MODEL,1P_512x32) $(call SRAM_MODEL,2P_512x16)
+TOP_MODELS = $(LANE_MODELS) $(call SRAM_MODEL,1P_512x64)
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: scan-check-lane scan-check-top xprop-check-lane xprop-check-top
+
+# $(call scan_check,name,testbench,netlist,models,block netlists)
+define scan_check
+	@test -f $(3) || (echo "scan check: $(3) is missing"; exit 1)
+	mkdir -p $(CHECKS)/$(1)
+	python3 tests/scan/scan_chains.py $(3) --top $(1) $(addprefix --block ,$(5)) \
+		--args $(CHECKS)/$(1)/chains.args > $(CHECKS)/$(1)/chains.log \
+		|| (cat $(CHECKS)/$(1)/chains.log; exit 1)
+	cat $(CHECKS)/$(1)/chains.log
+	$(SIM) sim -nospecify $(4) $(5) $(3) tests/scan/scan_shift.sv tests/scan/$(2).sv -f $(CHECKS)/$(1)/chains.args \
+		--top $(2) +seed=$(SCAN_SEED) --threads $(THREADS) \
+		> $(CHECKS)/$(1)/scan.log 2>&1 || (grep -v "^ *Time:" $(CHECKS)/$(1)/scan.log | tail -30; exit 1)
+	grep -E "^(chain|SCAN)" $(CHECKS)/$(1)/scan.log
+	grep -q "^SCAN PASS" $(CHECKS)/$(1)/scan.log
+endef
+
+# $(call xprop_check,run name,testbench,sources)
+define xprop_check
+	mkdir -p $(CHECKS)/xprop
+	$(SIM) sim -nospecify $(3) tests/xprop/$(2).sv --top $(2) --threads $(THREADS) \
+		> $(CHECKS)/xprop/$(1).log 2>&1 || (grep -v "^ *Time:" $(CHECKS)/xprop/$(1).log | sort | uniq -c | sort -rn | head -30; exit 1)
+	grep -E "XPROP|unknown" $(CHECKS)/xprop/$(1).log | sed "s/^/$(1): /"
+	grep -q "^XPROP PASS" $(CHECKS)/xprop/$(1).log
+endef
+
+scan-check-lane:
+	$(call scan_check,jdec_lane,jdec_lane_scan_tb,$(SCAN_LANE_NETLIST),$(LANE_MODELS),)
+
+scan-check-top:
+	@test -f $(SCAN_TOP_LANE_NETLIST) || (echo "scan check: $(SCAN_TOP_LANE_NETLIST) is missing"; exit 1)
+	$(call scan_check,jdec,jdec_scan_tb,$(SCAN_TOP_NETLIST),$(TOP_MODELS),$(SCAN_TOP_LANE_NETLIST))
+
+xprop-check-lane:
+	$(call xprop_check,jdec_lane_rtl,jdec_lane_xprop_tb,$(LANE_MODELS) $(LANE_SOURCES))
+	@test -f $(XPROP_LANE_NETLIST) || (echo "four-state check: $(XPROP_LANE_NETLIST) is missing"; exit 1)
+	$(call xprop_check,jdec_lane_netlist,jdec_lane_xprop_tb,$(LANE_MODELS) $(XPROP_LANE_NETLIST))
+
+xprop-check-top:
+	$(call xprop_check,jdec_rtl,jdec_xprop_tb,$(TOP_MODELS) $(TOP_RTL))
