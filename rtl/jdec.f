@@ -8,5 +8,8 @@ rtl/top/jdec_core_regs.sv
 rtl/top/jdec_marker_scanner.sv
 rtl/top/jdec_dispatcher.sv
 rtl/top/jdec_lane_port.sv
+rtl/top/jdec_drain_gather.sv
+rtl/top/jdec_word_queue.sv
+rtl/top/jdec_beat_buffer.sv
 rtl/top/jdec_reassembly.sv
 rtl/top/jdec.sv

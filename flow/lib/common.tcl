@@ -130,3 +130,11 @@ proc place_pin_column {names edge y pitch layer} {
 proc snap_down {value} {
     expr {floor($value / 0.48 + 1e-6) * 0.48}
 }
+
+# instances of a master, in name order
+proc instances_of {master} {
+    set found [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}
+    }]
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}

@@ -269,10 +269,6 @@ module jdec_dispatcher (
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        // a lane that returns more credits than it was given has lost track
-        // of its buffer, and nothing downstream would notice
-        assert (word_credits[k] <= 10'd512);
-        assert (desc_credits[k] <= 5'd16);
         if (send & send_lane[k] & ~ivl_word_credit[k]) begin
           word_credits[k] <= word_credits[k] - 10'd1;
         end else if (~(send & send_lane[k]) & ivl_word_credit[k]) begin
@@ -324,5 +320,12 @@ module jdec_dispatcher (
   assign lane_busy_count1 = busy_count[1];
   assign lane_busy_count2 = busy_count[2];
   assign lane_busy_count3 = busy_count[3];
+
+  // a lane that returns more credits than it was given has lost track of its
+  // buffer, and nothing downstream would notice
+  for (genvar k = 0; k < 4; k++) begin : g_credit_check
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) word_credits[k] <= 10'd512);
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) desc_credits[k] <= 5'd16);
+  end
 
 endmodule

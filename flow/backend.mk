@@ -1,0 +1,48 @@
+# clock tree
+$(BUILD)/jdec_lane/cts.stamp: $(BUILD)/jdec_lane/2_place.odb flow/lib/cts.tcl flow/lib/report.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec_lane/3_cts.odb: $(BUILD)/jdec_lane/cts.stamp
+	$(call layout,jdec_lane,cts)
+
+# global and detailed routing, fill
+$(BUILD)/jdec_lane/route.stamp: $(BUILD)/jdec_lane/3_cts.odb flow/lib/route.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec_lane/5_2_route.odb: $(BUILD)/jdec_lane/route.stamp
+	$(call layout,jdec_lane,route)
+
+# final database and extracted timing
+$(BUILD)/jdec_lane/final.stamp: $(BUILD)/jdec_lane/5_2_route.odb flow/lib/finish.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec_lane/6_final.odb: $(BUILD)/jdec_lane/final.stamp
+	$(call layout,jdec_lane,finish)
+$(BUILD)/jdec_lane/6_final.def: $(BUILD)/jdec_lane/6_final.odb
+
+# GDS: the routed DEF merged with the kit's cell and memory layouts
+LANE_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+LANE_MEMORY_LEFS := $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef)
+LANE_MEMORY_GDS := $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
+
+# The LEF paths in the technology file count from the DEF's folder, else the GDS loses its vias.
+$(BUILD)/jdec_lane/klayout.lyt: $(PLATFORM)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--reference-dir $(BUILD)/jdec_lane --map-files $(PLATFORM)/sg13g2.map \
+		--lef-files $(TECH_LEF) $(CELL_LEF) $(LANE_MEMORY_LEFS)
+
+$(BUILD)/jdec_lane/6_final.gds: $(BUILD)/jdec_lane/6_final.def $(BUILD)/jdec_lane/klayout.lyt
+	klayout -zz -rd design_name=jdec_lane -rd in_def=$< -rd out_file=$@ \
+		-rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(LANE_MEMORY_GDS)" -rd seal_file= \
+		-rd tech_file=$(BUILD)/jdec_lane/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/jdec_lane/gds.log 2>&1 || (tail -20 $(BUILD)/jdec_lane/gds.log; exit 1)
+	! grep ERROR $(BUILD)/jdec_lane/gds.log
+
+# picture
+$(BUILD)/jdec_lane/6_final.png: $(BUILD)/jdec_lane/6_final.def flow/lib/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="" PICTURE_PNG=$@ PICTURE_RESOLUTION=2.4 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/jdec_lane/picture.log 2>&1
+
+lane-cts: $(BUILD)/jdec_lane/3_cts.odb
+lane-route: $(BUILD)/jdec_lane/5_2_route.odb
+lane-final: $(BUILD)/jdec_lane/6_final.gds $(BUILD)/jdec_lane/6_final.png $(LANE_VIEWS)/jdec_lane_slow.lib
+lane-signoff: $(BUILD)/jdec_lane/6_final.gds
+	signoff run signoff/jdec_lane.toml -j $(THREADS)
+.PHONY: lane-cts lane-route lane-final lane-signoff

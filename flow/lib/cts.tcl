@@ -1,0 +1,61 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+
+read_db $results/2_place.odb
+read_sdc $func_sdc
+load_parasitic_model
+routing_layers
+if {[file exists flow/$block/clock.tcl]} {
+    source flow/$block/clock.tcl
+}
+
+# port buffers
+# Inputs held by case analysis (scan_en) are passed over by buffer_ports and get their buffer by hand.
+buffer_ports -inputs -outputs
+foreach port [get_ports [all_inputs -no_clocks]] {
+    set net [get_nets -of_objects $port]
+    if {[llength [get_pins -of_objects $net]] > 1} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name port_buffer -net_name port_buffer
+    }
+}
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most.
+if {[info procs clock_tree_prepare] ne ""} {
+    clock_tree_prepare
+}
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8
+if {[info procs clock_tree_finish] ne ""} {
+    clock_tree_finish
+}
+detailed_placement
+report_cts
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners 3_cts_tree
+if {[info exists memory_lead]} {
+    report_memory_lead 3_cts_tree slow $memory_lead
+}
+
+# repair
+# Hold is padded to 0.1 ns because the memories' hold figures leave little to spare at the fast corner.
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage 3_cts
+report_corners 3_cts
+if {[info exists memory_lead]} {
+    report_memory_lead 3_cts slow $memory_lead
+    report_memory_lead 3_cts fast
+}
+save_stage 3_cts

@@ -1,0 +1,28 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+
+read_db $results/5_2_route.odb
+load_parasitic_model
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+if {[file exists flow/$block/clock.tcl]} {
+    source flow/$block/clock.tcl
+}
+
+check_placement
+save_stage 6_final
+
+# extracted timing
+# The database and the DEF are written first, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+report_stage 6_final
+report_corners 6_final
+report_clock_skew
+report_clock_latency
+if {[info exists memory_lead]} {
+    report_memory_lead 6_final slow $memory_lead
+    report_memory_lead 6_final fast
+}

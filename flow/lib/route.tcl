@@ -1,0 +1,108 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+
+read_db $results/3_cts.odb
+load_parasitic_model
+routing_layers
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+if {[file exists flow/$block/clock.tcl]} {
+    source flow/$block/clock.tcl
+}
+
+# padding
+# The router left Metal1 spacing markers between the A2 and Y pins of sg13g2_a21oi_2 in crowded rows, which
+# further calls did not clear, so these cells keep a free site on either side.
+set_placement_padding -masters sg13g2_a21oi_2 -left 1 -right 1
+
+# port diodes
+# The parent's wires end at these pins and the block's abstract carries no antenna figures, so every input
+# gets a diode of its own beside the pin.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set index 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $diode port_diode_$index]
+    [$inst findITerm A] connect [$bterm getNet]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    $inst setLocation [$pin xMin] [$pin yMax]
+    $inst setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+global_connect
+check_placement
+
+# global route
+# Metal2 and Metal3 carry most pin access, so they keep more room in hand, which shortens detailed routing.
+# global_route stops with an error on any overflow.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+global_route -congestion_report_file $results/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corners 5_1_grt_routed
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+report_corners 5_1_grt
+if {[info exists memory_lead]} {
+    report_memory_lead 5_1_grt slow $memory_lead
+}
+save_stage 5_1_grt
+
+# detailed route
+# the router's violations, counted in its own report
+proc route_in_detail {report} {
+    file delete -force $report
+    detailed_route -output_drc $report -verbose 1
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# A further call of the router goes on from the standing wires, and a repair of antennas on detailed
+# routes needs one too, so both repeat until the route is clean, for three rounds at most.
+set violations [route_in_detail $results/5_2_route_drc.rpt]
+set round 0
+while {1} {
+    set antennas [check_antennas -report_file $results/5_2_route_antennas.rpt]
+    puts "stage 5_2_route: round $round, $violations router violations, $antennas antenna violations"
+    if {($antennas == 0 && $violations == 0) || $round == 3} {
+        break
+    }
+    if {$antennas > 0} {
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        check_placement
+    }
+    set violations [route_in_detail $results/5_2_route_drc.rpt]
+    incr round
+}
+if {$antennas > 0 || $violations > 0} {
+    error "route not clean: $violations router violations, $antennas antenna violations"
+}
+
+# fill
+# Plain fill cells only, because decap cells break the kit's M1.b rule.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+report_wire_length -summary
+save_stage 5_2_route
