@@ -45,8 +45,6 @@ module jdec (
   output logic [8:0]  scan_out
 );
 
-  localparam int LANES = 4;
-
   logic        core_rst_int_n;
   logic        port_block;
   logic        core_sees_ctrl_rst;
@@ -319,123 +317,467 @@ module jdec (
   );
 
   // lanes and their boundary registers
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic        lane_ivl_valid;
-    logic [31:0] lane_ivl_data;
-    logic [2:0]  lane_ivl_bytes;
-    logic        lane_ivl_first;
-    logic        lane_ivl_last;
-    logic        lane_ivl_skip;
-    logic [19:0] lane_ivl_block;
-    logic [19:0] lane_ivl_count;
-    logic        lane_ivl_word_credit;
-    logic        lane_ivl_desc_credit;
-    logic        lane_cfg_we;
-    logic [9:0]  lane_cfg_addr;
-    logic [31:0] lane_cfg_wdata;
-    logic        lane_drn_valid;
-    logic [15:0] lane_drn_data;
-    logic [5:0]  lane_drn_pos;
-    logic [6:0]  lane_drn_block;
-    logic [1:0]  lane_drn_comp;
-    logic        lane_drn_error;
-    logic        lane_drn_last;
-    logic        lane_drn_credit;
-    logic [19:0] lane_rel_limit;
-    logic        lane_sts_busy;
-    logic        lane_sts_err_code;
-    logic        lane_sts_err_short;
+  // The boundary registers of each lane sit at its pins, so both ends of every lane port are registered.
+  logic        lane0_ivl_valid;
+  logic [31:0] lane0_ivl_data;
+  logic [2:0]  lane0_ivl_bytes;
+  logic        lane0_ivl_first;
+  logic        lane0_ivl_last;
+  logic        lane0_ivl_skip;
+  logic [19:0] lane0_ivl_block;
+  logic [19:0] lane0_ivl_count;
+  logic        lane0_ivl_word_credit;
+  logic        lane0_ivl_desc_credit;
+  logic        lane0_cfg_we;
+  logic [9:0]  lane0_cfg_addr;
+  logic [31:0] lane0_cfg_wdata;
+  logic        lane0_drn_valid;
+  logic [15:0] lane0_drn_data;
+  logic [5:0]  lane0_drn_pos;
+  logic [6:0]  lane0_drn_block;
+  logic [1:0]  lane0_drn_comp;
+  logic        lane0_drn_error;
+  logic        lane0_drn_last;
+  logic        lane0_drn_credit;
+  logic [19:0] lane0_rel_limit;
+  logic        lane0_sts_busy;
+  logic        lane0_sts_err_code;
+  logic        lane0_sts_err_short;
 
-    jdec_lane_port u_port (
-      .core_clk             (core_clk),
-      .core_rst_n           (core_rst_int_n),
-      .ivl_valid            (ivl_valid[lane]),
-      .ivl_data             (ivl_data),
-      .ivl_bytes            (ivl_bytes),
-      .ivl_first            (ivl_first),
-      .ivl_last             (ivl_last),
-      .ivl_skip             (ivl_skip),
-      .ivl_block            (ivl_block),
-      .ivl_count            (ivl_count),
-      .ivl_word_credit      (ivl_word_credit[lane]),
-      .ivl_desc_credit      (ivl_desc_credit[lane]),
-      .cfg_we               (cfg_we),
-      .cfg_addr             (cfg_addr),
-      .cfg_wdata            (cfg_wdata),
-      .drn_valid            (drn_valid[lane]),
-      .drn_data             (drn_data[lane]),
-      .drn_pos              (drn_pos[lane]),
-      .drn_block            (drn_block[lane]),
-      .drn_comp             (drn_comp[lane]),
-      .drn_error            (drn_error[lane]),
-      .drn_last             (drn_last[lane]),
-      .drn_credit           (drn_credit[lane]),
-      .rel_limit            (rel_limit),
-      .sts_busy             (sts_busy[lane]),
-      .sts_err_code         (sts_err_code[lane]),
-      .sts_err_short        (sts_err_short[lane]),
-      .lane_ivl_valid       (lane_ivl_valid),
-      .lane_ivl_data        (lane_ivl_data),
-      .lane_ivl_bytes       (lane_ivl_bytes),
-      .lane_ivl_first       (lane_ivl_first),
-      .lane_ivl_last        (lane_ivl_last),
-      .lane_ivl_skip        (lane_ivl_skip),
-      .lane_ivl_block       (lane_ivl_block),
-      .lane_ivl_count       (lane_ivl_count),
-      .lane_ivl_word_credit (lane_ivl_word_credit),
-      .lane_ivl_desc_credit (lane_ivl_desc_credit),
-      .lane_cfg_we          (lane_cfg_we),
-      .lane_cfg_addr        (lane_cfg_addr),
-      .lane_cfg_wdata       (lane_cfg_wdata),
-      .lane_drn_valid       (lane_drn_valid),
-      .lane_drn_data        (lane_drn_data),
-      .lane_drn_pos         (lane_drn_pos),
-      .lane_drn_block       (lane_drn_block),
-      .lane_drn_comp        (lane_drn_comp),
-      .lane_drn_error       (lane_drn_error),
-      .lane_drn_last        (lane_drn_last),
-      .lane_drn_credit      (lane_drn_credit),
-      .lane_rel_limit       (lane_rel_limit),
-      .lane_sts_busy        (lane_sts_busy),
-      .lane_sts_err_code    (lane_sts_err_code),
-      .lane_sts_err_short   (lane_sts_err_short)
-    );
+  logic        lane1_ivl_valid;
+  logic [31:0] lane1_ivl_data;
+  logic [2:0]  lane1_ivl_bytes;
+  logic        lane1_ivl_first;
+  logic        lane1_ivl_last;
+  logic        lane1_ivl_skip;
+  logic [19:0] lane1_ivl_block;
+  logic [19:0] lane1_ivl_count;
+  logic        lane1_ivl_word_credit;
+  logic        lane1_ivl_desc_credit;
+  logic        lane1_cfg_we;
+  logic [9:0]  lane1_cfg_addr;
+  logic [31:0] lane1_cfg_wdata;
+  logic        lane1_drn_valid;
+  logic [15:0] lane1_drn_data;
+  logic [5:0]  lane1_drn_pos;
+  logic [6:0]  lane1_drn_block;
+  logic [1:0]  lane1_drn_comp;
+  logic        lane1_drn_error;
+  logic        lane1_drn_last;
+  logic        lane1_drn_credit;
+  logic [19:0] lane1_rel_limit;
+  logic        lane1_sts_busy;
+  logic        lane1_sts_err_code;
+  logic        lane1_sts_err_short;
 
-    // the lanes' scan ports are joined into the chains in the layout
-    jdec_lane u_lane (
-      .core_clk        (core_clk),
-      .core_rst_n      (core_rst_int_n),
-      .scan_en         (scan_en),
-      .scan_in         (8'd0),
-      .scan_out        (),
-      .ivl_valid       (lane_ivl_valid),
-      .ivl_data        (lane_ivl_data),
-      .ivl_bytes       (lane_ivl_bytes),
-      .ivl_first       (lane_ivl_first),
-      .ivl_last        (lane_ivl_last),
-      .ivl_skip        (lane_ivl_skip),
-      .ivl_block       (lane_ivl_block),
-      .ivl_count       (lane_ivl_count),
-      .ivl_word_credit (lane_ivl_word_credit),
-      .ivl_desc_credit (lane_ivl_desc_credit),
-      .cfg_we          (lane_cfg_we),
-      .cfg_addr        (lane_cfg_addr),
-      .cfg_wdata       (lane_cfg_wdata),
-      .drn_valid       (lane_drn_valid),
-      .drn_data        (lane_drn_data),
-      .drn_pos         (lane_drn_pos),
-      .drn_block       (lane_drn_block),
-      .drn_comp        (lane_drn_comp),
-      .drn_error       (lane_drn_error),
-      .drn_last        (lane_drn_last),
-      .drn_credit      (lane_drn_credit),
-      .rel_limit       (lane_rel_limit),
-      .sts_busy        (lane_sts_busy),
-      .sts_idle        (),
-      .sts_err_code    (lane_sts_err_code),
-      .sts_err_short   (lane_sts_err_short)
-    );
-  end
+  logic        lane2_ivl_valid;
+  logic [31:0] lane2_ivl_data;
+  logic [2:0]  lane2_ivl_bytes;
+  logic        lane2_ivl_first;
+  logic        lane2_ivl_last;
+  logic        lane2_ivl_skip;
+  logic [19:0] lane2_ivl_block;
+  logic [19:0] lane2_ivl_count;
+  logic        lane2_ivl_word_credit;
+  logic        lane2_ivl_desc_credit;
+  logic        lane2_cfg_we;
+  logic [9:0]  lane2_cfg_addr;
+  logic [31:0] lane2_cfg_wdata;
+  logic        lane2_drn_valid;
+  logic [15:0] lane2_drn_data;
+  logic [5:0]  lane2_drn_pos;
+  logic [6:0]  lane2_drn_block;
+  logic [1:0]  lane2_drn_comp;
+  logic        lane2_drn_error;
+  logic        lane2_drn_last;
+  logic        lane2_drn_credit;
+  logic [19:0] lane2_rel_limit;
+  logic        lane2_sts_busy;
+  logic        lane2_sts_err_code;
+  logic        lane2_sts_err_short;
+
+  logic        lane3_ivl_valid;
+  logic [31:0] lane3_ivl_data;
+  logic [2:0]  lane3_ivl_bytes;
+  logic        lane3_ivl_first;
+  logic        lane3_ivl_last;
+  logic        lane3_ivl_skip;
+  logic [19:0] lane3_ivl_block;
+  logic [19:0] lane3_ivl_count;
+  logic        lane3_ivl_word_credit;
+  logic        lane3_ivl_desc_credit;
+  logic        lane3_cfg_we;
+  logic [9:0]  lane3_cfg_addr;
+  logic [31:0] lane3_cfg_wdata;
+  logic        lane3_drn_valid;
+  logic [15:0] lane3_drn_data;
+  logic [5:0]  lane3_drn_pos;
+  logic [6:0]  lane3_drn_block;
+  logic [1:0]  lane3_drn_comp;
+  logic        lane3_drn_error;
+  logic        lane3_drn_last;
+  logic        lane3_drn_credit;
+  logic [19:0] lane3_rel_limit;
+  logic        lane3_sts_busy;
+  logic        lane3_sts_err_code;
+  logic        lane3_sts_err_short;
+
+  jdec_lane_port u_port0 (
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_int_n),
+    .ivl_valid            (ivl_valid[0]),
+    .ivl_data             (ivl_data),
+    .ivl_bytes            (ivl_bytes),
+    .ivl_first            (ivl_first),
+    .ivl_last             (ivl_last),
+    .ivl_skip             (ivl_skip),
+    .ivl_block            (ivl_block),
+    .ivl_count            (ivl_count),
+    .ivl_word_credit      (ivl_word_credit[0]),
+    .ivl_desc_credit      (ivl_desc_credit[0]),
+    .cfg_we               (cfg_we),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .drn_valid            (drn_valid[0]),
+    .drn_data             (drn_data[0]),
+    .drn_pos              (drn_pos[0]),
+    .drn_block            (drn_block[0]),
+    .drn_comp             (drn_comp[0]),
+    .drn_error            (drn_error[0]),
+    .drn_last             (drn_last[0]),
+    .drn_credit           (drn_credit[0]),
+    .rel_limit            (rel_limit),
+    .sts_busy             (sts_busy[0]),
+    .sts_err_code         (sts_err_code[0]),
+    .sts_err_short        (sts_err_short[0]),
+    .lane_ivl_valid       (lane0_ivl_valid),
+    .lane_ivl_data        (lane0_ivl_data),
+    .lane_ivl_bytes       (lane0_ivl_bytes),
+    .lane_ivl_first       (lane0_ivl_first),
+    .lane_ivl_last        (lane0_ivl_last),
+    .lane_ivl_skip        (lane0_ivl_skip),
+    .lane_ivl_block       (lane0_ivl_block),
+    .lane_ivl_count       (lane0_ivl_count),
+    .lane_ivl_word_credit (lane0_ivl_word_credit),
+    .lane_ivl_desc_credit (lane0_ivl_desc_credit),
+    .lane_cfg_we          (lane0_cfg_we),
+    .lane_cfg_addr        (lane0_cfg_addr),
+    .lane_cfg_wdata       (lane0_cfg_wdata),
+    .lane_drn_valid       (lane0_drn_valid),
+    .lane_drn_data        (lane0_drn_data),
+    .lane_drn_pos         (lane0_drn_pos),
+    .lane_drn_block       (lane0_drn_block),
+    .lane_drn_comp        (lane0_drn_comp),
+    .lane_drn_error       (lane0_drn_error),
+    .lane_drn_last        (lane0_drn_last),
+    .lane_drn_credit      (lane0_drn_credit),
+    .lane_rel_limit       (lane0_rel_limit),
+    .lane_sts_busy        (lane0_sts_busy),
+    .lane_sts_err_code    (lane0_sts_err_code),
+    .lane_sts_err_short   (lane0_sts_err_short)
+  );
+
+  jdec_lane_port u_port1 (
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_int_n),
+    .ivl_valid            (ivl_valid[1]),
+    .ivl_data             (ivl_data),
+    .ivl_bytes            (ivl_bytes),
+    .ivl_first            (ivl_first),
+    .ivl_last             (ivl_last),
+    .ivl_skip             (ivl_skip),
+    .ivl_block            (ivl_block),
+    .ivl_count            (ivl_count),
+    .ivl_word_credit      (ivl_word_credit[1]),
+    .ivl_desc_credit      (ivl_desc_credit[1]),
+    .cfg_we               (cfg_we),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .drn_valid            (drn_valid[1]),
+    .drn_data             (drn_data[1]),
+    .drn_pos              (drn_pos[1]),
+    .drn_block            (drn_block[1]),
+    .drn_comp             (drn_comp[1]),
+    .drn_error            (drn_error[1]),
+    .drn_last             (drn_last[1]),
+    .drn_credit           (drn_credit[1]),
+    .rel_limit            (rel_limit),
+    .sts_busy             (sts_busy[1]),
+    .sts_err_code         (sts_err_code[1]),
+    .sts_err_short        (sts_err_short[1]),
+    .lane_ivl_valid       (lane1_ivl_valid),
+    .lane_ivl_data        (lane1_ivl_data),
+    .lane_ivl_bytes       (lane1_ivl_bytes),
+    .lane_ivl_first       (lane1_ivl_first),
+    .lane_ivl_last        (lane1_ivl_last),
+    .lane_ivl_skip        (lane1_ivl_skip),
+    .lane_ivl_block       (lane1_ivl_block),
+    .lane_ivl_count       (lane1_ivl_count),
+    .lane_ivl_word_credit (lane1_ivl_word_credit),
+    .lane_ivl_desc_credit (lane1_ivl_desc_credit),
+    .lane_cfg_we          (lane1_cfg_we),
+    .lane_cfg_addr        (lane1_cfg_addr),
+    .lane_cfg_wdata       (lane1_cfg_wdata),
+    .lane_drn_valid       (lane1_drn_valid),
+    .lane_drn_data        (lane1_drn_data),
+    .lane_drn_pos         (lane1_drn_pos),
+    .lane_drn_block       (lane1_drn_block),
+    .lane_drn_comp        (lane1_drn_comp),
+    .lane_drn_error       (lane1_drn_error),
+    .lane_drn_last        (lane1_drn_last),
+    .lane_drn_credit      (lane1_drn_credit),
+    .lane_rel_limit       (lane1_rel_limit),
+    .lane_sts_busy        (lane1_sts_busy),
+    .lane_sts_err_code    (lane1_sts_err_code),
+    .lane_sts_err_short   (lane1_sts_err_short)
+  );
+
+  jdec_lane_port u_port2 (
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_int_n),
+    .ivl_valid            (ivl_valid[2]),
+    .ivl_data             (ivl_data),
+    .ivl_bytes            (ivl_bytes),
+    .ivl_first            (ivl_first),
+    .ivl_last             (ivl_last),
+    .ivl_skip             (ivl_skip),
+    .ivl_block            (ivl_block),
+    .ivl_count            (ivl_count),
+    .ivl_word_credit      (ivl_word_credit[2]),
+    .ivl_desc_credit      (ivl_desc_credit[2]),
+    .cfg_we               (cfg_we),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .drn_valid            (drn_valid[2]),
+    .drn_data             (drn_data[2]),
+    .drn_pos              (drn_pos[2]),
+    .drn_block            (drn_block[2]),
+    .drn_comp             (drn_comp[2]),
+    .drn_error            (drn_error[2]),
+    .drn_last             (drn_last[2]),
+    .drn_credit           (drn_credit[2]),
+    .rel_limit            (rel_limit),
+    .sts_busy             (sts_busy[2]),
+    .sts_err_code         (sts_err_code[2]),
+    .sts_err_short        (sts_err_short[2]),
+    .lane_ivl_valid       (lane2_ivl_valid),
+    .lane_ivl_data        (lane2_ivl_data),
+    .lane_ivl_bytes       (lane2_ivl_bytes),
+    .lane_ivl_first       (lane2_ivl_first),
+    .lane_ivl_last        (lane2_ivl_last),
+    .lane_ivl_skip        (lane2_ivl_skip),
+    .lane_ivl_block       (lane2_ivl_block),
+    .lane_ivl_count       (lane2_ivl_count),
+    .lane_ivl_word_credit (lane2_ivl_word_credit),
+    .lane_ivl_desc_credit (lane2_ivl_desc_credit),
+    .lane_cfg_we          (lane2_cfg_we),
+    .lane_cfg_addr        (lane2_cfg_addr),
+    .lane_cfg_wdata       (lane2_cfg_wdata),
+    .lane_drn_valid       (lane2_drn_valid),
+    .lane_drn_data        (lane2_drn_data),
+    .lane_drn_pos         (lane2_drn_pos),
+    .lane_drn_block       (lane2_drn_block),
+    .lane_drn_comp        (lane2_drn_comp),
+    .lane_drn_error       (lane2_drn_error),
+    .lane_drn_last        (lane2_drn_last),
+    .lane_drn_credit      (lane2_drn_credit),
+    .lane_rel_limit       (lane2_rel_limit),
+    .lane_sts_busy        (lane2_sts_busy),
+    .lane_sts_err_code    (lane2_sts_err_code),
+    .lane_sts_err_short   (lane2_sts_err_short)
+  );
+
+  jdec_lane_port u_port3 (
+    .core_clk             (core_clk),
+    .core_rst_n           (core_rst_int_n),
+    .ivl_valid            (ivl_valid[3]),
+    .ivl_data             (ivl_data),
+    .ivl_bytes            (ivl_bytes),
+    .ivl_first            (ivl_first),
+    .ivl_last             (ivl_last),
+    .ivl_skip             (ivl_skip),
+    .ivl_block            (ivl_block),
+    .ivl_count            (ivl_count),
+    .ivl_word_credit      (ivl_word_credit[3]),
+    .ivl_desc_credit      (ivl_desc_credit[3]),
+    .cfg_we               (cfg_we),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .drn_valid            (drn_valid[3]),
+    .drn_data             (drn_data[3]),
+    .drn_pos              (drn_pos[3]),
+    .drn_block            (drn_block[3]),
+    .drn_comp             (drn_comp[3]),
+    .drn_error            (drn_error[3]),
+    .drn_last             (drn_last[3]),
+    .drn_credit           (drn_credit[3]),
+    .rel_limit            (rel_limit),
+    .sts_busy             (sts_busy[3]),
+    .sts_err_code         (sts_err_code[3]),
+    .sts_err_short        (sts_err_short[3]),
+    .lane_ivl_valid       (lane3_ivl_valid),
+    .lane_ivl_data        (lane3_ivl_data),
+    .lane_ivl_bytes       (lane3_ivl_bytes),
+    .lane_ivl_first       (lane3_ivl_first),
+    .lane_ivl_last        (lane3_ivl_last),
+    .lane_ivl_skip        (lane3_ivl_skip),
+    .lane_ivl_block       (lane3_ivl_block),
+    .lane_ivl_count       (lane3_ivl_count),
+    .lane_ivl_word_credit (lane3_ivl_word_credit),
+    .lane_ivl_desc_credit (lane3_ivl_desc_credit),
+    .lane_cfg_we          (lane3_cfg_we),
+    .lane_cfg_addr        (lane3_cfg_addr),
+    .lane_cfg_wdata       (lane3_cfg_wdata),
+    .lane_drn_valid       (lane3_drn_valid),
+    .lane_drn_data        (lane3_drn_data),
+    .lane_drn_pos         (lane3_drn_pos),
+    .lane_drn_block       (lane3_drn_block),
+    .lane_drn_comp        (lane3_drn_comp),
+    .lane_drn_error       (lane3_drn_error),
+    .lane_drn_last        (lane3_drn_last),
+    .lane_drn_credit      (lane3_drn_credit),
+    .lane_rel_limit       (lane3_rel_limit),
+    .lane_sts_busy        (lane3_sts_busy),
+    .lane_sts_err_code    (lane3_sts_err_code),
+    .lane_sts_err_short   (lane3_sts_err_short)
+  );
+
+  // the lanes' scan ports are joined into the chains in the layout
+  jdec_lane u_lane0 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_int_n),
+    .scan_en         (scan_en),
+    .scan_in         (8'd0),
+    .scan_out        (),
+    .ivl_valid       (lane0_ivl_valid),
+    .ivl_data        (lane0_ivl_data),
+    .ivl_bytes       (lane0_ivl_bytes),
+    .ivl_first       (lane0_ivl_first),
+    .ivl_last        (lane0_ivl_last),
+    .ivl_skip        (lane0_ivl_skip),
+    .ivl_block       (lane0_ivl_block),
+    .ivl_count       (lane0_ivl_count),
+    .ivl_word_credit (lane0_ivl_word_credit),
+    .ivl_desc_credit (lane0_ivl_desc_credit),
+    .cfg_we          (lane0_cfg_we),
+    .cfg_addr        (lane0_cfg_addr),
+    .cfg_wdata       (lane0_cfg_wdata),
+    .drn_valid       (lane0_drn_valid),
+    .drn_data        (lane0_drn_data),
+    .drn_pos         (lane0_drn_pos),
+    .drn_block       (lane0_drn_block),
+    .drn_comp        (lane0_drn_comp),
+    .drn_error       (lane0_drn_error),
+    .drn_last        (lane0_drn_last),
+    .drn_credit      (lane0_drn_credit),
+    .rel_limit       (lane0_rel_limit),
+    .sts_busy        (lane0_sts_busy),
+    .sts_idle        (),
+    .sts_err_code    (lane0_sts_err_code),
+    .sts_err_short   (lane0_sts_err_short)
+  );
+
+  jdec_lane u_lane1 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_int_n),
+    .scan_en         (scan_en),
+    .scan_in         (8'd0),
+    .scan_out        (),
+    .ivl_valid       (lane1_ivl_valid),
+    .ivl_data        (lane1_ivl_data),
+    .ivl_bytes       (lane1_ivl_bytes),
+    .ivl_first       (lane1_ivl_first),
+    .ivl_last        (lane1_ivl_last),
+    .ivl_skip        (lane1_ivl_skip),
+    .ivl_block       (lane1_ivl_block),
+    .ivl_count       (lane1_ivl_count),
+    .ivl_word_credit (lane1_ivl_word_credit),
+    .ivl_desc_credit (lane1_ivl_desc_credit),
+    .cfg_we          (lane1_cfg_we),
+    .cfg_addr        (lane1_cfg_addr),
+    .cfg_wdata       (lane1_cfg_wdata),
+    .drn_valid       (lane1_drn_valid),
+    .drn_data        (lane1_drn_data),
+    .drn_pos         (lane1_drn_pos),
+    .drn_block       (lane1_drn_block),
+    .drn_comp        (lane1_drn_comp),
+    .drn_error       (lane1_drn_error),
+    .drn_last        (lane1_drn_last),
+    .drn_credit      (lane1_drn_credit),
+    .rel_limit       (lane1_rel_limit),
+    .sts_busy        (lane1_sts_busy),
+    .sts_idle        (),
+    .sts_err_code    (lane1_sts_err_code),
+    .sts_err_short   (lane1_sts_err_short)
+  );
+
+  jdec_lane u_lane2 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_int_n),
+    .scan_en         (scan_en),
+    .scan_in         (8'd0),
+    .scan_out        (),
+    .ivl_valid       (lane2_ivl_valid),
+    .ivl_data        (lane2_ivl_data),
+    .ivl_bytes       (lane2_ivl_bytes),
+    .ivl_first       (lane2_ivl_first),
+    .ivl_last        (lane2_ivl_last),
+    .ivl_skip        (lane2_ivl_skip),
+    .ivl_block       (lane2_ivl_block),
+    .ivl_count       (lane2_ivl_count),
+    .ivl_word_credit (lane2_ivl_word_credit),
+    .ivl_desc_credit (lane2_ivl_desc_credit),
+    .cfg_we          (lane2_cfg_we),
+    .cfg_addr        (lane2_cfg_addr),
+    .cfg_wdata       (lane2_cfg_wdata),
+    .drn_valid       (lane2_drn_valid),
+    .drn_data        (lane2_drn_data),
+    .drn_pos         (lane2_drn_pos),
+    .drn_block       (lane2_drn_block),
+    .drn_comp        (lane2_drn_comp),
+    .drn_error       (lane2_drn_error),
+    .drn_last        (lane2_drn_last),
+    .drn_credit      (lane2_drn_credit),
+    .rel_limit       (lane2_rel_limit),
+    .sts_busy        (lane2_sts_busy),
+    .sts_idle        (),
+    .sts_err_code    (lane2_sts_err_code),
+    .sts_err_short   (lane2_sts_err_short)
+  );
+
+  jdec_lane u_lane3 (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_int_n),
+    .scan_en         (scan_en),
+    .scan_in         (8'd0),
+    .scan_out        (),
+    .ivl_valid       (lane3_ivl_valid),
+    .ivl_data        (lane3_ivl_data),
+    .ivl_bytes       (lane3_ivl_bytes),
+    .ivl_first       (lane3_ivl_first),
+    .ivl_last        (lane3_ivl_last),
+    .ivl_skip        (lane3_ivl_skip),
+    .ivl_block       (lane3_ivl_block),
+    .ivl_count       (lane3_ivl_count),
+    .ivl_word_credit (lane3_ivl_word_credit),
+    .ivl_desc_credit (lane3_ivl_desc_credit),
+    .cfg_we          (lane3_cfg_we),
+    .cfg_addr        (lane3_cfg_addr),
+    .cfg_wdata       (lane3_cfg_wdata),
+    .drn_valid       (lane3_drn_valid),
+    .drn_data        (lane3_drn_data),
+    .drn_pos         (lane3_drn_pos),
+    .drn_block       (lane3_drn_block),
+    .drn_comp        (lane3_drn_comp),
+    .drn_error       (lane3_drn_error),
+    .drn_last        (lane3_drn_last),
+    .drn_credit      (lane3_drn_credit),
+    .rel_limit       (lane3_rel_limit),
+    .sts_busy        (lane3_sts_busy),
+    .sts_idle        (),
+    .sts_err_code    (lane3_sts_err_code),
+    .sts_err_short   (lane3_sts_err_short)
+  );
 
   // reassembly and output
   jdec_reassembly u_reassembly (
