@@ -415,11 +415,7 @@ module jdec_coef_writer (
   end
 
   // protocol checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      item_has_slot: assert (!(running && coef_valid) || !slot_full[write_slot]);
-      free_of_full_slot: assert (!drain_free || slot_full[drain_slot]);
-    end
-  end
+  item_has_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(running && coef_valid) || !slot_full[write_slot]);
+  free_of_full_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !drain_free || slot_full[drain_slot]);
 
 endmodule

@@ -151,10 +151,6 @@ module jdec_lane_cfg #(
   end
 
   // the bridge spaces configuration writes further apart than the two table ram writes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      symbol_writes_spaced: assert (!symbol_write || !first_pending);
-    end
-  end
+  symbol_writes_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !symbol_write || !first_pending);
 
 endmodule

@@ -191,10 +191,6 @@ module jdec_lane_drain (
 
   assign drain_idle = slot_full == '0 && !loaded && !read_valid && !out_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      credits_in_range: assert (credits <= 3'd4);
-    end
-  end
+  credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= 3'd4);
 
 endmodule
