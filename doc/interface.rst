@@ -198,14 +198,14 @@ Markers are recognized in the stream as follows.
      - unexpected marker
      - both bytes are dropped and ``ERROR_FLAGS.MARKER`` is set
 
-A marker may straddle two beats. A scan whose packet ends with ``tlast`` before EOI is truncated: every block not yet decoded leaves as an error block and ``ERROR_FLAGS.TRUNCATED`` is set.
+A marker may straddle two beats. A scan whose packet ends with ``tlast`` before EOI is truncated: every block not yet decoded leaves as an error block and ``ERROR_FLAGS.TRUNCATED`` is set. ``TRUNCATED`` is set by a missing EOI even when every interval was received, and also by an EOI that comes before the last interval, whose missing intervals then leave as error blocks.
 
 Restart intervals
 -----------------
 
-Let B be the sum of the blocks per MCU of the scan's components, N = ``MCU_COUNT`` x B the scan's blocks and S = ``RESTART_INTERVAL`` x B the blocks of a full interval (S = N when ``RESTART_INTERVAL`` is 0). Interval i (from 0) holds min(S, N - iS) blocks, numbered from iS, and the scan has ceil(N / S) intervals. Interval i is followed by RST(i mod 8), except the last.
+Let B be the sum of the blocks per MCU of the scan's components, N = ``MCU_COUNT`` x B the scan's blocks and S = ``RESTART_INTERVAL`` x B the blocks of a full interval (S = N when ``RESTART_INTERVAL`` is 0). Interval i (from 0) holds min(S, N - iS) blocks, numbered from iS, and the scan has ceil(N / S) intervals. Block numbers are 20 bits wide, so N must be below 1,048,576. Interval i is followed by RST(i mod 8), except the last.
 
-When the scanner meets RSTm after interval i with m different from i mod 8, the (m - i) mod 8 markers in between were lost. Interval i keeps the data that was sent, the following (m - i) mod 8 intervals are completed as error blocks, and ``ERROR_FLAGS.RESTART`` is set. Data after the scan's last interval is discarded and sets ``ERROR_FLAGS.EXTRA``.
+When the scanner meets RSTm after interval i with m different from i mod 8, the (m - i) mod 8 markers in between were lost. Interval i keeps the data that was sent, the following (m - i) mod 8 intervals are completed as error blocks, and ``ERROR_FLAGS.RESTART`` is set. Data after the scan's last interval is discarded and sets ``ERROR_FLAGS.EXTRA``, and so does an empty interval there (an RST marker followed directly by EOI or by the end of the packet).
 
 A lane decodes exactly the blocks of its interval. Data left in the interval after its last block is ignored. In a Huffman interval a symbol that needs bits past the interval's last byte is an error (``ERROR_FLAGS.SHORT``), as is a code that matches no table entry, a coefficient index beyond 63 or a magnitude category above the precision's limit (``ERROR_FLAGS.CODE``). The block that holds the error and every later block of the interval leave as error blocks. An arithmetic-coded interval reads zeros past its end, as the QM decoder does at a marker, and raises no ``SHORT`` error.
 
@@ -297,13 +297,13 @@ The register file is on ``ctrl_clk``. Registers in the core domain are reached t
      - core
      - RO
      - 0
-     - blocks sent since the scan started
+     - bits 23:0 blocks sent since the scan started
    * - 0x048
      - ``SCAN_CYCLES``
      - core
      - RO
      - 0
-     - core cycles from the first accepted stream beat to the last coefficient beat, held at the end of the scan
+     - core cycles from the first accepted stream beat to the last coefficient beat, both counted, held at the end of the scan
    * - 0x050 to 0x05C
      - ``LANE_BUSY0`` to ``LANE_BUSY3``
      - core
