@@ -22,7 +22,7 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ 2>/dev/null || sha256sum $(filter-out FORCE,$^) > $@
 endef
 FORCE:
-.PHONY: FORCE ci ci-cases ci-function ci-flow ci-equiv ci-early ci-targets model lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place
+.PHONY: FORCE model model-faults ci ci-cases ci-function ci-flow ci-equiv ci-early ci-targets model lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place
 
 # lane
 $(BUILD)/jdec_lane/synth.stamp: rtl/jdec_lane.f $(LANE_SOURCES) constraints/jdec_lane.func.sdc flow/jdec_lane/synth.sdc tools/synth.tcl FORCE
@@ -72,6 +72,15 @@ $(BUILD)/jdec/2_place.odb: $(BUILD)/jdec/place.stamp
 top-synth: $(BUILD)/jdec/synth/jdec.v
 top-floorplan: $(BUILD)/jdec/1_floorplan.odb
 top-place: $(BUILD)/jdec/2_place.odb
+
+# ordering models, outside CI (Debian package rumur)
+model:
+	murphi/check.sh murphi/release_messages.m $(BUILD)/murphi
+	murphi/check.sh murphi/reassembly_pipeline.m $(BUILD)/murphi
+
+model-faults:
+	for fault in 1 2 3 4 5 6 7; do murphi/check.sh murphi/release_messages.m $(BUILD)/murphi $$fault || exit 1; done
+	for fault in 1 2 3 4 5 6 7 8; do murphi/check.sh murphi/reassembly_pipeline.m $(BUILD)/murphi $$fault || exit 1; done
 
 # continuous integration
 CI := $(BUILD)/ci
