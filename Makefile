@@ -57,7 +57,7 @@ lane-views: $(LANE_VIEWS)/jdec_lane_slow.lib
 $(BUILD)/jdec/synth.stamp: rtl/jdec.f $(TOP_SOURCES) constraints/jdec.func.sdc tools/synth.tcl $(LANE_VIEWS)/jdec_lane_slow.lib FORCE
 	$(stamp)
 $(BUILD)/jdec/synth/jdec.v: $(BUILD)/jdec/synth.stamp
-	$(call synthesize,jdec,rtl/jdec.f,constraints/jdec.func.sdc,$(BUILD)/jdec/synth,$(TOP_LIBS),jdec_lane,)
+	$(call synthesize,jdec,rtl/jdec.f,constraints/jdec.func.sdc,$(BUILD)/jdec/synth,$(TOP_LIBS),,)
 
 $(BUILD)/jdec/floorplan.stamp: $(BUILD)/jdec/synth/jdec.v flow/lib/floorplan.tcl $(TOP_FLOW) FORCE
 	$(stamp)

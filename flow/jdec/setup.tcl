@@ -35,3 +35,12 @@ set bank_gap 20.0
 set macro_halo 5.0
 set pin_channel 15.0
 set pin_pitch 2.94
+
+# targets held by flow/lib/targets.tcl
+set target_aspect 1.3333
+set target_channel 25.0
+set target_channel_master jdec_lane
+set target_orientation {*u_lane0 R0 *u_lane1 R0 *u_lane2 MX *u_lane3 MX *u_bank0* R0 *u_bank1* R0 *u_bank2* MX *u_bank3* MX}
+set target_pin_sides {m_axis_* east * west}
+set target_supply_layer TopMetal2
+set target_chains 9

@@ -9,6 +9,14 @@ if {[file exists flow/$block/clock.tcl]} {
     source flow/$block/clock.tcl
 }
 
+# cells kept out of the layout
+# The router leaves Metal1 spacing markers between the A2 and Y pins of sg13g2_a21oi_2 that neither padding
+# nor further calls clear, so its instances take the drive-1 cell and no repair brings it back.
+set_dont_use sg13g2_a21oi_2
+foreach inst [get_cells -quiet -filter "ref_name == sg13g2_a21oi_2" *] {
+    replace_cell $inst sg13g2_a21oi_1
+}
+
 # port buffers
 # Inputs held by case analysis (scan_en) are passed over by buffer_ports and get their buffer by hand.
 buffer_ports -inputs -outputs

@@ -11,11 +11,6 @@ if {[file exists flow/$block/clock.tcl]} {
     source flow/$block/clock.tcl
 }
 
-# padding
-# The router left Metal1 spacing markers between the A2 and Y pins of sg13g2_a21oi_2 in crowded rows, which
-# further calls did not clear, so these cells keep a free site on either side.
-set_placement_padding -masters sg13g2_a21oi_2 -left 1 -right 1
-
 # port diodes
 # The parent's wires end at these pins and the block's abstract carries no antenna figures, so every input
 # gets a diode of its own beside the pin.
@@ -47,10 +42,18 @@ estimate_parasitics -global_routing
 report_corners 5_1_grt_routed
 
 # repair on global routes
+set_dont_use sg13g2_a21oi_2
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+
+# shift mode hold
+# scan_en is held by case analysis in both modes, so the scan paths and the tester's zero input budget are
+# seen only under the shift constraints.
+read_sdc [string map {.func. .shift.} $func_sdc]
+repair_timing -hold -hold_margin 0.1
+read_sdc $func_sdc
 detailed_placement
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10

@@ -26,11 +26,41 @@ foreach inst [$block_db getInsts] {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
-lassign $target_utilization low high
-if {$utilization < $low || $utilization > $high} {
-    fault [format "utilization %.3f outside %.3f to %.3f" $utilization $low $high]
-} else {
-    pass [format "utilization %.3f" $utilization]
+if {[info exists target_utilization]} {
+    lassign $target_utilization low high
+    if {$utilization < $low || $utilization > $high} {
+        fault [format "utilization %.3f outside %.3f to %.3f" $utilization $low $high]
+    } else {
+        pass [format "utilization %.3f" $utilization]
+    }
+}
+
+# outline shape and the channels between hardened blocks
+set die_box [$block_db getDieArea]
+if {[info exists target_aspect]} {
+    set aspect [expr {double([$die_box dx]) / [$die_box dy]}]
+    if {abs($aspect / $target_aspect - 1.0) > 0.02} {
+        fault [format "aspect %.3f, not within 2%% of %.3f" $aspect $target_aspect]
+    } else {
+        pass [format "aspect %.3f" $aspect]
+    }
+}
+if {[info exists target_channel]} {
+    set blocks [instances_of $target_channel_master]
+    foreach a $blocks {
+        foreach b $blocks {
+            lassign [inst_box $a] ax0 ay0 ax1 ay1
+            lassign [inst_box $b] bx0 by0 bx1 by1
+            if {$a ne $b && abs($ay0 - $by0) < 1.0 && $bx0 > $ax1} {
+                set gap [expr {$bx0 - $ax1}]
+                if {$gap > $target_channel + 0.01} {
+                    fault [format "channel of %.2f um between [$a getName] and [$b getName]" $gap]
+                } else {
+                    pass [format "channel of %.2f um between [$a getName] and [$b getName]" $gap]
+                }
+            }
+        }
+    }
 }
 
 # macro orientation
@@ -124,7 +154,19 @@ foreach bterm [$block_db getBTerms] {
 pass "layers checked"
 
 # scan chains: walk each from its scan-in port to its scan-out port
-# the next scan input on a net, through buffers that repair put on the chain
+# the output of a buffer or inverter that repair put on a chain, else nothing
+proc chain_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+        return [$inst findITerm X]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return [$inst findITerm Y]
+    }
+    return ""
+}
+
+# the next scan input on a net, through buffers and inverters that repair put on the chain
 proc chain_next {net depth} {
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -137,9 +179,9 @@ proc chain_next {net depth} {
         return ""
     }
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set found [chain_next [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+        set output [chain_repeater [$iterm getInst]]
+        if {[$iterm isInputSignal] && $output ne ""} {
+            set found [chain_next [$output getNet] [expr {$depth - 1}]]
             if {$found ne ""} {
                 return $found
             }
@@ -153,9 +195,9 @@ proc chain_ports {net depth} {
     set ports [lmap bterm [$net getBTerms] {$bterm getName}]
     if {$depth > 0} {
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend ports {*}[chain_ports [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+            set output [chain_repeater [$iterm getInst]]
+            if {[$iterm isInputSignal] && $output ne ""} {
+                lappend ports {*}[chain_ports [$output getNet] [expr {$depth - 1}]]
             }
         }
     }
