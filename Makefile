@@ -47,10 +47,9 @@ lane-place: $(BUILD)/jdec_lane/2_place.odb
 # lane views for the top, from the placed lane until the routed one exists
 LANE_VIEW_STAGE ?= 2_place
 $(LANE_VIEWS)/jdec_lane_slow.lib: $(BUILD)/jdec_lane/$(LANE_VIEW_STAGE).odb flow/lib/abstract.tcl
-	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) ABSTRACT_STAGE=$(LANE_VIEW_STAGE) ABSTRACT_CORNER=slow \
-	$(PNR) -exit flow/lib/abstract.tcl > $(BUILD)/jdec_lane/abstract_slow.log 2>&1
-	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) ABSTRACT_STAGE=$(LANE_VIEW_STAGE) ABSTRACT_CORNER=fast \
-	$(PNR) -exit flow/lib/abstract.tcl > $(BUILD)/jdec_lane/abstract_fast.log 2>&1
+	for corner in slow typ fast; do \
+	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) ABSTRACT_STAGE=$(LANE_VIEW_STAGE) ABSTRACT_CORNER=$$corner CORNERS=$$corner \
+	$(PNR) -exit flow/lib/abstract.tcl > $(BUILD)/jdec_lane/abstract_$$corner.log 2>&1 || exit 1; done
 lane-views: $(LANE_VIEWS)/jdec_lane_slow.lib
 
 # top
@@ -86,14 +85,17 @@ model-faults:
 CI := $(BUILD)/ci
 LANE_EQUIV_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
 
-ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early
+ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early ci-checks
+
+ci-checks: $(BUILD)/jdec_lane/2_1_global.odb
+	$(MAKE) xprop-check-lane xprop-check-top scan-check-lane SCAN_LANE_NETLIST=$(BUILD)/jdec_lane/2_1_global.v
 
 ci-cases:
 	python3 model/check_cases.py
 
 ci-function:
-	signoff run signoff/jdec_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/jdec_lane.function
-	signoff run signoff/jdec.toml --only lock,design,bench -j $(THREADS) --out $(CI)/jdec.function
+	signoff run signoff/jdec_lane.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI)/jdec_lane.function
+	signoff run signoff/jdec.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI)/jdec.function
 
 $(BUILD)/jdec_lane/2_1_global.odb: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
 	mkdir -p $(BUILD)/jdec_lane
@@ -113,8 +115,11 @@ ci-targets: $(BUILD)/jdec_lane/2_1_global.odb
 ci-equiv: $(BUILD)/jdec_lane/2_1_global.odb
 	$(EQUIV_RUN) jdec_lane rtl/jdec_lane.f $(BUILD)/jdec_lane/2_1_global.equiv.v $(BUILD)/jdec_lane/synth/stages $(CI)/equiv "$(LANE_EQUIV_LIBS)" "HUFF_TABLES=4"
 
+# the top is synthesized against views of the lane at global placement
 ci-early: $(BUILD)/jdec_lane/2_1_global.odb
 	signoff run signoff/jdec_lane.toml --early $(BUILD)/jdec_lane/2_1_global.def -j $(THREADS) --out $(CI)/jdec_lane.early
+	$(MAKE) top-synth LANE_VIEW_STAGE=2_1_global
+	signoff run signoff/jdec.toml --early $(BUILD)/jdec/synth/jdec.v -j $(THREADS) --out $(CI)/jdec.early
 
 # clock tree, routing and hand-off views
 -include flow/backend.mk

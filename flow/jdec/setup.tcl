@@ -3,7 +3,7 @@ set sram_macros {
 }
 set lane_views [file dirname $results]/jdec_lane/abstract
 set block_lefs [list $lane_views/jdec_lane.lef]
-set block_libs [list slow $lane_views/jdec_lane_slow.lib fast $lane_views/jdec_lane_fast.lib]
+set block_libs [list slow $lane_views/jdec_lane_slow.lib typ $lane_views/jdec_lane_typ.lib fast $lane_views/jdec_lane_fast.lib]
 
 set netlist $results/synth/jdec.v
 set func_sdc constraints/jdec.func.sdc

@@ -22,15 +22,20 @@ foreach view $block_lefs {
 
 # corners
 # The memories have no -40 C view, so the fast corner takes their -55 C one.
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $sram_macros {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+set corner_cells {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set corner_memories {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib
+    foreach macro $sram_macros {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $corner_memories $corner].lib
+    }
 }
 foreach {corner view} $block_libs {
-    read_liberty -corner $corner $view
+    if {$corner in $corners} {
+        read_liberty -corner $corner $view
+    }
 }
 
 proc load_parasitic_model {} {

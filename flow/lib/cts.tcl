@@ -9,6 +9,47 @@ if {[file exists flow/$block/clock.tcl]} {
     source flow/$block/clock.tcl
 }
 
+# stray scan outputs
+# The RTL ties the scan outputs low, and stitching moves each port onto its chain, so the old net keeps the
+# port's name behind a dead cone of ties and buffers. Both go, because sign-off joins nets to ports by name
+# and would take the stray net for a second driver.
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        if {![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_dead_net $input
+        }
+    }
+}
+
+set design [ord::get_db_block]
+foreach bterm [$design getBTerms] {
+    set stray [$design findNet [$bterm getName]]
+    if {$stray ne "NULL" && $stray ne [$bterm getNet]} {
+        remove_dead_net $stray
+    }
+}
+
 # cells kept out of the layout
 # The router leaves Metal1 spacing markers between the A2 and Y pins of sg13g2_a21oi_2 that neither padding
 # nor further calls clear, so its instances take the drive-1 cell and no repair brings it back.
