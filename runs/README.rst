@@ -39,3 +39,14 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - not run
      - 724,004
      - lane_placement.rst
+   * - ``top-p1``
+     - COMMIT
+     - jdec
+     - placement
+     - +1.11
+     - 0
+     - -0.11 (ideal clocks)
+     - 0.10 (placement)
+     - not run
+     - 6,420,801 with the lanes
+     - top_placement.rst
