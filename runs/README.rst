@@ -40,7 +40,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 724,004
      - lane_placement.rst
    * - ``top-p1``
-     - COMMIT
+     - e93685d
      - jdec
      - placement
      - +1.11
