@@ -145,12 +145,12 @@ After ``START`` the dispatcher works out the blocks per MCU (B), the scan's bloc
 Reassembly
 ~~~~~~~~~~
 
-Each lane drains one coefficient a cycle. The reassembly gathers the coefficients of a group of four positions (4j to 4j + 3) into a 64-bit beat in a register at that lane's drain pins, passes the beat through a spine register and queues up to four beats for each lane. Beat b of block n is written to bank b mod 4 at word 4 (n mod 128) + b/4, and a block thus occupies one slot of 16 beats spread over the four banks. The bank reader has priority over every write, the lanes take turns in round-robin order, and each lane's beats reach the banks in the order it drained them. A complete flag for each of the 128 slots is set with the bank write of the block's last beat. The reader sends the blocks in number order. Every bank word it reads is written back to zero in the next cycle, so a later block that writes fewer beats into the slot still reads zeros elsewhere. The slot is freed, and the release limit advances, only after the clear of the block's last beat.
+Each lane drains one coefficient a cycle. The reassembly gathers the coefficients of a group of four positions (4j to 4j + 3) into a 64-bit beat in a register at that lane's drain pins, passes the beat through a spine register and queues up to four beats for each lane. Beat b of block n is written to bank b mod 4 at word 4 (n mod 128) + b/4, and a block thus occupies one slot of 16 beats spread over the four banks. At each bank the clear goes first, then the reader, then the lanes in round-robin order with a turn per bank, and each lane's beats reach the banks in the order it drained them. A beat goes from the spine register straight to its bank when its lane's queue is empty and the bank is free, and joins the queue otherwise. The reader keeps at most four beats read and not yet taken by the output buffer, whatever ``m_axis_tready`` does. A group whose last position is below 4j + 3 leaves the gather register when the block's next coefficient arrives. A complete flag for each of the 128 slots is set with the bank write of the block's last beat. The reader sends the blocks in number order. Every bank word it reads is written back to zero in the next cycle, so a later block that writes fewer beats into the slot still reads zeros elsewhere. Consecutive beats lie in different banks, so a read and a clear never meet on one bank. After every core reset all bank words are cleared before ``STATUS.READY`` rises. The slot is freed, and the release limit advances, only after the clear of the block's last beat.
 
 Ordering and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Block n goes to slot n mod 128. A lane may drain block n only while n < ``rel_limit`` + 128, where ``rel_limit`` counts the blocks that have left. The 128 blocks from ``rel_limit`` on map to distinct slots, so the block that is next in order always has a free slot and the lane that holds it can always make progress. Intervals of up to 32 blocks overlap fully, because four of them span at most 128 blocks. Longer intervals still decode correctly, with less parallelism.
+Block n goes to slot n mod 128. A lane may drain block n only while n < ``rel_limit`` + 128, where ``rel_limit`` counts the blocks whose 16 beats have all been read from the banks and cleared, which runs up to four beats ahead of the port. The 128 blocks from ``rel_limit`` on map to distinct slots, so the block that is next in order always has a free slot and the lane that holds it can always make progress. Intervals of up to 32 blocks overlap fully, because four of them span at most 128 blocks. Longer intervals still decode correctly, with less parallelism.
 
 No ready signal crosses the lane boundary. Three kinds of credit bound what is in flight.
 
@@ -437,20 +437,29 @@ Sizes
    * - ``jdec_lane_cfg``
      - 700
 
-The estimate is about 17,000 cells a lane and 13,000 in the top's own logic, 81,000 in all. The first synthesis of an early draft of the lane, with ``HUFF_TABLES`` = 4, came to 19,411 cells and 3,672 registers. ``HUFF_TABLES`` is set to the value that brings the lane nearest 17,000 cells, and the final counts are recorded below.
+The estimate is about 17,000 cells a lane and 13,000 in the top's own logic, 81,000 in all. ``HUFF_TABLES`` is set to the value that brings the lane nearest 17,000 cells as the sign-off counts them, without buffers and tie cells: 18,056 with four tables against 15,549 with two, so ``HUFF_TABLES`` is 4, which also keeps three-component scans with their own chroma tables. Counted with buffers the two builds are 19,259 and 16,448 cells.
 
-.. list-table:: Synthesis figures (from the synthesis run named in runs/)
+.. list-table:: Synthesis at the slow corner (runs ``lane-p2`` and ``top-p1``)
    :header-rows: 1
 
    * - Level
      - Cells
+     - Without buffers and ties
      - Registers
-   * - ``jdec_lane`` with the chosen ``HUFF_TABLES``
-     - figures from the synthesis run named in runs/
-     - figures from the synthesis run named in runs/
+   * - ``jdec_lane``, ``HUFF_TABLES`` = 4
+     - 19,259
+     - 18,056
+     - 3,825
+   * - ``jdec_lane``, ``HUFF_TABLES`` = 2
+     - 16,448
+     - 15,549
+     - 3,259
    * - ``jdec``, own logic
-     - figures from the synthesis run named in runs/
-     - figures from the synthesis run named in runs/
+     - 24,461
+     - 22,640
+     - 5,089
+
+The top's own logic is well over its estimate, because the reassembly holds about 3,100 flops in its gather and spine registers, its four-beat queues and the 4 x 64 bank capture registers, and comes to about 15,500 cells. With four lanes the design holds about 101,500 cells against the 81,000 planned.
 
 Floorplan
 ---------
@@ -458,16 +467,16 @@ Floorplan
 Lane
 ~~~~
 
-The lane's cells with scan flops were estimated at about 372,000 um2 (3,520 scan flops at 63.5 um2 and 13,480 other cells at 11 um2). With the 318,852 um2 of its three macros at 56% utilization, the lane needs about 1.23 mm2. The outline is 1,520 x 812 um, which becomes 1,520.5 x 812.7 um on whole rows and sites (209 rows of 3,120 sites inside an 11.34 um margin). The floorplan check accepts a utilization of the core from 0.50 to 0.62, and the first synthesis sets the real figure. Resizing about 3,700 scan flops for the kit update adds 0.48 um each on a 3.78 um row, about 6,700 um2 or 0.5% of the outline, which fits in the 44% left free.
+The lane's cells with scan flops were estimated at about 372,000 um2 (3,520 scan flops at 63.5 um2 and 13,480 other cells at 11 um2). The first synthesis with scan flops came to 388,200 um2, and with the 318,852 um2 of the three macros, 56% utilization needs a core of 1.26 mm2. The outline is 1,570.4 x 842.9 um (217 rows of 3,224 sites inside an 11.34 um margin). The floorplan check accepts a utilization of the core from 0.50 to 0.62. Resizing about 3,800 scan flops for the kit update adds 0.48 um each on a 3.78 um row, about 6,900 um2 or 0.5% of the outline, which fits in the 44% left free.
 
 ``u_ivl_buf`` and ``u_table_ram`` sit side by side along the north edge, 60 um apart, with their pin edges facing south. ``u_blk_buf`` sits at the east end of the south edge, mirrored (MX) so that its pins face north. Every macro keeps a 20 um channel clear of cells along its pin edge and a 5 um halo elsewhere. All pins are on the south edge, on Metal4, which faces the top's spine. The interval pins are at the west end, followed by the configuration, clock, reset, scan, status and release pins, and the drain pins are at the east end beside ``u_blk_buf``. Data thus flows from west to east, as it does at the top. Signals use Metal1 to Metal5.
 
 Top
 ~~~
 
-The die is set by the lanes. Lanes 0 and 1 form the north row (R0) and lanes 2 and 3 the south row (MX), so every lane's pin edge faces the spine between the rows. The only gap between lanes is a 25 um channel within each row. The core is 2 x 1,520.5 + 25 = 3,066 um wide and 2 x 812.7 + 650 = 2,275 um tall with a 650 um spine, and a 22.68 um margin for the supply ring makes the die about 3,111 x 2,321 um (1.34, close to 4:3).
+The die is set by the lanes. Lanes 0 and 1 form the north row (R0) and lanes 2 and 3 the south row (MX), so every lane's pin edge faces the spine between the rows. The only gap between lanes is a 25 um channel within each row. The core is 2 x 1,570.4 + 25 = 3,166 um wide and 2 x 842.9 + 680 = 2,366 um tall with a 680 um spine, and a 22.68 um margin for the supply ring makes the die 3,212 x 2,412 um (1.332, close to 4:3).
 
-The spine runs west to east. Stream, register slave, interrupt, clock, reset and scan pins are on the west edge at the spine's height, on Metal3, next to the register file, the scanner and the dispatcher. The four banks form a 2 x 2 group at the east end, 1,589 um wide with a 20 um gap, the upper pair R0 and the lower pair MX. Their pin edges face each other across a 47 um central channel that holds the bank registers and the arbiter. Link channels of 110 um above and below the group carry the lanes' links, the gather registers at each lane's drain pins and the spine registers. Each bank keeps a 15 um channel along its pin edge. The ``m_axis_`` pins are on the east edge at the spine's height. Top signals use Metal1 to TopMetal1. The top's timing rests on the placed lane's abstract, and its figures are estimates until the lane is routed.
+The spine runs west to east. Stream, register slave, interrupt, clock, reset and scan pins are on the west edge at the spine's height, on Metal3, next to the register file, the scanner and the dispatcher. The four banks form a 2 x 2 group at the east end, 1,589 um wide with a 20 um gap, the upper pair R0 and the lower pair MX. Their pin edges face each other across a 77 um central channel that holds the bank registers and the arbiter. Link channels of 110 um above and below the group carry the lanes' links, the gather registers at each lane's drain pins and the spine registers. Each bank keeps a 15 um channel along its pin edge. The ``m_axis_`` pins are on the east edge at the spine's height. Top signals use Metal1 to TopMetal1. The top's timing rests on the placed lane's abstract, and its figures are estimates until the lane is routed.
 
 Power
 -----
