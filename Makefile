@@ -1,5 +1,9 @@
 include tools/tools.mk
 
+# the kit and the flow's platform files, where the build machine keeps them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 BUILD ?= build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
