@@ -55,7 +55,17 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=three_comp",
+      "+test=arith",
+      "+test=intervals",
+      "+test=errors",
+      "+test=sparse_dense",
+      "+test=slots_full",
+      "+test=reload",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
