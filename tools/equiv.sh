@@ -1,6 +1,6 @@
 #!/bin/bash
 # proves a placed netlist equal to the RTL with eqcheck, scan held off
-# usage: tools/equiv.sh TOP FILELIST NETLIST STAGES OUT "LIBS" "PARAMS" "CLOCKS" "CONSTANTS"
+# usage: tools/equiv.sh TOP FILELIST NETLIST STAGES OUT "LIBS" "PARAMS" "CLOCKS" "CONSTANTS" "RESETS"
 set -euo pipefail
 top=$1
 files=$2
@@ -11,6 +11,8 @@ libs=$6
 params=${7:-}
 clocks=${8:-core_clk}
 constants=${9:-scan_en: 0}
+resets=${10:-core_rst_n: 0}
+threads=${THREADS:-8}
 
 # eqcheck refuses paths through links and inputs in its working folder
 root=$(pwd)
@@ -35,7 +37,9 @@ gatesyn ref --top "$top" "${lib_args[@]}" "${param_args[@]}" --remove-port scan_
     -I rtl/common -o "$work/ref/ref.v" --findings "$work/ref/findings.txt" $(grep -v '^#' "$files") > "$work/ref.log" 2>&1
 
 cat > "$work/job.yaml" <<JOB
-input_paths: [['ref/ref.v', 'ref/ref.v.boxes'], ['net/net.v', 'ref/ref.v.boxes']]
+input_paths:
+  - ['ref/ref.v', 'ref/ref.v.boxes']
+  - ['net/net.v', 'ref/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list#, }]
@@ -45,6 +49,9 @@ coarse_cells: true
 clock: [$(echo $clocks | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]
 control_rule: off
 constants: {$constants}
+reset: {$resets}
+reset_cycles: 8
+threads: $threads
 hints: ['st']
 report_json: 'report.json'
 budget_wall_s: 1200
