@@ -40,8 +40,8 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {m_axis_tdata* m_axis_tuse
 
 # register slave and interrupt
 set ctrl_outside [at_mean_arrival ctrl_clk]
-set_input_delay {*}$ctrl_outside -max 8.7 [get_ports s_axil_*]
-set_input_delay {*}$ctrl_outside -min 0.0 [get_ports s_axil_*]
+set_input_delay {*}$ctrl_outside -max 8.7 [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set_input_delay {*}$ctrl_outside -min 0.0 [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set_output_delay {*}$ctrl_outside -max 8.7 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid irq}]
 set_output_delay {*}$ctrl_outside -min 0.0 [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid irq}]
 
