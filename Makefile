@@ -90,6 +90,7 @@ CI := $(BUILD)/ci
 LANE_EQUIV_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
 
 ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early ci-checks
+	@echo "ci: 7 passed, 0 failed"
 
 ci-checks: $(BUILD)/jdec_lane/2_1_global.odb
 	$(MAKE) xprop-check-lane xprop-check-top scan-check-lane SCAN_LANE_NETLIST=$(BUILD)/jdec_lane/2_1_global.v
