@@ -48,8 +48,8 @@ lane-synth: $(BUILD)/jdec_lane/synth/jdec_lane.v
 lane-floorplan: $(BUILD)/jdec_lane/1_floorplan.odb
 lane-place: $(BUILD)/jdec_lane/2_place.odb
 
-# lane views for the top, from the placed lane until the routed one exists
-LANE_VIEW_STAGE ?= 2_place
+# lane views for the top, from the routed lane
+LANE_VIEW_STAGE ?= 6_final
 $(LANE_VIEWS)/jdec_lane_slow.lib: $(BUILD)/jdec_lane/$(LANE_VIEW_STAGE).odb flow/lib/abstract.tcl
 	for corner in slow typ fast; do \
 	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) ABSTRACT_STAGE=$(LANE_VIEW_STAGE) ABSTRACT_CORNER=$$corner CORNERS=$$corner \

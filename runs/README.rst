@@ -50,3 +50,36 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - not run
      - 6,420,801 with the lanes
      - top_placement.rst
+   * - ``lane-b1``
+     - COMMITB
+     - jdec_lane
+     - sign-off
+     - +1.17
+     - 0
+     - +0.013 (shift, fast)
+     - 0
+     - 0
+     - 737,318
+     - lane_backend.rst
+   * - ``lane-b2``
+     - COMMITB
+     - jdec_lane
+     - sign-off
+     - +1.17
+     - 0
+     - +0.065 (shift, fast)
+     - 0
+     - 0
+     - 737,318
+     - lane_backend.rst
+   * - ``lane-b3``
+     - COMMITB
+     - jdec_lane
+     - sign-off
+     - +1.17
+     - 0
+     - +0.065 (shift, fast)
+     - 0
+     - 0
+     - 737,318
+     - lane_backend.rst

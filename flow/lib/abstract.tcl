@@ -23,12 +23,22 @@ foreach line [split $text "\n"] {
 close $copy
 read_sdc $views/$corner.sdc
 load_parasitic_model
-if {$stage ne "2_place"} {
+if {$stage ni {2_place 2_1_global}} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
-
-write_timing_model -corner $corner -library_name ${block}_$corner $views/${block}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$block.lef
 }
+
+# parasitics
+# A routed stage is extracted, and only after its LEF is written, because extraction drops the router's
+# patches.
+if {$stage in {5_2_route 6_final}} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/$corner.spef
+    read_spef $views/$corner.spef
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -corner $corner -library_name ${block}_$corner $views/${block}_$corner.lib
