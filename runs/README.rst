@@ -51,7 +51,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 6,420,801 with the lanes
      - top_placement.rst
    * - ``lane-b1``
-     - COMMITB
+     - 26e8ded
      - jdec_lane
      - sign-off
      - +1.17
@@ -62,7 +62,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 737,318
      - lane_backend.rst
    * - ``lane-b2``
-     - COMMITB
+     - 26e8ded
      - jdec_lane
      - sign-off
      - +1.17
@@ -73,7 +73,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 737,318
      - lane_backend.rst
    * - ``lane-b3``
-     - COMMITB
+     - 26e8ded
      - jdec_lane
      - sign-off
      - +1.17
