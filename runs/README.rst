@@ -56,7 +56,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - sign-off
      - +1.17
      - 0
-     - +0.013 (shift, fast)
+     - +0.015 (shift, fast)
      - 0
      - 0
      - 737,318
