@@ -128,6 +128,7 @@ ci-early: $(BUILD)/jdec_lane/2_1_global.odb
 
 # clock tree, routing and hand-off views
 -include flow/backend.mk
+-include flow/backend_top.mk
 
 # own checks: scan shift through every chain, four-state outputs after reset
 include tools/checks.mk
