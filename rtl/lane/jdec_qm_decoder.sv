@@ -550,7 +550,11 @@ module jdec_qm_decoder (
       qm_tab_we = decide_step;
       qm_tab_addr = bin_address[10:2];
       qm_tab_wdata = {4{bin_update}};
-      qm_tab_wmask[8*bin_address[1:0] +: 8] = {8{decide_step & ~bin_fixed}};
+      // Each byte lane takes a constant select, because the slang front end of Yosys sizes the
+      // mask of a variable part-select by its right-hand side and drops lanes 1 to 3.
+      for (int lane = 0; lane < 4; lane++) begin
+        qm_tab_wmask[8*lane +: 8] = {8{decide_step & ~bin_fixed & (bin_address[1:0] == 2'(lane))}};
+      end
     end else if (renorm_step && !error_found && !next_fixed) begin
       qm_tab_en = 1'b1;
       qm_tab_addr = next_address[10:2];
