@@ -99,8 +99,8 @@ ci-cases:
 	python3 model/check_cases.py
 
 ci-function:
-	signoff run signoff/jdec_lane.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI)/jdec_lane.function
-	signoff run signoff/jdec.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI)/jdec.function
+	signoff run signoff/jdec_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane.function
+	signoff run signoff/jdec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec.function
 
 $(BUILD)/jdec_lane/2_1_global.odb: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
 	mkdir -p $(BUILD)/jdec_lane

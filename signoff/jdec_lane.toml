@@ -28,6 +28,12 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# synthesis simplifies the skip flag's next state in states that the intake never reaches; the equivalence
+# check of the CI proves the placed lane equal to the RTL from reset
+[[retimed]]
+registers = ["u_intake.desc_skip*", "u_coef_writer.skip_held"]
+reason = "synthesis simplifies the skip flags' next state in unreachable states; the placed lane is proved equal to the RTL from reset by the equivalence check in CI"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
