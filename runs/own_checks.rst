@@ -28,4 +28,4 @@ Each check that the project writes was run once on a bad input and failed there.
      - one case file changed by hand
      - a difference, exit 1
 
-The global-placement gate also fails on a constraint that matches nothing: the stage logs are searched for the timer's "not found" and "does nothing" warnings, which a scratch session printed for ``set_input_delay`` on a port that does not exist.
+The global-placement gate also fails on a constraint that matches nothing: the stage logs are searched for the timer's "not found" and "does nothing" warnings, which a scratch session printed for a false path and a delay limit on a pin and a cell that do not exist.
