@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from the commit named. Timing is at the slow corner with 5% derates and the specification's uncertainty; before the clock tree it rests on ideal clocks and estimated wires. Records of the runs that decided something are beside this table.
+Each row is one run of the flow from the commit named. Timing is at the slow corner with 5% derates and the specification's uncertainty; before the clock tree it rests on ideal clocks and estimated wires. Records of the runs that decided something are beside this table. ``signoff.csv`` holds the main figures of the last recorded sign-off run of each level; ``signoff run CONFIG --record`` writes it, and the sign-off's check ``record`` holds later runs to it.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,17 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 26e8ded
      - jdec_lane
      - sign-off
+     - +1.17
+     - 0
+     - +0.065 (shift, fast)
+     - 0
+     - 0
+     - 737,318
+     - lane_backend.rst
+   * - ``lane-s1``
+     - LANESIG
+     - jdec_lane
+     - sign-off, recorded
      - +1.17
      - 0
      - +0.065 (shift, fast)
