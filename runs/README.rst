@@ -84,7 +84,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 737,318
      - lane_backend.rst
    * - ``lane-s1``
-     - LANESIG
+     - a8097aa
      - jdec_lane
      - sign-off, recorded
      - +1.17
