@@ -11,7 +11,7 @@ import huffman
 import images
 import qm
 from case_files import write_case
-from jdec_model import decode_case, CODE, SHORT, RESTART, TRUNCATED
+from jdec_model import decode_case, CODE, SHORT, RESTART, TRUNCATED, EXTRA
 from jpeg_tables import (STANDARD_DC_LUMINANCE, STANDARD_DC_CHROMINANCE,
                          STANDARD_AC_LUMINANCE, STANDARD_AC_CHROMINANCE)
 from scan import Scan, pack_beats
@@ -334,8 +334,75 @@ def reload_b():
     return Case('reload_b', scan, optimal_tables(scan))
 
 
+def extra_tail():
+    plane = images.test_card(64, 64, 161, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 4)
+    case = Case('extra_tail', scan, standard_tables())
+
+    # an RST marker after the last interval and more data than a lane's interval buffer holds, all to be discarded
+    generator = random.Random(162)
+    last = len(case.segments) - 1
+    data = assemble(case.segments, eoi=False) + bytes([0xFF, 0xD0 + last % 8])
+    data += bytes(generator.randrange(0xFF) for _ in range(2600))
+    data += bytes([0xFF, 0xD9])
+    case.beats = pack_beats(data)
+    case.expect_errors(EXTRA, ())
+    return case
+
+
+def arith_detail():
+    # Kx of 21 and 18 sets bit 4 of both, and the detail puts coefficients on either side of it in every interval
+    plane = images.test_card(64, 64, 171, 8, 10)
+    scan = monochrome(plane, 8, images.flat_quantizer(2), 16, arithmetic=True, cond_kx=(21, 18))
+    return Case('arith_detail', scan)
+
+
+def arith_starve():
+    plane = images.test_card(32, 32, 181, 8, 6)
+    scan = monochrome(plane, 8, images.graded_quantizer(3, 1), 4, arithmetic=True, cond_kx=(7, 3))
+    return Case('arith_starve', scan)
+
+
+def ranked_categories(scan, table):
+    counts = huffman.scan_statistics(scan)[table]
+    return sorted(range(12), key=lambda size: (counts.get(size, 0), -size))
+
+
+def code_lengths():
+    # DC table 0 puts its three most frequent categories on 13-bit codes, and AC table 0 moves ZRL from index 31 to
+    # index 28, which holds an 11-bit code as well
+    plane = images.test_card(128, 64, 191, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(3, 3), 8)
+    dc_counts = [1] * 9 + [0, 0, 0, 3, 0, 0, 0]
+    luminance = list(STANDARD_AC_LUMINANCE[1])
+    zero_run = luminance.index(0xF0)
+    luminance[zero_run], luminance[28] = luminance[28], luminance[zero_run]
+    tables = standard_tables()
+    tables[0] = huffman.HuffmanTable(dc_counts, ranked_categories(scan, 0))
+    tables[2] = huffman.HuffmanTable(STANDARD_AC_LUMINANCE[0], luminance)
+    assert huffman.scan_statistics(scan)[2].get(0xF0, 0) >= 16
+    return Case('code_lengths', scan, tables)
+
+
+def second_tables():
+    # component 0 on DC table 1 and AC table 1; DC table 1 holds twelve 4-bit codes, so its offset at length 4 is 0
+    plane = images.test_card(128, 64, 201, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 8, dc_table=(1,), ac_table=(1,))
+    tables = optimal_tables(scan)
+    tables[1] = huffman.HuffmanTable([0, 0, 0, 12] + [0] * 12, list(range(12)))
+    return Case('second_tables', scan, tables)
+
+
+def long_scan():
+    # 2,304 blocks, so block numbers pass 2,048 while the window is held
+    plane = images.test_card(384, 384, 211, 8, 0)
+    scan = monochrome(plane, 8, images.flat_quantizer(32), 8)
+    return Case('long_scan', scan, standard_tables())
+
+
 CASES = [workload, three_comp, arith8, arith12, short_last, ri0, ri1, lost_rst, bad_code, no_eoi,
-         eoi_pad, fill_tkeep, sparse_dense, slots_full, reload_a, reload_arith, reload_b]
+         eoi_pad, fill_tkeep, sparse_dense, slots_full, reload_a, reload_arith, reload_b, extra_tail, arith_detail,
+         arith_starve, code_lengths, second_tables, long_scan]
 
 
 def describe(name, result, figures):
