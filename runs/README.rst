@@ -94,3 +94,14 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 737,318
      - lane_backend.rst
+   * - ``lane-s2``
+     - 6fb713d
+     - jdec_lane
+     - sign-off, SIGNOFF PASS
+     - +1.17
+     - 0
+     - +0.065 (shift, fast)
+     - 0
+     - 0
+     - 737,318
+     - lane_backend.rst, excerpts/lane_signoff_s2.txt

@@ -104,3 +104,5 @@ Total negative slack is zero at every stage. The final lane has 23,069 instances
 Coverage and mutants rose in ``lane-b3`` because the lane is now tested with every run of the top's bench. In ``lane-b3`` every layout, timing and deck check passed, as did the bench, coverage and gate simulation: clock skew 74 ps, clock slew 67 ps, power 22.3 mW, static drop 0.03%, no DRC marker and a clean LVS. Three items stand on the pending list. Six mutants still survive, 17 registers (``u_intake.desc_skip`` and ``u_coef_writer.skip_held``) differ from the RTL already in the synthesized netlist, which the final netlist is proved equal to, and the record of sign-off figures has no row for the lane yet.
 
 Not checked here: the memories are black boxes in DRC and LVS, density rules were not run, and the drop is static with ideal supplies on the TopMetal1 pins. The hand-off views of the routed lane were written from extracted parasitics by a changed copy of the views script, and the lane's inputs were not checked with the stricter antenna deck that the top will need.
+
+A later whole run, ``lane-s2``, on the same layout with the sharper tests of the testbench and the lane's skip flags listed as registers that synthesis reshapes, gave SIGNOFF PASS: 29 checks passed, none open, the mutation check at 29 of 30 (control 19 of 20) and the record within its 2% of ``lane-s1``. The check lines are in ``excerpts/lane_signoff_s2.txt``.
