@@ -39,7 +39,7 @@ $(BUILD)/jdec_lane/floorplan.stamp: $(BUILD)/jdec_lane/synth/jdec_lane.v flow/li
 $(BUILD)/jdec_lane/1_floorplan.odb: $(BUILD)/jdec_lane/floorplan.stamp
 	$(call layout,jdec_lane,floorplan)
 
-$(BUILD)/jdec_lane/place.stamp: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl FORCE
+$(BUILD)/jdec_lane/place.stamp: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/jdec_lane/clock.tcl FORCE
 	$(stamp)
 $(BUILD)/jdec_lane/2_place.odb: $(BUILD)/jdec_lane/place.stamp
 	$(call layout,jdec_lane,place)
@@ -67,7 +67,7 @@ $(BUILD)/jdec/floorplan.stamp: $(BUILD)/jdec/synth/jdec.v flow/lib/floorplan.tcl
 $(BUILD)/jdec/1_floorplan.odb: $(BUILD)/jdec/floorplan.stamp
 	$(call layout,jdec,floorplan)
 
-$(BUILD)/jdec/place.stamp: $(BUILD)/jdec/1_floorplan.odb flow/lib/place.tcl FORCE
+$(BUILD)/jdec/place.stamp: $(BUILD)/jdec/1_floorplan.odb flow/lib/place.tcl flow/jdec/clock.tcl FORCE
 	$(stamp)
 $(BUILD)/jdec/2_place.odb: $(BUILD)/jdec/place.stamp
 	$(call layout,jdec,place)

@@ -105,3 +105,14 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 737,318
      - lane_backend.rst, excerpts/lane_signoff_s2.txt
+   * - ``top-b2``
+     - TOPCOMMIT
+     - jdec
+     - sign-off, FAIL (electrical on a since-removed pending row; six checks open)
+     - +0.37
+     - 0
+     - +0.10 (fast)
+     - 0
+     - 0
+     - 562,250 of cells
+     - top_backend.rst, excerpts/top_signoff_b2.txt

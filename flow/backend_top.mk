@@ -1,0 +1,46 @@
+# clock trees
+$(BUILD)/jdec/cts.stamp: $(BUILD)/jdec/2_place.odb flow/lib/cts.tcl flow/lib/report.tcl flow/jdec/clock.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec/3_cts.odb: $(BUILD)/jdec/cts.stamp
+	$(call layout,jdec,cts)
+
+# global and detailed routing, fill
+$(BUILD)/jdec/route.stamp: $(BUILD)/jdec/3_cts.odb flow/lib/route.tcl flow/jdec/clock.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec/5_2_route.odb: $(BUILD)/jdec/route.stamp
+	$(call layout,jdec,route)
+
+# final database and extracted timing
+$(BUILD)/jdec/final.stamp: $(BUILD)/jdec/5_2_route.odb flow/lib/finish.tcl flow/jdec/clock.tcl FORCE
+	$(stamp)
+$(BUILD)/jdec/6_final.odb: $(BUILD)/jdec/final.stamp
+	$(call layout,jdec,finish)
+
+# GDS: the routed DEF merged with the kit's cell and memory layouts and the routed lane
+TOP_MEMORY := RM_IHPSG13_1P_512x64_c2_bm_bist
+LANE_LEF := $(LANE_VIEWS)/jdec_lane.lef
+
+$(BUILD)/jdec/klayout.lyt: $(PLATFORM)/sg13g2.lyt $(LANE_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--reference-dir $(BUILD)/jdec --map-files $(PLATFORM)/sg13g2.map \
+		--lef-files $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(TOP_MEMORY).lef $(LANE_LEF)
+
+# The lane's layout brings its own copies of the kit's cells and memories, which match those read before it.
+$(BUILD)/jdec/6_final.gds: $(BUILD)/jdec/6_final.odb $(BUILD)/jdec/klayout.lyt $(BUILD)/jdec_lane/6_final.gds
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=jdec \
+		-rd in_def=$(BUILD)/jdec/6_final.def -rd out_file=$@ \
+		-rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(TOP_MEMORY).gds $(BUILD)/jdec_lane/6_final.gds" \
+		-rd seal_file= -rd tech_file=$(BUILD)/jdec/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/jdec/gds.log 2>&1 || (rm -f $@; tail -20 $(BUILD)/jdec/gds.log; exit 1)
+
+# picture
+$(BUILD)/jdec/6_final.png: $(BUILD)/jdec/6_final.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(BUILD)/jdec/6_final.def PICTURE_LEFS="$(LANE_LEF)" PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/jdec/picture.log 2>&1
+
+top-cts: $(BUILD)/jdec/3_cts.odb
+top-route: $(BUILD)/jdec/5_2_route.odb
+top-final: $(BUILD)/jdec/6_final.gds $(BUILD)/jdec/6_final.png
+top-signoff: $(BUILD)/jdec/6_final.gds $(BUILD)/jdec_lane/6_final.gds
+	signoff run signoff/jdec.toml -j $(THREADS)
+.PHONY: top-cts top-route top-final top-signoff

@@ -1,0 +1,117 @@
+# lane clock lead
+# The lanes' views put their registers 1.73 ns behind the clock pin at the slow corner. The tree builder
+# reads that insertion delay from the views and feeds the lane pins early by about as much. Until the tree
+# is built the pins carry the lead as an ideal latency.
+proc lane_clock_pins {} {
+    get_pins -of_objects [get_cells -filter "ref_name == jdec_lane" *] -filter "name == core_clk"
+}
+
+proc clock_estimate {} {
+    set_clock_latency -1.73 [lane_clock_pins]
+}
+
+# bridge balance
+# The two trees are built apart, and ctrl_clk reaches its registers some 0.6 ns before core_clk at the slow
+# corner. Buffers at the ctrl_clk port close the gap, so that the bridge's crossings see only the trees'
+# own skew.
+proc clock_means {} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    list [mean_clock_arrival core_clk slow] [mean_clock_arrival ctrl_clk slow]
+}
+
+proc balance_bridge {} {
+    set ::bridge_delay_stages 0
+    lassign [clock_means] core control
+    puts [format "clock: slow core_clk registers at %.3f ns, ctrl_clk registers at %.3f ns" $core $control]
+    while {$core - $control > 0.07 && $::bridge_delay_stages < 12} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net ctrl_clk -buffer_name ctrl_clock_delay -net_name ctrl_clock_delay
+        incr ::bridge_delay_stages
+        lassign [clock_means] core control
+    }
+    puts [format "clock: %d delay stages on ctrl_clk, now at %.3f ns against %.3f ns" $::bridge_delay_stages $control $core]
+}
+
+# lane pin diodes
+# The lanes' abstract has no antenna figures, so the checker here cannot see a wire that ends at a lane pin
+# or starts from one. Every lane input, and every gate that a lane drives, gets a diode beside it before
+# global routing.
+proc add_diode {net x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] lane_diode_$::lane_diodes]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr ::lane_diodes
+}
+
+proc lane_pin_diodes {} {
+    set ::lane_diodes 0
+    set row_height [dbu 3.78]
+    foreach lane [instances_of jdec_lane] {
+        foreach iterm [$lane getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set pin [$iterm getBBox]
+                set y [expr {[$lane getOrient] eq "MX" ? [$pin yMax] : [$pin yMin] - $row_height}]
+                add_diode $net [$pin xMin] $y
+                continue
+            }
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst ne $lane && [$load isInputSignal] && ![[$inst getMaster] isBlock]} {
+                    lassign [$inst getLocation] x y
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+    puts "clock: $::lane_diodes diodes at lane pins and the gates they drive"
+}
+
+# reset pin hold in shift mode
+# In shift mode the reset pins are tester inputs with no hold budget, and ctrl_rst_n reaches the first stage
+# of its synchronizer 0.11 ns short of hold at the slow corner. The functional constraints cut hold from
+# both pins, and that cut stays in force while hold is repaired under the shift constraints, so each first
+# stage gets four buffers here.
+proc reset_capture_delay {} {
+    foreach pin [get_pins -of_objects [get_cells u_reset.u_*_sync.capture_n*] -filter "name == D"] {
+        for {set stage 0} {$stage < 4} {incr stage} {
+            insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name reset_hold -net_name reset_hold
+        }
+    }
+}
+
+proc clock_tree_finish {} {
+    balance_bridge
+    lane_pin_diodes
+    reset_capture_delay
+}
+
+# cell padding
+# The router leaves Metal1 spacing markers where a pin or rail tab of sg13g2_a22oi_1 or sg13g2_nand2b_1
+# lies within 0.18 um of the cell's edge, where a tie cell meets a bank's obstruction, and at the rail
+# beside a pin of sg13g2_nor2_2 in the crowded link channel. A free site on each side keeps their
+# neighbours apart in every legalization from placement on.
+set_placement_padding -masters {sg13g2_a22oi_1 sg13g2_nand2b_1 sg13g2_nor2_2 sg13g2_tiehi sg13g2_tielo} -left 1 -right 1
+
+# bank input drivers
+# Hold repair at global route once turned the buffer that drives a bank data pin over 360 um into a delay
+# cell, which gave the pin a 0.85 ns edge. Buffers that drive bank pins keep their size, and hold is padded
+# ahead of them.
+set bank_drivers {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            lappend bank_drivers $cell
+        }
+    }
+}
+if {[llength $bank_drivers] > 0} {
+    set_dont_touch $bank_drivers
+}
