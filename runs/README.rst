@@ -106,7 +106,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 737,318
      - lane_backend.rst, excerpts/lane_signoff_s2.txt
    * - ``top-b2``
-     - TOPCOMMIT
+     - 056b5b5
      - jdec
      - sign-off, FAIL (electrical on a since-removed pending row; six checks open)
      - +0.37
