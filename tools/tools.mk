@@ -17,11 +17,14 @@ define synthesize
 endef
 
 # $(call layout,block,stage)
-define layout
-	mkdir -p $(BUILD)/$(1)
-	BLOCK=$(1) RESULTS=$(BUILD)/$(1) THREADS=$(THREADS) \
-	$(PNR) -exit flow/lib/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -40 $(BUILD)/$(1)/$(2).log; exit 1)
-	grep -E "^(stage|floorplan|scan)" $(BUILD)/$(1)/$(2).log || true
+layout = $(call layout_in,$(1),$(2),$(BUILD)/$(1),)
+
+# $(call layout_in,block,stage,results folder,environment)
+define layout_in
+	mkdir -p $(3)
+	BLOCK=$(1) RESULTS=$(3) THREADS=$(THREADS) $(4) \
+	$(PNR) -exit flow/lib/$(2).tcl > $(3)/$(2).log 2>&1 || (tail -40 $(3)/$(2).log; exit 1)
+	grep -E "^(stage|floorplan|scan|eco)" $(3)/$(2).log || true
 endef
 
 EQUIV_RUN = tools/equiv.sh
