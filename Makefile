@@ -26,6 +26,9 @@ define stamp
 	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ 2>/dev/null || sha256sum $(filter-out FORCE,$^) > $@
 endef
 FORCE:
+
+# intermediate files such as the layout viewer technology files are kept
+.SECONDARY:
 .PHONY: FORCE model model-faults ci ci-cases ci-function ci-flow ci-equiv ci-early ci-targets model lane-synth lane-floorplan lane-place lane-views top-synth top-floorplan top-place
 
 # lane
@@ -49,11 +52,18 @@ lane-floorplan: $(BUILD)/jdec_lane/1_floorplan.odb
 lane-place: $(BUILD)/jdec_lane/2_place.odb
 
 # lane views for the top, from the routed lane
+# $(call lane_views,results folder,stage,environment): one session a corner, the LEF with the slow one
+define lane_views
+	for corner in slow typ fast; do \
+	BLOCK=jdec_lane RESULTS=$(1) THREADS=$(THREADS) ABSTRACT_STAGE=$(2) ABSTRACT_CORNER=$$corner CORNERS=$$corner $(3) \
+	$(PNR) -exit flow/lib/abstract.tcl > $(1)/abstract_$$corner.log 2>&1 || exit 1; done
+endef
+
 LANE_VIEW_STAGE ?= 6_final
 $(LANE_VIEWS)/jdec_lane_slow.lib: $(BUILD)/jdec_lane/$(LANE_VIEW_STAGE).odb flow/lib/abstract.tcl
-	for corner in slow typ fast; do \
-	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) ABSTRACT_STAGE=$(LANE_VIEW_STAGE) ABSTRACT_CORNER=$$corner CORNERS=$$corner \
-	$(PNR) -exit flow/lib/abstract.tcl > $(BUILD)/jdec_lane/abstract_$$corner.log 2>&1 || exit 1; done
+	$(call lane_views,$(BUILD)/jdec_lane,$(LANE_VIEW_STAGE),)
+%/jdec_lane/abstract/jdec_lane.lef: %/jdec_lane/abstract/jdec_lane_slow.lib
+	@test -f $@
 lane-views: $(LANE_VIEWS)/jdec_lane_slow.lib
 
 # top
@@ -129,6 +139,12 @@ ci-early: $(BUILD)/jdec_lane/2_1_global.odb
 # clock tree, routing and hand-off views
 -include flow/backend.mk
 -include flow/backend_top.mk
+
+# kit update by ECO on both levels
+include flow/eco.mk
+
+# sign-off of both levels, own checks on the final databases, hand-off views
+include flow/signoff.mk
 
 # own checks: scan shift through every chain, four-state outputs after reset
 include tools/checks.mk

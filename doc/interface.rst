@@ -221,7 +221,7 @@ Exactly N blocks leave for each started scan, whatever errors occur.
 Registers
 ---------
 
-The register file is on ``ctrl_clk``. Registers in the core domain are reached through the control bridge, which takes a few control cycles and serializes accesses. Every access completes with a response: a register not listed reads 0 and ignores writes, with OKAY.
+The register file is on ``ctrl_clk``. Registers in the core domain are reached through the control bridge, which takes a few control cycles and serializes accesses. Every access completes with a response: a register not listed reads 0 and ignores writes, with OKAY. Registers are 32-bit words, so address bits 1:0 are ignored, and responses are OKAY or SLVERR, so bit 0 of ``bresp`` and ``rresp`` is always 0.
 
 .. list-table::
    :header-rows: 1

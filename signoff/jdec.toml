@@ -2,6 +2,9 @@ include = "signoff/jdec.limits.toml"
 design = "design.json"
 patience = 4
 
+# ctrl_clk is core_clk divided by two at the source, with rising edges aligned
+related_clocks = [["core_clk", "ctrl_clk"]]
+
 [files]
 synth = "build/jdec/synth/jdec.v"
 def = "build/jdec/6_final.def"
@@ -35,13 +38,32 @@ lib = { slow = "build/jdec_lane/abstract/jdec_lane_slow.lib", typical = "build/j
 report = "build/signoff/jdec_lane/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by place"
+reason = "scan flops are swapped in after the floorplan and stitched by place; each chain runs on into the lanes' scan inputs, which only scan muxes read, and those are deselected in functional mode"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and reach only their synchronizers"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the only responses are OKAY and SLVERR, which differ in bit 1"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is ignored"
+
+# scan ports in functional mode: scan_in is not read and scan_out follows a functional register
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -44,3 +44,7 @@ set target_orientation {*u_lane0 R0 *u_lane1 R0 *u_lane2 MX *u_lane3 MX *u_bank0
 set target_pin_sides {m_axis_* east * west}
 set target_supply_layer TopMetal2
 set target_chains 9
+
+# setup fix on the routed top, judged on extracted wires, and the final stage read from it
+set fix_setup_margin 0.35
+set final_source 5_3_fix

@@ -34,7 +34,7 @@ if {$corner eq "slow"} {
 # A routed stage is extracted, and only after its LEF is written, because extraction drops the router's
 # patches.
 if {$stage in {5_2_route 6_final}} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rcx_rules
     write_spef $views/$corner.spef
     read_spef $views/$corner.spef
 } else {

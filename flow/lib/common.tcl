@@ -10,6 +10,18 @@ set_thread_count $::env(THREADS)
 
 source flow/$block/setup.tcl
 
+# kit views: the installed kit, or the updated one that an ECO runs on
+if {[info exists ::env(KIT_UPDATE)]} {
+    set kit_update $::env(KIT_UPDATE)
+    set cell_libs $kit_update/lib
+    set rc_script $kit_update/setRC.tcl
+    set rcx_rules $kit_update/rcx_patterns.rules
+} else {
+    set cell_libs $kit/sg13g2_stdcell/lib
+    set rc_script $platform/setRC.tcl
+    set rcx_rules $platform/rcx_patterns.rules
+}
+
 # technology and cells
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -27,7 +39,7 @@ set corner_memories {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib
+    read_liberty -corner $corner $cell_libs/sg13g2_stdcell_[dict get $corner_cells $corner].lib
     foreach macro $sram_macros {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_[dict get $corner_memories $corner].lib
     }
@@ -39,7 +51,7 @@ foreach {corner view} $block_libs {
 }
 
 proc load_parasitic_model {} {
-    source $::platform/setRC.tcl
+    source $::rc_script
 }
 
 proc routing_layers {} {

@@ -1,7 +1,8 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 
-read_db $results/5_2_route.odb
+# the routed database, or the setup fix on it where the block has one
+read_db $results/[expr {[info exists final_source] ? $final_source : "5_2_route"}].odb
 load_parasitic_model
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -15,7 +16,7 @@ save_stage 6_final
 
 # extracted timing
 # The database and the DEF are written first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 report_stage 6_final

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
+source flow/lib/routing.tcl
 
 read_db $results/3_cts.odb
 load_parasitic_model
@@ -67,45 +68,8 @@ if {[info exists memory_lead]} {
 }
 save_stage 5_1_grt
 
-# detailed route
-# the router's violations, counted in its own report
-proc route_in_detail {report} {
-    file delete -force $report
-    detailed_route -output_drc $report -verbose 1
-    if {![file exists $report]} {
-        return 0
-    }
-    set file [open $report]
-    set count [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    return $count
-}
-
-# A further call of the router goes on from the standing wires, and a repair of antennas on detailed
-# routes needs one too, so both repeat until the route is clean, for three rounds at most.
-set violations [route_in_detail $results/5_2_route_drc.rpt]
-set round 0
-while {1} {
-    set antennas [check_antennas -report_file $results/5_2_route_antennas.rpt]
-    puts "stage 5_2_route: round $round, $violations router violations, $antennas antenna violations"
-    if {($antennas == 0 && $violations == 0) || $round == 3} {
-        break
-    }
-    if {$antennas > 0} {
-        repair_antennas sg13g2_antennanp -ratio_margin 10
-        check_placement
-    }
-    set violations [route_in_detail $results/5_2_route_drc.rpt]
-    incr round
-}
-if {$antennas > 0 || $violations > 0} {
-    error "route not clean: $violations router violations, $antennas antenna violations"
-}
-
-# fill
-# Plain fill cells only, because decap cells break the kit's M1.b rule.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+# detailed route and fill
+route_until_clean 5_2_route
+fill_rows
 report_wire_length -summary
 save_stage 5_2_route

@@ -26,12 +26,87 @@ foreach inst [$block_db getInsts] {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
-if {[info exists target_utilization]} {
+set final_stage [string match *6_final* $::env(TARGETS_DB)]
+if {$final_stage} {
+    pass [format "utilization %.3f after the tree, repair and routing" $utilization]
+} elseif {[info exists target_utilization]} {
     lassign $target_utilization low high
     if {$utilization < $low || $utilization > $high} {
         fault [format "utilization %.3f outside %.3f to %.3f" $utilization $low $high]
     } else {
         pass [format "utilization %.3f" $utilization]
+    }
+}
+
+# hold buffers against the area of the logic cells
+# Repair names its hold buffers hold*, and delay cells serve only hold.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block_db getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]] || [string match sg13g2_dly* [$master getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+set hold_share [expr {$hold_area / $cell_area}]
+if {$hold_share >= 0.10} {
+    fault [format "hold buffers take %.1f%% of the cell area (%d cells)" [expr {100 * $hold_share}] $hold_count]
+} else {
+    pass [format "hold buffers %.2f%% of the cell area (%d cells, %.0f of %.0f um2)" [expr {100 * $hold_share}] $hold_count $hold_area $cell_area]
+}
+
+# kit update: no banned cell is left
+if {[info exists kit_update]} {
+    set file [open $kit_update/banned_cells.txt]
+    set banned [split [string trim [read $file]] "\n"]
+    close $file
+    set left 0
+    foreach inst [$block_db getInsts] {
+        if {[[$inst getMaster] getName] in $banned} {
+            incr left
+        }
+    }
+    if {$left > 0} {
+        fault "$left instances of banned cells"
+    } else {
+        pass "no instance of the [llength $banned] banned cells"
+    }
+}
+
+# macros where the frozen layout has them
+if {[info exists ::env(TARGETS_FROZEN_DEF)]} {
+    set macros {}
+    foreach inst [$block_db getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [$inst getName] $inst
+        }
+    }
+    set found {}
+    set file [open $::env(TARGETS_FROZEN_DEF)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*- (\S+) (\S+) .*\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]
+            && [dict exists $macros $name]} {
+            set orient [dict get {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90} $orient]
+            dict set found $name [list $x $y $orient]
+        }
+    }
+    close $file
+    dict for {name inst} $macros {
+        lassign [$inst getLocation] x y
+        if {![dict exists $found $name]} {
+            fault "$name is not in the frozen layout"
+        } elseif {[list $x $y [$inst getOrient]] ne [dict get $found $name]} {
+            fault "$name at $x $y [$inst getOrient], frozen at [dict get $found $name]"
+        } else {
+            pass "$name where the frozen layout has it"
+        }
     }
 }
 
@@ -154,10 +229,10 @@ foreach bterm [$block_db getBTerms] {
 pass "layers checked"
 
 # scan chains: walk each from its scan-in port to its scan-out port
-# the output of a buffer or inverter that repair put on a chain, else nothing
+# the output of a buffer, delay cell or inverter that repair put on a chain, else nothing
 proc chain_repeater {inst} {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dly* $master]} {
         return [$inst findITerm X]
     }
     if {[string match sg13g2_inv_* $master]} {
@@ -166,7 +241,7 @@ proc chain_repeater {inst} {
     return ""
 }
 
-# the next scan input on a net, through buffers and inverters that repair put on the chain
+# the next scan input on a net, through buffers, delay cells and inverters that repair put on the chain
 proc chain_next {net depth} {
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -210,7 +285,7 @@ proc chain_walk {index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set cells {}
     set clocks {}
-    while {[set next [chain_next $net 4]] ne ""} {
+    while {[set next [chain_next $net 24]] ne ""} {
         set inst [$next getInst]
         lappend cells [$inst getName]
         if {[[$inst getMaster] isBlock]} {
@@ -224,7 +299,7 @@ proc chain_walk {index} {
             break
         }
     }
-    list $cells [dict keys $clocks] [chain_ports $net 4]
+    list $cells [dict keys $clocks] [chain_ports $net 24]
 }
 
 set lengths {}

@@ -168,7 +168,7 @@ class Netlist:
         return found
 
     # every chain input below a net, through buffers and inverters, with the inversions on the way
-    def sinks(self, net, inverted=False, depth=8):
+    def sinks(self, net, inverted=False, depth=24):
         found = []
         for name, pin in self.loads.get(net, []):
             cell, pins = self.module.instances[name]

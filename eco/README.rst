@@ -1,0 +1,93 @@
+Kit update
+==========
+
+The ECO runs on an updated kit, which is generated at build time from the installed PDK and platform files. Nothing of the kit is kept in the repository. The update marks ten cells do-not-use in every Liberty corner and adds 10% to the wire capacitance of Metal1 to Metal5, both in the extraction rules and in the layer RC. Resistance, vias, TopMetal1 and TopMetal2 are unchanged.
+
+The generator is run as follows, with ``PDK_ROOT`` and ``FLOW_HOME`` taken from the environment (``/opt/pdk`` and ``/opt/orfs/flow`` when unset).
+
+.. code-block:: sh
+
+   tclsh eco/kit_update.tcl OUTDIR
+
+It writes the following files and prints one line for each with its count. Nothing is written and the exit status is non-zero when an input is missing, a banned cell or its replacement is absent from a Liberty corner, or no capacitance on Metal1 to Metal5 was found to scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``banned_cells.txt``
+     - the banned cells, one a line
+   * - ``banned_twins.txt``
+     - each banned cell and the cell that replaces it, one pair a line
+   * - ``rcx_patterns.rules``
+     - the platform's extraction rules, with the coupling and fringe capacitance of every Metal1 to Metal5 table scaled by 1.1 (838 values)
+   * - ``setRC.tcl``
+     - the platform's layer RC, with the capacitance of Metal1 to Metal5 and of the signal and clock wire RC scaled by 1.1
+   * - ``lib/sg13g2_stdcell_*.lib``
+     - the slow, typical and fast corners (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C), with ``dont_use : true`` in every banned cell
+
+In the extraction rules a capacitance table row holds spacing, coupling capacitance, fringe capacitance and resistance, and a table belongs to the metal named in its heading. The RESOVER tables hold resistance only and are copied unchanged. Extracted with the updated rules, every net on Metal1 to Metal5 gains exactly 10%, and a net routed on TopMetal1 gains only what its lower pieces add. Note that the platform's layer RC gives Metal1 a placeholder capacitance of 1e-10 pF/um, so the estimate before routing sees no change on Metal1.
+
+Every banned flop and four-input gate is replaced by its drive-2 twin, which has the same function and pins and is wider. The delay cells are replaced by ``sg13g2_buf_1``, because they only pad hold paths and the smallest buffer fits inside their footprint. Hold is then repaired with buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Replacement
+     - Width (um)
+     - Replacement width (um)
+     - Difference (um)
+   * - ``sg13g2_dlygate4sd1_1``
+     - ``sg13g2_buf_1``
+     - 3.84
+     - 1.92
+     - -1.92
+   * - ``sg13g2_dlygate4sd2_1``
+     - ``sg13g2_buf_1``
+     - 3.84
+     - 1.92
+     - -1.92
+   * - ``sg13g2_dlygate4sd3_1``
+     - ``sg13g2_buf_1``
+     - 4.32
+     - 1.92
+     - -2.40
+   * - ``sg13g2_dfrbp_1``
+     - ``sg13g2_dfrbp_2``
+     - 13.92
+     - 14.40
+     - +0.48
+   * - ``sg13g2_dfrbpq_1``
+     - ``sg13g2_dfrbpq_2``
+     - 12.96
+     - 13.44
+     - +0.48
+   * - ``sg13g2_sdfrbp_1``
+     - ``sg13g2_sdfrbp_2``
+     - 18.24
+     - 19.20
+     - +0.96
+   * - ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_sdfrbpq_2``
+     - 16.80
+     - 17.28
+     - +0.48
+   * - ``sg13g2_and4_1``
+     - ``sg13g2_and4_2``
+     - 3.84
+     - 4.32
+     - +0.48
+   * - ``sg13g2_or4_1``
+     - ``sg13g2_or4_2``
+     - 3.84
+     - 4.32
+     - +0.48
+   * - ``sg13g2_nor4_1``
+     - ``sg13g2_nor4_2``
+     - 2.88
+     - 5.76
+     - +2.88
+
+All cells are 3.78 um tall. The banned cells and their replacements are kept in one dictionary in the generator.

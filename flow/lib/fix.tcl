@@ -1,0 +1,94 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+source flow/lib/routing.tcl
+
+read_db $results/5_2_route.odb
+load_parasitic_model
+routing_layers
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+if {[file exists flow/$block/clock.tcl]} {
+    source flow/$block/clock.tcl
+}
+set design [ord::get_db_block]
+
+# extraction as sign-off runs it
+# The platform's layer RC gives the vias a tenth of the technology LEF's resistance, and sign-off takes the
+# LEF's figures and the rules' first model. Even so the flow reads the routed top up to 0.25 ns better than
+# sign-off on the nets into the banks, which the margin of the fix allows for.
+proc lef_cut_resistances {} {
+    set file [open $::platform/lef/sg13g2_tech.lef]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach {all name body} [regexp -all -inline {LAYER\s+(\S+)\s+TYPE\s+CUT\s*;(.*?)END\s+\1} $text] {
+        if {[regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
+            dict set found $name $ohms
+        }
+    }
+    return $found
+}
+
+proc extract_as_signoff {name} {
+    dict for {layer ohms} [lef_cut_resistances] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::results/$name.spef
+    read_spef $::results/$name.spef
+}
+
+extract_as_signoff 5_3_fix_start
+report_corners 5_3_fix_start
+
+# cells by name, with master and place
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# setup repair on the routed wires
+# Fill goes first so that resized and new cells find room, and only the nets of cells that changed or
+# moved are routed again.
+foreach inst [$design getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        odb::dbInst_destroy $inst
+    }
+}
+set before [cell_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap
+detailed_placement
+check_placement
+
+set touched {}
+dict for {name state} [cell_states] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        foreach iterm [[$design findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+puts "stage 5_3_fix: [dict size $touched] nets routed again"
+
+route_until_clean 5_3_fix
+fill_rows
+
+save_stage 5_3_fix
+extract_as_signoff 5_3_fix
+report_corners 5_3_fix

@@ -1,0 +1,82 @@
+# sign-off of both levels, the project's own checks on the final databases, and the hand-off views
+
+FLAT := $(BUILD)/flat
+HANDOFF := $(BUILD)/handoff
+FINAL_CHECKS := $(BUILD)/final_checks
+
+.PHONY: signoff flat-timing flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco handoff
+
+signoff: lane-final top-final eco-lane eco-top
+	signoff run signoff/jdec_lane.toml -j $(THREADS)
+	signoff run signoff/jdec.toml -j $(THREADS)
+	signoff run signoff/jdec_lane_eco.toml -j $(THREADS)
+	signoff run signoff/jdec_eco.toml -j $(THREADS)
+	$(MAKE) flat-timing flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco xprop-check-lane xprop-check-top \
+		XPROP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v
+	$(MAKE) xprop-check-lane XPROP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v CHECKS=$(BUILD)/checks/eco
+
+# flat timing across the levels: both routed netlists and their parasitics, a corner and a mode a session
+# $(call flat_timing,levels folder,report folder,environment)
+define flat_timing
+	mkdir -p $(2)
+	failed=0; \
+	for mode in func shift; do for corner in slow typ fast; do \
+		BUILD=$(1) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(2) THREADS=$(THREADS) $(3) \
+		$(PNR) -exit flow/lib/flat_timing.tcl > $(2)/$${mode}_$$corner.log 2>&1 || failed=1; \
+		grep "^flat:" $(2)/$${mode}_$$corner.log || { echo "flat: $$mode $$corner did not finish"; failed=1; }; \
+	done; done; \
+	test $$failed = 0
+endef
+
+flat-timing: $(BUILD)/jdec/6_final.odb $(BUILD)/jdec_lane/6_final.odb $(LANE_VIEWS)/jdec_lane_slow.lib
+	$(call flat_timing,$(BUILD),$(FLAT),)
+
+flat-timing-eco: $(ECO)/jdec/6_final.odb $(ECO)/jdec_lane/abstract/jdec_lane_slow.lib
+	$(call flat_timing,$(ECO),$(FLAT)/eco,$(ECO_ENV))
+
+# floorplan, hold-buffer and scan targets on the final databases, and for the ECO also the banned cells and
+# the frozen macro placements
+# $(call final_targets,levels folder,report folder,environment)
+define final_targets
+	mkdir -p $(2)
+	failed=0; \
+	for block in jdec_lane jdec; do \
+		BLOCK=$$block RESULTS=$(1)/$$block THREADS=$(THREADS) TARGETS_DB=$(1)/$$block/6_final.odb $(3) \
+		$(PNR) -exit flow/lib/targets.tcl > $(2)/targets_$$block.log 2>&1 || failed=1; \
+		grep "targets:" $(2)/targets_$$block.log | sed "s/^/$$block /"; \
+	done; \
+	test $$failed = 0
+endef
+
+targets-final: $(BUILD)/jdec/6_final.odb $(BUILD)/jdec_lane/6_final.odb
+	$(call final_targets,$(BUILD),$(FINAL_CHECKS),)
+
+targets-eco: $(ECO)/jdec/6_final.odb $(ECO)/jdec_lane/6_final.odb
+	$(call final_targets,$(ECO),$(FINAL_CHECKS)/eco,$(ECO_ENV) TARGETS_FROZEN_DEF=$(BUILD)/$$block/6_final.def)
+
+# scan shift through the routed netlists
+scan-check-final: $(BUILD)/jdec/6_final.odb $(BUILD)/jdec_lane/6_final.odb
+	$(MAKE) scan-check-lane scan-check-top SCAN_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v \
+		SCAN_TOP_NETLIST=$(BUILD)/jdec/6_final.v SCAN_TOP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v
+
+scan-check-eco: $(ECO)/jdec/6_final.odb $(ECO)/jdec_lane/6_final.odb
+	$(MAKE) scan-check-lane scan-check-top CHECKS=$(BUILD)/checks/eco SCAN_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v \
+		SCAN_TOP_NETLIST=$(ECO)/jdec/6_final.v SCAN_TOP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v
+
+# hand-off views of the frozen design and of the ECO: the lane's abstract for integration, and the layout,
+# netlist, parasitics and constraints of both levels
+# $(call handoff_views,levels folder,hand-off folder)
+define handoff_views
+	mkdir -p $(2)/jdec_lane $(2)/jdec
+	cp $(1)/jdec_lane/6_final.gds $(1)/jdec_lane/6_final.v $(1)/jdec_lane/6_final.spef \
+		$(1)/jdec_lane/abstract/jdec_lane.lef $(1)/jdec_lane/abstract/jdec_lane_slow.lib \
+		$(1)/jdec_lane/abstract/jdec_lane_typ.lib $(1)/jdec_lane/abstract/jdec_lane_fast.lib \
+		constraints/jdec_lane.func.sdc constraints/jdec_lane.shift.sdc $(2)/jdec_lane
+	cp $(1)/jdec/6_final.gds $(1)/jdec/6_final.v $(1)/jdec/6_final.spef \
+		constraints/jdec.func.sdc constraints/jdec.shift.sdc $(2)/jdec
+endef
+
+handoff: lane-final top-final eco-lane eco-top
+	$(call handoff_views,$(BUILD),$(HANDOFF)/frozen)
+	$(call handoff_views,$(ECO),$(HANDOFF)/eco)
+	ls -l $(HANDOFF)/frozen/* $(HANDOFF)/eco/*
