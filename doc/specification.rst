@@ -467,14 +467,14 @@ Floorplan
 Lane
 ~~~~
 
-The lane's cells with scan flops were estimated at about 372,000 um2 (3,520 scan flops at 63.5 um2 and 13,480 other cells at 11 um2). The first synthesis with scan flops came to 388,200 um2, and with the 318,852 um2 of the three macros, 56% utilization needs a core of 1.26 mm2. The outline is 1,570.4 x 842.9 um (217 rows of 3,224 sites inside an 11.34 um margin). The floorplan check accepts a utilization of the core from 0.50 to 0.62. Resizing about 3,800 scan flops for the kit update adds 0.48 um each on a 3.78 um row, about 6,900 um2 or 0.5% of the outline, which fits in the 44% left free.
+The lane's cells with scan flops were estimated at about 372,000 um2 (3,520 scan flops at 63.5 um2 and 13,480 other cells at 11 um2). The first synthesis with scan flops came to 388,200 um2, and with the 318,852 um2 of the three macros, 56% utilization needs a core of 1.26 mm2. The outline is 1,570.2 x 842.94 um (217 rows of 3,224 sites inside an 11.34 um margin). The floorplan check accepts a utilization of the core from 0.50 to 0.62. Resizing about 3,800 scan flops for the kit update adds 0.48 um each on a 3.78 um row, about 6,900 um2 or 0.5% of the outline, which fits in the 44% left free.
 
 ``u_ivl_buf`` and ``u_table_ram`` sit side by side along the north edge, 60 um apart, with their pin edges facing south. ``u_blk_buf`` sits at the east end of the south edge, mirrored (MX) so that its pins face north. Every macro keeps a 20 um channel clear of cells along its pin edge and a 5 um halo elsewhere. All pins are on the south edge, on Metal4, which faces the top's spine. The interval pins are at the west end, followed by the configuration, clock, reset, scan, status and release pins, and the drain pins are at the east end beside ``u_blk_buf``. Data thus flows from west to east, as it does at the top. Signals use Metal1 to Metal5.
 
 Top
 ~~~
 
-The die is set by the lanes. Lanes 0 and 1 form the north row (R0) and lanes 2 and 3 the south row (MX), so every lane's pin edge faces the spine between the rows. The only gap between lanes is a 25 um channel within each row. The core is 2 x 1,570.4 + 25 = 3,166 um wide and 2 x 842.9 + 680 = 2,366 um tall with a 680 um spine, and a 22.68 um margin for the supply ring makes the die 3,212 x 2,412 um (1.332, close to 4:3).
+The die is set by the lanes. Lanes 0 and 1 form the north row (R0) and lanes 2 and 3 the south row (MX), so every lane's pin edge faces the spine between the rows. The only gap between lanes is a 25 um channel within each row. The core is 2 x 1,570.2 + 25 = 3,165.4 um wide and 2 x 842.94 + 680 = 2,365.9 um tall with a 680 um spine, which the site and row grid round to 3,166.08 x 2,366.28 um. A 22.68 um margin for the supply ring makes the die 3,211.44 x 2,411.64 um (1.332, close to 4:3).
 
 The spine runs west to east. Stream, register slave, interrupt, clock, reset and scan pins are on the west edge at the spine's height, on Metal3, next to the register file, the scanner and the dispatcher. The four banks form a 2 x 2 group at the east end, 1,589 um wide with a 20 um gap, the upper pair R0 and the lower pair MX. Their pin edges face each other across a 77 um central channel that holds the bank registers and the arbiter. Link channels of 110 um above and below the group carry the lanes' links, the gather registers at each lane's drain pins and the spine registers. Each bank keeps a 15 um channel along its pin edge. The ``m_axis_`` pins are on the east edge at the spine's height. Top signals use Metal1 to TopMetal1. The top's timing rests on the placed lane's abstract, and its figures are estimates until the lane is routed.
 
@@ -491,6 +491,11 @@ Scan
 ----
 
 Scan flops replace all plain flops after the floorplan, and the chains are stitched by placement. A lane has eight chains of equal length within one flop, about 460 flops each at the first synthesis's 3,672 registers. At the top, chains 0 to 7 run through a segment of the top's own ``core_clk`` flops and then through chain i of lanes 0, 1, 2 and 3 in that order. Chain 8 holds the ``ctrl_clk`` flops, and no chain mixes clocks. The reset controller's synchronizer and sequence flops stay plain and belong to no chain, which keeps every chain off a synchronizer's first stage. Clock gates take ``scan_en`` as their test enable, and ``test_mode`` bypasses the reset synchronizers. ``scan_out`` is driven low in the RTL until the chains are stitched.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 535efbf, from which the routed lane and top and their sign-off runs are built. A later change to the RTL needs a reason from a sign-off report, a review finding or a failing test. It is then made as a patch in ``eco/`` that the build applies to a copy of the RTL, so that the frozen design still rebuilds as it was signed off.
 
 Kit update and ECO
 ------------------

@@ -116,3 +116,113 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 562,250 of cells
      - top_backend.rst, excerpts/top_signoff_b2.txt
+   * - ``top-s3``
+     - fd5b0f2 layout, ae60ef0 configuration
+     - jdec
+     - sign-off, SIGNOFF PASS, recorded (layout not rebuilt by the scripts)
+     - +0.366
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0
+     - 562,250 of cells
+     - closure.rst, excerpts/top_signoff_s3.txt
+   * - ``lane-s3``
+     - ae60ef0
+     - jdec_lane
+     - sign-off, SIGNOFF PASS, recorded
+     - +1.106
+     - 0
+     - +0.075 (shift, fast)
+     - 0
+     - 0
+     - 419,233 of cells
+     - closure.rst
+   * - ``top-s4``
+     - ae60ef0 without the setup fix
+     - jdec
+     - sign-off, FAIL on setup, stopped
+     - -0.025
+     - -0.025
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - closure.rst
+   * - ``top-s5``
+     - ae60ef0
+     - jdec
+     - sign-off, stopped at lvs (lane layout file rewritten)
+     - +0.171
+     - 0
+     - +0.112 (fast)
+     - 0
+     - not reached
+     - not reached
+     - closure.rst
+   * - ``lane-s4``
+     - ae60ef0
+     - jdec_lane
+     - sign-off, SIGNOFF PASS, recorded
+     - +1.106
+     - 0
+     - +0.075 (shift, fast)
+     - 0
+     - 0
+     - 419,233 of cells
+     - closure.rst, excerpts/lane_signoff_s4.txt
+   * - ``top-s6``
+     - ae60ef0
+     - jdec
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.171
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 564,347 of cells
+     - closure.rst, excerpts/top_signoff_s6.txt
+   * - ``lane-e1``
+     - ae60ef0
+     - jdec_lane (ECO)
+     - sign-off, SIGNOFF PASS (layout file rewritten afterwards)
+     - +1.018
+     - 0
+     - +0.027 (shift, fast)
+     - 0
+     - 0
+     - 430,207 of cells
+     - eco.rst
+   * - ``top-e1``
+     - ae60ef0
+     - jdec (ECO)
+     - sign-off, stopped at lvs (lane-e1 on an older layout file)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not reached
+     - not reached
+     - eco.rst
+   * - ``lane-e2``
+     - ae60ef0
+     - jdec_lane (ECO)
+     - sign-off, SIGNOFF PASS, recorded
+     - +1.018
+     - 0
+     - +0.027 (shift, fast)
+     - 0
+     - 0
+     - 430,207 of cells
+     - eco.rst, excerpts/lane_eco_signoff_e2.txt
+   * - ``top-e2``
+     - ae60ef0
+     - jdec (ECO)
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.395
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 585,197 of cells
+     - eco.rst, excerpts/top_eco_signoff_e2.txt
