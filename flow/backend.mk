@@ -29,12 +29,13 @@ LANE_MEMORY_GDS := $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/gds/$(me
 		--lef-files $(TECH_LEF) $(CELL_LEF) $(LANE_MEMORY_LEFS)
 
 # The memories' bit-cell kit cells are drawn inside the memory layouts and come out empty of their own.
-%/jdec_lane/6_final.gds: %/jdec_lane/6_final.odb %/jdec_lane/klayout.lyt
+%/jdec_lane/6_final.gds: %/jdec_lane/6_final.odb %/jdec_lane/klayout.lyt flow/lib/gds_fixed_dates.py
 	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=jdec_lane \
 		-rd in_def=$*/jdec_lane/6_final.def -rd out_file=$@ \
 		-rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(LANE_MEMORY_GDS)" -rd seal_file= \
 		-rd tech_file=$*/jdec_lane/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $*/jdec_lane/gds.log 2>&1 || (rm -f $@; tail -20 $*/jdec_lane/gds.log; exit 1)
+	klayout -zz -rd gds=$@ -r flow/lib/gds_fixed_dates.py >> $*/jdec_lane/gds.log 2>&1 && mv $@.fixed $@ || (rm -f $@ $@.fixed; exit 1)
 
 # picture
 %/jdec_lane/6_final.png: %/jdec_lane/6_final.odb flow/lib/picture.tcl

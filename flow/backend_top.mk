@@ -32,12 +32,13 @@ TOP_MEMORY := RM_IHPSG13_1P_512x64_c2_bm_bist
 		--lef-files $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(TOP_MEMORY).lef $*/jdec_lane/abstract/jdec_lane.lef
 
 # The lane's layout brings its own copies of the kit's cells and memories, which match those read before it.
-%/jdec/6_final.gds: %/jdec/6_final.odb %/jdec/klayout.lyt %/jdec_lane/6_final.gds
+%/jdec/6_final.gds: %/jdec/6_final.odb %/jdec/klayout.lyt %/jdec_lane/6_final.gds flow/lib/gds_fixed_dates.py
 	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=jdec \
 		-rd in_def=$*/jdec/6_final.def -rd out_file=$@ \
 		-rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(TOP_MEMORY).gds $*/jdec_lane/6_final.gds" \
 		-rd seal_file= -rd tech_file=$*/jdec/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $*/jdec/gds.log 2>&1 || (rm -f $@; tail -20 $*/jdec/gds.log; exit 1)
+	klayout -zz -rd gds=$@ -r flow/lib/gds_fixed_dates.py >> $*/jdec/gds.log 2>&1 && mv $@.fixed $@ || (rm -f $@ $@.fixed; exit 1)
 
 # picture
 %/jdec/6_final.png: %/jdec/6_final.odb flow/lib/picture.tcl

@@ -58,6 +58,29 @@ proc routing_layers {} {
     set_routing_layers -signal Metal1-$::top_signal_layer -clock Metal1-$::top_signal_layer
 }
 
+# a stage database with the clock tree built, under the functional constraints with propagated clocks
+# The block's clock file is read at global level, where the stage scripts look for its procs and settings.
+proc open_stage {path} {
+    read_db $path
+    load_parasitic_model
+    set ::clock_tree_built 1
+    read_sdc $::func_sdc
+    set_propagated_clock [all_clocks]
+    if {[file exists flow/$::block/clock.tcl]} {
+        uplevel #0 [list source flow/$::block/clock.tcl]
+    }
+}
+
+# repair on placement
+# Hold is padded to 0.1 ns because the memories' hold figures leave little to spare at the fast corner.
+proc repair_placed {} {
+    repair_design
+    repair_timing -setup -skip_pin_swap
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    check_placement
+}
+
 proc save_stage {name} {
     write_db $::results/$name.odb
     write_def $::results/$name.def

@@ -92,19 +92,7 @@ if {[info exists memory_lead]} {
 }
 
 # repair
-# Hold is padded to 0.1 ns because the memories' hold figures leave little to spare at the fast corner.
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement
+repair_placed
 
-estimate_parasitics -placement
-report_clock_skew
-report_stage 3_cts
-report_corners 3_cts
-if {[info exists memory_lead]} {
-    report_memory_lead 3_cts slow $memory_lead
-    report_memory_lead 3_cts fast
-}
+report_placed_stage 3_cts
 save_stage 3_cts

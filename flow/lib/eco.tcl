@@ -1,15 +1,8 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 
-read_db $::env(ECO_START)
-load_parasitic_model
+open_stage $::env(ECO_START)
 routing_layers
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-if {[file exists flow/$block/clock.tcl]} {
-    source flow/$block/clock.tcl
-}
 if {[file exists flow/$block/eco.tcl]} {
     source flow/$block/eco.tcl
 }
@@ -71,17 +64,7 @@ check_placement
 # repair on placement under the updated RC
 estimate_parasitics -placement
 report_corners eco_legal
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement
+repair_placed
 
-estimate_parasitics -placement
-report_clock_skew
-report_stage 3_cts
-report_corners 3_cts
-if {[info exists memory_lead]} {
-    report_memory_lead 3_cts slow $memory_lead
-}
+report_placed_stage 3_cts
 save_stage 3_cts

@@ -2,14 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/report.tcl
 
 # the routed database, or the setup fix on it where the block has one
-read_db $results/[expr {[info exists final_source] ? $final_source : "5_2_route"}].odb
-load_parasitic_model
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-if {[file exists flow/$block/clock.tcl]} {
-    source flow/$block/clock.tcl
-}
+open_stage $results/[expr {[info exists final_source] ? $final_source : "5_2_route"}].odb
 
 check_placement
 save_stage 6_final

@@ -2,15 +2,8 @@ source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/routing.tcl
 
-read_db $results/5_2_route.odb
-load_parasitic_model
+open_stage $results/5_2_route.odb
 routing_layers
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-if {[file exists flow/$block/clock.tcl]} {
-    source flow/$block/clock.tcl
-}
 set design [ord::get_db_block]
 
 # extraction as sign-off runs it

@@ -45,3 +45,15 @@ proc report_memory_lead {name corner {range {}}} {
         error [format "memory lead %.3f to %.3f ns is outside %.1f to %.1f ns" $least $most $low $high]
     }
 }
+
+# timing of a placed stage on estimated wires, with the memory lead where the block has one
+proc report_placed_stage {name} {
+    estimate_parasitics -placement
+    report_clock_skew
+    report_stage $name
+    report_corners $name
+    if {[info exists ::memory_lead]} {
+        report_memory_lead $name slow $::memory_lead
+        report_memory_lead $name fast
+    }
+}

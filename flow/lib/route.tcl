@@ -2,15 +2,8 @@ source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/routing.tcl
 
-read_db $results/3_cts.odb
-load_parasitic_model
+open_stage $results/3_cts.odb
 routing_layers
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-if {[file exists flow/$block/clock.tcl]} {
-    source flow/$block/clock.tcl
-}
 
 # port diodes
 # The parent's wires end at these pins and the block's abstract carries no antenna figures, so every input
