@@ -170,7 +170,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 0
      - 419,233 of cells
-     - closure.rst, excerpts/lane_signoff_s4.txt
+     - closure.rst
    * - ``top-s6``
      - ae60ef0
      - jdec
@@ -181,7 +181,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 0
      - 564,347 of cells
-     - closure.rst, excerpts/top_signoff_s6.txt
+     - closure.rst
    * - ``lane-e1``
      - ae60ef0
      - jdec_lane (ECO)
@@ -214,7 +214,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 0
      - 430,207 of cells
-     - eco.rst, excerpts/lane_eco_signoff_e2.txt
+     - eco.rst
    * - ``top-e2``
      - ae60ef0
      - jdec (ECO)
@@ -225,4 +225,48 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 0
      - 585,197 of cells
-     - eco.rst, excerpts/top_eco_signoff_e2.txt
+     - eco.rst
+   * - ``lane-s5``
+     - ae2bcc2
+     - jdec_lane
+     - sign-off, SIGNOFF PASS, recorded
+     - +1.106
+     - 0
+     - +0.075 (shift, fast)
+     - 0
+     - 0
+     - 419,233 of cells
+     - closure.rst, excerpts/lane_signoff_s5.txt
+   * - ``lane-e3``
+     - ae2bcc2
+     - jdec_lane (ECO)
+     - sign-off, SIGNOFF PASS, recorded
+     - +1.018
+     - 0
+     - +0.027 (shift, fast)
+     - 0
+     - 0
+     - 430,207 of cells
+     - eco.rst, excerpts/lane_eco_signoff_e3.txt
+   * - ``top-s7``
+     - ae2bcc2
+     - jdec
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.171
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 564,347 of cells
+     - closure.rst, excerpts/top_signoff_s7.txt
+   * - ``top-e3``
+     - ae2bcc2
+     - jdec (ECO)
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.395
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 585,197 of cells
+     - eco.rst, excerpts/top_eco_signoff_e3.txt

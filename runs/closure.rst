@@ -57,7 +57,7 @@ The path runs from a queue's count through the bank arbiter into the enable of b
 
 The top now has a fix stage between routing and the final stage (``flow/lib/fix.tcl``). It extracts the routed top, repairs setup to a margin of 0.35 ns on the extracted wires, legalizes, and routes again only the nets of cells that changed or moved. On the frozen top it resized two cells and rerouted four nets, and the flow's slack went from +0.209 to +0.395 ns. A trial of sign-off's timing checks then read setup +0.171 ns and hold +0.112 ns. ``top-s5`` passed every check up to LVS, where it stopped because the lane's GDS had been written again after ``lane-s3`` (see above). ``top-s6`` is the whole run on that database.
 
-``top-s6`` gave SIGNOFF PASS with 30 checks and recorded the top's figures: setup +0.171 ns at the slow corner (the bank enable path), hold +0.112 ns at the fast corner, 564,347 um2 in 32,727 placed cells, 143 mW on the workload, a static drop of 0.051%, clock skew 0.235 ns and port skew 0.125 ns, with DRC and LVS clean. Its lines are in ``excerpts/top_signoff_s6.txt``.
+``top-s6`` gave SIGNOFF PASS with 30 checks and recorded the top's figures: setup +0.171 ns at the slow corner (the bank enable path), hold +0.112 ns at the fast corner, 564,347 um2 in 32,727 placed cells, 143 mW on the workload, a static drop of 0.051%, clock skew 0.235 ns and port skew 0.125 ns, with DRC and LVS clean. Its lines were in the excerpt of that run, which ``top-s7`` replaces (below).
 
 .. list-table::
    :header-rows: 1
@@ -78,10 +78,15 @@ The top now has a fix stage between routing and the final stage (``flow/lib/fix.
      - 142.0, 0.050%
      - 142.9, 0.051%
 
+Merged stage scripts and undated GDS (runs ``lane-s5`` and ``top-s7``)
+----------------------------------------------------------------------
+
+The stage scripts then took their repeated opening and placement repair from shared procs, and the GDS merge now writes its layout without dates, so that an unchanged layout gives the same file. A rebuild of both levels with commit ae2bcc2 gave DEF, SPEF, Liberty and LEF files equal line for line to those of ``lane-s4`` and ``top-s6``. Since the GDS files changed (their dates are gone), both levels were signed off again. ``lane-s5`` and ``top-s7`` gave SIGNOFF PASS with the figures of ``lane-s4`` and ``top-s6``. The lines are in ``excerpts/lane_signoff_s5.txt`` and ``excerpts/top_signoff_s7.txt``.
+
 Flat timing across the levels
 -----------------------------
 
-``make flat-timing`` (on the databases of commit ae60ef0) links each level's routed netlist with the lane kept as a module of the top, reads the top's extracted parasitics and each lane's with the lane instance as its path, and times every mode at every corner, one session each. The reference of the port budgets then includes the lanes' registers, whose mean clock arrival at the slow corner is 2.09 ns against 2.53 ns for the top's own registers, so the hold margin of an input port reads about 0.44 ns smaller than in the top's own sign-off.
+``make flat-timing`` (on the databases of commit ae2bcc2, whose figures equal those of ae60ef0) links each level's routed netlist with the lane kept as a module of the top, reads the top's extracted parasitics and each lane's with the lane instance as its path, and times every mode at every corner, one session each. The reference of the port budgets then includes the lanes' registers, whose mean clock arrival at the slow corner is 2.09 ns against 2.53 ns for the top's own registers, so the hold margin of an input port reads about 0.44 ns smaller than in the top's own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +118,7 @@ The setup figure at the slow corner is the bank enable path that the setup fix r
 Own target checks on the final databases
 ----------------------------------------
 
-``make targets-final`` (on the databases of commit ae60ef0) runs the floorplan and scan target script on both final databases, with a hold-buffer count added (instances named by hold repair, and delay cells). ``make scan-check-final`` shifts through every chain of both routed netlists.
+``make targets-final`` (on the databases of commit ae2bcc2) runs the floorplan and scan target script on both final databases, with a hold-buffer count added (instances named by hold repair, and delay cells). ``make scan-check-final`` shifts through every chain of both routed netlists. The lines of these checks, and of their ECO counterparts, are in ``excerpts/own_checks_final.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -38,8 +38,8 @@ Cells changed
      - 94
      - 474
 
-Lane (run ``lane-e1``)
-----------------------
+Lane (runs ``lane-e1`` to ``lane-e3``)
+--------------------------------------
 
 The lane's ECO routed clean after three rounds of the router and antenna repair (3, 2, 1 and 0 router violations, 27 antenna violations in the first round). Sign-off of the ECO (``signoff/jdec_lane_eco.toml``, with the updated kit's Liberty and extraction rules at every corner and the frozen lane as the start of ``[frozen]``) gave SIGNOFF PASS with 29 checks:
 
@@ -52,8 +52,8 @@ The lane's ECO routed clean after three rounds of the router and antenna repair 
    :header-rows: 1
 
    * - Figure
-     - frozen (``lane-s3``)
-     - ECO (``lane-e1``)
+     - frozen (``lane-s5``)
+     - ECO (``lane-e3``)
    * - setup slack, slow (ns)
      - +1.106
      - +1.018
@@ -81,6 +81,8 @@ The lane's ECO routed clean after three rounds of the router and antenna repair 
    * - hold buffers (own check)
      - 0.40% of the cell area
      - 0.44% (253 cells)
+
+``lane-e1`` was repeated as ``lane-e2`` because a later make call wrote the ECO lane's GDS again with a new date, and as ``lane-e3`` on the rebuild of commit ae2bcc2, whose GDS carries no dates. All three gave the same figures.
 
 The frozen check found the logic, the pins, their order and the outline unchanged. It counted 4,514 cells resized, 1,107 added (hold and repair buffers), 503 removed and 4,336 moved, and 18,383 nets rerouted. The own checks found no banned instance and the three memories exactly where the frozen lane has them. The scan shift through all eight chains of the ECO netlist and the four-state check after reset passed.
 
@@ -118,7 +120,7 @@ Flat timing of the ECO (``make flat-timing-eco``, with the updated kit's cells a
 
 The own checks on the ECO top found no banned instance, the four lanes and four banks exactly where the frozen top has them, hold buffers at 3.14% of the cell area (2,464 cells), and all nine chains intact, and the scan shift through them passed.
 
-The setup fix found the bank enable path 0.86 ns short with the updated extraction, and resized its drivers and rerouted 32 nets. Sign-off of the ECO top (run ``top-e2``, ``signoff/jdec_eco.toml`` on the ECO lane's views and the report of ``lane-e2``) gave SIGNOFF PASS with 31 checks:
+The setup fix found the bank enable path 0.86 ns short with the updated extraction, and resized its drivers and rerouted 32 nets. Sign-off of the ECO top (run ``top-e2``, ``signoff/jdec_eco.toml`` on the ECO lane's views and the report of ``lane-e2``) gave SIGNOFF PASS with 31 checks, and ``top-e3`` on the undated GDS of commit ae2bcc2 gave the same figures and verdict. A first run, ``top-e1``, had stopped at LVS because the ECO lane's report was for an earlier copy of its GDS. The lines of ``top-e3`` are in ``excerpts/top_eco_signoff_e3.txt``:
 
 ::
 
@@ -130,8 +132,8 @@ The setup fix found the bank enable path 0.86 ns short with the updated extracti
    :header-rows: 1
 
    * - Figure
-     - frozen (``top-s6``)
-     - ECO (``top-e2``)
+     - frozen (``top-s7``)
+     - ECO (``top-e3``)
    * - setup slack, slow (ns)
      - +0.171
      - +0.395
