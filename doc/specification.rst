@@ -502,4 +502,4 @@ Kit update and ECO
 
 A script makes the updated kit at build time. It marks do-not-use every delay cell, the drive-1 flops ``dfrbp_1``, ``dfrbpq_1``, ``sdfrbp_1`` and ``sdfrbpq_1``, and the gates ``and4_1``, ``or4_1`` and ``nor4_1``, which all come in drive 2. It also adds 10% to the capacitance of Metal1 to Metal5 in the extraction rules and in the layer RC.
 
-The update is taken as an ECO on each signed-off database. It keeps the design's names and limits and runs under configurations of its own. Every banned instance is resized to its drive-2 twin, which is 0.48 to 2.88 um wider, and delay cells are replaced by buffers. The placement is legalized with the outline, the pins and the macros fixed, and the clock leaves, setup and hold are repaired under the new RC. What moved is rerouted. The lane's outline, pins and macro placements stay exactly as frozen, and no banned instance remains at either level. Hold buffers stay below 10% of the cell area. The frozen and the ECO databases are both rebuilt from the committed scripts.
+The update is taken as an ECO on each signed-off database. It keeps the design's names and limits and runs under configurations of its own. Every banned instance is resized to its drive-2 twin, which is 0.48 to 2.88 um wider, and delay cells are replaced by buffers. The placement is legalized with the outline, the pins and the macros fixed, and setup and hold are repaired under the new RC. The clock trees are kept as built, and the lane's memory lead is checked again against its range. Every signal and clock net is routed again, because the wider cells move their neighbours in most rows. The lane's outline, pins and macro placements stay exactly as frozen, and no banned instance remains at either level. Hold buffers stay below 10% of the cell area. The frozen and the ECO databases are both rebuilt from the committed scripts.
