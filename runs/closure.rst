@@ -140,3 +140,8 @@ Own target checks on the final databases
      - chains 0 to 7 of 2,528 or 2,533 flops through the lanes, chain 8 of 146 ``ctrl_clk`` flops, shift passes
 
 The chain walks first stopped inside repair's buffer trees, which are up to six cells deep on the routed lane. Both walkers now follow buffers, delay cells and inverters up to 24 cells deep.
+
+The whole chain
+---------------
+
+``make signoff`` in a fresh clone of commit 3695e46, with an empty build folder and 8 threads, rebuilt both levels and both ECOs from the RTL, gave SIGNOFF PASS for ``jdec_lane``, ``jdec``, ``jdec_lane_eco`` and ``jdec_eco`` (28, 30, 29 and 31 checks, with ``record`` compared against ``runs/signoff.csv``), and passed flat timing, the final target checks, the scan shift and the four-state checks, in 102 minutes. The lock check had nothing to compare there. The lines are in ``excerpts/make_signoff_clone.txt``.
