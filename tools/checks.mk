@@ -6,6 +6,10 @@ SCAN_LANE_NETLIST ?= $(BUILD)/jdec_lane/2_place.v
 SCAN_TOP_NETLIST ?= $(BUILD)/jdec/2_place.v
 SCAN_TOP_LANE_NETLIST ?= $(BUILD)/jdec_lane/$(LANE_VIEW_STAGE).v
 XPROP_LANE_NETLIST ?= $(SCAN_LANE_NETLIST)
+XPROP_TOP_NETLIST ?= $(SCAN_TOP_NETLIST)
+XPROP_TOP_LANE_NETLIST ?= $(SCAN_TOP_LANE_NETLIST)
+THROUGHPUT_TOP_NETLIST ?= $(ECO)/jdec/6_final.v
+THROUGHPUT_LANE_NETLIST ?= $(ECO)/jdec_lane/6_final.v
 
 # kit models, the memories in their functional view
 SRAM_MODEL = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_$(1)_c2_bm_bist.v
@@ -16,8 +20,9 @@ LANE_MODELS = +define+FUNCTIONAL $(CELL_MODELS) \
 	$(call SRAM_MODEL,2P_512x32) $(call SRAM_MODEL,1P_512x32) $(call SRAM_MODEL,2P_512x16)
 TOP_MODELS = $(LANE_MODELS) $(call SRAM_MODEL,1P_512x64)
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: scan-check-lane scan-check-top xprop-check-lane xprop-check-top
+.PHONY: scan-check-lane scan-check-top xprop-check-lane xprop-check-top xprop-check-top-netlist throughput-check
 
 # $(call scan_check,name,testbench,netlist,models,block netlists)
 define scan_check
@@ -57,3 +62,20 @@ xprop-check-lane:
 
 xprop-check-top:
 	$(call xprop_check,jdec_rtl,jdec_xprop_tb,$(TOP_MODELS) $(TOP_RTL))
+
+xprop-check-top-netlist:
+	@test -f $(XPROP_TOP_NETLIST) || (echo "four-state check: $(XPROP_TOP_NETLIST) is missing"; exit 1)
+	@test -f $(XPROP_TOP_LANE_NETLIST) || (echo "four-state check: $(XPROP_TOP_LANE_NETLIST) is missing"; exit 1)
+	$(call xprop_check,jdec_netlist,jdec_xprop_tb,$(TOP_MODELS) $(XPROP_TOP_LANE_NETLIST) $(XPROP_TOP_NETLIST))
+
+# the bench's workload on the top's netlist with the lane's netlist in all four places
+# A hung run is stopped after THROUGHPUT_SECONDS and fails.
+THROUGHPUT_SECONDS ?= 600
+throughput-check:
+	@test -f $(THROUGHPUT_TOP_NETLIST) || (echo "throughput check: $(THROUGHPUT_TOP_NETLIST) is missing"; exit 1)
+	@test -f $(THROUGHPUT_LANE_NETLIST) || (echo "throughput check: $(THROUGHPUT_LANE_NETLIST) is missing"; exit 1)
+	mkdir -p $(CHECKS)/throughput
+	timeout $(THROUGHPUT_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) $(THROUGHPUT_LANE_NETLIST) $(THROUGHPUT_TOP_NETLIST) $(TOP_BENCH) \
+		--top jdec_tb +test=workload --threads $(THREADS) \
+		> $(CHECKS)/throughput/workload.log 2>&1 || (grep -v "^ *Time:" $(CHECKS)/throughput/workload.log | tail -30; echo "throughput check: the simulation did not finish"; exit 1)
+	python3 tests/throughput/workload_ratio.py $(CHECKS)/throughput/workload.log
