@@ -42,7 +42,8 @@ def main():
         if run.returncode != 0:
             sys.stdout.write(run.stderr)
             failed.append('generator')
-        names = sorted(set(os.listdir(scratch)) | set(os.listdir(committed)))
+        # the throughput check's failing logs are written by hand
+        names = sorted((set(os.listdir(scratch)) | set(os.listdir(committed))) - {'throughput'})
         for name in names:
             fresh = os.path.join(scratch, name)
             kept = os.path.join(committed, name)
