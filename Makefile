@@ -14,11 +14,11 @@ SRAM_SLOW = $(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_bm_bist_slow_1p08V_125C.li
 
 LANE_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
 LANE_SOURCES := $(shell cat rtl/jdec_lane.f)
-LANE_FLOW := flow/lib/common.tcl flow/lib/scan.tcl $(wildcard flow/jdec_lane/*.tcl)
+LANE_FLOW := flow/lib/common.tcl flow/lib/rc_corners.tcl flow/lib/scan.tcl $(wildcard flow/jdec_lane/*.tcl)
 LANE_VIEWS := $(BUILD)/jdec_lane/abstract
 TOP_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,1P_512x64) $(LANE_VIEWS)/jdec_lane_slow.lib
 TOP_SOURCES := $(shell cat rtl/jdec.f)
-TOP_FLOW := flow/lib/common.tcl flow/lib/scan.tcl $(wildcard flow/jdec/*.tcl)
+TOP_FLOW := flow/lib/common.tcl flow/lib/rc_corners.tcl flow/lib/scan.tcl $(wildcard flow/jdec/*.tcl)
 
 # content stamps: a stage runs again when what it reads changes, not when a checkout renews its dates
 define stamp
@@ -42,7 +42,7 @@ $(BUILD)/jdec_lane/floorplan.stamp: $(BUILD)/jdec_lane/synth/jdec_lane.v flow/li
 $(BUILD)/jdec_lane/1_floorplan.odb: $(BUILD)/jdec_lane/floorplan.stamp
 	$(call layout,jdec_lane,floorplan)
 
-$(BUILD)/jdec_lane/place.stamp: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/jdec_lane/clock.tcl FORCE
+$(BUILD)/jdec_lane/place.stamp: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl $(LANE_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec_lane/2_place.odb: $(BUILD)/jdec_lane/place.stamp
 	$(call layout,jdec_lane,place)
@@ -77,7 +77,7 @@ $(BUILD)/jdec/floorplan.stamp: $(BUILD)/jdec/synth/jdec.v flow/lib/floorplan.tcl
 $(BUILD)/jdec/1_floorplan.odb: $(BUILD)/jdec/floorplan.stamp
 	$(call layout,jdec,floorplan)
 
-$(BUILD)/jdec/place.stamp: $(BUILD)/jdec/1_floorplan.odb flow/lib/place.tcl flow/jdec/clock.tcl FORCE
+$(BUILD)/jdec/place.stamp: $(BUILD)/jdec/1_floorplan.odb flow/lib/place.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec/2_place.odb: $(BUILD)/jdec/place.stamp
 	$(call layout,jdec,place)

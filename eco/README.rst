@@ -9,7 +9,7 @@ The generator is run as follows, with ``PDK_ROOT`` and ``FLOW_HOME`` taken from 
 
    tclsh eco/kit_update.tcl OUTDIR
 
-It writes the following files and prints one line for each with its count. Nothing is written and the exit status is non-zero when an input is missing, a banned cell or its replacement is absent from a Liberty corner, or no capacitance on Metal1 to Metal5 was found to scale.
+It writes the following files and prints one line for each with its count. Nothing is written and the exit status is non-zero when an input is missing, a banned cell or its replacement is absent from a Liberty corner, or no capacitance was found to scale.
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +20,20 @@ It writes the following files and prints one line for each with its count. Nothi
      - the banned cells, one a line
    * - ``banned_twins.txt``
      - each banned cell and the cell that replaces it, one pair a line
-   * - ``rcx_patterns.rules``
-     - the platform's extraction rules, with the coupling and fringe capacitance of every Metal1 to Metal5 table scaled by 1.1 (838 values)
+   * - ``rcx_patterns_nom.rules``
+     - the platform's extraction rules, with the coupling and fringe capacitance of every Metal1 to Metal5 table scaled by 1.1 (838 values), for the typical corner
+   * - ``rcx_patterns_max.rules``
+     - the same rules with every layer's capacitance then scaled by 1.12, for the slow corner (1,225 values)
+   * - ``rcx_patterns_min.rules``
+     - the same rules with every layer's capacitance then scaled by 0.88, for the fast corner (1,225 values)
    * - ``setRC.tcl``
      - the platform's layer RC, with the capacitance of Metal1 to Metal5 and of the signal and clock wire RC scaled by 1.1
    * - ``lib/sg13g2_stdcell_*.lib``
      - the slow, typical and fast corners (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C), with ``dont_use : true`` in every banned cell
 
-In the extraction rules a capacitance table row holds spacing, coupling capacitance, fringe capacitance and resistance, and a table belongs to the metal named in its heading. The RESOVER tables hold resistance only and are copied unchanged. Extracted with the updated rules, every net on Metal1 to Metal5 gains exactly 10%, and a net routed on TopMetal1 gains only what its lower pieces add. Note that the platform's layer RC gives Metal1 a placeholder capacitance of 1e-10 pF/um, so the estimate before routing sees no change on Metal1.
+Sign-off times the frozen design's slow corner at maximum RC and its fast corner at minimum RC, which scale the nominal capacitance by 1.12 and 0.88. The three rule sets keep that spread about the updated nominal, so the ECO is timed at the same corners as the frozen design. The factors are kept in ``flow/lib/rc_corners.tcl``, which the flow reads too: its estimates and extractions take the same scale at each corner, for the frozen design on the platform's rules and for the ECO on ``rcx_patterns_nom.rules``.
+
+In the extraction rules a capacitance table row holds spacing, coupling capacitance, fringe capacitance and resistance, and a table belongs to the metal named in its heading. The RESOVER tables hold resistance only and are copied unchanged. Extracted with the updated nominal rules, every net on Metal1 to Metal5 gains exactly 10%, and a net routed on TopMetal1 gains only what its lower pieces add. Note that the platform's layer RC gives Metal1 a placeholder capacitance of 1e-10 pF/um, so the estimate before routing sees no change on Metal1.
 
 Every banned flop and four-input gate is replaced by its drive-2 twin, which has the same function and pins and is wider. The delay cells are replaced by ``sg13g2_buf_1``, because they only pad hold paths and the smallest buffer fits inside their footprint. Hold is then repaired with buffers.
 

@@ -25,8 +25,8 @@ proc add_output {name text summary} {
     lappend ::summaries "$name: $summary"
 }
 
-proc scale {value} {
-    return [format %.9g [expr {$value * $::cap_scale}]]
+proc scale {value factor} {
+    return [format %.9g [expr {$value * $factor}]]
 }
 
 if {[llength $argv] != 1} {
@@ -62,7 +62,10 @@ set twins {
 }
 
 # wire capacitance
+# The updated nominal rules take the 10% on Metal1 to Metal5. The maximum and minimum rules then scale every
+# layer's capacitance as the corners of the frozen sign-off do.
 set cap_scale 1.1
+source [file join [file dirname [info script]] .. flow lib rc_corners.tcl]
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set scaled_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
@@ -90,52 +93,66 @@ add_output banned_twins.txt "[join $pairs \n]\n" "[llength $pairs] pairs"
 # extraction rules
 # Rows of a capacitance table read spacing, coupling, fringe and resistance.
 # RESOVER tables hold resistance against width and spacing and stay as they are.
-set layer_count 0
-set metal 0
-set resistance_table 0
-set in_table 0
-set changed 0
-set rcx_lines {}
-foreach line [split $rcx_text \n] {
-    if {[regexp {^LayerCount\s+(\d+)} $line -> layer_count]} {
-        if {$layer_count != [llength $routing_layers]} {
-            fail "rcx_patterns.rules has $layer_count layers, expected [llength $routing_layers]"
-        }
-    } elseif {[regexp {^Metal\s+(\d+)\s+(\S+)} $line -> metal kind]} {
-        set resistance_table [expr {$kind eq "RESOVER"}]
-    } elseif {[regexp {^DIST\s} $line]} {
-        set in_table 1
-    } elseif {[regexp {^END DIST} $line]} {
-        set in_table 0
-    } elseif {$in_table && !$resistance_table && [lindex $routing_layers [expr {$metal - 1}]] in $scaled_layers} {
-        if {[llength $line] != 4} {
-            fail "rcx_patterns.rules: unexpected row in Metal $metal: $line"
-        }
-        foreach number $line {
-            if {![string is double -strict $number]} {
+proc scale_rules {text corner_scale} {
+    set layer_count 0
+    set metal 0
+    set resistance_table 0
+    set in_table 0
+    set changed 0
+    set lines {}
+    foreach line [split $text \n] {
+        if {[regexp {^LayerCount\s+(\d+)} $line -> layer_count]} {
+            if {$layer_count != [llength $::routing_layers]} {
+                fail "rcx_patterns.rules has $layer_count layers, expected [llength $::routing_layers]"
+            }
+        } elseif {[regexp {^Metal\s+(\d+)\s+(\S+)} $line -> metal kind]} {
+            set resistance_table [expr {$kind eq "RESOVER"}]
+        } elseif {[regexp {^DIST\s} $line]} {
+            set in_table 1
+        } elseif {[regexp {^END DIST} $line]} {
+            set in_table 0
+        } elseif {$in_table && !$resistance_table} {
+            if {[llength $line] != 4} {
                 fail "rcx_patterns.rules: unexpected row in Metal $metal: $line"
             }
+            foreach number $line {
+                if {![string is double -strict $number]} {
+                    fail "rcx_patterns.rules: unexpected row in Metal $metal: $line"
+                }
+            }
+            set factor $corner_scale
+            if {[lindex $::routing_layers [expr {$metal - 1}]] in $::scaled_layers} {
+                set factor [expr {$factor * $::cap_scale}]
+            }
+            lassign $line spacing coupling fringe resistance
+            if {$factor != 1.0} {
+                if {$coupling != 0} {
+                    set coupling [scale $coupling $factor]
+                    incr changed
+                }
+                if {$fringe != 0} {
+                    set fringe [scale $fringe $factor]
+                    incr changed
+                }
+            }
+            set line "$spacing $coupling $fringe $resistance"
         }
-        lassign $line spacing coupling fringe resistance
-        if {$coupling != 0} {
-            set coupling [scale $coupling]
-            incr changed
-        }
-        if {$fringe != 0} {
-            set fringe [scale $fringe]
-            incr changed
-        }
-        set line "$spacing $coupling $fringe $resistance"
+        lappend lines $line
     }
-    lappend rcx_lines $line
+    if {$layer_count == 0} {
+        fail "rcx_patterns.rules has no LayerCount"
+    }
+    if {$changed == 0} {
+        fail "rcx_patterns.rules: no capacitance changed"
+    }
+    return [list [join $lines \n] $changed]
 }
-if {$layer_count == 0} {
-    fail "rcx_patterns.rules has no LayerCount"
+
+dict for {corner rc} $rc_corner_rules {
+    set corner_scale [dict get $rc_corner_scale $corner]
+    lassign [scale_rules $rcx_text $corner_scale] text changed
+    add_output rcx_patterns_$rc.rules $text "$changed capacitance values scaled, $rc RC for the $corner corner"
 }
-if {$changed == 0} {
-    fail "rcx_patterns.rules: no capacitance changed on [join $scaled_layers {, }]"
-}
-add_output rcx_patterns.rules [join $rcx_lines \n] "$changed capacitance values scaled"
 
 # layer rc
 set wanted [concat $scaled_layers {signal clock}]
@@ -152,7 +169,7 @@ foreach line [split $rc_text \n] {
         if {![regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
             fail "setRC.tcl: no capacitance for $target"
         }
-        set line "$head[scale $value]$tail"
+        set line "$head[scale $value $cap_scale]$tail"
         lappend found $target
     }
     lappend rc_lines $line

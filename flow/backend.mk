@@ -1,17 +1,17 @@
 # clock tree
-$(BUILD)/jdec_lane/cts.stamp: $(BUILD)/jdec_lane/2_place.odb flow/lib/cts.tcl flow/lib/report.tcl FORCE
+$(BUILD)/jdec_lane/cts.stamp: $(BUILD)/jdec_lane/2_place.odb flow/lib/cts.tcl flow/lib/report.tcl $(LANE_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec_lane/3_cts.odb: $(BUILD)/jdec_lane/cts.stamp
 	$(call layout,jdec_lane,cts)
 
 # global and detailed routing, fill
-$(BUILD)/jdec_lane/route.stamp: $(BUILD)/jdec_lane/3_cts.odb flow/lib/route.tcl flow/lib/routing.tcl FORCE
+$(BUILD)/jdec_lane/route.stamp: $(BUILD)/jdec_lane/3_cts.odb flow/lib/route.tcl flow/lib/routing.tcl $(LANE_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec_lane/5_2_route.odb: $(BUILD)/jdec_lane/route.stamp
 	$(call layout,jdec_lane,route)
 
 # final database and extracted timing
-$(BUILD)/jdec_lane/final.stamp: $(BUILD)/jdec_lane/5_2_route.odb flow/lib/finish.tcl FORCE
+$(BUILD)/jdec_lane/final.stamp: $(BUILD)/jdec_lane/5_2_route.odb flow/lib/finish.tcl $(LANE_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec_lane/6_final.odb: $(BUILD)/jdec_lane/final.stamp
 	$(call layout,jdec_lane,finish)

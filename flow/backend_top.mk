@@ -1,23 +1,23 @@
 # clock trees
-$(BUILD)/jdec/cts.stamp: $(BUILD)/jdec/2_place.odb flow/lib/cts.tcl flow/lib/report.tcl flow/jdec/clock.tcl FORCE
+$(BUILD)/jdec/cts.stamp: $(BUILD)/jdec/2_place.odb flow/lib/cts.tcl flow/lib/report.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec/3_cts.odb: $(BUILD)/jdec/cts.stamp
 	$(call layout,jdec,cts)
 
 # global and detailed routing, fill
-$(BUILD)/jdec/route.stamp: $(BUILD)/jdec/3_cts.odb flow/lib/route.tcl flow/lib/routing.tcl flow/jdec/clock.tcl FORCE
+$(BUILD)/jdec/route.stamp: $(BUILD)/jdec/3_cts.odb flow/lib/route.tcl flow/lib/routing.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec/5_2_route.odb: $(BUILD)/jdec/route.stamp
 	$(call layout,jdec,route)
 
 # setup fix on the routed database
-$(BUILD)/jdec/fix.stamp: $(BUILD)/jdec/5_2_route.odb flow/lib/fix.tcl flow/lib/routing.tcl flow/jdec/clock.tcl FORCE
+$(BUILD)/jdec/fix.stamp: $(BUILD)/jdec/5_2_route.odb flow/lib/fix.tcl flow/lib/routing.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec/5_3_fix.odb: $(BUILD)/jdec/fix.stamp
 	$(call layout,jdec,fix)
 
 # final database and extracted timing
-$(BUILD)/jdec/final.stamp: $(BUILD)/jdec/5_3_fix.odb flow/lib/finish.tcl flow/jdec/clock.tcl FORCE
+$(BUILD)/jdec/final.stamp: $(BUILD)/jdec/5_3_fix.odb flow/lib/finish.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 $(BUILD)/jdec/6_final.odb: $(BUILD)/jdec/final.stamp
 	$(call layout,jdec,finish)

@@ -6,7 +6,7 @@ KIT_UPDATE := $(BUILD)/kit_update
 ECO := $(BUILD)/eco
 ECO_ENV := KIT_UPDATE=$(KIT_UPDATE)
 
-$(KIT_UPDATE)/banned_twins.txt: eco/kit_update.tcl
+$(KIT_UPDATE)/banned_twins.txt: eco/kit_update.tcl flow/lib/rc_corners.tcl
 	tclsh eco/kit_update.tcl $(KIT_UPDATE)
 
 # lane
@@ -15,12 +15,12 @@ $(ECO)/jdec_lane/eco.stamp: $(BUILD)/jdec_lane/6_final.odb $(KIT_UPDATE)/banned_
 $(ECO)/jdec_lane/3_cts.odb: $(ECO)/jdec_lane/eco.stamp
 	$(call layout_in,jdec_lane,eco,$(ECO)/jdec_lane,$(ECO_ENV) ECO_START=$(BUILD)/jdec_lane/6_final.odb)
 
-$(ECO)/jdec_lane/route.stamp: $(ECO)/jdec_lane/3_cts.odb flow/lib/route.tcl flow/lib/routing.tcl FORCE
+$(ECO)/jdec_lane/route.stamp: $(ECO)/jdec_lane/3_cts.odb flow/lib/route.tcl flow/lib/routing.tcl $(LANE_FLOW) FORCE
 	$(stamp)
 $(ECO)/jdec_lane/5_2_route.odb: $(ECO)/jdec_lane/route.stamp
 	$(call layout_in,jdec_lane,route,$(ECO)/jdec_lane,$(ECO_ENV))
 
-$(ECO)/jdec_lane/final.stamp: $(ECO)/jdec_lane/5_2_route.odb flow/lib/finish.tcl FORCE
+$(ECO)/jdec_lane/final.stamp: $(ECO)/jdec_lane/5_2_route.odb flow/lib/finish.tcl $(LANE_FLOW) FORCE
 	$(stamp)
 $(ECO)/jdec_lane/6_final.odb: $(ECO)/jdec_lane/final.stamp
 	$(call layout_in,jdec_lane,finish,$(ECO)/jdec_lane,$(ECO_ENV))
@@ -34,17 +34,17 @@ $(ECO)/jdec/eco.stamp: $(BUILD)/jdec/6_final.odb $(ECO)/jdec_lane/abstract/jdec_
 $(ECO)/jdec/3_cts.odb: $(ECO)/jdec/eco.stamp
 	$(call layout_in,jdec,eco,$(ECO)/jdec,$(ECO_ENV) ECO_START=$(BUILD)/jdec/6_final.odb)
 
-$(ECO)/jdec/route.stamp: $(ECO)/jdec/3_cts.odb flow/lib/route.tcl flow/lib/routing.tcl flow/jdec/clock.tcl FORCE
+$(ECO)/jdec/route.stamp: $(ECO)/jdec/3_cts.odb flow/lib/route.tcl flow/lib/routing.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 $(ECO)/jdec/5_2_route.odb: $(ECO)/jdec/route.stamp
 	$(call layout_in,jdec,route,$(ECO)/jdec,$(ECO_ENV))
 
-$(ECO)/jdec/fix.stamp: $(ECO)/jdec/5_2_route.odb flow/lib/fix.tcl flow/lib/routing.tcl flow/jdec/clock.tcl FORCE
+$(ECO)/jdec/fix.stamp: $(ECO)/jdec/5_2_route.odb flow/lib/fix.tcl flow/lib/routing.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 $(ECO)/jdec/5_3_fix.odb: $(ECO)/jdec/fix.stamp
 	$(call layout_in,jdec,fix,$(ECO)/jdec,$(ECO_ENV))
 
-$(ECO)/jdec/final.stamp: $(ECO)/jdec/5_3_fix.odb flow/lib/finish.tcl flow/jdec/clock.tcl FORCE
+$(ECO)/jdec/final.stamp: $(ECO)/jdec/5_3_fix.odb flow/lib/finish.tcl $(TOP_FLOW) FORCE
 	$(stamp)
 $(ECO)/jdec/6_final.odb: $(ECO)/jdec/final.stamp
 	$(call layout_in,jdec,finish,$(ECO)/jdec,$(ECO_ENV))

@@ -7,6 +7,20 @@ synth = "build/jdec_lane/synth/jdec_lane.v"
 def = "build/jdec_lane/6_final.def"
 gds = "build/jdec_lane/6_final.gds"
 
+# the kit's own cell views, which synthesis and the flow read
+# The flow platform keeps an older revision of them.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jdec_lane.func.sdc"]

@@ -14,20 +14,21 @@ keep = ["logic", "pins", "pin_order", "outline"]
 reason = "the kit update is taken as an ECO on the signed-off lane, whose abstract the top is built with"
 
 # the updated kit: banned cells marked do-not-use, and 10% more capacitance on Metal1 to Metal5
+# Each corner has its own rules, with the same spread about the updated nominal as the frozen sign-off.
 [[corner]]
 name = "slow_1p08V_125C"
 lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_max.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_nom.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_min.rules"
 
 [[mode]]
 name = "func"

@@ -45,6 +45,8 @@ set target_pin_sides {m_axis_* east * west}
 set target_supply_layer TopMetal2
 set target_chains 9
 
-# setup fix on the routed top, judged on extracted wires, and the final stage read from it
-set fix_setup_margin 0.35
+# setup fix on the routed top, judged on extracted wires at each corner's RC, and the final stage read from it
+# The router's extraction reads about 2% more wire capacitance than sign-off's, so the fix sees the worst
+# paths a little late. The margin covers nets on which it reads less, by up to 8%.
+set fix_setup_margin 0.1
 set final_source 5_3_fix

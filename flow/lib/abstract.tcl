@@ -31,12 +31,10 @@ if {$corner eq "slow"} {
 }
 
 # parasitics
-# A routed stage is extracted, and only after its LEF is written, because extraction drops the router's
-# patches.
+# A routed stage is extracted at the corner's own RC, and only after its LEF is written, because extraction
+# drops the router's patches.
 if {$stage in {5_2_route 6_final}} {
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $views/$corner.spef
-    read_spef $views/$corner.spef
+    extract_corners $views $stage
 } else {
     estimate_parasitics -placement
 }

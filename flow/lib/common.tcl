@@ -15,7 +15,7 @@ if {[info exists ::env(KIT_UPDATE)]} {
     set kit_update $::env(KIT_UPDATE)
     set cell_libs $kit_update/lib
     set rc_script $kit_update/setRC.tcl
-    set rcx_rules $kit_update/rcx_patterns.rules
+    set rcx_rules $kit_update/rcx_patterns_nom.rules
 } else {
     set cell_libs $kit/sg13g2_stdcell/lib
     set rc_script $platform/setRC.tcl
@@ -50,8 +50,41 @@ foreach {corner view} $block_libs {
     }
 }
 
+source flow/lib/rc_corners.tcl
+
+# layer RC: the nominal figures, then each loaded corner's with its capacitance scaled
 proc load_parasitic_model {} {
     source $::rc_script
+    set file [open $::rc_script]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach corner $::corners {
+        set scale [dict get $::rc_corner_scale $corner]
+        foreach line $lines {
+            if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)-capacitance\s+(\S+)(.*)$} $line -> command head capacitance tail]} {
+                $command -corner $corner {*}$head -capacitance [expr {$capacitance * $scale}] {*}$tail
+            }
+        }
+    }
+}
+
+# extracted parasitics at every corner
+# One extraction with the nominal rules gives NAME.spef. Each corner's copy carries its capacitance scale in
+# the SPEF's capacitance unit, as sign-off's do, and the loaded corners read their own. The database and
+# its DEF must be written first, because extraction drops the router's patches.
+proc extract_corners {folder name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $folder/$name.spef
+    dict for {corner scale} $::rc_corner_scale {
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $folder/$name.spef > $folder/${name}_$corner.spef
+        if {[exec grep -c "^\\*C_UNIT $scale PF\$" $folder/${name}_$corner.spef] != 1} {
+            error "extract_corners: no capacitance unit in $folder/$name.spef"
+        }
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $folder/${name}_$corner.spef
+    }
 }
 
 proc routing_layers {} {

@@ -7,11 +7,8 @@ open_stage $results/[expr {[info exists final_source] ? $final_source : "5_2_rou
 check_placement
 save_stage 6_final
 
-# extracted timing
-# The database and the DEF are written first, because extraction drops the router's patches.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+# extracted timing, each corner at its own RC
+extract_corners $results 6_final
 report_stage 6_final
 report_corners 6_final
 report_clock_skew

@@ -6,34 +6,8 @@ open_stage $results/5_2_route.odb
 routing_layers
 set design [ord::get_db_block]
 
-# extraction as sign-off runs it
-# The platform's layer RC gives the vias a tenth of the technology LEF's resistance, and sign-off takes the
-# LEF's figures and the rules' first model. Even so the flow reads the routed top up to 0.25 ns better than
-# sign-off on the nets into the banks, which the margin of the fix allows for.
-proc lef_cut_resistances {} {
-    set file [open $::platform/lef/sg13g2_tech.lef]
-    set text [read $file]
-    close $file
-    set found {}
-    foreach {all name body} [regexp -all -inline {LAYER\s+(\S+)\s+TYPE\s+CUT\s*;(.*?)END\s+\1} $text] {
-        if {[regexp {RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
-            dict set found $name $ohms
-        }
-    }
-    return $found
-}
-
-proc extract_as_signoff {name} {
-    dict for {layer ohms} [lef_cut_resistances] {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::results/$name.spef
-    read_spef $::results/$name.spef
-}
-
-extract_as_signoff 5_3_fix_start
+# repair on extracted wires, each corner at its own RC
+extract_corners $results 5_3_fix_start
 report_corners 5_3_fix_start
 
 # cells by name, with master and place
@@ -83,5 +57,5 @@ route_until_clean 5_3_fix
 fill_rows
 
 save_stage 5_3_fix
-extract_as_signoff 5_3_fix
+extract_corners $results 5_3_fix
 report_corners 5_3_fix

@@ -32,14 +32,14 @@ read_verilog $build/jdec_lane/6_final.v
 read_verilog $build/jdec/6_final.v
 link_design -hier jdec
 
-# extracted parasitics of the top and of each lane instance
-read_spef $build/jdec/6_final.spef
+# extracted parasitics of the top and of each lane instance, at the corner's own RC
+read_spef $build/jdec/6_final_$corner.spef
 set lanes [lsort [lmap cell [get_cells -filter "ref_name == jdec_lane" u_lane*] {get_full_name $cell}]]
 if {[llength $lanes] != 4} {
     error "flat: [llength $lanes] lane instances, not 4"
 }
 foreach lane $lanes {
-    read_spef -path $lane $build/jdec_lane/abstract/$corner.spef
+    read_spef -path $lane $build/jdec_lane/6_final_$corner.spef
 }
 
 set ::clock_tree_built 1
