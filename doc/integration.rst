@@ -25,20 +25,20 @@ Hand-off views
      - routed netlist, without fill
      - ``6_final.v``
    * - lane, top
-     - extracted parasitics of the routed layout
-     - ``6_final.spef``
+     - extracted parasitics of the routed layout at each corner (maximum, nominal and minimum RC)
+     - ``6_final_slow.spef``, ``6_final_typ.spef``, ``6_final_fast.spef``
    * - lane, top
      - constraints for the functional and the scan shift mode
      - ``*.func.sdc``, ``*.shift.sdc``
 
-The lane's timing views carry no port driver, so the driving cell of the parent is not counted twice. The ECO's views and parasitics are those of the updated kit, with 10% more wire capacitance on Metal1 to Metal5.
+The lane's timing views carry no port driver, so the driving cell of the parent is not counted twice. Each view and each set of parasitics is at its corner's own RC: the slow corner has 1.12 times the nominal wire capacitance and the fast corner 0.88 times. The ECO's views and parasitics are those of the updated kit, with 10% more nominal wire capacitance on Metal1 to Metal5.
 
 Placing the design
 ------------------
 
-The top's die is 3,211.44 x 2,411.64 um, and the lane's outline 1,570.2 x 842.94 um. Its supply pins are the TopMetal2 shapes of the ring, and the static drop from them to the cells is 1.5% at most, which leaves the parent 1.5% of the 3% budget. The stream, register, interrupt, clock, reset and scan pins are on the west edge at the spine's height, and the coefficient pins on the east edge. Signals are routed on Metal1 to TopMetal1.
+The top's die is 3,211.44 x 2,411.64 um, and the lane's outline 1,570.2 x 842.94 um. Its supply pins are the ends of its TopMetal2 straps at the west and east edges, every 60 um from y = 42.68 um for VSS and from y = 72.68 um for VDD. The parent's TopMetal2 straps continue them, except between y = 865.62 and 1,546.02 um, where the signal pins are. With the supply at those strap ends, the static drop to the cells is 1.5% at most, which leaves the parent 1.5% of the 3% budget. The stream, register, interrupt, clock, reset and scan pins are on the west edge at the spine's height, and the coefficient pins on the east edge. Signals are routed on Metal1 to TopMetal1.
 
-The lane is only placed inside this top. Its supply pins are its TopMetal1 straps, which the top joins from TopMetal2, and every signal pin is on Metal4 on the south edge. The lane's inputs have no antenna figures in its abstract, so the top puts a diode beside each lane input and beside each gate that a lane output drives.
+The lane is only placed inside this top. Its supply pins are its TopMetal1 straps, which stay its feed. The top's TopMetal2 straps of each net cross them every 60 um and join them there. Every signal pin is on Metal4 on the south edge. The lane's inputs have no antenna figures in its abstract, so the top puts a diode beside each lane input and beside each gate that a lane output drives.
 
 Clocks and timing
 -----------------

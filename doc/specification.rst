@@ -483,9 +483,11 @@ Power
 
 The lane has Metal1 rails under every row and TopMetal1 straps that reach them, and its supply pins are the TopMetal1 straps. Over each macro, Metal5 straps cross the macro's Metal4 supply stripes and join the TopMetal1 straps. Metal5 is otherwise left to signals.
 
-The top has a TopMetal1 and TopMetal2 ring, whose TopMetal2 shapes are its supply pins, TopMetal2 straps across the whole die and TopMetal1 straps in the spine down to the Metal1 rails. The TopMetal2 straps cross each lane's TopMetal1 straps and connect to them. The banks get their own Metal5 straps across their Metal4 stripes, joined to TopMetal1 and TopMetal2 above.
+The top has a TopMetal1 and TopMetal2 ring, TopMetal2 straps across the whole die and TopMetal1 straps in the spine down to the Metal1 rails. The TopMetal2 straps repeat every 60 um, VSS 20 um from the core's lower-left corner and VDD 30 um above it, and they cross each lane's TopMetal1 straps and connect to them. The banks get their own Metal5 straps across their Metal4 stripes, joined to TopMetal1 and TopMetal2 above. The TopMetal2 straps run out to the west and east edges, and their ends there are the top's supply pins.
 
-The static IR drop limit of 3% a rail is shared between the levels, because their drops add. The lane may drop 1.5% from its TopMetal1 pins to its cells, and the top 1.5% from its ring pins to the lanes' pins and its own cells.
+A parent joins each supply with its own TopMetal2 straps, which continue the top's across the west and east edges, except at the spine's height, which holds the signal pins. The top's drop is judged with the supply held only where these straps meet the net's ring, at 56 points for each net.
+
+The static IR drop limit of 3% a rail is shared between the levels, because their drops add. The lane may drop 1.5% from its TopMetal1 pins to its cells, and the top 1.5% from its supply pins to the lanes' pins and its own cells. The lane keeps its TopMetal1 straps as its feed. The top's TopMetal2 straps of each net cross them every 60 um, so the lane's own analysis holds its whole straps at the supply.
 
 Scan
 ----
@@ -501,5 +503,7 @@ Kit update and ECO
 ------------------
 
 A script makes the updated kit at build time. It marks do-not-use every delay cell, the drive-1 flops ``dfrbp_1``, ``dfrbpq_1``, ``sdfrbp_1`` and ``sdfrbpq_1``, and the gates ``and4_1``, ``or4_1`` and ``nor4_1``, which all come in drive 2. It also adds 10% to the capacitance of Metal1 to Metal5 in the extraction rules and in the layer RC.
+
+Both versions are timed at the same RC corners. The slow corner takes 1.12 times the nominal capacitance of every layer and the fast corner 0.88 times, the nominal being the kit's for the frozen design and the updated one for the ECO. The kit update therefore writes a set of extraction rules for each corner, and the flow's estimates, extractions, lane views and flat timing take the same scale at each corner.
 
 The update is taken as an ECO on each signed-off database. It keeps the design's names and limits and runs under configurations of its own. Every banned instance is resized to its drive-2 twin, which is 0.48 to 2.88 um wider, and delay cells are replaced by buffers. The placement is legalized with the outline, the pins and the macros fixed, and setup and hold are repaired under the new RC. The clock trees are kept as built, and the lane's memory lead is checked again against its range. Every signal and clock net is routed again, because the wider cells move their neighbours in most rows. The lane's outline, pins and macro placements stay exactly as frozen, and no banned instance remains at either level. Hold buffers stay below 10% of the cell area. The frozen and the ECO databases are both rebuilt from the committed scripts.

@@ -17,20 +17,21 @@ keep = ["logic", "pins", "pin_order", "outline"]
 reason = "the kit update is taken as an ECO on the signed-off top"
 
 # the updated kit: banned cells marked do-not-use, and 10% more capacitance on Metal1 to Metal5
+# Each corner has its own rules, with the same spread about the updated nominal as the frozen sign-off.
 [[corner]]
 name = "slow_1p08V_125C"
 lib = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_max.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
 lib = "build/kit_update/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_nom.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx = "build/kit_update/rcx_patterns.rules"
+rcx = "build/kit_update/rcx_patterns_min.rules"
 
 [[mode]]
 name = "func"
@@ -89,3 +90,44 @@ input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# supply feed
+# A parent's TopMetal2 straps continue the top's across the west and east edges, except at the spine's height,
+# which holds the signal pins. Each net is fed where those straps meet its ring, every 60 um.
+[power]
+sources.VDD = [
+    # west
+    ["TopMetal1", 9.04, 72.68], ["TopMetal1", 9.04, 132.68], ["TopMetal1", 9.04, 192.68], ["TopMetal1", 9.04, 252.68],
+    ["TopMetal1", 9.04, 312.68], ["TopMetal1", 9.04, 372.68], ["TopMetal1", 9.04, 432.68], ["TopMetal1", 9.04, 492.68],
+    ["TopMetal1", 9.04, 552.68], ["TopMetal1", 9.04, 612.68], ["TopMetal1", 9.04, 672.68], ["TopMetal1", 9.04, 732.68],
+    ["TopMetal1", 9.04, 792.68], ["TopMetal1", 9.04, 852.68], ["TopMetal1", 9.04, 1572.68], ["TopMetal1", 9.04, 1632.68],
+    ["TopMetal1", 9.04, 1692.68], ["TopMetal1", 9.04, 1752.68], ["TopMetal1", 9.04, 1812.68], ["TopMetal1", 9.04, 1872.68],
+    ["TopMetal1", 9.04, 1932.68], ["TopMetal1", 9.04, 1992.68], ["TopMetal1", 9.04, 2052.68], ["TopMetal1", 9.04, 2112.68],
+    ["TopMetal1", 9.04, 2172.68], ["TopMetal1", 9.04, 2232.68], ["TopMetal1", 9.04, 2292.68], ["TopMetal1", 9.04, 2352.68],
+    # east
+    ["TopMetal1", 3203.12, 72.68], ["TopMetal1", 3203.12, 132.68], ["TopMetal1", 3203.12, 192.68], ["TopMetal1", 3203.12, 252.68],
+    ["TopMetal1", 3203.12, 312.68], ["TopMetal1", 3203.12, 372.68], ["TopMetal1", 3203.12, 432.68], ["TopMetal1", 3203.12, 492.68],
+    ["TopMetal1", 3203.12, 552.68], ["TopMetal1", 3203.12, 612.68], ["TopMetal1", 3203.12, 672.68], ["TopMetal1", 3203.12, 732.68],
+    ["TopMetal1", 3203.12, 792.68], ["TopMetal1", 3203.12, 852.68], ["TopMetal1", 3203.12, 1572.68], ["TopMetal1", 3203.12, 1632.68],
+    ["TopMetal1", 3203.12, 1692.68], ["TopMetal1", 3203.12, 1752.68], ["TopMetal1", 3203.12, 1812.68], ["TopMetal1", 3203.12, 1872.68],
+    ["TopMetal1", 3203.12, 1932.68], ["TopMetal1", 3203.12, 1992.68], ["TopMetal1", 3203.12, 2052.68], ["TopMetal1", 3203.12, 2112.68],
+    ["TopMetal1", 3203.12, 2172.68], ["TopMetal1", 3203.12, 2232.68], ["TopMetal1", 3203.12, 2292.68], ["TopMetal1", 3203.12, 2352.68],
+]
+sources.VSS = [
+    # west
+    ["TopMetal1", 16.04, 42.68], ["TopMetal1", 16.04, 102.68], ["TopMetal1", 16.04, 162.68], ["TopMetal1", 16.04, 222.68],
+    ["TopMetal1", 16.04, 282.68], ["TopMetal1", 16.04, 342.68], ["TopMetal1", 16.04, 402.68], ["TopMetal1", 16.04, 462.68],
+    ["TopMetal1", 16.04, 522.68], ["TopMetal1", 16.04, 582.68], ["TopMetal1", 16.04, 642.68], ["TopMetal1", 16.04, 702.68],
+    ["TopMetal1", 16.04, 762.68], ["TopMetal1", 16.04, 822.68], ["TopMetal1", 16.04, 1602.68], ["TopMetal1", 16.04, 1662.68],
+    ["TopMetal1", 16.04, 1722.68], ["TopMetal1", 16.04, 1782.68], ["TopMetal1", 16.04, 1842.68], ["TopMetal1", 16.04, 1902.68],
+    ["TopMetal1", 16.04, 1962.68], ["TopMetal1", 16.04, 2022.68], ["TopMetal1", 16.04, 2082.68], ["TopMetal1", 16.04, 2142.68],
+    ["TopMetal1", 16.04, 2202.68], ["TopMetal1", 16.04, 2262.68], ["TopMetal1", 16.04, 2322.68], ["TopMetal1", 16.04, 2382.68],
+    # east
+    ["TopMetal1", 3196.12, 42.68], ["TopMetal1", 3196.12, 102.68], ["TopMetal1", 3196.12, 162.68], ["TopMetal1", 3196.12, 222.68],
+    ["TopMetal1", 3196.12, 282.68], ["TopMetal1", 3196.12, 342.68], ["TopMetal1", 3196.12, 402.68], ["TopMetal1", 3196.12, 462.68],
+    ["TopMetal1", 3196.12, 522.68], ["TopMetal1", 3196.12, 582.68], ["TopMetal1", 3196.12, 642.68], ["TopMetal1", 3196.12, 702.68],
+    ["TopMetal1", 3196.12, 762.68], ["TopMetal1", 3196.12, 822.68], ["TopMetal1", 3196.12, 1602.68], ["TopMetal1", 3196.12, 1662.68],
+    ["TopMetal1", 3196.12, 1722.68], ["TopMetal1", 3196.12, 1782.68], ["TopMetal1", 3196.12, 1842.68], ["TopMetal1", 3196.12, 1902.68],
+    ["TopMetal1", 3196.12, 1962.68], ["TopMetal1", 3196.12, 2022.68], ["TopMetal1", 3196.12, 2082.68], ["TopMetal1", 3196.12, 2142.68],
+    ["TopMetal1", 3196.12, 2202.68], ["TopMetal1", 3196.12, 2262.68], ["TopMetal1", 3196.12, 2322.68], ["TopMetal1", 3196.12, 2382.68],
+]

@@ -9,12 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # A TopMetal1 and TopMetal2 ring feeds TopMetal2 straps across the whole die and TopMetal1 straps in the
-# spine, which reach the spine's Metal1 rails. The supply pins are the ring's.
-define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal2}
+# spine, which reach the spine's Metal1 rails. The TopMetal2 straps run out to the west and east edges, and
+# their ends there are the supply pins, where the parent's grid joins the top.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
