@@ -12,8 +12,13 @@ signoff: lane-final top-final eco-lane eco-top
 	signoff run signoff/jdec_lane_eco.toml -j $(THREADS)
 	signoff run signoff/jdec_eco.toml -j $(THREADS)
 	$(MAKE) flat-timing flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco xprop-check-lane xprop-check-top \
-		XPROP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v
-	$(MAKE) xprop-check-lane XPROP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v CHECKS=$(BUILD)/checks/eco
+		xprop-check-top-netlist throughput-check XPROP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v \
+		XPROP_TOP_NETLIST=$(BUILD)/jdec/6_final.v XPROP_TOP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v \
+		THROUGHPUT_TOP_NETLIST=$(BUILD)/jdec/6_final.v THROUGHPUT_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v
+	$(MAKE) xprop-check-lane xprop-check-top-netlist throughput-check CHECKS=$(BUILD)/checks/eco \
+		XPROP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v XPROP_TOP_NETLIST=$(ECO)/jdec/6_final.v \
+		XPROP_TOP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v THROUGHPUT_TOP_NETLIST=$(ECO)/jdec/6_final.v \
+		THROUGHPUT_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v
 
 # flat timing across the levels: both routed netlists and their parasitics, a corner and a mode a session
 # $(call flat_timing,levels folder,report folder,environment)
@@ -64,15 +69,17 @@ scan-check-eco: $(ECO)/jdec/6_final.odb $(ECO)/jdec_lane/6_final.odb
 		SCAN_TOP_NETLIST=$(ECO)/jdec/6_final.v SCAN_TOP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v
 
 # hand-off views of the frozen design and of the ECO: the lane's abstract for integration, and the layout,
-# netlist, parasitics and constraints of both levels
+# netlist, parasitics of each corner and constraints of both levels
 # $(call handoff_views,levels folder,hand-off folder)
 define handoff_views
 	mkdir -p $(2)/jdec_lane $(2)/jdec
-	cp $(1)/jdec_lane/6_final.gds $(1)/jdec_lane/6_final.v $(1)/jdec_lane/6_final.spef \
+	cp $(1)/jdec_lane/6_final.gds $(1)/jdec_lane/6_final.v $(1)/jdec_lane/6_final_slow.spef \
+		$(1)/jdec_lane/6_final_typ.spef $(1)/jdec_lane/6_final_fast.spef \
 		$(1)/jdec_lane/abstract/jdec_lane.lef $(1)/jdec_lane/abstract/jdec_lane_slow.lib \
 		$(1)/jdec_lane/abstract/jdec_lane_typ.lib $(1)/jdec_lane/abstract/jdec_lane_fast.lib \
 		constraints/jdec_lane.func.sdc constraints/jdec_lane.shift.sdc $(2)/jdec_lane
-	cp $(1)/jdec/6_final.gds $(1)/jdec/6_final.v $(1)/jdec/6_final.spef \
+	cp $(1)/jdec/6_final.gds $(1)/jdec/6_final.v $(1)/jdec/6_final_slow.spef \
+		$(1)/jdec/6_final_typ.spef $(1)/jdec/6_final_fast.spef \
 		constraints/jdec.func.sdc constraints/jdec.shift.sdc $(2)/jdec
 endef
 

@@ -20,7 +20,12 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
-set_dont_use [dict keys $twins]
+
+# cells kept out of the layout
+# The banned cells, and sg13g2_a21oi_2, which the frozen flow keeps out from the clock tree on because the
+# router cannot reach its A2 and Y pins apart in crowded rows.
+set_dont_use [concat [dict keys $twins] sg13g2_a21oi_2]
+
 set swapped {}
 foreach inst [$design getInsts] {
     set name [[$inst getMaster] getName]
