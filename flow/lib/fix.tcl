@@ -10,15 +10,6 @@ set design [ord::get_db_block]
 extract_corners $results 5_3_fix_start
 report_corners 5_3_fix_start
 
-# cells by name, with master and place
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $states
-}
-
 # setup repair on the routed wires
 # Fill goes first so that resized and new cells find room, and only the nets of cells that changed or
 # moved are routed again.
@@ -33,23 +24,8 @@ repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap
 detailed_placement
 check_placement
 
-set touched {}
-dict for {name state} [cell_states] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-        foreach iterm [[$design findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+set touched [changed_nets $before]
+unroute $touched
 global_route -end_incremental
 puts "stage 5_3_fix: [dict size $touched] nets routed again"
 

@@ -11,6 +11,41 @@ proc route_in_detail {report} {
     return $count
 }
 
+# cells by name, with master and place
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# signal nets of the cells that are new, or changed since the states given
+proc changed_nets {before} {
+    set nets {}
+    dict for {name state} [cell_states] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# wires taken off these nets, for the global router's incremental pass to route them again
+proc unroute {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
 # room at the router's markers
 # A marker that a further call leaves standing lies where more pins meet than Metal1 has tracks. The
 # standard cells beside it get two sites of padding on each side and are legalized. The nets of every cell
@@ -44,32 +79,14 @@ proc clear_markers {report} {
         error "clear_markers: no cell beside $count markers"
     }
 
-    set places {}
-    foreach inst [$design getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
-    }
+    set before [cell_states]
     global_route -start_incremental
     set names [lmap name [dict keys $crowded] {string map {[ \\[ ] \\] * \\* ? \\?} $name}]
     set_placement_padding -instances [get_cells $names] -left 2 -right 2
     detailed_placement
     check_placement
-    foreach inst [$design getInsts] {
-        if {[dict get $places [$inst getName]] eq [$inst getLocation]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    set nets [dict merge $nets [changed_nets $before]]
+    unroute $nets
     global_route -end_incremental
     puts "routing: [dict size $crowded] cells padded at $count markers, [dict size $nets] nets routed again"
 }
@@ -136,12 +153,7 @@ proc repair_unseen_antennas {stage} {
     detailed_placement
     check_placement
     global_connect
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    unroute $nets
     global_route -end_incremental
     puts "routing: [dict size $pins] pins over an antenna ratio in the second check, [dict size $nets] diodes added"
     return [dict size $nets]
