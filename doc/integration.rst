@@ -45,7 +45,7 @@ Clocks and timing
 
 ``core_clk`` (8.695 ns) and ``ctrl_clk`` (17.39 ns) must come from one source with rising edges aligned, since the paths between them are timed at one core period. The top's trees are balanced to each other at the crossing registers, and the lanes are clocked early by the latency that their timing views give. The port budgets are those of the interface, counted from the mean clock arrival at the top's registers.
 
-The design is signed off at the slow, typical and fast corners with 5% on-chip variation, in the functional and the scan shift mode. Timing across the levels was also checked flat, with every lane read from its own netlist and parasitics. The hold margins seen there are small (0.008 ns at the slow corner in shift mode for the frozen design and 0.037 ns at the fast corner for the ECO, both by ``make flat-timing`` on the databases of commit ae2bcc2), so a changed parent clock must be checked flat again.
+The design is signed off at the slow, typical and fast corners with 5% on-chip variation, in the functional and the scan shift mode. Timing across the levels was also checked flat, with every lane read from its own netlist and parasitics. The hold margins seen there are small (0.028 ns for the frozen design and 0.034 ns for the ECO, both at the fast corner, by ``make flat-timing`` and ``make flat-timing-eco`` on the databases of commit 6a5985a), so a changed parent clock must be checked flat again.
 
 Scan
 ----

@@ -270,3 +270,69 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 585,197 of cells
      - eco.rst, excerpts/top_eco_signoff_e3.txt
+   * - ``lane-s6``
+     - 6a5985a
+     - jdec_lane
+     - sign-off, SIGNOFF FAIL (record only)
+     - +0.801
+     - 0
+     - +0.065 (shift, fast)
+     - 0
+     - 0
+     - 419,939 of cells
+     - rc_corners.rst, excerpts/rc_corners_failures.txt
+   * - ``lane-s7``
+     - 6a5985a
+     - jdec_lane
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.801
+     - 0
+     - +0.065 (shift, fast)
+     - 0
+     - 0
+     - 419,939 of cells
+     - rc_corners.rst, excerpts/lane_signoff_s7.txt
+   * - ``top-s8``
+     - 6a5985a
+     - jdec
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.267
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0
+     - 564,235 of cells
+     - rc_corners.rst, excerpts/top_signoff_s8.txt
+   * - ``lane-e4``
+     - 6a5985a
+     - jdec_lane (ECO)
+     - sign-off, SIGNOFF FAIL (antenna only), on the route before the second antenna check
+     - +1.060
+     - 0
+     - +0.064 (shift, fast)
+     - 0
+     - 0
+     - 429,820 of cells
+     - rc_corners.rst, excerpts/rc_corners_failures.txt
+   * - ``lane-e5``
+     - 6a5985a
+     - jdec_lane (ECO)
+     - sign-off, SIGNOFF PASS, recorded
+     - +1.060
+     - 0
+     - +0.064 (shift, fast)
+     - 0
+     - 0
+     - 429,826 of cells
+     - rc_corners.rst, excerpts/lane_eco_signoff_e5.txt
+   * - ``top-e4``
+     - 6a5985a
+     - jdec (ECO)
+     - sign-off, SIGNOFF PASS, recorded
+     - +0.284
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 594,909
+     - rc_corners.rst, excerpts/top_eco_signoff_e4.txt

@@ -3,67 +3,67 @@ jdec,bench_lane_busy_cycles,90656
 jdec,bench_sparse_dense_ratio,1.011
 jdec,bench_symbols_per_block,44.27
 jdec,bench_workload_cycles,23964
-jdec,cell_area_um2,564347
+jdec,cell_area_um2,564235
 jdec,core_area_um2,7.49183e+06
 jdec,die_area_um2,7.74484e+06
 jdec,excepted_endpoints,12
 jdec,exceptions,6
-jdec,hold_slack_ns,0.112125
+jdec,hold_slack_ns,0.074351
 jdec,max_delays_ns,8.695
 jdec,period_ns,8.695
-jdec,power_mw,142.914
-jdec,setup_slack_ns,0.171455
-jdec,synth_cells,24400
+jdec,power_mw,143.783
+jdec,setup_slack_ns,0.266668
+jdec,synth_cells,24416
 jdec,throughput_ratio,1.05736
 jdec,timed_endpoints,32544
-jdec,wire_length_um,3.18342e+06
+jdec,wire_length_um,3.03969e+06
 jdec_eco,bench_lane_busy_cycles,90656
 jdec_eco,bench_sparse_dense_ratio,1.011
 jdec_eco,bench_symbols_per_block,44.27
 jdec_eco,bench_workload_cycles,23964
-jdec_eco,cell_area_um2,585197
+jdec_eco,cell_area_um2,594909
 jdec_eco,core_area_um2,7.49183e+06
 jdec_eco,die_area_um2,7.74484e+06
 jdec_eco,excepted_endpoints,12
 jdec_eco,exceptions,6
-jdec_eco,hold_slack_ns,0.062701
+jdec_eco,hold_slack_ns,0.096037
 jdec_eco,max_delays_ns,8.695
 jdec_eco,period_ns,8.695
-jdec_eco,power_mw,145.289
-jdec_eco,setup_slack_ns,0.39484
-jdec_eco,synth_cells,24400
+jdec_eco,power_mw,145.511
+jdec_eco,setup_slack_ns,0.28423
+jdec_eco,synth_cells,24416
 jdec_eco,throughput_ratio,1.05736
 jdec_eco,timed_endpoints,32544
-jdec_eco,wire_length_um,3.16616e+06
+jdec_eco,wire_length_um,3.07953e+06
 jdec_lane,bench_lane_busy_cycles,90656
 jdec_lane,bench_sparse_dense_ratio,1.011
 jdec_lane,bench_symbols_per_block,44.27
 jdec_lane,bench_workload_cycles,23964
-jdec_lane,cell_area_um2,419233
+jdec_lane,cell_area_um2,419939
 jdec_lane,core_area_um2,1.26937e+06
 jdec_lane,die_area_um2,1.32358e+06
 jdec_lane,excepted_endpoints,0
 jdec_lane,exceptions,2
-jdec_lane,hold_slack_ns,0.07529
+jdec_lane,hold_slack_ns,0.065144
 jdec_lane,period_ns,8.695
-jdec_lane,power_mw,22.3821
-jdec_lane,setup_slack_ns,1.10585
+jdec_lane,power_mw,22.5519
+jdec_lane,setup_slack_ns,0.801258
 jdec_lane,synth_cells,19256
 jdec_lane,timed_endpoints,23384
-jdec_lane,wire_length_um,1.43843e+06
+jdec_lane,wire_length_um,1.42481e+06
 jdec_lane_eco,bench_lane_busy_cycles,90656
 jdec_lane_eco,bench_sparse_dense_ratio,1.011
 jdec_lane_eco,bench_symbols_per_block,44.27
 jdec_lane_eco,bench_workload_cycles,23964
-jdec_lane_eco,cell_area_um2,430207
+jdec_lane_eco,cell_area_um2,429826
 jdec_lane_eco,core_area_um2,1.26937e+06
 jdec_lane_eco,die_area_um2,1.32358e+06
 jdec_lane_eco,excepted_endpoints,0
 jdec_lane_eco,exceptions,2
-jdec_lane_eco,hold_slack_ns,0.027432
+jdec_lane_eco,hold_slack_ns,0.064459
 jdec_lane_eco,period_ns,8.695
-jdec_lane_eco,power_mw,22.7926
-jdec_lane_eco,setup_slack_ns,1.01771
+jdec_lane_eco,power_mw,22.797
+jdec_lane_eco,setup_slack_ns,1.05998
 jdec_lane_eco,synth_cells,19256
 jdec_lane_eco,timed_endpoints,23384
-jdec_lane_eco,wire_length_um,1.44689e+06
+jdec_lane_eco,wire_length_um,1.42991e+06
