@@ -72,6 +72,7 @@ scan-check-eco: $(ECO)/jdec/6_final.odb $(ECO)/jdec_lane/6_final.odb
 # netlist, parasitics of each corner and constraints of both levels
 # $(call handoff_views,levels folder,hand-off folder)
 define handoff_views
+	rm -rf $(2)
 	mkdir -p $(2)/jdec_lane $(2)/jdec
 	cp $(1)/jdec_lane/6_final.gds $(1)/jdec_lane/6_final.v $(1)/jdec_lane/6_final_slow.spef \
 		$(1)/jdec_lane/6_final_typ.spef $(1)/jdec_lane/6_final_fast.spef \
