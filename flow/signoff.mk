@@ -4,18 +4,37 @@ FLAT := $(BUILD)/flat
 HANDOFF := $(BUILD)/handoff
 FINAL_CHECKS := $(BUILD)/final_checks
 
-.PHONY: signoff flat-timing flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco handoff
+.PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco own-checks own-checks-eco flat-timing \
+	flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco handoff
 
-signoff: lane-final top-final eco-lane eco-top
-	signoff run signoff/jdec_lane.toml -j $(THREADS)
-	signoff run signoff/jdec.toml -j $(THREADS)
-	signoff run signoff/jdec_lane_eco.toml -j $(THREADS)
-	signoff run signoff/jdec_eco.toml -j $(THREADS)
-	$(MAKE) flat-timing flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco xprop-check-lane xprop-check-top \
-		xprop-check-top-netlist throughput-check XPROP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v \
-		XPROP_TOP_NETLIST=$(BUILD)/jdec/6_final.v XPROP_TOP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v \
-		THROUGHPUT_TOP_NETLIST=$(BUILD)/jdec/6_final.v THROUGHPUT_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v
-	$(MAKE) xprop-check-lane xprop-check-top-netlist throughput-check CHECKS=$(BUILD)/checks/eco \
+# release sign-off of each level, a parent after its lane, whose report the levels check reads
+# With make -j2 the ECO and the own checks run beside the frozen design's sign-off.
+signoff_run = signoff run signoff/$(1).toml --release -j $(THREADS)
+
+signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco own-checks own-checks-eco
+
+signoff-lane: lane-final
+	$(call signoff_run,jdec_lane)
+
+signoff-top: top-final signoff-lane
+	$(call signoff_run,jdec)
+
+signoff-lane-eco: eco-lane
+	$(call signoff_run,jdec_lane_eco)
+
+signoff-top-eco: eco-top signoff-lane-eco
+	$(call signoff_run,jdec_eco)
+
+# the project's own checks on the final databases of each version
+own-checks: lane-final top-final
+	$(MAKE) -j1 flat-timing targets-final scan-check-final xprop-check-lane xprop-check-top xprop-check-top-netlist \
+		throughput-check XPROP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v XPROP_TOP_NETLIST=$(BUILD)/jdec/6_final.v \
+		XPROP_TOP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v THROUGHPUT_TOP_NETLIST=$(BUILD)/jdec/6_final.v \
+		THROUGHPUT_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v
+
+own-checks-eco: eco-lane eco-top
+	$(MAKE) -j1 flat-timing-eco targets-eco scan-check-eco
+	$(MAKE) -j1 xprop-check-lane xprop-check-top-netlist throughput-check CHECKS=$(BUILD)/checks/eco \
 		XPROP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v XPROP_TOP_NETLIST=$(ECO)/jdec/6_final.v \
 		XPROP_TOP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v THROUGHPUT_TOP_NETLIST=$(ECO)/jdec/6_final.v \
 		THROUGHPUT_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v
@@ -84,7 +103,30 @@ define handoff_views
 		constraints/jdec.func.sdc constraints/jdec.shift.sdc $(2)/jdec
 endef
 
+# every view read back once: LEF and Liberty by the timer, each netlist linked with a mode's constraints and
+# the parasitics of every corner, and each GDS opened with the macros that it must place
+# $(call read_views,hand-off folder,log folder,environment)
+LANE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist:1,RM_IHPSG13_1P_512x32_c2_bm_bist:1,RM_IHPSG13_2P_512x16_c2_bm_bist:1
+TOP_MACROS := jdec_lane:4,RM_IHPSG13_1P_512x64_c2_bm_bist:4
+define read_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	failed=0; \
+	for level in jdec_lane jdec; do for mode in func shift; do \
+		VIEWS=$(1) VIEW_LEVEL=$$level VIEW_MODE=$$mode THREADS=$(THREADS) $(3) \
+		$(PNR) -exit flow/lib/read_views.tcl > $(2)/$${level}_$$mode.log 2>&1 || failed=1; \
+		grep "^views:" $(2)/$${level}_$$mode.log || { echo "views: $$level $$mode did not finish"; failed=1; }; \
+	done; done; \
+	klayout -zz -rd gds=$(1)/jdec_lane/6_final.gds -rd top=jdec_lane -rd placed=$(LANE_MACROS) \
+		-r flow/lib/read_gds.py || failed=1; \
+	klayout -zz -rd gds=$(1)/jdec/6_final.gds -rd top=jdec -rd placed=$(TOP_MACROS) \
+		-r flow/lib/read_gds.py || failed=1; \
+	test $$failed = 0
+endef
+
 handoff: lane-final top-final eco-lane eco-top
 	$(call handoff_views,$(BUILD),$(HANDOFF)/frozen)
 	$(call handoff_views,$(ECO),$(HANDOFF)/eco)
+	$(call read_views,$(HANDOFF)/frozen,$(BUILD)/handoff_logs/frozen,)
+	$(call read_views,$(HANDOFF)/eco,$(BUILD)/handoff_logs/eco,$(ECO_ENV))
 	ls -l $(HANDOFF)/frozen/* $(HANDOFF)/eco/*

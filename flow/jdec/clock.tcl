@@ -34,9 +34,10 @@ proc balance_bridge {} {
 }
 
 # lane pin diodes
-# The lanes' abstract has no antenna figures, so the checker here cannot see a wire that ends at a lane pin
-# or starts from one. Every lane input, and every gate that a lane drives, gets a diode beside it before
-# global routing.
+# A lane's pins are on Metal4, so a top gate that a lane drives reaches the lane's output driver only once
+# Metal4 is made, and the wires below have no discharge path until then. Every gate that a lane drives, and
+# every lane input, gets a diode beside it before global routing. The diodes at lane inputs stand in front
+# of the lane's own port diodes, which its abstract counts, and add margin only.
 proc add_diode {net x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] lane_diode_$::lane_diodes]
