@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Budgerigar-JDEC is handed over as the top ``jdec`` with four placements of the hardened lane ``jdec_lane``, in two versions: the frozen design and the ECO that takes the late kit update. Both are rebuilt from the repository by ``make handoff``, which writes the views below into ``build/handoff/frozen`` and ``build/handoff/eco``. The ECO is the version for tape-out, because the updated kit bans cells that the frozen design uses.
+Budgerigar-JDEC is handed over as the top ``jdec`` with four placements of the hardened lane ``jdec_lane``, in two versions: the frozen design and the ECO that takes the late kit update. Both are rebuilt from the repository by ``make handoff``, which writes the views below into ``build/handoff/frozen`` and ``build/handoff/eco``. The ECO is the version for tape-out, because the updated kit bans cells that the frozen design uses. Unless a table gives two columns, a statement holds for both versions.
 
 Hand-off views
 --------------
@@ -13,7 +13,7 @@ Hand-off views
      - View
      - File
    * - lane
-     - abstract (outline, pins on the south edge, obstructions)
+     - abstract (outline, pins on the south edge, obstructions, antenna figures)
      - ``jdec_lane.lef``
    * - lane
      - timing views, each written in a session with only its corner loaded
@@ -31,26 +31,131 @@ Hand-off views
      - constraints for the functional and the scan shift mode
      - ``*.func.sdc``, ``*.shift.sdc``
 
-The lane's timing views carry no port driver, so the driving cell of the parent is not counted twice. Each view and each set of parasitics is at its corner's own RC: the slow corner has 1.12 times the nominal wire capacitance and the fast corner 0.88 times. The ECO's views and parasitics are those of the updated kit, with 10% more nominal wire capacitance on Metal1 to Metal5.
+``make handoff`` reads every view back before it finishes, and fails when one is missing or cannot be read. The timer loads the cells, the memories and the lane's LEF and Liberty at all three corners, links each routed netlist (the top's with four lanes), reads each mode's constraints and the parasitics of every corner, and reports the worst slacks. Each GDS is opened and must have one top cell of its level's name that places its memories, and at the top the four lanes. The logs are in ``build/handoff_logs``.
+
+The lane's timing views carry no port driver, so the parent's driving cell is not counted twice. Each view and each set of parasitics is at its corner's own RC: the slow corner has 1.12 times the nominal wire capacitance and the fast corner 0.88 times. The ECO's views and parasitics are those of the updated kit, with 10% more nominal wire capacitance on Metal1 to Metal5.
+
+The constraints source the sign-off command's SDC helpers, which count each port budget from the mean clock arrival at the level's registers (``at_mean_arrival``). A flow without those helpers must give the same reference.
 
 Placing the design
 ------------------
 
-The top's die is 3,211.44 x 2,411.64 um, and the lane's outline 1,570.2 x 842.94 um. Its supply pins are the ends of its TopMetal2 straps at the west and east edges, every 60 um from y = 42.68 um for VSS and from y = 72.68 um for VDD. The parent's TopMetal2 straps continue them, except between y = 865.62 and 1,546.02 um, where the signal pins are. With the supply at those strap ends, the static drop to the cells is 1.5% at most, which leaves the parent 1.5% of the 3% budget. The stream, register, interrupt, clock, reset and scan pins are on the west edge at the spine's height, and the coefficient pins on the east edge. Signals are routed on Metal1 to TopMetal1.
+The top's die is 3,211.44 x 2,411.64 um. The stream, register, interrupt, clock, reset and scan pins are on the west edge at the spine's height, and the coefficient pins on the east edge. Signals are routed on Metal1 to TopMetal1.
 
-The lane is only placed inside this top. Its supply pins are its TopMetal1 straps, which stay its feed. The top's TopMetal2 straps of each net cross them every 60 um and join them there. Every signal pin is on Metal4 on the south edge. The lane's inputs have no antenna figures in its abstract, so the top puts a diode beside each lane input and beside each gate that a lane output drives.
+The lane's die is 1,570.2 x 842.94 um and starts 0.18 um east of its origin, so its abstract is 1,570.38 um wide. Every signal pin is on Metal4 on the south edge. The lane is only placed inside this top, lanes 0 and 1 as R0 in the north row and lanes 2 and 3 as MX in the south row, 25 um apart within a row.
+
+Every signal pin of the lane's abstract carries the antenna figures of the lane's own layout. An input gives the gate area of the cell that it drives inside the lane and the diffusion of the lane's port diode (2.0154 um2), and an output the diffusion of its driver (0.7086 um2). OpenROAD's antenna check reads them, so a parent's check sees every wire that ends at a lane pin or starts from one. The top also puts a diode beside each lane input and beside each gate that a lane output drives. A lane pin is on Metal4, so a top gate that a lane drives is joined to the lane's driver only once Metal4 is made, and its lower wires are unprotected until then. A parent that routes to the lane pins on its own must do the same for the gates that lane outputs drive.
+
+Power and static drop
+---------------------
+
+The 3% static drop of the specification is shared as 1.5% to the top, from its supply pins to the lane pins, and 1.5% to each lane, from its pins to its cells.
+
+The top's supply pins are the ends of its TopMetal2 straps at the west and east edges, every 60 um from y = 42.68 um for VSS and from y = 72.68 um for VDD. A parent's TopMetal2 straps must continue them, except between y = 865.62 and 1,546.02 um, where the signal pins are. Sign-off feeds each net at the 56 points where such straps meet the top's TopMetal1 ring, away from the spine. The lane's supply pins are its TopMetal1 straps, which the top's TopMetal2 straps of each net cross every 60 um, and sign-off feeds the lane over those straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Frozen
+     - ECO
+   * - top, from its supply pins
+     - 1.5%
+     - 0.964% (``top-s8``)
+     - 0.986% (``top-e4``)
+   * - lane, from its TopMetal1 straps
+     - 1.5%
+     - 0.040% (``lane-s7``)
+     - 0.036% (``lane-e5``)
 
 Clocks and timing
 -----------------
 
-``core_clk`` (8.695 ns) and ``ctrl_clk`` (17.39 ns) must come from one source with rising edges aligned, since the paths between them are timed at one core period. The top's trees are balanced to each other at the crossing registers, and the lanes are clocked early by the latency that their timing views give. The port budgets are those of the interface, counted from the mean clock arrival at the top's registers.
+``core_clk`` (8.695 ns) and ``ctrl_clk`` (17.39 ns) must come from one source with rising edges aligned, because the paths between them are timed at one core period. No other relation is allowed. The top's two trees are balanced to each other at the crossing registers. The lanes' registers lie behind each lane's clock pin by the latency that its timing views give, and the top's tree reaches the lane pins early by about as much, so the lanes' registers are clocked close to the top's.
 
-The design is signed off at the slow, typical and fast corners with 5% on-chip variation, in the functional and the scan shift mode. Timing across the levels was also checked flat, with every lane read from its own netlist and parasitics. The hold margins seen there are small (0.028 ns for the frozen design and 0.034 ns for the ECO, both at the fast corner, by ``make flat-timing`` and ``make flat-timing-eco`` on the databases of commit 6a5985a), so a changed parent clock must be checked flat again.
+The figures below are the mean clock arrivals at the registers from the level's clock pin, as the sign-off runs measured them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - top ``core_clk``, frozen
+     - 2.386
+     - 1.548
+     - 1.061
+   * - top ``ctrl_clk``, frozen
+     - 2.396
+     - 1.482
+     - 0.993
+   * - lane ``core_clk``, frozen
+     - 1.654
+     - 1.033
+     - 0.686
+   * - top ``core_clk``, ECO
+     - 2.439
+     - 1.572
+     - 1.073
+   * - top ``ctrl_clk``, ECO
+     - 2.404
+     - 1.487
+     - 0.995
+   * - lane ``core_clk``, ECO
+     - 1.698
+     - 1.061
+     - 0.703
+
+The register skew is 0.196 ns at the top and 0.063 ns in the lane for the frozen design, and 0.223 ns and 0.073 ns for the ECO (``top-s8``, ``lane-s7``, ``top-e4``, ``lane-e5``).
+
+The design is signed off at the slow, typical and fast corners with 5% on-chip variation, in the functional and the scan shift mode. Timing across the levels was also checked flat, with every lane read from its own netlist and parasitics. The hold margins seen there are small (0.028 ns for the frozen design and 0.034 ns for the ECO, both at the fast corner in shift mode), so a changed parent clock must be checked flat again.
+
+Port budgets
+------------
+
+Each budget is the time that the outside world takes, counted from the mean clock arrival at the top's registers of the port's clock. Minimum input and output delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional (8.695 or 17.39 ns)
+     - Scan shift (50 ns)
+   * - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid`` in, ``s_axis_tready`` out
+     - ``core_clk``
+     - 3.9 ns
+     - 20 ns
+   * - ``m_axis_tready`` in, ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` out
+     - ``core_clk``
+     - 3.1 ns
+     - 20 ns
+   * - ``s_axil_*`` in and out, ``irq``
+     - ``ctrl_clk``
+     - 8.7 ns
+     - 20 ns
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
+     - ``core_clk``
+     - 3.9 ns
+     - 20 ns
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - none
+     - asynchronous, one core period to the synchronizers, no hold check
+     - 20 ns, as tester inputs (``test_mode`` bypasses the synchronizers)
+
+In the functional mode ``scan_en`` and ``test_mode`` are held low, and in the shift mode both are high. The lane's own ports are budgeted 2.5 ns on each side of the boundary (0.3 ns minimum) in the functional mode and 20 ns in the shift mode. They are internal to the top.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. ``core_rst_n`` must stay low for at least 6 ``core_clk`` cycles (52.2 ns) and ``ctrl_rst_n`` for at least 4 ``ctrl_clk`` cycles (69.6 ns), with the clocks running. Either may be asserted alone. A core reset aborts the scan, and the bank clear that follows it takes 512 core cycles before ``STATUS.READY`` rises. A control reset alone lets a running scan finish. The sequences are given in the specification, section Resets.
 
 Scan
 ----
 
-Scan shift runs at 20 MHz on both clock pins with ``scan_en`` high. Chains 0 to 7 run from ``scan_in[i]`` through the top's own ``core_clk`` flops and then chain i of lanes 0, 1, 2 and 3, and chain 8 holds the ``ctrl_clk`` flops. ``test_mode`` bypasses the reset synchronizers. Both inputs must be held low in functional operation.
+Scan shift runs at 20 MHz on both clock pins with ``scan_en`` high. Chains 0 to 7 run from ``scan_in[i]`` through the top's own ``core_clk`` flops and then chain i of lanes 0, 1, 2 and 3, and chain 8 holds the ``ctrl_clk`` flops. ``test_mode`` bypasses the reset synchronizers. Both inputs must be held low in functional operation. The ECO resizes flops in place and keeps every chain as it was.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +168,33 @@ Scan shift runs at 20 MHz on both clock pins with ``scan_en`` high. Chains 0 to 
      - 2,533 (617 of the top's and 479 in each lane)
    * - 8
      - 146
+
+ECO changes
+-----------
+
+The ECO resizes every banned instance to its drive-2 twin, replaces the delay cells with buffers, repairs the clock leaves, setup and hold under the updated RC, and reroutes what moved. The lane's outline, pins and memory placements are those of the frozen lane. The counts are sign-off's, against the frozen database of the same level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Resized
+     - Added
+     - Removed
+     - Moved
+     - Cell area (um2)
+     - Power (mW)
+   * - lane (``lane-e5``)
+     - 4,620
+     - 608
+     - 349
+     - 3,952
+     - 419,939 to 429,826 (+2.4%)
+     - 22.55 to 22.80
+   * - top, own cells (``top-e4``)
+     - 7,033
+     - 3,268
+     - 168
+     - 4,905
+     - 564,235 to 594,909 (+5.4%)
+     - 143.8 to 145.5
