@@ -24,6 +24,7 @@ LANE_MEMORY_GDS := $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/gds/$(me
 # The LEF paths in the technology file count from the DEF's folder, else the GDS loses its vias. These rules
 # serve the frozen lane in $(BUILD) and the ECO's in $(BUILD)/eco alike.
 %/jdec_lane/klayout.lyt: $(PLATFORM)/sg13g2.lyt
+	mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--reference-dir $*/jdec_lane --map-files $(PLATFORM)/sg13g2.map \
 		--lef-files $(TECH_LEF) $(CELL_LEF) $(LANE_MEMORY_LEFS)

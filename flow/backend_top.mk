@@ -27,6 +27,7 @@ $(BUILD)/jdec/6_final.odb: $(BUILD)/jdec/final.stamp
 TOP_MEMORY := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 %/jdec/klayout.lyt: $(PLATFORM)/sg13g2.lyt %/jdec_lane/abstract/jdec_lane.lef
+	mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--reference-dir $*/jdec --map-files $(PLATFORM)/sg13g2.map \
 		--lef-files $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(TOP_MEMORY).lef $*/jdec_lane/abstract/jdec_lane.lef

@@ -8,7 +8,7 @@ FINAL_CHECKS := $(BUILD)/final_checks
 	flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco handoff
 
 # release sign-off of each level, a parent after its lane, whose report the levels check reads
-# With make -j2 the ECO and the own checks run beside the frozen design's sign-off.
+# One sign-off runs at a time, for its memory. With make -j2 the ECO's layout and the own checks run beside.
 signoff_run = signoff run signoff/$(1).toml --release -j $(THREADS)
 
 signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco own-checks own-checks-eco
@@ -19,7 +19,7 @@ signoff-lane: lane-final
 signoff-top: top-final signoff-lane
 	$(call signoff_run,jdec)
 
-signoff-lane-eco: eco-lane
+signoff-lane-eco: eco-lane signoff-top
 	$(call signoff_run,jdec_lane_eco)
 
 signoff-top-eco: eco-top signoff-lane-eco
@@ -32,7 +32,7 @@ own-checks: lane-final top-final
 		XPROP_TOP_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v THROUGHPUT_TOP_NETLIST=$(BUILD)/jdec/6_final.v \
 		THROUGHPUT_LANE_NETLIST=$(BUILD)/jdec_lane/6_final.v
 
-own-checks-eco: eco-lane eco-top
+own-checks-eco: eco-lane eco-top own-checks
 	$(MAKE) -j1 flat-timing-eco targets-eco scan-check-eco
 	$(MAKE) -j1 xprop-check-lane xprop-check-top-netlist throughput-check CHECKS=$(BUILD)/checks/eco \
 		XPROP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v XPROP_TOP_NETLIST=$(ECO)/jdec/6_final.v \
