@@ -62,12 +62,12 @@ The top's supply pins are the ends of its TopMetal2 straps at the west and east 
      - ECO
    * - top, from its supply pins
      - 1.5%
-     - 0.964% (``top-s8``)
-     - 0.986% (``top-e4``)
+     - 0.964% (``top-r1``)
+     - 0.986% (``top-eco-r1``)
    * - lane, from its TopMetal1 straps
      - 1.5%
-     - 0.040% (``lane-s7``)
-     - 0.036% (``lane-e5``)
+     - 0.040% (``lane-r1``)
+     - 0.036% (``lane-eco-r1``)
 
 Clocks and timing
 -----------------
@@ -108,7 +108,7 @@ The figures below are the mean clock arrivals at the registers from the level's 
      - 1.061
      - 0.703
 
-The register skew is 0.196 ns at the top and 0.063 ns in the lane for the frozen design, and 0.223 ns and 0.073 ns for the ECO (``top-s8``, ``lane-s7``, ``top-e4``, ``lane-e5``).
+The register skew is 0.196 ns at the top and 0.063 ns in the lane for the frozen design, and 0.223 ns and 0.073 ns for the ECO (``top-r1``, ``lane-r1``, ``top-eco-r1``, ``lane-eco-r1``).
 
 The design is signed off at the slow, typical and fast corners with 5% on-chip variation, in the functional and the scan shift mode. Timing across the levels was also checked flat, with every lane read from its own netlist and parasitics. The hold margins seen there are small (0.028 ns for the frozen design and 0.034 ns for the ECO, both at the fast corner in shift mode), so a changed parent clock must be checked flat again.
 
@@ -184,14 +184,14 @@ The ECO resizes every banned instance to its drive-2 twin, replaces the delay ce
      - Moved
      - Cell area (um2)
      - Power (mW)
-   * - lane (``lane-e5``)
+   * - lane (``lane-eco-r1``)
      - 4,620
      - 608
      - 349
      - 3,952
      - 419,939 to 429,826 (+2.4%)
      - 22.55 to 22.80
-   * - top, own cells (``top-e4``)
+   * - top, own cells (``top-eco-r1``)
      - 7,033
      - 3,268
      - 168

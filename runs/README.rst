@@ -336,3 +336,47 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 594,909
      - rc_corners.rst, excerpts/top_eco_signoff_e4.txt
+   * - ``lane-r1``
+     - e89272a
+     - jdec_lane
+     - release sign-off in a fresh clone, SIGNOFF PASS
+     - +0.801
+     - 0
+     - +0.065 (shift, fast)
+     - 0
+     - 0
+     - 419,939 of cells
+     - release.rst, excerpts/release_lane_r1.txt
+   * - ``top-r1``
+     - e89272a
+     - jdec
+     - release sign-off in a fresh clone, SIGNOFF PASS
+     - +0.267
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0
+     - 564,235 of cells
+     - release.rst, excerpts/release_top_r1.txt
+   * - ``lane-eco-r1``
+     - e89272a
+     - jdec_lane (ECO)
+     - release sign-off in a fresh clone, SIGNOFF PASS
+     - +1.060
+     - 0
+     - +0.064 (shift, fast)
+     - 0
+     - 0
+     - 429,826 of cells
+     - release.rst, excerpts/release_lane_eco_r1.txt
+   * - ``top-eco-r1``
+     - e89272a
+     - jdec (ECO)
+     - release sign-off in a fresh clone, SIGNOFF PASS
+     - +0.284
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 594,909 of cells
+     - release.rst, excerpts/release_top_eco_r1.txt
