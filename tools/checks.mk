@@ -19,8 +19,9 @@ LANE_MODELS = +define+FUNCTIONAL $(CELL_MODELS) \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(call SRAM_MODEL,2P_512x32) $(call SRAM_MODEL,1P_512x32) $(call SRAM_MODEL,2P_512x16)
 TOP_MODELS = $(LANE_MODELS) $(call SRAM_MODEL,1P_512x64)
-TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DESIGN_FILE ?= design.json
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+TOP_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 
 .PHONY: scan-check-lane scan-check-top xprop-check-lane xprop-check-top xprop-check-top-netlist throughput-check
 

@@ -18,6 +18,9 @@ read_lef $::env(SYNTH_CELL_LEF)
 # clock gates come only from the RTL's wrappers, and no delay cells or three-state drivers are mapped
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*}
 unset_dont_use sg13g2_slgcp_1
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # registers keep their names and are not joined, so the layout and the RTL pair one to one

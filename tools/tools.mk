@@ -6,11 +6,11 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 THREADS ?= 8
 
-# $(call synthesize,top,file list,sdc,out folder,libraries,black boxes,parameters,synthesis-only sdc)
+# $(call synthesize,top,file list,sdc,out folder,libraries,black boxes,parameters,synthesis-only sdc,do-not-use cells)
 define synthesize
 	mkdir -p $(4)
 	SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_LIBS="$(5)" \
-	SYNTH_BLACKBOX="$(6)" SYNTH_PARAMS="$(7)" SYNTH_EXTRA_SDC="$(8)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_BLACKBOX="$(6)" SYNTH_PARAMS="$(7)" SYNTH_EXTRA_SDC="$(8)" SYNTH_DONT_USE="$(9)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) \
 	$(SYNTH) --run-record $(4)/run.json tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -30 $(4)/synth.log; exit 1)
 	grep -E "^(Cells|Area|WNS|TNS|Registers)" $(4)/results.txt || true
