@@ -250,6 +250,12 @@ The register file is on ``ctrl_clk``. Registers in the core domain are reached t
      - RO
      - see text
      - bit 0 ``BUSY`` (scan running), bit 1 ``DONE``, bit 2 ``ERROR``, bit 3 ``READY`` (a scan can start), bit 4 ``CORE_RESET`` (the core domain is in reset)
+   * - 0x00C
+     - ``VERSION``
+     - control
+     - RO
+     - 0x00010001
+     - bits 31:16 major and bits 15:0 minor release number (release 1.1 and later)
    * - 0x010
      - ``CONTROL``
      - core
@@ -304,12 +310,30 @@ The register file is on ``ctrl_clk``. Registers in the core domain are reached t
      - RO
      - 0
      - core cycles from the first accepted stream beat to the last coefficient beat, both counted, held at the end of the scan
+   * - 0x04C
+     - ``ERROR_BLOCKS``
+     - core
+     - RO
+     - 0
+     - bits 23:0 error blocks sent since the scan started (release 1.1 and later)
    * - 0x050 to 0x05C
      - ``LANE_BUSY0`` to ``LANE_BUSY3``
      - core
      - RO
      - 0
      - each lane's busy cycles in the scan, as held by the last snapshot
+   * - 0x060
+     - ``FIRST_ERROR``
+     - core
+     - RO
+     - 0
+     - bits 19:0 number of the first error block sent since the scan started, bit 31 ``VALID`` (release 1.1 and later)
+   * - 0x064
+     - ``LAST_ERROR``
+     - core
+     - RO
+     - 0
+     - bits 19:0 number of the latest error block sent since the scan started, bit 31 ``VALID`` (release 1.1 and later)
    * - 0x400 to 0x4FF
      - ``HUFF_CODE``
      - core
@@ -326,6 +350,13 @@ The register file is on ``ctrl_clk``. Registers in the core domain are reached t
 ``STATUS.DONE`` and ``STATUS.ERROR`` are held in the core domain until the host clears them through ``CONTROL``, and the register file samples them in every control cycle. ``DONE`` is set when the scan's packet has ended (``tlast`` accepted) and its last coefficient beat has been taken. ``ERROR`` is set with any bit of ``ERROR_FLAGS``, which keeps each cause until ``CLEAR_ERROR``. ``irq`` is high while (``DONE`` and ``IRQ_ENABLE`` bit 0) or (``ERROR`` and ``IRQ_ENABLE`` bit 1).
 
 ``START`` clears ``ERROR_FLAGS``, ``BLOCKS_OUT``, ``SCAN_CYCLES`` and the busy counters, sets ``BUSY`` and opens the stream port. ``SNAPSHOT`` copies the live busy counters into ``LANE_BUSY0`` to ``LANE_BUSY3``; the end of a scan does the same.
+
+Error report
+~~~~~~~~~~~~
+
+Release 1.1 adds ``VERSION``, ``ERROR_BLOCKS``, ``FIRST_ERROR`` and ``LAST_ERROR``. In release 1.0 they are unlisted addresses and read 0. An error block is a block sent with ``m_axis_tuser`` bit 2 set, and it counts when its beat 15 is taken at the port. Blocks leave in number order, so the number of the k-th block sent in a scan (from 0) is k, and an error block's number is the value that ``BLOCKS_OUT`` held before that block was counted. ``ERROR_BLOCKS`` counts the error blocks. ``FIRST_ERROR`` takes the number of the first error block and sets ``VALID``, and later error blocks leave it unchanged. ``LAST_ERROR`` takes the number of every error block and sets ``VALID``. In a scan without an error block both read 0, with ``VALID`` low. When ``ERROR_BLOCKS`` is below ``LAST_ERROR`` - ``FIRST_ERROR`` + 1 the damage is split into separate regions, and each block's own flag stays on ``m_axis_tuser`` bit 2.
+
+The three registers are updated in the cycle after the block's beat 15 is taken, together with ``BLOCKS_OUT``, and read through the control bridge like ``BLOCKS_OUT``, so a read returns one consistent value of each register. ``START`` clears them with the other scan counters, and a core reset clears them. A control reset alone leaves them unchanged. A scan has fewer than 2^20 blocks, so ``ERROR_BLOCKS`` never wraps.
 
 Huffman tables
 --------------

@@ -97,3 +97,14 @@ Every banned flop and four-input gate is replaced by its drive-2 twin, which has
      - +2.88
 
 All cells are 3.78 um tall. The banned cells and their replacements are kept in one dictionary in the generator.
+
+Release 1.1 patch
+=================
+
+``release_1_1.patch`` holds every RTL and testbench change of release 1.1 (the error report registers). The build copies ``rtl/`` and ``tb/`` to ``build/r11/src`` and applies it there, so the released sources stay as they are, and the 1.1 design file (``designs/jdec_r11.json``) and synthesis read the copy.
+
+.. code-block:: sh
+
+   make r11-sources
+
+The patch is a unified diff with ``a/`` and ``b/`` prefixes, applied with ``patch -p1``. It fails the build when a hunk does not apply.

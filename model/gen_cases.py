@@ -96,10 +96,14 @@ class Case:
         self.beats = pack_beats(assemble(self.segments))
         self.expected_flags = 0
         self.error_blocks = set()
+        self.expected_report = None
 
     def expect_errors(self, flags, blocks):
         self.expected_flags = flags
         self.error_blocks = set(blocks)
+
+    def expect_report(self, count, first, last):
+        self.expected_report = (count, first, last)
 
     def finish(self, folder):
         result = decode_case(self.writes, self.beats)
@@ -122,6 +126,8 @@ def check_round_trip(case, result):
             problems.append('block %d differs' % n)
         if block.component != scan.components[n]:
             problems.append('block %d component' % n)
+    if case.expected_report is not None and result.error_report() != case.expected_report:
+        problems.append('error report %s, expected %s' % (result.error_report(), case.expected_report))
     if not case.error_blocks and result.symbols != case.symbols:
         problems.append('decoded %d symbols, encoded %d' % (result.symbols, case.symbols))
     if problems:
@@ -400,18 +406,64 @@ def long_scan():
     return Case('long_scan', scan, standard_tables())
 
 
+def one_error():
+    # long_scan's picture with a bad code in place of the EOB of the last block in interval 276, so block 2,215
+    # (0x8A7) is the only error block
+    plane = images.test_card(384, 384, 211, 8, 0)
+    scan = monochrome(plane, 8, images.flat_quantizer(32), 8)
+    case = Case('one_error', scan, standard_tables(), faults=((276, 7, 1),))
+    case.expect_errors(CODE, [2215])
+    case.expect_report(1, 2215, 2215)
+    return case
+
+
+def two_regions():
+    # the workload slice without the markers after intervals 4 and 39, so intervals 5 and 40 are lost
+    plane = images.ct_slice(256, 256, 1001, body=(0.6, 0.52))
+    scan = monochrome(plane, 12, images.flat_quantizer(7), 16)
+    case = Case('two_regions', scan, optimal_tables(scan))
+    case.beats = pack_beats(assemble(case.segments, drop=(4, 39)))
+    case.expect_errors(RESTART, interval_of(scan, 5) + interval_of(scan, 40))
+    case.expect_report(32, 80, 655)
+    return case
+
+
+def first_block():
+    # a bad code in block 0 and the marker after interval 9 lost
+    plane = images.test_card(128, 64, 251, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 4)
+    case = Case('first_block', scan, standard_tables(), faults=((0, 0, 1),))
+    case.beats = pack_beats(assemble(case.segments, drop=(9,)))
+    case.expect_errors(CODE | RESTART, interval_of(scan, 0) + interval_of(scan, 10))
+    case.expect_report(8, 0, 43)
+    return case
+
+
+def no_eoi_whole():
+    # every interval arrives and the packet ends without EOI
+    plane = images.test_card(128, 64, 261, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 8)
+    case = Case('no_eoi_whole', scan, standard_tables())
+    case.beats = pack_beats(assemble(case.segments, eoi=False))
+    case.expect_errors(TRUNCATED, ())
+    case.expect_report(0, None, None)
+    return case
+
+
 CASES = [workload, three_comp, arith8, arith12, short_last, ri0, ri1, lost_rst, bad_code, no_eoi,
          eoi_pad, fill_tkeep, sparse_dense, slots_full, reload_a, reload_arith, reload_b, extra_tail, arith_detail,
-         arith_starve, code_lengths, second_tables, long_scan]
+         arith_starve, code_lengths, second_tables, long_scan, one_error, two_regions, first_block, no_eoi_whole]
 
 
 def describe(name, result, figures):
     flags = ' '.join(FLAG_NAMES[bit] for bit in range(6) if result.flags >> bit & 1) or '-'
     kind = 'decisions' if result.arithmetic else 'symbols'
+    count, first, last = result.error_report()
+    errors = '%d (%d to %d)' % (count, first, last) if count else '-'
     return ('%-12s blocks %5d  %-9s %6d (%5.1f a block)  intervals %3d  busy %6d  flags %-17s '
-            'bounds: lane %5d  output %5d  stream %5d  window %5d  ->  %5d' % (
+            'error blocks %-16s bounds: lane %5d  output %5d  stream %5d  window %5d  ->  %5d' % (
                 name, len(result.blocks), kind, result.symbols, result.symbols / len(result.blocks),
-                result.intervals, result.busy, flags, figures['lane'], figures['output'],
+                result.intervals, result.busy, flags, errors, figures['lane'], figures['output'],
                 figures['stream'], figures['window'], figures['bound']))
 
 

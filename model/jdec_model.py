@@ -362,6 +362,12 @@ class Result:
         self.arithmetic = False
         self.interval_records = []
 
+    def error_report(self):
+        numbers = [block.number for block in self.blocks if block.error]
+        if not numbers:
+            return 0, None, None
+        return len(numbers), numbers[0], numbers[-1]
+
     def beats(self):
         words = []
         for block in self.blocks:
