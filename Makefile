@@ -145,6 +145,8 @@ include flow/eco.mk
 
 # sign-off of both levels, own checks on the final databases, hand-off views
 include flow/signoff.mk
+include flow/handoff.mk
 
 # own checks: scan shift through every chain, four-state outputs after reset
 include tools/checks.mk
+include flow/r11.mk

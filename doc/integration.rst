@@ -28,14 +28,16 @@ Hand-off views
      - extracted parasitics of the routed layout at each corner (maximum, nominal and minimum RC)
      - ``6_final_slow.spef``, ``6_final_typ.spef``, ``6_final_fast.spef``
    * - lane, top
-     - constraints for the functional and the scan shift mode
+     - constraints for the functional and the scan shift mode, generated from the project's constraints so that they stand alone
      - ``*.func.sdc``, ``*.shift.sdc``
 
-``make handoff`` reads every view back before it finishes, and fails when one is missing or cannot be read. The timer loads the cells, the memories and the lane's LEF and Liberty at all three corners, links each routed netlist (the top's with four lanes), reads each mode's constraints and the parasitics of every corner, and reports the worst slacks. Each GDS is opened and must have one top cell of its level's name that places its memories, and at the top the four lanes. The logs are in ``build/handoff_logs``.
+``make handoff`` reads every view back before it finishes, and fails when one is missing or cannot be read. The timer loads the cells, the memories and the lane's LEF and Liberty at all three corners, links each routed netlist (the top's with four lanes), reads the parasitics of every corner and then each mode's hand-off SDC with no helper present, and reports the worst slacks. An SDC that sources a file or uses a command that the timer does not know fails. The same netlist and parasitics are also timed with the project's own constraints and their helper, and at every corner the worst setup and hold slacks, over all paths and over the paths that start or end at a port, must agree within 1 ps. Each GDS is opened and must have one top cell of its level's name that places its memories, and at the top the four lanes. The logs are in ``build/handoff_logs``.
+
+``make handoff`` hands over release 1.0 (``make handoff-r10``) and the top of release 1.1 (``make handoff-r11``). The 1.1 views in ``build/handoff/r11`` are the top's netlist, parasitics, GDS and hand-off SDCs. Release 1.1 places the ECO's lane unchanged, so its lane views are those in ``build/handoff/eco``, and the read-back uses them.
 
 The lane's timing views carry no port driver, so the parent's driving cell is not counted twice. Each view and each set of parasitics is at its corner's own RC: the slow corner has 1.12 times the nominal wire capacitance and the fast corner 0.88 times. The ECO's views and parasitics are those of the updated kit, with 10% more nominal wire capacitance on Metal1 to Metal5.
 
-The constraints source the sign-off command's SDC helpers, which count each port budget from the mean clock arrival at the level's registers (``at_mean_arrival``). A flow without those helpers must give the same reference.
+The project's constraints source the sign-off command's SDC helper, which counts each port budget from the clock arrival at the register nearest the mean arrival of the port's clock (``at_mean_arrival``). The hand-off SDCs are generated from them and source nothing. The place-and-route tool opens the level's final database with the parasitics of all three corners, reads the constraints with the helper, and writes each reference that the helper measured as the clock pin of the register that it chose (``-reference_pin``). The helper propagates the clocks once the tree is built, and the hand-off SDC sets the same propagation itself. With three corners loaded, the helper takes the register whose largest distance from the mean over the corners is smallest, so one file serves every corner. The first lines of each file name the constraints, the database and the script that wrote it (``flow/lib/handoff_sdc.tcl``).
 
 Placing the design
 ------------------
@@ -51,7 +53,30 @@ Power and static drop
 
 The 3% static drop of the specification is shared as 1.5% to the top, from its supply pins to the lane pins, and 1.5% to each lane, from its pins to its cells.
 
-The top's supply pins are the ends of its TopMetal2 straps at the west and east edges, every 60 um from y = 42.68 um for VSS and from y = 72.68 um for VDD. A parent's TopMetal2 straps must continue them, except between y = 865.62 and 1,546.02 um, where the signal pins are. Sign-off feeds each net at the 56 points where such straps meet the top's TopMetal1 ring, away from the spine. The lane's supply pins are its TopMetal1 straps, which the top's TopMetal2 straps of each net cross every 60 um, and sign-off feeds the lane over those straps.
+The top's supply pins are the ends of its TopMetal2 straps at the west and east edges, every 60 um from y = 42.68 um for VSS and from y = 72.68 um for VDD. A parent's TopMetal2 straps must continue them, except between y = 865.62 and 1,546.02 um, where the signal pins are. Sign-off feeds each net at the 56 points where such straps meet the top's TopMetal1 ring, away from the spine.
+
+The lane's supply pins are its TopMetal1 straps, 20 of VDD from x = 69.32 um and 21 of VSS from x = 31.52 um, at a pitch of 75.6 um. The top's TopMetal2 straps join them only where they cross, at the top's TopMetal1 to TopMetal2 vias, and the lane's sign-off feeds each net at exactly those points. A lane placed R0 has y = y(top) - 1,546.02 um, and one placed MX has y = 865.62 um - y(top), so the rows of crossings depend on the orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Lanes
+     - VDD rows, y (um)
+     - VSS rows, y (um)
+     - Points, VDD and VSS
+   * - R0
+     - north row, at y = 1,546.02 um
+     - 26.66 to 806.66 (14)
+     - 56.66 to 776.66 (13)
+     - 280 and 273
+   * - MX
+     - south row, at y = 22.68 um
+     - 13.28, then 72.94 to 792.94 (14)
+     - 42.94 to 822.94 (14)
+     - 280 and 294
+
+Rows are 60 um apart. The next VSS strap above an R0 lane, at 836.66 um, passes beyond the straps' ends at 831.82 um. The lowest VDD strap over an MX lane, at 12.94 um, overlaps the straps only above their ends at 11.12 um, so its points lie at 13.28 um. Both sets were run on the frozen and the ECO lane, and their drops differ by at most 0.0002%. Each configuration holds the set that gives its larger drop (R0 for the frozen lane, MX for the ECO), and the table below gives that figure.
 
 .. list-table::
    :header-rows: 1
@@ -64,10 +89,14 @@ The top's supply pins are the ends of its TopMetal2 straps at the west and east 
      - 1.5%
      - 0.964% (``top-r1``)
      - 0.986% (``top-eco-r1``)
-   * - lane, from its TopMetal1 straps
+   * - lane, from the crossings of the top's straps
      - 1.5%
-     - 0.040% (``lane-r1``)
-     - 0.036% (``lane-eco-r1``)
+     - 0.041% (``lane-ir1``)
+     - 0.037% (``lane-eco-ir1``)
+   * - top and lane
+     - 3%
+     - 1.005%
+     - 1.022%
 
 Clocks and timing
 -----------------

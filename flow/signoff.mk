@@ -1,17 +1,16 @@
-# sign-off of both levels, the project's own checks on the final databases, and the hand-off views
+# sign-off of both levels and the project's own checks on the final databases
 
 FLAT := $(BUILD)/flat
-HANDOFF := $(BUILD)/handoff
 FINAL_CHECKS := $(BUILD)/final_checks
 
 .PHONY: signoff signoff-lane signoff-top signoff-lane-eco signoff-top-eco own-checks own-checks-eco flat-timing \
-	flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco handoff
+	flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco
 
 # release sign-off of each level, a parent after its lane, whose report the levels check reads
 # One sign-off runs at a time, for its memory. With make -j2 the ECO's layout and the own checks run beside.
 signoff_run = signoff run signoff/$(1).toml --release -j $(THREADS)
 
-signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco own-checks own-checks-eco
+signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-r11 own-checks own-checks-eco own-checks-r11
 
 signoff-lane: lane-final
 	$(call signoff_run,jdec_lane)
@@ -86,47 +85,3 @@ scan-check-final: $(BUILD)/jdec/6_final.odb $(BUILD)/jdec_lane/6_final.odb
 scan-check-eco: $(ECO)/jdec/6_final.odb $(ECO)/jdec_lane/6_final.odb
 	$(MAKE) scan-check-lane scan-check-top CHECKS=$(BUILD)/checks/eco SCAN_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v \
 		SCAN_TOP_NETLIST=$(ECO)/jdec/6_final.v SCAN_TOP_LANE_NETLIST=$(ECO)/jdec_lane/6_final.v
-
-# hand-off views of the frozen design and of the ECO: the lane's abstract for integration, and the layout,
-# netlist, parasitics of each corner and constraints of both levels
-# $(call handoff_views,levels folder,hand-off folder)
-define handoff_views
-	rm -rf $(2)
-	mkdir -p $(2)/jdec_lane $(2)/jdec
-	cp $(1)/jdec_lane/6_final.gds $(1)/jdec_lane/6_final.v $(1)/jdec_lane/6_final_slow.spef \
-		$(1)/jdec_lane/6_final_typ.spef $(1)/jdec_lane/6_final_fast.spef \
-		$(1)/jdec_lane/abstract/jdec_lane.lef $(1)/jdec_lane/abstract/jdec_lane_slow.lib \
-		$(1)/jdec_lane/abstract/jdec_lane_typ.lib $(1)/jdec_lane/abstract/jdec_lane_fast.lib \
-		constraints/jdec_lane.func.sdc constraints/jdec_lane.shift.sdc $(2)/jdec_lane
-	cp $(1)/jdec/6_final.gds $(1)/jdec/6_final.v $(1)/jdec/6_final_slow.spef \
-		$(1)/jdec/6_final_typ.spef $(1)/jdec/6_final_fast.spef \
-		constraints/jdec.func.sdc constraints/jdec.shift.sdc $(2)/jdec
-endef
-
-# every view read back once: LEF and Liberty by the timer, each netlist linked with a mode's constraints and
-# the parasitics of every corner, and each GDS opened with the macros that it must place
-# $(call read_views,hand-off folder,log folder,environment)
-LANE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist:1,RM_IHPSG13_1P_512x32_c2_bm_bist:1,RM_IHPSG13_2P_512x16_c2_bm_bist:1
-TOP_MACROS := jdec_lane:4,RM_IHPSG13_1P_512x64_c2_bm_bist:4
-define read_views
-	rm -rf $(2)
-	mkdir -p $(2)
-	failed=0; \
-	for level in jdec_lane jdec; do for mode in func shift; do \
-		VIEWS=$(1) VIEW_LEVEL=$$level VIEW_MODE=$$mode THREADS=$(THREADS) $(3) \
-		$(PNR) -exit flow/lib/read_views.tcl > $(2)/$${level}_$$mode.log 2>&1 || failed=1; \
-		grep "^views:" $(2)/$${level}_$$mode.log || { echo "views: $$level $$mode did not finish"; failed=1; }; \
-	done; done; \
-	klayout -zz -rd gds=$(1)/jdec_lane/6_final.gds -rd top=jdec_lane -rd placed=$(LANE_MACROS) \
-		-r flow/lib/read_gds.py || failed=1; \
-	klayout -zz -rd gds=$(1)/jdec/6_final.gds -rd top=jdec -rd placed=$(TOP_MACROS) \
-		-r flow/lib/read_gds.py || failed=1; \
-	test $$failed = 0
-endef
-
-handoff: lane-final top-final eco-lane eco-top
-	$(call handoff_views,$(BUILD),$(HANDOFF)/frozen)
-	$(call handoff_views,$(ECO),$(HANDOFF)/eco)
-	$(call read_views,$(HANDOFF)/frozen,$(BUILD)/handoff_logs/frozen,)
-	$(call read_views,$(HANDOFF)/eco,$(BUILD)/handoff_logs/eco,$(ECO_ENV))
-	ls -l $(HANDOFF)/frozen/* $(HANDOFF)/eco/*

@@ -3,12 +3,12 @@
 set views $::env(VIEWS)
 set level $::env(VIEW_LEVEL)
 set mode $::env(VIEW_MODE)
+set lane_views [expr {[info exists ::env(VIEW_LANE)] ? $::env(VIEW_LANE) : "$views/jdec_lane"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
-proc view {name} {
-    set path $::views/$name
+proc view {path} {
     if {![file isfile $path] || [file size $path] == 0} {
         puts "views: FAIL $path is missing or empty"
         exit 1
@@ -29,7 +29,7 @@ foreach memory $memories {
     read_lef $kit/sg13g2_sram/lef/$memory.lef
 }
 if {$level eq "jdec"} {
-    read_lef [view jdec_lane/jdec_lane.lef]
+    read_lef [view $lane_views/jdec_lane.lef]
 }
 
 # antenna figures of the lane's pins
@@ -73,7 +73,7 @@ foreach corner {slow typ fast} {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${memory}_[dict get $corner_memories $corner].lib
     }
     if {$level eq "jdec"} {
-        read_liberty -corner $corner [view jdec_lane/jdec_lane_$corner.lib]
+        read_liberty -corner $corner [view $lane_views/jdec_lane_$corner.lib]
         if {[llength [get_lib_cells -quiet jdec_lane_$corner/jdec_lane]] != 1} {
             puts "views: FAIL jdec_lane_$corner.lib has no cell jdec_lane"
             exit 1
@@ -81,8 +81,8 @@ foreach corner {slow typ fast} {
     }
 }
 
-# netlist, constraints and parasitics
-read_verilog [view $level/6_final.v]
+# netlist, parasitics and constraints
+read_verilog [view $views/$level/6_final.v]
 link_design $level
 if {$level eq "jdec"} {
     set placed [llength [get_cells -quiet -filter "ref_name == jdec_lane" u_lane*]]
@@ -91,24 +91,85 @@ if {$level eq "jdec"} {
         exit 1
     }
 }
-set ::clock_tree_built 1
-read_sdc [view $level/$level.$mode.sdc]
-set_propagated_clock [all_clocks]
 foreach corner {slow typ fast} {
-    read_spef -corner $corner [view $level/6_final_$corner.spef]
+    read_spef -corner $corner [view $views/$level/6_final_$corner.spef]
 }
 
-# figures
-proc corner_worst_slack {corner delay} {
-    tcl::mathfunc::min {*}[lmap path [find_timing_paths -corner $corner -path_delay $delay] {get_property $path slack}]
+# The parasitics come first, as in sign-off, so that the helper of the project's own constraints measures
+# arrivals on the wires. A hand-off SDC must stand alone, so it may source nothing.
+set ::clock_tree_built 1
+if {[info exists ::env(VIEW_CONSTRAINTS)]} {
+    set constraints [view $::env(VIEW_CONSTRAINTS)]
+    set label "$constraints with the helper"
+    read_sdc $constraints
+} else {
+    set constraints [view $views/$level/$level.$mode.sdc]
+    set label $constraints
+    rename source ::views_source
+    proc source {args} {
+        error "source $args: a hand-off SDC must source nothing"
+    }
+    read_sdc $constraints
+    rename source {}
+    rename ::views_source source
+}
+set_propagated_clock [all_clocks]
+
+# worst slacks of all paths and of the paths from or to a port, where the hand-off SDC's references act
+proc corner_worst_slack {corner delay args} {
+    set slacks [lmap path [find_timing_paths -corner $corner -path_delay $delay {*}$args] {get_property $path slack}]
+    format %.4f [tcl::mathfunc::min {*}$slacks]
 }
 
 set cells [llength [get_cells *]]
-set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+set clocks [join [lsort [lmap clock [all_clocks] {get_name $clock}]] ,]
+set checks {setup hold {port setup} {port hold}}
+set slacks {}
 foreach corner {slow typ fast} {
-    set setup [corner_worst_slack $corner max]
-    set hold [corner_worst_slack $corner min]
-    puts [format "views: %s %s %s, %d cells, clocks %s, setup %.3f ns, hold %.3f ns" \
-        $level $mode $corner $cells [join $clocks ,] $setup $hold]
+    foreach {check delay} {setup max hold min} {
+        dict set slacks $corner $check [corner_worst_slack $corner $delay]
+        set inputs [corner_worst_slack $corner $delay -from [all_inputs -no_clocks]]
+        set outputs [corner_worst_slack $corner $delay -to [all_outputs]]
+        dict set slacks $corner "port $check" [format %.4f [expr {min($inputs, $outputs)}]]
+    }
+    set figures [lmap check $checks {string cat $check " " [dict get $slacks $corner $check] " ns"}]
+    puts "views: $level $mode $corner, $cells cells, clocks $clocks, [join $figures {, }]"
 }
-puts "views: PASS $level $mode"
+
+# the same slacks as with the project's own constraints, from that session's log
+if {[info exists ::env(VIEW_AGAINST)]} {
+    set tolerance $::env(VIEW_TOLERANCE)
+    set file [open [view $::env(VIEW_AGAINST)]]
+    set against [read $file]
+    close $file
+    set largest 0.0
+    foreach corner {slow typ fast} {
+        set pattern "views: $level $mode $corner, (\\d+) cells, clocks (\\S+), "
+        append pattern [join [lmap check $checks {string cat $check { (\S+) ns}}] {, }]
+        set found [regexp -inline -line $pattern $against]
+        if {![llength $found]} {
+            puts "views: FAIL $::env(VIEW_AGAINST) gives no slacks of $level $mode $corner"
+            exit 1
+        }
+        lassign $found -> other_cells other_clocks
+        if {$other_cells != $cells || $other_clocks ne $clocks} {
+            puts "views: FAIL $level $mode $corner has $cells cells and clocks $clocks,\
+                $::env(VIEW_AGAINST) $other_cells and $other_clocks"
+            exit 1
+        }
+        foreach check $checks reference [lrange $found 3 end] {
+            set slack [dict get $slacks $corner $check]
+            set gap [expr {($slack - $reference) * 1000}]
+            puts [format "compare: %s %s %s %s %s ns, %s ns with the project's constraints, %+.1f ps" \
+                $level $mode $corner $check $slack $reference $gap]
+            set largest [expr {max($largest, abs($gap))}]
+        }
+    }
+    puts [format "views: %s %s slacks within %.1f ps of those with the project's constraints (tolerance %.1f ps)" \
+        $level $mode $largest [expr {$tolerance * 1000}]]
+    if {$largest > $tolerance * 1000 + 1e-6} {
+        puts "views: FAIL $level $mode, $label"
+        exit 1
+    }
+}
+puts "views: PASS $level $mode, $label"

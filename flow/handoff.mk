@@ -1,0 +1,107 @@
+# hand-off views of release 1.0 (the frozen design and the ECO) and of the 1.1 top
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# the 1.1 build folder, which flow/r11.mk names R11 but is read after this file
+R11_LEVELS := $(BUILD)/r11
+
+# worst slacks with a hand-off SDC and with the project's constraints may differ by this much (ns)
+SDC_TOLERANCE := 0.001
+
+.PHONY: handoff handoff-r10 handoff-r11
+
+# hand-off SDCs: each mode's constraints with the clock arrivals that the helper measures written out from the
+# final database and its parasitics
+# $(call handoff_sdc,level folder,level,mode,environment)
+define handoff_sdc
+	BLOCK=$(2) SDC_DATABASE=$(1)/6_final.odb SDC_CONSTRAINTS=constraints/$(2).$(3).sdc SDC_OUT=$@ THREADS=$(THREADS) $(4) \
+	$(PNR) -exit flow/lib/handoff_sdc.tcl > $(1)/handoff_sdc_$(3).log 2>&1 || (rm -f $@; tail -20 $(1)/handoff_sdc_$(3).log; exit 1)
+	grep "^handoff sdc:" $(1)/handoff_sdc_$(3).log
+endef
+
+$(BUILD)/jdec_lane/6_final.%.sdc: $(BUILD)/jdec_lane/6_final.odb constraints/jdec_lane.%.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(BUILD)/jdec_lane,jdec_lane,$*,)
+
+$(BUILD)/jdec/6_final.%.sdc: $(BUILD)/jdec/6_final.odb $(LANE_VIEWS)/jdec_lane_slow.lib constraints/jdec.%.sdc \
+	flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(BUILD)/jdec,jdec,$*,SDC_LANE_VIEWS=$(LANE_VIEWS))
+
+$(ECO)/jdec_lane/6_final.%.sdc: $(ECO)/jdec_lane/6_final.odb constraints/jdec_lane.%.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(ECO)/jdec_lane,jdec_lane,$*,$(ECO_ENV))
+
+$(ECO)/jdec/6_final.%.sdc: $(ECO)/jdec/6_final.odb $(ECO)/jdec_lane/abstract/jdec_lane_slow.lib constraints/jdec.%.sdc \
+	flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(ECO)/jdec,jdec,$*,$(ECO_ENV) SDC_LANE_VIEWS=$(ECO)/jdec_lane/abstract)
+
+$(R11_LEVELS)/jdec/6_final.%.sdc: $(R11_LEVELS)/jdec/6_final.odb $(ECO)/jdec_lane/abstract/jdec_lane_slow.lib constraints/jdec.%.sdc \
+	flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(R11_LEVELS)/jdec,jdec,$*,$(ECO_ENV) SDC_LANE_VIEWS=$(ECO)/jdec_lane/abstract)
+
+# one level's layout, netlist, parasitics of each corner and hand-off SDCs
+# $(call handoff_level,levels folder,hand-off folder,level)
+define handoff_level
+	mkdir -p $(2)/$(3)
+	cp $(1)/$(3)/6_final.gds $(1)/$(3)/6_final.v $(1)/$(3)/6_final_slow.spef $(1)/$(3)/6_final_typ.spef \
+		$(1)/$(3)/6_final_fast.spef $(2)/$(3)
+	cp $(1)/$(3)/6_final.func.sdc $(2)/$(3)/$(3).func.sdc
+	cp $(1)/$(3)/6_final.shift.sdc $(2)/$(3)/$(3).shift.sdc
+endef
+
+# both levels, and the lane's abstract for integration
+# $(call handoff_views,levels folder,hand-off folder)
+define handoff_views
+	rm -rf $(2)
+	$(call handoff_level,$(1),$(2),jdec_lane)
+	cp $(1)/jdec_lane/abstract/jdec_lane.lef $(1)/jdec_lane/abstract/jdec_lane_slow.lib \
+		$(1)/jdec_lane/abstract/jdec_lane_typ.lib $(1)/jdec_lane/abstract/jdec_lane_fast.lib $(2)/jdec_lane
+	$(call handoff_level,$(1),$(2),jdec)
+endef
+
+# every view read back once: LEF and Liberty by the timer, each netlist linked with the parasitics of every
+# corner and a mode's hand-off SDC, with no helper present, and each GDS opened with the macros that it must
+# place
+# Each mode is first timed with the project's own constraints and the helper on the same netlist and
+# parasitics, and the hand-off SDC must give the same worst slacks at every corner.
+# $(call read_views,hand-off folder,log folder,levels,environment)
+LANE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist:1,RM_IHPSG13_1P_512x32_c2_bm_bist:1,RM_IHPSG13_2P_512x16_c2_bm_bist:1
+TOP_MACROS := jdec_lane:4,RM_IHPSG13_1P_512x64_c2_bm_bist:4
+define read_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	failed=0; \
+	for level in $(3); do for mode in func shift; do \
+		VIEWS=$(1) VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_CONSTRAINTS=constraints/$$level.$$mode.sdc \
+		THREADS=$(THREADS) $(4) $(PNR) -exit flow/lib/read_views.tcl > $(2)/$${level}_$${mode}_constraints.log 2>&1 || \
+		{ echo "views: $$level $$mode with the project's constraints did not finish"; failed=1; }; \
+		VIEWS=$(1) VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_AGAINST=$(2)/$${level}_$${mode}_constraints.log \
+		VIEW_TOLERANCE=$(SDC_TOLERANCE) THREADS=$(THREADS) $(4) \
+		$(PNR) -exit flow/lib/read_views.tcl > $(2)/$${level}_$$mode.log 2>&1 || failed=1; \
+		grep "^views:" $(2)/$${level}_$$mode.log || { echo "views: $$level $$mode did not finish"; failed=1; }; \
+		grep -q "^views: PASS" $(2)/$${level}_$$mode.log || tail -3 $(2)/$${level}_$$mode.log; \
+		! grep -H "STA-[0-9]*.*not found" $(2)/$${level}_$$mode.log || failed=1; \
+	done; done; \
+	$(foreach level,$(3),klayout -zz -rd gds=$(1)/$(level)/6_final.gds -rd top=$(level) \
+		-rd placed=$(if $(filter jdec,$(level)),$(TOP_MACROS),$(LANE_MACROS)) -r flow/lib/read_gds.py || failed=1;) \
+	test $$failed = 0
+endef
+
+# release 1.0, and the 1.1 top, whose lane is the ECO's
+handoff: handoff-r10 handoff-r11
+
+R10_SDCS := $(foreach levels,$(BUILD) $(ECO),$(foreach level,jdec_lane jdec,$(foreach mode,func shift, \
+	$(levels)/$(level)/6_final.$(mode).sdc)))
+
+handoff-r10: lane-final top-final eco-lane eco-top $(R10_SDCS)
+	$(call handoff_views,$(BUILD),$(HANDOFF)/frozen)
+	$(call handoff_views,$(ECO),$(HANDOFF)/eco)
+	$(call read_views,$(HANDOFF)/frozen,$(HANDOFF_LOGS)/frozen,jdec_lane jdec,)
+	$(call read_views,$(HANDOFF)/eco,$(HANDOFF_LOGS)/eco,jdec_lane jdec,$(ECO_ENV))
+	ls -l $(HANDOFF)/frozen/* $(HANDOFF)/eco/*
+
+handoff-r11: handoff-r10 $(R11_LEVELS)/jdec/6_final.gds $(R11_LEVELS)/jdec/6_final.func.sdc $(R11_LEVELS)/jdec/6_final.shift.sdc
+	rm -rf $(HANDOFF)/r11
+	$(call handoff_level,$(R11_LEVELS),$(HANDOFF)/r11,jdec)
+	$(call read_views,$(HANDOFF)/r11,$(HANDOFF_LOGS)/r11,jdec,$(ECO_ENV) VIEW_LANE=$(HANDOFF)/eco/jdec_lane)
+	ls -l $(HANDOFF)/r11/*
