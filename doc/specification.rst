@@ -405,37 +405,72 @@ Each pin must stay low for at least 6 ``core_clk`` cycles (52.2 ns) for ``core_r
 Sizes
 -----
 
+Cells are counted as the sign-off counts them, without buffers and tie cells, and a memory counts as one cell. The synthesized counts are for the RTL of release 1.0. The flat netlists of the two levels name every register after its unit (``u_core_regs.`` for example) but not the gates, so each unit was synthesized alone with the project's synthesis script, the level's libraries and its clocks (``core_clk`` at 8.695 ns, ``ctrl_clk`` at 17.39 ns), its inputs arriving a quarter period after the clock edge and its outputs due a quarter period before the next. The rows of wrappers and boundary registers are the level synthesized under its own constraints with the other units as black boxes. The unit runs add up to 17,928 cells a lane against 18,056 in the lane's netlist and to 21,300 against 22,737 in the top's netlist of the signed-off build, and each unit's registers equal those that carry its name in the flat netlist.
+
 .. list-table::
    :header-rows: 1
+   :widths: 26 10 10 54
 
    * - Unit
      - Cells (estimate)
+     - Cells (synthesized)
+     - Reason for a difference above 25%
    * - ``jdec_axil_regs``
      - 2,000
+     - 354
+     - The core-domain registers are in ``jdec_core_regs``, so only the local registers and the status samples remain here (101 flops).
    * - ``jdec_ctrl_bridge``
      - 500
+     - 274
+     - One access at a time needs only one address, one data word and the toggles (79 flops).
    * - ``jdec_marker_scanner``
      - 1,500
+     - 1,375
+     -
    * - ``jdec_dispatcher``
      - 2,500
+     - 2,137
+     -
    * - ``jdec_reassembly``
      - 5,000
+     - 14,933
+     - It holds 3,089 flops, mostly the four-beat queues of the four lanes (1,616), the flags of the 128 slots (512), the gathers (324), the output beat buffer (276) and the bank capture registers (256).
    * - wrappers, reset control, core registers and pipeline registers in the top
      - 1,500
+     - 2,227
+     - The lane ports register every lane signal again in the top (182 flops a lane), and ``jdec_core_regs`` holds 358 flops.
    * - ``jdec_lane_intake``
      - 1,000
+     - 3,241
+     - The descriptor queue holds 16 descriptors of 53 bits (848 flops).
    * - ``jdec_bit_window``
      - 1,500
+     - 1,642
+     -
    * - ``jdec_huff_decoder``
      - 7,000
+     - 6,241
+     -
    * - ``jdec_qm_decoder``
      - 3,500
+     - 1,676
+     - The statistics are bytes of the table RAM, so the unit holds only the coder's registers (138 flops) and the Qe table in logic.
    * - ``jdec_coef_writer``
      - 2,500
+     - 2,957
+     -
    * - ``jdec_lane_drain``
      - 800
+     - 1,329
+     - The drain sends only the written positions, so it keeps a 64-bit mask of those still to send and finds the lowest one in every cycle.
    * - ``jdec_lane_cfg``
      - 700
+     - 623
+     -
+   * - wrappers and boundary registers in the lane
+     - not estimated
+     - 219
+     - The three memories and the 181 registers at the lane's ports.
 
 The estimate is about 17,000 cells a lane and 13,000 in the top's own logic, 81,000 in all. ``HUFF_TABLES`` is set to the value that brings the lane nearest 17,000 cells as the sign-off counts them, without buffers and tie cells: 18,056 with four tables against 15,549 with two, so ``HUFF_TABLES`` is 4, which also keeps three-component scans with their own chroma tables. Counted with buffers the two builds are 19,259 and 16,448 cells.
 
@@ -507,3 +542,18 @@ A script makes the updated kit at build time. It marks do-not-use every delay ce
 Both versions are timed at the same RC corners. The slow corner takes 1.12 times the nominal capacitance of every layer and the fast corner 0.88 times, the nominal being the kit's for the frozen design and the updated one for the ECO. The kit update therefore writes a set of extraction rules for each corner, and the flow's estimates, extractions, lane views and flat timing take the same scale at each corner.
 
 The update is taken as an ECO on each signed-off database. It keeps the design's names and limits and runs under configurations of its own. Every banned instance is resized to its drive-2 twin, which is 0.48 to 2.88 um wider, and delay cells are replaced by buffers. The placement is legalized with the outline, the pins and the macros fixed, and setup and hold are repaired under the new RC. The clock trees are kept as built, and the lane's memory lead is checked again against its range. Every signal and clock net is routed again, because the wider cells move their neighbours in most rows. The lane's outline, pins and macro placements stay exactly as frozen, and no banned instance remains at either level. Hold buffers stay below 10% of the cell area. The frozen and the ECO databases are both rebuilt from the committed scripts.
+
+Release 1.1: error report registers
+-----------------------------------
+
+Release 1.1 adds the registers ``VERSION``, ``ERROR_BLOCKS``, ``FIRST_ERROR`` and ``LAST_ERROR`` (see the interface's section on the error report), so that a host can re-request or mark the blocks of a slice that an error has damaged. The change lies in the top only. The reassembly registers a pulse beside ``block_out`` when the block whose beat 15 is taken carries the error flag, and the core register file counts these pulses and takes the value of ``BLOCKS_OUT`` before its increment as the block's number. ``VERSION`` is a constant of the control register file. The lanes do not change.
+
+The frozen design and its kit-update ECO stay as released. The RTL and testbench changes of 1.1 are one patch in ``eco/``, which the build applies to a copy of the sources, and the 1.1 design file names that copy. The change is taken as a functional ECO on the signed-off kit-update top:
+
+#. The patched RTL is synthesized on the updated kit and the ECO lane's views, with ``sg13g2_a21oi_2`` kept out as in the top's layout.
+#. Every endpoint of the new netlist (register data, reset and clock-gate inputs, macro inputs and output ports) is compared with the start database by a solver, over the outputs of registers and macros and the input ports, with the start's buffers seen through. The registers whose data function differs, and the registers that the start lacks, take the fan-in cones of the new netlist down to the nets that both share. The copied cells keep the synthesized sizes, and the gates of the old cones that then drive nothing are removed.
+#. The new cells are placed in free rows near the logic they connect to, with every start cell held in place. The error flop sits by the output buffer at the east end of the spine, and the counters and read multiplexers by the register file.
+#. New flops are scan flops. Each goes into a ``core_clk`` chain of the top, ahead of the nearest chain flop, and no chain takes more than an eighth of them. Each takes its clock from the nearest ``core_clk`` leaf buffer with fewer than eight sinks within 80 um, or from a new leaf buffer, of the size of its neighbours, on a tree net that has room.
+#. Setup and hold are repaired with the top's rules kept: the kit update's do-not-use list, ``sg13g2_a21oi_2`` out, the padding of the padded cells and the ``dont_touch`` of the reset hold buffers and the bank input drivers. Only the nets of new, changed or moved cells, and nets that lost a load, are routed again.
+
+The 1.1 top is signed off under a configuration of its own with the top's limits, against the kit-update top as its frozen start, whose outline, pins, pin order and placement it keeps. Every start cell that the ECO removed or moved is listed there with its reason. The lanes are the kit-update lanes and keep their sign-off.
