@@ -111,6 +111,8 @@ ci-cases:
 ci-function:
 	signoff run signoff/jdec_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane.function
 	signoff run signoff/jdec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec.function
+	$(MAKE) r11-sources
+	signoff run signoff/jdec_r11.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r11.function
 
 $(BUILD)/jdec_lane/2_1_global.odb: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
 	mkdir -p $(BUILD)/jdec_lane

@@ -36,7 +36,7 @@ def block(start, final):
     moved = sorted(name for name in start if name in final and start[name][1:] != final[name][1:])
     lines = [BEGIN]
     lines.append(f'# {len(removed)} gates of the old cones of the changed registers, which drive nothing after the ECO')
-    lines.append(f'# {len(moved)} cells that repair made larger and legalization then moved')
+    lines.append(f'# {len(moved)} cells that legalization moved after repair had sized them or a neighbour')
     lines.append('except = [')
     for name in removed + moved:
         lines.append(f'    "{pattern(name)}",')
