@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed twice against the requirements before the design work, and every finding below gives its failing case, its severity, the change made or the reason for none, and the test or run that covers it.
+The architecture was reviewed twice against the requirements before the design work (findings R and S). The closure of the frozen design and its ECO (C), the hand-off of release 1.0 (H) and the error report of release 1.1 (E) were reviewed later. Every finding below gives its failing case, its severity, the change made or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,53 @@ The architecture was reviewed twice against the requirements before the design w
      - medium
      - The workload holds 44.3 symbols a block with air only in the corners (77 blocks). The model's lane, output and window bounds are 22,664, 16,384 and 23,499 cycles against the limit of 27,196.
      - bench run +test=workload (throughput ratio), the model's case check, bench run +test=sparse_dense
+   * - C1, ECO corners timed at nominal RC
+     - The ECO's sign-off configurations gave the slow, typical and fast corners the one updated nominal rule set. On the ECO lane's layout that means 217.7 pF of wire at every corner, where the frozen design's scaling gives 243.9 pF at the slow corner and 191.6 pF at the fast one, so the ECO's setup was timed on lighter wires and its hold on heavier wires than the frozen design's.
+     - high
+     - The kit update writes maximum, nominal and minimum extraction rules, and the ECO's configurations give each corner its own set.
+     - ``lane-e5`` and ``top-e4`` (the corners check names each corner's rule set), ``lane-eco-r1`` and ``top-eco-r1``
+   * - C2, nominal RC in the flow's extraction and views
+     - The flow's layer RC and every extraction (setup fix, final stage, lane views, flat timing) were at nominal RC at every corner, so the lane's slow and fast views carried nominal wires into the top's sign-off and flat timing. On the routed top of ``top-s7`` the bank enable path read +0.171 ns in sign-off and -0.116 ns in the flow with its extraction scaled by 1.12 and the kit's own Liberty. About 0.13 ns of the gap is the extraction and about 0.16 ns the older Liberty that sign-off read.
+     - high
+     - The flow's layer RC takes each corner's scale (1.12 slow, 1.0 typical, 0.88 fast), and one extraction writes slow, typical and fast parasitics with the scale in their capacitance unit. The setup fix, the final stage, the lane views and flat timing read them and ``make handoff`` hands them over. Sign-off reads the kit's own Liberty. The setup fix's margin is 0.1 ns. Flat timing at the new RC found hold 0.28 ns short at the reset synchronizers in shift mode, and six hold buffers are now kept ahead of each.
+     - ``lane-s7`` and ``top-s8`` (flow setup within 0.05 ns of sign-off on the same endpoint), ``make flat-timing`` and ``make flat-timing-eco``, ``lane-r1`` and ``top-r1``
+   * - C3, the top's IR drop fed along every strap
+     - The top's static drop was computed with every TopMetal2 shape as a supply pin and read 0.051%, but a parent's straps meet the top's ring only at 56 points a net on the west and east sides. Fed there, the frozen top drops 0.964% and the ECO top 0.986%, worst in the spine between the banks.
+     - medium
+     - The top's supply pins are the ends of its TopMetal2 straps at the west and east edges, and sign-off feeds the static drop only at the 56 points a net where a parent's straps meet the ring.
+     - ``top-s8`` and ``top-e4``, ``top-r1`` and ``top-eco-r1``
+   * - C4, throughput not measured on the ECO netlists
+     - The workload's throughput ratio was taken on the RTL only. The ECO resizes 4,514 cells of the lane and 6,566 of the top and turns every delay cell into a buffer, and its routed netlists were signed off without a cycle count of the workload on them.
+     - medium
+     - ``make throughput-check`` runs the workload on the routed netlists of both levels, frozen and ECO, and fails on a ratio above 1.2 or a failing bench. ``make signoff`` runs it on all four databases.
+     - ``lane-eco-r1`` and ``top-eco-r1`` (ratio 1.057 on both versions)
+   * - C5, four-state check only on the top's RTL
+     - The four-state check after reset ran on the top's RTL alone. An unknown that exists only in the netlist, such as one at the select of the control reset synchronizer's bypass, leaves ``s_axis_tready`` and the five ``s_axil_`` handshake outputs unknown in up to all 1,200 cycles after the resets, and the RTL check cannot see it.
+     - medium
+     - ``make xprop-check-top-netlist`` simulates the top's routed netlist with the lanes' routed netlists through both resets, for the frozen design and for the ECO.
+     - ``top-r1`` and ``top-eco-r1`` (9 control outputs known for 1,200 core cycles)
+   * - H1, hand-off constraints need the sign-off command
+     - The hand-off SDCs of both levels source the sign-off command's SDC helpers and take every port budget's reference from ``at_mean_arrival``. An integrator does not have those helpers, so the constraints cannot be read outside the build machine.
+     - high
+     - The hand-off SDCs are generated with the reference of every port budget resolved from the final database, then read back with the helpers absent and their slacks compared with those of the original constraints.
+     - ``make handoff``
+   * - H2, the lane's IR drop fed along its whole straps
+     - The lane's static drop (0.040%) was computed with its TopMetal1 straps fed over their whole length, but the top's TopMetal2 straps reach them only at the crossings every 60 um. Fed along every strap, the top itself had read 0.051% where its real feed gives 0.964%.
+     - medium
+     - The lane's sign-off configurations, frozen and ECO, place the supply sources at the crossings with the top's TopMetal2 straps.
+     - ``lane-r2`` and ``lane-eco-r2``
+   * - E1, the error event samples the next block's flag
+     - ``block_out`` is registered one cycle after the handshake of beat 15, when the beat buffer already shows beat 0 of the next block. With the marker after interval 4 lost (S = 16), blocks 80 to 95 are error blocks, but block 79 is counted, block 95 is missed and ``FIRST_ERROR`` reads 79. A single bad block 47 between good ones reads 46, and the result depends on ``m_axis_tready``.
+     - high
+     - The reassembly registers the error bit of the block whose last beat is taken, beside ``block_out``, and ``FIRST_ERROR`` loads ``BLOCKS_OUT`` before its increment.
+     - bench run +test=error_report (one error block between good ones at full rate and under back-pressure, a lost marker)
+   * - E2, a first-error number and a count cannot locate split damage
+     - With the markers after intervals 4 and 39 lost in the workload slice, blocks 80 to 95 and 640 to 655 are error blocks, ``FIRST_ERROR`` reads 80 and ``ERROR_BLOCKS`` 32. A host that takes these as blocks 80 to 111 requests 16 good blocks again and misses 640 to 655.
+     - medium
+     - ``LAST_ERROR`` (0x064) is added and takes the number of every error block.
+     - bench run +test=error_report (two separate error regions in one scan)
+   * - E3, new cells ignore the flow's keep-outs and the clock tree's fanout
+     - The copied read mux and counters are AND-OR logic. Without the top's padding of ``sg13g2_a22oi_1`` and the other padded cells a first route had 404 Metal1 markers, and ``sg13g2_a21oi_2`` left markers that the router did not clear. A clock leaf with eight sinks that takes a new flop has nine, which fails the electrical check.
+     - medium
+     - The ECO keeps ``sg13g2_a21oi_2`` out, keeps the padding and the ``dont_touch`` cells, and hangs new flops only on ``core_clk`` leaves with fewer than eight sinks or on a new leaf buffer.
+     - sign-off of ``jdec_r11`` in ``top-r11-r1`` (checks ``routing``, ``electrical`` and ``frozen``)
