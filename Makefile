@@ -152,3 +152,4 @@ include flow/handoff.mk
 # own checks: scan shift through every chain, four-state outputs after reset
 include tools/checks.mk
 include flow/r11.mk
+include flow/unit_sizes.mk

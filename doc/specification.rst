@@ -405,7 +405,7 @@ Each pin must stay low for at least 6 ``core_clk`` cycles (52.2 ns) for ``core_r
 Sizes
 -----
 
-Cells are counted as the sign-off counts them, without buffers and tie cells, and a memory counts as one cell. The synthesized counts are for the RTL of release 1.0. The flat netlists of the two levels name every register after its unit (``u_core_regs.`` for example) but not the gates, so each unit was synthesized alone with the project's synthesis script, the level's libraries and its clocks (``core_clk`` at 8.695 ns, ``ctrl_clk`` at 17.39 ns), its inputs arriving a quarter period after the clock edge and its outputs due a quarter period before the next. The rows of wrappers and boundary registers are the level synthesized under its own constraints with the other units as black boxes. The unit runs add up to 17,928 cells a lane against 18,056 in the lane's netlist and to 21,300 against 22,737 in the top's netlist of the signed-off build, and each unit's registers equal those that carry its name in the flat netlist.
+Cells are counted as the sign-off counts them, without buffers and tie cells, and a memory counts as one cell. The synthesized counts are for the RTL of release 1.0. The flat netlists of the two levels name every register after its unit (``u_core_regs.`` for example) but not the gates, so each unit was synthesized alone (``make unit-sizes``) with the project's synthesis script, the level's libraries and its clocks (``core_clk`` at 8.695 ns, ``ctrl_clk`` at 17.39 ns), its inputs arriving a quarter period after the clock edge and its outputs due a quarter period before the next. The rows of wrappers and boundary registers are the level synthesized under its own constraints with the other units as black boxes. The unit runs add up to 17,928 cells a lane against 18,056 in the lane's netlist and to 21,300 against 22,737 in the top's netlist of the signed-off build, and each unit's registers equal those that carry its name in the flat netlist.
 
 .. list-table::
    :header-rows: 1
