@@ -683,8 +683,8 @@ def main():
         moved = {}
         for name in new_cells:
             spots = list(anchors[name])
-            for net in links[name]:
-                spots.extend(position[other] for other in members[net] if other != name)
+            for net in sorted(links[name]):
+                spots.extend(position[other] for other in sorted(members[net]) if other != name)
             moved[name] = centroid(spots) or position[name]
         position = moved
 
