@@ -3,16 +3,8 @@ source flow/lib/report.tcl
 source flow/lib/routing.tcl
 source flow/lib/eco_edit.tcl
 
-open_stage $::env(ECO_START)
-routing_layers
-if {[file exists flow/$block/eco.tcl]} {
-    source flow/$block/eco.tcl
-}
+open_eco_stage $::env(ECO_START)
 set design [ord::get_db_block]
-
-# cells kept out of the layout, as in the kit-update ECO
-set banned [lmap line [split [string trim [read [open $kit_update/banned_cells.txt]]] "\n"] {string trim $line}]
-set_dont_use [concat $banned sg13g2_a21oi_2]
 
 # the edits planned from the resynthesized netlist
 set eco_cells {}
@@ -22,12 +14,7 @@ set eco_scan {}
 source $::env(ECO_EDITS)
 puts "eco: [llength $eco_cells] new cells, [llength $eco_reconnects] register inputs taken over, [llength $eco_scan] scan registers"
 
-# fill goes first so that the new cells find free sites
-foreach inst [$design getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        odb::dbInst_destroy $inst
-    }
-}
+remove_fill
 set before [cell_states]
 global_route -start_incremental
 

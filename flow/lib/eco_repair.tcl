@@ -3,25 +3,15 @@ source flow/lib/report.tcl
 source flow/lib/routing.tcl
 source flow/lib/eco_edit.tcl
 
-open_stage $results/5_2_route.odb
-routing_layers
-if {[file exists flow/$block/eco.tcl]} {
-    source flow/$block/eco.tcl
-}
+open_eco_stage $results/5_2_route.odb
 set design [ord::get_db_block]
-set banned [lmap line [split [string trim [read [open $kit_update/banned_cells.txt]]] "\n"] {string trim $line}]
-set_dont_use [concat $banned sg13g2_a21oi_2]
 
 # repair on extracted wires, each corner at its own RC
 extract_corners $results 5_3_fix_start
 report_stage 5_3_fix_start
 report_corners 5_3_fix_start
 
-foreach inst [$design getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        odb::dbInst_destroy $inst
-    }
-}
+remove_fill
 set before [cell_states]
 global_route -start_incremental
 
