@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Budgerigar-JDEC is handed over as the top ``jdec`` with four placements of the hardened lane ``jdec_lane``, in two versions: the frozen design and the ECO that takes the late kit update. Both are rebuilt from the repository by ``make handoff``, which writes the views below into ``build/handoff/frozen`` and ``build/handoff/eco``. The ECO is the version for tape-out, because the updated kit bans cells that the frozen design uses. Unless a table gives two columns, a statement holds for both versions.
+Budgerigar-JDEC is handed over as the top ``jdec`` with four placements of the hardened lane ``jdec_lane``. Release 1.0 has two versions: the frozen design and the ECO that takes the late kit update. Release 1.1 adds the error report registers to the top of the ECO by a functional ECO and places the ECO's lane unchanged (section Release 1.1 below). All are rebuilt from the repository by ``make handoff``, which writes the views below into ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/r11``. The ECO and release 1.1 are the versions for tape-out, because the updated kit bans cells that the frozen design uses. Unless a table gives two columns, a statement holds for every version.
 
 Hand-off views
 --------------
@@ -227,3 +227,83 @@ The ECO resizes every banned instance to its drive-2 twin, replaces the delay ce
      - 4,905
      - 564,235 to 594,909 (+5.4%)
      - 143.8 to 145.5
+
+Release 1.1
+-----------
+
+Release 1.1 is the kit-update top with the error report registers added by a functional ECO (the specification, section Release 1.1). The lanes are the ECO's lanes, unchanged, so their abstract, timing views, netlist, parasitics and GDS stay as handed over for the ECO. An integrator takes again the top's netlist, its parasitics at the three corners, its GDS and its two hand-off SDCs, all in ``build/handoff/r11``. The top has no abstract or timing view of its own, and its outline, pins, pin order, port budgets, clocks, resets and supply feed are those of the ECO.
+
+The counts are sign-off's, against the kit-update top (``top-r11-r1``). No start cell was resized in place beyond the 14 below, and the start's clock tree, reset hold buffers and bank input drivers are as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Count
+   * - cells added: 869 gates of the copied cones, 67 scan flops, 8 clock leaf buffers, 327 hold buffers and 42 buffers from repair
+     - 1,313
+   * - cells removed: gates of the old cones that drive nothing after the ECO
+     - 483
+   * - cells resized by repair
+     - 14
+   * - cells moved by legalization beside those that repair sized
+     - 6
+   * - nets routed again
+     - 2,891
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Kit-update top (``top-eco-r1``)
+     - Release 1.1 top (``top-r11-r1``)
+   * - cell area of the top's own cells (um2)
+     - 594,909
+     - 605,828 (+1.8%)
+   * - power on the workload (mW)
+     - 145.5
+     - 146.0
+   * - setup slack, slow corner (ns)
+     - +0.284
+     - +0.215
+   * - hold slack (ns)
+     - +0.096
+     - +0.117
+   * - hold buffers, share of the cell area
+     - 3.53%
+     - 3.89%
+
+The 67 new flops are scan flops on ``core_clk``. 59 take a clock from the eight new leaf buffers (``eco11_clock_leaf_0`` to ``_7``), and 8 hang on existing leaves that had fewer than eight sinks. Each new flop entered a ``core_clk`` chain directly ahead of the top register nearest to it, so chains 0 to 6 gained 9 flops each and chain 7 gained 4, and the new flops of a chain stand together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - New flops
+     - Ahead of
+   * - 0
+     - 9 of ``u_core_regs`` (``error_blocks``, ``first_error``, ``last_error``)
+     - ``u_port2.lane_ivl_data[21]``, ``u_port2.lane_ivl_data[20]``
+   * - 1
+     - 9 of ``u_core_regs``, with ``first_valid``
+     - ``u_core_regs.cycle_high[3]``, ``u_core_regs.scan_cycles[30]``
+   * - 2
+     - 9 of ``u_core_regs``
+     - ``u_core_regs.arith_cond[15]``
+   * - 3
+     - 9 of ``u_core_regs``
+     - ``u_bridge.rdata_held[28]``, ``u_core_regs.arith_cond[11]``
+   * - 4
+     - 9 of ``u_core_regs``
+     - ``u_core_regs.lane_busy0[4]``
+   * - 5
+     - 9 of ``u_core_regs``
+     - ``u_scanner.lost_next[1]``, ``u_scanner.class_lost[0]``
+   * - 6
+     - 9 of ``u_core_regs``, with ``last_valid``
+     - ``u_scanner.class_bytes[9]``
+   * - 7
+     - 3 of ``u_core_regs`` and ``u_reassembly.block_out_error``
+     - ``u_port0.lane_ivl_data[21]``, ``u_reassembly.u_out.entry[139]``
+
+Each flop's chain and successor are listed in ``runs/excerpts/r11_eco_plan.txt``, and the chain order is that of the routed netlist. Chains 0 to 7 are now all 2,537 flops long from ``scan_in`` to ``scan_out`` (2,528, and 2,533 for chain 7, before), and chain 8 is unchanged at 146 (``make own-checks-r11``).

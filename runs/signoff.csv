@@ -67,3 +67,21 @@ jdec_lane_eco,setup_slack_ns,1.05998
 jdec_lane_eco,synth_cells,19256
 jdec_lane_eco,timed_endpoints,23384
 jdec_lane_eco,wire_length_um,1.42991e+06
+jdec_r11,bench_lane_busy_cycles,90656
+jdec_r11,bench_sparse_dense_ratio,1.011
+jdec_r11,bench_symbols_per_block,44.27
+jdec_r11,bench_workload_cycles,23964
+jdec_r11,cell_area_um2,605828
+jdec_r11,core_area_um2,7.49183e+06
+jdec_r11,die_area_um2,7.74484e+06
+jdec_r11,excepted_endpoints,12
+jdec_r11,exceptions,6
+jdec_r11,hold_slack_ns,0.116878
+jdec_r11,max_delays_ns,8.695
+jdec_r11,period_ns,8.695
+jdec_r11,power_mw,146.011
+jdec_r11,setup_slack_ns,0.214643
+jdec_r11,synth_cells,24723
+jdec_r11,throughput_ratio,1.05736
+jdec_r11,timed_endpoints,32946
+jdec_r11,wire_length_um,3.16688e+06
