@@ -41,6 +41,11 @@ $(R11)/jdec_lane: | $(ECO)/jdec_lane/abstract/jdec_lane_slow.lib
 	mkdir -p $(R11)
 	ln -sfn ../eco/jdec_lane $@
 
+# the lane's abstract and layout, which the top's GDS merge reads through the link
+$(R11)/jdec_lane/abstract/jdec_lane.lef $(R11)/jdec_lane/6_final.gds: $(ECO)/jdec_lane/abstract/jdec_lane_slow.lib \
+	$(ECO)/jdec_lane/6_final.gds | $(R11)/jdec_lane
+	@test -f $@
+
 $(R11_TOP)/edits.stamp: $(R11_TOP)/synth/jdec.v $(ECO)/jdec/6_final.odb flow/lib/eco_cones.py FORCE
 	$(stamp)
 $(R11_TOP)/eco_edits.tcl: $(R11_TOP)/edits.stamp | $(R11)/jdec_lane
