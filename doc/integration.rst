@@ -91,8 +91,8 @@ Rows are 60 um apart. The next VSS strap above an R0 lane, at 836.66 um, passes 
      - 0.986% (``top-eco-r1``)
    * - lane, from the crossings of the top's straps
      - 1.5%
-     - 0.041% (``lane-ir1``)
-     - 0.037% (``lane-eco-ir1``)
+     - 0.041% (``lane-r2``)
+     - 0.037% (``lane-eco-r2``)
    * - top and lane
      - 3%
      - 1.005%
@@ -233,7 +233,7 @@ Release 1.1
 
 Release 1.1 is the kit-update top with the error report registers added by a functional ECO (the specification, section Release 1.1). The lanes are the ECO's lanes, unchanged, so their abstract, timing views, netlist, parasitics and GDS stay as handed over for the ECO. An integrator takes again the top's netlist, its parasitics at the three corners, its GDS and its two hand-off SDCs, all in ``build/handoff/r11``. The top has no abstract or timing view of its own, and its outline, pins, pin order, port budgets, clocks, resets and supply feed are those of the ECO.
 
-The counts are sign-off's, against the kit-update top (``top-r11-r1``). No start cell was resized in place beyond the 14 below, and the start's clock tree, reset hold buffers and bank input drivers are as they were.
+The counts are sign-off's, against the kit-update top (``top-r11-r1``). Beyond the 14 cells resized and the 6 moved, every start cell keeps its size and place, the start's clock buffers, reset hold buffers and bank input drivers among them. The new leaf buffers hang on existing tree nets.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +272,9 @@ The counts are sign-off's, against the kit-update top (``top-r11-r1``). No start
    * - hold buffers, share of the cell area
      - 3.53%
      - 3.89%
+   * - static drop of the top, and with the ECO lane's (limit 3%)
+     - 0.986%, 1.022%
+     - 0.991%, 1.028%
 
 The 67 new flops are scan flops on ``core_clk``. 59 take a clock from the eight new leaf buffers (``eco11_clock_leaf_0`` to ``_7``), and 8 hang on existing leaves that had fewer than eight sinks. Each new flop entered a ``core_clk`` chain directly ahead of the top register nearest to it, so chains 0 to 6 gained 9 flops each and chain 7 gained 4, and the new flops of a chain stand together.
 

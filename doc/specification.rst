@@ -522,7 +522,7 @@ The top has a TopMetal1 and TopMetal2 ring, TopMetal2 straps across the whole di
 
 A parent joins each supply with its own TopMetal2 straps, which continue the top's across the west and east edges, except at the spine's height, which holds the signal pins. The top's drop is judged with the supply held only where these straps meet the net's ring, at 56 points for each net.
 
-The static IR drop limit of 3% a rail is shared between the levels, because their drops add. The lane may drop 1.5% from its TopMetal1 pins to its cells, and the top 1.5% from its supply pins to the lanes' pins and its own cells. The lane keeps its TopMetal1 straps as its feed. The top's TopMetal2 straps of each net cross them every 60 um, so the lane's own analysis holds its whole straps at the supply.
+The static IR drop limit of 3% a rail is shared between the levels, because their drops add. The lane may drop 1.5% from its TopMetal1 pins to its cells, and the top 1.5% from its supply pins to the lanes' pins and its own cells. The lane keeps its TopMetal1 straps as its feed. The top's TopMetal2 straps of each net cross them every 60 um and join them only there, so the lane's own analysis feeds each net at exactly those crossings, whose rows depend on whether the lane is placed R0 or MX (see the integration notes).
 
 Scan
 ----

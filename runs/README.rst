@@ -380,3 +380,69 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 594,909 of cells
      - release.rst, excerpts/release_top_eco_r1.txt
+   * - ``top-r11-s1``
+     - uncommitted, before 39319a0
+     - jdec (1.1)
+     - partial sign-off, netlist reader stopped on a name clash
+     - +0.175
+     - 0
+     - +0.112 (fast)
+     - 0
+     - not run
+     - 605,667 of cells
+     - eco_1_1.rst
+   * - ``top-r11-s2``
+     - uncommitted, before 39319a0
+     - jdec (1.1)
+     - partial sign-off, parasitics, power and frozen fail
+     - +0.204
+     - 0
+     - +0.117 (fast)
+     - 0
+     - not run
+     - 605,828 of cells
+     - eco_1_1.rst
+   * - ``top-r11-s3``
+     - 39319a0
+     - jdec (1.1)
+     - partial sign-off, 22 of 22 pass
+     - +0.215
+     - 0
+     - +0.117 (fast)
+     - 0
+     - not run
+     - 605,828 of cells
+     - eco_1_1.rst
+   * - ``top-r11-f1``
+     - 2937a32
+     - jdec (1.1)
+     - whole sign-off, LVS fails on a stale lane report, stopped in the extra DRC rules
+     - +0.215
+     - 0
+     - +0.117 (fast)
+     - 0
+     - not finished
+     - 605,828 of cells
+     - eco_1_1.rst
+   * - ``top-r11-rec``
+     - aa0f97f
+     - jdec (1.1)
+     - figures recorded (--only, --record)
+     - +0.215
+     - 0
+     - +0.117 (fast)
+     - 0
+     - not run
+     - 605,828 of cells
+     - eco_1_1.rst
+   * - ``top-r11-p1``
+     - ef58d23
+     - jdec (1.1)
+     - release sign-off in the working folder, SIGNOFF PASS
+     - +0.215
+     - 0
+     - +0.117 (fast)
+     - 0
+     - 0
+     - 605,828 of cells
+     - eco_1_1.rst

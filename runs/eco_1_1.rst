@@ -1,7 +1,7 @@
 Release 1.1 ECO
 ===============
 
-Runs ``top-r11-s1`` to ``top-r11-s3`` and ``top-r11-f1`` take the error report registers onto the signed-off kit-update top (``build/eco/jdec``) as a functional ECO. Each run is the flow of ``make r11-top`` followed by a sign-off of ``signoff/jdec_r11.toml``. The first three ran every check but the bench, mutants, DRC and LVS (``--only``), and ``top-r11-f1`` ran them all and recorded its figures.
+Runs ``top-r11-s1`` to ``top-r11-s3``, ``top-r11-f1``, ``top-r11-rec`` and ``top-r11-p1`` take the error report registers onto the signed-off kit-update top (``build/eco/jdec``) as a functional ECO. Each is the flow of ``make r11-top`` followed by a sign-off of ``signoff/jdec_r11.toml``. The first three ran every check but the bench, mutants, DRC and LVS (``--only``). ``top-r11-f1`` ran every check, ``top-r11-rec`` wrote the figures to ``signoff.csv``, and ``top-r11-p1`` was the release run in the working folder, ahead of the release rebuild (``release_1_1.rst``).
 
 The plan
 --------
@@ -55,7 +55,15 @@ Before and after
 
 The worst setup path of the 1.1 top runs from ``m_axis_tready`` into the output beat buffer, whose port net the new error flop also loads.
 
-Not checked in these runs
--------------------------
+``top-r11-f1``: every check that finished passed but LVS, which found no passing sign-off of the lane on the lane's GDS as it then stood. The working folder had merged the ECO lane's GDS again, with the same shapes (an XOR of the two found no difference) but the via cells named and ordered differently, so the lane's earlier report no longer matched it. A release run of ``jdec_lane_eco`` on that GDS passed, and LVS then passed at the top in ``top-r11-p1``. The run was stopped after 30 minutes in the kit's extra DRC rules, to make room for the release runs, so those rules were not run on the 1.1 GDS. A release run cannot record, so ``top-r11-rec`` ran the checks that give the main figures with ``--record``.
 
-The runs above did not run DRC and LVS, and ``top-r11-s3`` ran no bench. ``top-r11-f1`` and the release runs cover them.
+``top-r11-p1``:
+
+.. code-block:: text
+
+    SIGNOFF PASS jdec_r11: 32 passed; not applicable: rebuilt, faults
+
+Not checked
+-----------
+
+The kit's extra DRC rules and the density rules were not run on the 1.1 GDS.
