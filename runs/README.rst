@@ -446,3 +446,58 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 605,828 of cells
      - eco_1_1.rst
+   * - ``lane-r2``
+     - 41e4824
+     - jdec_lane
+     - release sign-off in a fresh clone, SIGNOFF PASS, fed at the strap crossings
+     - +0.801
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 419,939 of cells
+     - release_1_1.rst
+   * - ``top-r2``
+     - 41e4824
+     - jdec
+     - release sign-off in a fresh clone, SIGNOFF PASS
+     - +0.267
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0
+     - 564,235 of cells
+     - release_1_1.rst
+   * - ``lane-eco-r2``
+     - 41e4824
+     - jdec_lane (ECO)
+     - release sign-off in a fresh clone, SIGNOFF PASS, fed at the strap crossings
+     - +1.060
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 429,826 of cells
+     - release_1_1.rst
+   * - ``top-eco-r2``
+     - 41e4824
+     - jdec (ECO)
+     - release sign-off in a fresh clone, SIGNOFF PASS
+     - +0.284
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 594,909 of cells
+     - release_1_1.rst
+   * - ``top-r11-r1``
+     - 41e4824
+     - jdec (1.1)
+     - release sign-off in a fresh clone, SIGNOFF PASS
+     - +0.215
+     - 0
+     - +0.117 (fast)
+     - 0
+     - 0
+     - 605,828 of cells
+     - release_1_1.rst, excerpts/release_top_r11_r1.txt
