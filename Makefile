@@ -108,10 +108,11 @@ ci-checks: $(BUILD)/jdec_lane/2_1_global.odb
 ci-cases:
 	python3 model/check_cases.py
 
+# the 1.1 configuration is timed at the updated kit's corners, so the kit update is made before it
 ci-function:
 	signoff run signoff/jdec_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane.function
 	signoff run signoff/jdec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec.function
-	$(MAKE) r11-sources
+	$(MAKE) r11-sources $(KIT_UPDATE)/banned_twins.txt
 	signoff run signoff/jdec_r11.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r11.function
 
 $(BUILD)/jdec_lane/2_1_global.odb: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
