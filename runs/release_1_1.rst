@@ -65,3 +65,8 @@ Not run
 -------
 
 A release run above 10,000 cells leaves out the kit's extra DRC rules. They were not run on the 1.1 GDS (``eco_1_1.rst``). The density rules were not run, because no level carries fill.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of the release commit, with an empty ``HOME``, first failed in the 1.1 function checks, because their configuration names the updated kit's Liberty files, which CI had not made. The CI recipe now makes the kit update first, and the run then passed: ``ci: 7 passed, 0 failed`` in 12 minutes 34 seconds, the bench, coverage and mutants of the lane, the 1.0 top and the 1.1 top among them.
