@@ -46,7 +46,7 @@ $(R11)/jdec_lane/abstract/jdec_lane.lef $(R11)/jdec_lane/6_final.gds: $(ECO)/jde
 	$(ECO)/jdec_lane/6_final.gds | $(R11)/jdec_lane
 	@test -f $@
 
-$(R11_TOP)/edits.stamp: $(R11_TOP)/synth/jdec.v $(ECO)/jdec/6_final.odb flow/lib/eco_cones.py FORCE
+$(R11_TOP)/edits.stamp: $(R11_TOP)/synth/jdec.v $(ECO)/jdec/6_final.odb flow/lib/eco_cones.py tools/eco_compare.py FORCE
 	$(stamp)
 $(R11_TOP)/eco_edits.tcl: $(R11_TOP)/edits.stamp | $(R11)/jdec_lane
 	python3 flow/lib/eco_cones.py $(R11_TOP)/synth/jdec.v $(ECO)/jdec/6_final.v $(ECO)/jdec/6_final.def \

@@ -8,14 +8,17 @@ PATTERNS (comma separated, such as scan_in*,scan_out*) name the ports and macro 
 inserted and the RTL lacks, which are left out of the comparison.
 
 Every endpoint (register data and reset input, output port, macro input) is evaluated on random values of
-the start points (register outputs, macro outputs, input ports) in both netlists. An endpoint whose
-function differs, and every register that the start lacks, takes the cone of the new netlist, down to
-the nets that both netlists share. Buffers and inverter pairs of the start are seen through. The edits are
+the start points (register outputs, macro outputs, input ports) in both netlists, and then compared by the
+equivalence check, with registers paired by name, macros compared at their pins and scan_en held at 0. A
+difference that random values show and the check passes stops the planner. An endpoint whose function
+differs, and every register that the start lacks, takes the cone of the new netlist, down to the nets that
+both netlists share. Buffers and inverter pairs of the start are seen through. The edits are
 written as Tcl lists for the layout stage, which applies them, sweeps the dead gates and places the cells.
 """
 
 import fnmatch
 import math
+import os
 import random
 import re
 import subprocess
@@ -129,17 +132,6 @@ def python_form(tree):
         return f'(M ^ {python_form(tree[1])})'
     operator = {'and': '&', 'or': '|', 'xor': '^'}[kind]
     return f'({python_form(tree[1])} {operator} {python_form(tree[2])})'
-
-
-def smt_form(tree, terms):
-    kind = tree[0]
-    if kind == 'pin':
-        return terms[tree[1]]
-    if kind == 'constant':
-        return 'true' if tree[1] else 'false'
-    if kind == 'not':
-        return f'(not {smt_form(tree[1], terms)})'
-    return f'({kind} {smt_form(tree[1], terms)} {smt_form(tree[2], terms)})'
 
 
 def compile_function(expression):
@@ -414,71 +406,114 @@ class Design:
         return {net: value_of(net) for net in nets}
 
 
-def write_smt(design, tag, nets, symbols, lines):
-    """Definitions of the given nets and their fan-in, with start points as shared constants."""
-    names = {}
-
-    def start_symbol(key):
-        kind, name, pin = key
-        if kind == 'constant':
-            return 'true' if name == "1'b1" else 'false'
-        if kind == 'register' and pin == 'Q_N':
-            return f'(not {start_symbol((kind, name, "Q"))})'
-        if kind == 'register':
-            key = (kind, name, 'Q')
-        if key not in symbols:
-            symbols[key] = f'p{len(symbols)}'
-            lines.append(f'(declare-const {symbols[key]} Bool)')
-        return symbols[key]
-
-    for root in nets:
-        stack = [root]
-        while stack:
-            current = stack[-1]
-            if current in names:
-                stack.pop()
+def write_boxes(path, designs):
+    """Empty modules for the macros, with the pins that the netlists connect."""
+    ports = defaultdict(dict)
+    for design in designs:
+        for name, (master, pins) in design.instances.items():
+            if design.kind(name) != 'macro':
                 continue
-            key = design.source_key(current)
-            if key is not None:
-                names[current] = start_symbol(key)
-                stack.pop()
-                continue
-            name, pin = design.driver[current]
-            master, pins = design.instances[name]
-            cell = design.cells[master]
-            inputs = {p: pins[p] for p, (direction, _) in cell['pins'].items() if direction == 'input' and p in pins}
-            missing = [net for net in inputs.values() if net not in names]
-            if missing:
-                stack.extend(missing)
-                continue
-            symbol = f'{tag}{len(names)}'
-            tree = parse_function(cell['pins'][pin][1])
-            body = smt_form(tree, {p: names[net] for p, net in inputs.items()})
-            lines.append(f'(define-fun {symbol} () Bool {body})')
-            names[current] = symbol
-            stack.pop()
-    return names
-
-
-def prove_equal(new, start, pairs, work):
-    """Endpoints whose two nets differ for some start values, by one solver run over all pairs."""
-    symbols = {}
-    lines = []
-    new_names = write_smt(new, 'n', [a for a, _ in pairs], symbols, lines)
-    start_names = write_smt(start, 's', [b for _, b in pairs], symbols, lines)
-    for a, b in pairs:
-        lines.append('(push 1)')
-        lines.append(f'(assert (xor {new_names[a]} {start_names[b]}))')
-        lines.append('(check-sat)')
-        lines.append('(pop 1)')
-    path = work + '.smt2'
+            for pin in pins:
+                base, _, bit = pin.partition('[')
+                ports[master].setdefault(base, set()).add(int(bit[:-1]) if bit else None)
     with open(path, 'w') as out:
-        out.write('\n'.join(lines) + '\n')
-    result = subprocess.run(['z3', '-smt2', path], capture_output=True, text=True)
-    answers = result.stdout.split()
-    if result.returncode != 0 or len(answers) != len(pairs) or any(a not in ('sat', 'unsat') for a in answers):
-        raise SystemExit(f'eco_cones: the solver gave no answer for every endpoint ({result.stderr.strip()[:200]})')
-    return [answer == 'sat' for answer in answers]
+        for master in sorted(ports):
+            out.write(f'(* blackbox *)\nmodule {master}({", ".join(sorted(ports[master]))});\n')
+            for base, bits in sorted(ports[master].items()):
+                if None in bits and len(bits) > 1:
+                    raise SystemExit(f'eco_cones: {master}/{base} is connected both as a bit and as a bus')
+                direction = 'output' if base in Design.blackbox_outputs.get(master, set()) else 'input'
+                span = '' if bits == {None} else f'[{max(bits)}:0] '
+                out.write(f'  {direction} {span}{base};\n')
+            out.write('endmodule\n')
+
+
+def write_start_copy(path, start_path, new, start, names):
+    """The start netlist with a register for each named register of the new netlist that it lacks.
+
+    The equivalence check pairs registers by name and leaves undecided every point that reads an unpaired
+    register, so each new register gets a partner here that holds its own value and that nothing reads. Its
+    output is then a free input to both sides, as the register is to the new netlist's cones."""
+    lines = []
+    for index, name in enumerate(names):
+        master, pins = new.instances[name]
+        outputs = [pin for pin, (direction, _) in new.cells[master]['pins'].items()
+                   if direction == 'output' and pin in pins]
+        connections = {pin: f'eco_partner_{index}_{pin}' for pin in outputs}
+        for pin, net in pins.items():
+            if pin in connections:
+                continue
+            if pin == 'D':
+                connections[pin] = connections[outputs[0]]
+            elif new.find(net) in new.inputs and new.find(net) in start.inputs:
+                connections[pin] = new.find(net)
+            else:
+                connections[pin] = "1'b1"
+        for pin in outputs:
+            lines.append(f'  wire {connections[pin]};')
+        listed = ', '.join(f'.{pin}({net})' for pin, net in sorted(connections.items()))
+        lines.append(f'  {master} \\{name} ({listed});')
+    text = open(start_path).read()
+    end = text.rindex('endmodule')
+    with open(path, 'w') as out:
+        out.write(text[:end] + '\n'.join(lines) + '\n' + text[end:])
+
+
+def differing_endpoints(new, start, new_path, start_path, liberty_path, work, keys):
+    """The given endpoints of the new netlist whose functions differ from the start's, by the equivalence
+    check with registers paired by name and scan held off."""
+    os.makedirs(work, exist_ok=True)
+    new_registers = {register_key(name): name for name in new.instances if new.kind(name) == 'register'}
+    start_keys = {register_key(name) for name in start.instances if start.kind(name) == 'register'}
+    partners = sorted(name for key, name in new_registers.items() if key not in start_keys)
+    write_start_copy(os.path.join(work, 'start.v'), start_path, new, start, partners)
+    write_boxes(os.path.join(work, 'boxes.v'), [new, start])
+    top = re.search(r'\bmodule\s+(\w+)', open(new_path).read()).group(1)
+    physical = sorted({master for design in (new, start) for name, (master, _) in design.instances.items()
+                       if design.kind(name) == 'physical'})
+    command = [sys.executable, 'tools/eco_compare.py', os.path.join(work, 'start.v'), new_path,
+               os.path.join(work, 'boxes.v'), liberty_path, os.path.join(work, 'run'), '--top', top,
+               '--constant', 'scan_en=0'] + [f'--ignore={master}' for master in physical]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f'eco_cones: the equivalence check gave no answer for every endpoint '
+                         f'({(result.stderr or result.stdout).strip()[-300:]})')
+    print(result.stdout.strip())
+
+    # the check's points against the planner's endpoints
+    counts = {}
+    differ = set()
+    for line in open(os.path.join(work, 'run', 'points.txt')):
+        words = line.split()
+        if words[0] == 'points':
+            counts[words[1]] = int(words[2])
+        else:
+            differ.add(tuple(words[1:]))
+    register_pins = sum(1 for name, (master, pins) in new.instances.items() if new.kind(name) == 'register'
+                        for pin in pins if new.cells[master]['pins'].get(pin, ('input', None))[0] == 'input')
+    box_pins = sum(1 for key in new.endpoints() if key[0] == 'macro')
+    expected = {'ports': len(new.outputs), 'register_pins': register_pins, 'box_pins': box_pins}
+    if counts != expected:
+        raise SystemExit(f'eco_cones: the equivalence check compared {counts}, and the netlist has {expected}')
+
+    def point(key):
+        kind, name, pin = key
+        if kind == 'port':
+            return ('port', name)
+        if kind == 'register':
+            return ('pin', new_registers[name], pin)
+        return ('pin', name, pin)
+
+    named = {point(key) for key in new.endpoints()}
+    unknown = sorted(differ - named - {('pin', name, 'CLK') for name in new_registers.values()})
+    if unknown:
+        raise SystemExit(f'eco_cones: the equivalence check names {len(unknown)} points that the planner '
+                         f'lacks, such as {unknown[0]}')
+    clocks = sorted(name for name in new_registers.values() if ('pin', name, 'CLK') in differ
+                    and register_key(name) in start_keys)
+    if clocks:
+        raise SystemExit(f'eco_cones: {len(clocks)} registers change their clock, such as {clocks[0]}')
+    return {key for key in keys if point(key) in differ}
 
 
 def main():
@@ -537,10 +572,12 @@ def main():
         for key in shared:
             if new_values[new_points[key]] != start_values[start_points[key]]:
                 differs.add(key)
-    undecided = [key for key in shared if key not in differs]
-    verdicts = prove_equal(new, start, [(new_points[key], start_points[key]) for key in undecided], out_path)
-    differs.update(key for key, differ in zip(undecided, verdicts) if differ)
-    changed = sorted(differs)
+    proved = differing_endpoints(new, start, new_path, start_path, liberty_path,
+                                 os.path.join(os.path.dirname(out_path), 'eco_compare'), shared)
+    if differs - proved:
+        raise SystemExit(f'eco_cones: random values show {len(differs - proved)} endpoints to differ that the '
+                         f'equivalence check passes, such as {sorted(differs - proved)[0]}')
+    changed = sorted(proved)
     added_registers = sorted({key[1] for key in added})
     for key in changed:
         if key[0] != 'register' or key[2] != 'D':
