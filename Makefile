@@ -152,5 +152,6 @@ include flow/handoff.mk
 
 # own checks: scan shift through every chain, four-state outputs after reset
 include tools/checks.mk
+include tools/error_bits.mk
 include flow/r11.mk
 include flow/unit_sizes.mk
