@@ -108,12 +108,15 @@ ci-checks: $(BUILD)/jdec_lane/2_1_global.odb
 ci-cases:
 	python3 model/check_cases.py
 
-# the 1.1 configuration is timed at the updated kit's corners, so the kit update is made before it
+# the 1.1 and 1.2 configurations are timed at the updated kit's corners, so the kit update is made before them
 ci-function:
 	signoff run signoff/jdec_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane.function
 	signoff run signoff/jdec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec.function
 	$(MAKE) r11-sources $(KIT_UPDATE)/banned_twins.txt
 	signoff run signoff/jdec_r11.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r11.function
+	$(MAKE) r12-sources
+	signoff run signoff/jdec_lane_r12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane_r12.function
+	signoff run signoff/jdec_r12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r12.function
 
 $(BUILD)/jdec_lane/2_1_global.odb: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
 	mkdir -p $(BUILD)/jdec_lane
@@ -154,4 +157,7 @@ include flow/handoff.mk
 include tools/checks.mk
 include tools/error_bits.mk
 include flow/r11.mk
+include flow/r12.mk
+include flow/power.mk
+include flow/drc.mk
 include flow/unit_sizes.mk

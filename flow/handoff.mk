@@ -7,10 +7,13 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 # the 1.1 build folder, which flow/r11.mk names R11 but is read after this file
 R11_LEVELS := $(BUILD)/r11
 
+# the 1.2 build folder, which flow/r12.mk names R12
+R12_LEVELS := $(BUILD)/r12
+
 # worst slacks with a hand-off SDC and with the project's constraints may differ by this much (ns)
 SDC_TOLERANCE := 0.001
 
-.PHONY: handoff handoff-r10 handoff-r11
+.PHONY: handoff handoff-r10 handoff-r11 handoff-r12
 
 # hand-off SDCs: each mode's constraints with the clock arrivals that the helper measures written out from the
 # final database and its parasitics
@@ -38,6 +41,14 @@ $(ECO)/jdec/6_final.%.sdc: $(ECO)/jdec/6_final.odb $(ECO)/jdec_lane/abstract/jde
 $(R11_LEVELS)/jdec/6_final.%.sdc: $(R11_LEVELS)/jdec/6_final.odb $(ECO)/jdec_lane/abstract/jdec_lane_slow.lib constraints/jdec.%.sdc \
 	flow/lib/handoff_sdc.tcl $(SDC_HELPER)
 	$(call handoff_sdc,$(R11_LEVELS)/jdec,jdec,$*,$(ECO_ENV) SDC_LANE_VIEWS=$(ECO)/jdec_lane/abstract)
+
+$(R12_LEVELS)/jdec_lane/6_final.%.sdc: $(R12_LEVELS)/jdec_lane/6_final.odb constraints/jdec_lane.%.sdc flow/lib/handoff_sdc.tcl \
+	$(SDC_HELPER)
+	$(call handoff_sdc,$(R12_LEVELS)/jdec_lane,jdec_lane,$*,$(ECO_ENV))
+
+$(R12_LEVELS)/jdec/6_final.%.sdc: $(R12_LEVELS)/jdec/6_final.odb $(R12_LEVELS)/jdec_lane/abstract/jdec_lane_slow.lib \
+	constraints/jdec.%.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(R12_LEVELS)/jdec,jdec,$*,$(ECO_ENV) SDC_LANE_VIEWS=$(R12_LEVELS)/jdec_lane/abstract)
 
 # one level's layout, netlist, parasitics of each corner and hand-off SDCs
 # $(call handoff_level,levels folder,hand-off folder,level)
@@ -87,8 +98,8 @@ define read_views
 	test $$failed = 0
 endef
 
-# release 1.0, and the 1.1 top, whose lane is the ECO's
-handoff: handoff-r10 handoff-r11
+# release 1.0, the 1.1 top, whose lane is the ECO's, and both levels of release 1.2
+handoff: handoff-r10 handoff-r11 handoff-r12
 
 R10_SDCS := $(foreach levels,$(BUILD) $(ECO),$(foreach level,jdec_lane jdec,$(foreach mode,func shift, \
 	$(levels)/$(level)/6_final.$(mode).sdc)))
@@ -105,3 +116,10 @@ handoff-r11: handoff-r10 $(R11_LEVELS)/jdec/6_final.gds $(R11_LEVELS)/jdec/6_fin
 	$(call handoff_level,$(R11_LEVELS),$(HANDOFF)/r11,jdec)
 	$(call read_views,$(HANDOFF)/r11,$(HANDOFF_LOGS)/r11,jdec,$(ECO_ENV) VIEW_LANE=$(HANDOFF)/eco/jdec_lane)
 	ls -l $(HANDOFF)/r11/*
+
+R12_SDCS := $(foreach level,jdec_lane jdec,$(foreach mode,func shift,$(R12_LEVELS)/$(level)/6_final.$(mode).sdc))
+
+handoff-r12: handoff-r11 r12-lane r12-top $(R12_SDCS)
+	$(call handoff_views,$(R12_LEVELS),$(HANDOFF)/r12)
+	$(call read_views,$(HANDOFF)/r12,$(HANDOFF_LOGS)/r12,jdec_lane jdec,$(ECO_ENV))
+	ls -l $(HANDOFF)/r12/*

@@ -33,7 +33,10 @@ proc clock_tree_prepare {} {
 # memory branch
 # One buffer off the root drives the five memory clock pins. The register tree alone reaches its sinks only
 # 0.85 ns after that buffer's loads at the slow corner, so three buffers between the root and the register
-# tree make up the rest of the lead.
+# tree make up the rest of the lead. A tree built below clock gates is about 0.3 ns deeper, and two buffers
+# then give the lead.
+set lead_buffers [expr {[info exists ::env(GATE_TREE)] ? 2 : 3}]
+
 proc clock_tree_finish {} {
     set block [ord::get_db_block]
     set root [[$block findBTerm core_clk] getNet]
@@ -49,7 +52,7 @@ proc clock_tree_finish {} {
     insert_buffer -buffer_cell sg13g2_buf_16 -net core_clk -load_pins [get_pins $memory_pins] \
         -buffer_name memory_clock -net_name memory_clock
 
-    for {set stage 0} {$stage < 3} {incr stage} {
+    for {set stage 0} {$stage < $::lead_buffers} {incr stage} {
         set delay [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $tree_inputs] \
             -buffer_name register_clock_delay -net_name register_clock_delay]
         set tree_inputs [list "[get_full_name $delay]/A"]

@@ -73,6 +73,9 @@ foreach port [get_ports [all_inputs -no_clocks]] {
 if {[info procs clock_tree_prepare] ne ""} {
     clock_tree_prepare
 }
+if {[info exists ::env(GATE_TREE)]} {
+    source flow/lib/gate_tree.tcl
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8
 if {[info procs clock_tree_finish] ne ""} {

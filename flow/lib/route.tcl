@@ -40,6 +40,12 @@ set_dont_use sg13g2_a21oi_2
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# power recovery
+# Cells on paths with slack to spare are sized down, keeping 0.2 ns in hand for the extracted wires.
+if {[info exists ::env(RECOVER_POWER)]} {
+    repair_timing -recover_power 100 -setup_margin 0.2
+}
 repair_timing -hold -hold_margin 0.1
 
 # shift mode hold
