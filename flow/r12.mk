@@ -6,7 +6,7 @@
 R12 := $(BUILD)/r12
 R12_SOURCES := $(R12)/src
 R12_PATCH := eco/release_1_2.patch
-R12_ENV := $(ECO_ENV) GATE_TREE=1 RECOVER_POWER=1
+R12_ENV := $(ECO_ENV) GATE_TREE=1 RECOVER_POWER=1 FIX_HOLD_MARGIN=0.1
 
 $(R12_SOURCES)/sources.stamp: $(R12_PATCH) $(R11_PATCH) $(shell cat rtl/jdec_lane.f rtl/jdec.f) tb/jdec_tb.sv FORCE
 	$(stamp)
@@ -84,11 +84,20 @@ signoff-top-r12: r12-top signoff-lane-r12
 
 .PHONY: signoff-lane-r12 signoff-top-r12
 
+# flat timing of the 1.1 top with the ECO lane and of both 1.2 levels
+flat-timing-r11: $(R11_TOP)/6_final.odb $(ECO)/jdec_lane/abstract/jdec_lane_slow.lib | $(R11)/jdec_lane
+	$(call flat_timing,$(R11),$(FLAT)/r11,$(ECO_ENV))
+
+flat-timing-r12: $(R12_TOP)/6_final.odb $(R12_LANE)/abstract/jdec_lane_slow.lib
+	$(call flat_timing,$(R12),$(FLAT)/r12,$(ECO_ENV))
+
+.PHONY: flat-timing-r11 flat-timing-r12
+
 # the project's own checks on the 1.2 databases
 R12_CHECKS := $(BUILD)/checks/r12
 
 own-checks-r12: r12-lane r12-top own-checks-r11
-	$(call flat_timing,$(R12),$(FLAT)/r12,$(ECO_ENV))
+	$(MAKE) -j1 flat-timing-r12
 	$(call final_targets,$(R12),$(FINAL_CHECKS)/r12,$(ECO_ENV) TARGETS_FROZEN_DEF=$(ECO)/$$block/6_final.def)
 	$(MAKE) -j1 scan-check-lane scan-check-top CHECKS=$(R12_CHECKS) SCAN_LANE_NETLIST=$(R12_LANE)/6_final.v \
 		SCAN_TOP_NETLIST=$(R12_TOP)/6_final.v SCAN_TOP_LANE_NETLIST=$(R12_LANE)/6_final.v
@@ -100,9 +109,11 @@ own-checks-r12: r12-lane r12-top own-checks-r11
 
 .PHONY: own-checks-r12
 
-# power by group and unit at each 1.2 level, from the release runs' folders
+# power by group and unit at each level of 1.1 and 1.2, from the release runs' folders
 power-groups-r12: signoff-top-r12
-	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_lane_r12 POWER_GOAL=19.38
-	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r12
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_lane_eco
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r11
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_lane_r12 POWER_GOAL=19.38 POWER_EARLIER=$(BUILD)/signoff/jdec_lane_eco
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r12 POWER_EARLIER=$(BUILD)/signoff/jdec_r11
 
 .PHONY: power-groups-r12

@@ -10,8 +10,8 @@ FINAL_CHECKS := $(BUILD)/final_checks
 # One sign-off runs at a time, for its memory. With make -j2 the ECO's layout and the own checks run beside.
 signoff_run = signoff run signoff/$(1).toml --release -j $(THREADS)
 
-signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-r11 signoff-top-r12 own-checks own-checks-eco \
-	own-checks-r11 own-checks-r12
+signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-r11 signoff-top-r12 power-groups-r12 own-checks \
+	own-checks-eco own-checks-r11 own-checks-r12
 
 signoff-lane: lane-final
 	$(call signoff_run,jdec_lane)

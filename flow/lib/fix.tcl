@@ -21,6 +21,13 @@ foreach inst [$design getInsts] {
 set before [cell_states]
 global_route -start_incremental
 repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap
+
+# hold on the extracted wires
+# Flat timing counts the port budgets from the mean register arrival of both levels, which reads hold at the
+# top's inputs up to 0.05 ns worse than the top alone, so a build may ask for a margin here.
+if {[info exists ::env(FIX_HOLD_MARGIN)]} {
+    repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
+}
 detailed_placement
 check_placement
 

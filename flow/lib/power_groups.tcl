@@ -42,20 +42,22 @@ puts "power: [clock format [clock seconds] -format %T] clock network"
 # clock network: from the clock ports through buffers, inverters and gates to the register clock pins
 set clock_insts [dict create]
 set seen [dict create]
+set gate_of [dict create]
 set queue {}
 foreach port {core_clk ctrl_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm ne "NULL"} {
-        lappend queue [$bterm getNet]
+        lappend queue [list [$bterm getNet] "free"]
     }
 }
 while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net gate
     set queue [lrange $queue 1 end]
     if {[dict exists $seen [$net getName]]} {
         continue
     }
     dict set seen [$net getName] 1
+    dict set gate_of [$net getName] $gate
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
@@ -66,9 +68,13 @@ while {[llength $queue] > 0} {
             continue
         }
         dict set clock_insts [$inst getName] 1
+        set below $gate
+        if {[regexp {slgcp|lgcp} $master]} {
+            regsub {(\.u_cell)?(_copy[0-9]+)?$} [$inst getName] {} below
+        }
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend queue [$output getNet]
+                lappend queue [list [$output getNet] $below]
             }
         }
     }
@@ -136,6 +142,23 @@ foreach inst $registers {
 }
 
 puts "power: [clock format [clock seconds] -format %T] groups"
+# each register with the gate it sits behind, for a comparison register by register with another build
+set file [open [file rootname $out].registers.tsv w]
+puts $file "register\tgate\ttotal_w"
+foreach inst $registers {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm GATE_N]
+    }
+    set gate "none"
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $gate_of [[$iterm getNet] getName]]} {
+        set gate [dict get $gate_of [[$iterm getNet] getName]]
+    }
+    set name [$inst getName]
+    puts $file "$name\t$gate\t[lindex [dict get $power $name] 3]"
+}
+close $file
+
 # groups
 set groups {"clock tree buffers and wires" "register clock pins" "register data" "logic" "leakage"}
 set table [dict create]
