@@ -158,6 +158,7 @@ include tools/checks.mk
 include tools/error_bits.mk
 include flow/r11.mk
 include flow/r12.mk
+include tools/equiv_rtl.mk
 include flow/power.mk
 include flow/drc.mk
 include flow/unit_sizes.mk

@@ -6,7 +6,7 @@
 R12 := $(BUILD)/r12
 R12_SOURCES := $(R12)/src
 R12_PATCH := eco/release_1_2.patch
-R12_ENV := $(ECO_ENV) GATE_TREE=1 RECOVER_POWER=1 FIX_HOLD_MARGIN=0.1
+R12_ENV := $(ECO_ENV) GATE_TREE=1 RECOVER_POWER=1 FIX_EXTRACTED=1
 
 $(R12_SOURCES)/sources.stamp: $(R12_PATCH) $(R11_PATCH) $(shell cat rtl/jdec_lane.f rtl/jdec.f) tb/jdec_tb.sv FORCE
 	$(stamp)
@@ -106,6 +106,8 @@ own-checks-r12: r12-lane r12-top own-checks-r11
 		XPROP_LANE_NETLIST=$(R12_LANE)/6_final.v XPROP_TOP_NETLIST=$(R12_TOP)/6_final.v \
 		XPROP_TOP_LANE_NETLIST=$(R12_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(R12_TOP)/6_final.v \
 		THROUGHPUT_LANE_NETLIST=$(R12_LANE)/6_final.v
+	$(MAKE) -j1 r12-equiv-lane r12-equiv-top
+	$(MAKE) -j1 error-bits-check ERROR_BITS_SOURCES=$(R12_SOURCES) ERROR_BITS=$(BUILD)/error_bits/r12
 
 .PHONY: own-checks-r12
 

@@ -22,11 +22,13 @@ set before [cell_states]
 global_route -start_incremental
 repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap
 
-# hold on the extracted wires
-# Flat timing counts the port budgets from the mean register arrival of both levels, which reads hold at the
-# top's inputs up to 0.05 ns worse than the top alone, so a build may ask for a margin here.
-if {[info exists ::env(FIX_HOLD_MARGIN)]} {
-    repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
+# capacitance, slew and hold on the extracted wires
+# Power recovery leaves drivers close to their capacitance limit, which only the extracted wires show. Flat
+# timing counts the port budgets from the mean register arrival of both levels and reads hold at the top's
+# inputs up to 0.05 ns worse than the top alone, so hold is repaired to 0.1 ns here.
+if {[info exists ::env(FIX_EXTRACTED)]} {
+    repair_design
+    repair_timing -hold -hold_margin 0.1
 }
 detailed_placement
 check_placement
