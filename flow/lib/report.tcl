@@ -9,6 +9,25 @@ proc report_corners {name} {
         puts [format "stage %s: %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" \
             $name $corner $setup_wns $setup_tns $hold_wns $hold_tns]
     }
+    report_gating $name
+}
+
+# worst setup and hold of the clock gates' enables, with the path's start
+proc report_gating {name} {
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *] -filter "name == GATE"]
+    if {[llength $pins] == 0} {
+        return
+    }
+    foreach {corner check} {slow max fast min} {
+        set worst ""
+        foreach path [find_timing_paths -path_delay $check -to $pins -scene $corner] {
+            if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+                set worst $path
+            }
+        }
+        puts [format "stage %s: %s gating %s %.3f from %s to %s" $name $corner [dict get {max setup min hold} $check] \
+            [get_property $worst slack] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
 }
 
 # midway between the early and the late rising arrival of the clock at a pin
