@@ -20,11 +20,11 @@ $(ERROR_BITS_SCANS)/scans.txt: $(ERROR_BITS)/scans.stamp
 		|| (cat $(ERROR_BITS)/generate.log; exit 1)
 	grep -E "^(code_error|lost_marker|generated)" $(ERROR_BITS)/generate.log
 
-# $(call error_bits_sim,sources folder,run folder): the lane's list is relative to the sources folder, the top's is not
+# $(call error_bits_sim,sources folder,run folder): the lane's list may name its files from the repository root
 define error_bits_sim
 	@test -f $(1)/rtl/jdec.f || (echo "error bits: $(1)/rtl/jdec.f is missing"; exit 1)
 	mkdir -p $(2)
-	{ sed 's#^#$(1)/#' $(1)/rtl/jdec_lane.f; cat $(1)/rtl/jdec.f; } | awk '!seen[$$0]++' > $(2)/sources.f
+	{ sed 's#^rtl/#$(1)/rtl/#' $(1)/rtl/jdec_lane.f; cat $(1)/rtl/jdec.f; } | awk '!seen[$$0]++' > $(2)/sources.f
 	start=$$(date +%s); \
 	timeout $(ERROR_BITS_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) -f $(2)/sources.f \
 		tests/error_bits/jdec_error_bits_tb.sv --top jdec_error_bits_tb +scans=$(ERROR_BITS_SCANS) $(ERROR_BITS_PLUSARGS) \
