@@ -147,3 +147,38 @@ The architecture was reviewed twice against the requirements before the design w
      - medium
      - The ECO keeps ``sg13g2_a21oi_2`` out, keeps the padding and the ``dont_touch`` cells, and hangs new flops only on ``core_clk`` leaves with fewer than eight sinks or on a new leaf buffer.
      - sign-off of ``jdec_r11`` in ``top-r11-r1`` (checks ``routing``, ``electrical`` and ``frozen``)
+   * - P1, gates on the output beat buffer would put ``m_axis_tready`` on a gate enable
+     - The 1.1 top's worst setup path runs from ``m_axis_tready`` into the output beat buffer (+0.215 ns). Entries 0 to 2 load on every taken beat, so each entry gate's enable would start at the port and pass several gate levels, while the gate's clock leads the entry flops by 0.45 to 0.65 ns. The buffer shifts in about 68% of the workload's cycles, so its gates would save at most about 0.4 mW.
+     - high
+     - The beat buffer and every register whose load depends on ``m_axis_tready`` stay ungated.
+     - gate list in the specification; sign-off of ``jdec_r12`` (check ``slack``, gating checks included)
+   * - P2, gating the slot flags on the bank grant
+     - ``complete`` is set on the round-robin grant of a last beat with a slot match. That cone (queue count, head multiplexer, request, grant) was the 1.0 top's worst path and missed by 0.86 ns after the kit update until repaired; as an enable it adds a 7-bit compare and a four-lane OR and loses the gate's lead.
+     - high
+     - The slot flags open on a valid last queue head with a slot match, or a release match, with ``head_taken`` and the grant in the data input. Four slots share a gate, not two, because two would give groups of eight flops (P5).
+     - sign-off of ``jdec_r12`` (check ``slack``); the slot flags' measured saving, 2.43 mW
+   * - P3, the lane's clock-pin figure was overstated
+     - 3,825 lane registers, 1,120 of them already gated and idle, leave 2,705 ungated flops, about 8.0 mW at 3 uW a flop and not 11 mW.
+     - low
+     - The estimate was corrected. The measured figure at the typical corner is higher, 13.7 mW for the registers' clock pins with their share of the clock nets.
+     - ``runs/power.rst`` (runs ``lane-eco-p1`` and ``top-r11-p1``)
+   * - P4, the memory items save nothing
+     - The bank enables are on only for the wipe, the clear, a read or a grant, and the lane memories' enables are access strobes.
+     - low
+     - The memories stay as they are, and the bank clear stays.
+     - ``runs/power.rst`` (memory power unchanged, 16.77 mW for the banks)
+   * - P5, the drive-1 gate cannot drive a small group
+     - ``sg13g2_slgcp_1`` is the kit's only gate, and eight clock pins (23.5 fF before wire) give an output edge above the clock slew limit.
+     - low
+     - A ``sg13g2_buf_8`` below every gate copy, and groups of at least 16 flops.
+     - sign-off of ``jdec_lane_r12`` and ``jdec_r12`` (checks ``electrical`` and ``clocks``)
+   * - P6, ``VERSION`` would misreport the release
+     - The interface gave bits 15:0 as the minor release number, so a 1.2 part that reads 0x00010001 claims to be 1.1.
+     - low
+     - ``VERSION`` is the release of the register map. Release 1.2 keeps the map of 1.1 and reads 0x00010001, and the interface and integration notes say that software cannot tell the two builds apart.
+     - interface; bench run +test=error_report
+   * - P7, a locked bench cannot answer new mutation survivors
+     - Gating adds enables whose stuck-at-1 mutants change no output, and the 1.0 survivor of an inverted clock at the table gate shows that the bench does not see gate faults.
+     - medium
+     - The exact load condition stays in the data input, so an enable stuck open is provably harmless. The equivalence tool proves the 1.2 RTL equal to 1.1 register by register, and the gating faults that the locked bench misses get tests of their own in ``tests/gating``.
+     - mutants of ``jdec_lane_r12`` and ``jdec_r12``; ``make r12-equiv-lane``, ``make r12-equiv-top``; ``make gating-check``

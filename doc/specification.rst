@@ -551,9 +551,179 @@ Release 1.1 adds the registers ``VERSION``, ``ERROR_BLOCKS``, ``FIRST_ERROR`` an
 The frozen design and its kit-update ECO stay as released. The RTL and testbench changes of 1.1 are one patch in ``eco/``, which the build applies to a copy of the sources, and the 1.1 design file names that copy. The change is taken as a functional ECO on the signed-off kit-update top:
 
 #. The patched RTL is synthesized on the updated kit and the ECO lane's views, with ``sg13g2_a21oi_2`` kept out as in the top's layout.
-#. Every endpoint of the new netlist (register data, reset and clock-gate inputs, macro inputs and output ports) is compared with the start database by a solver, over the outputs of registers and macros and the input ports, with the start's buffers seen through. The registers whose data function differs, and the registers that the start lacks, take the fan-in cones of the new netlist down to the nets that both share. The copied cells keep the synthesized sizes, and the gates of the old cones that then drive nothing are removed.
+#. Every endpoint of the new netlist (register data, reset and clock-gate inputs, macro inputs and output ports) is compared with the start database by the equivalence tool, over the outputs of registers and macros and the input ports, with the start's buffers seen through. The registers whose data function differs, and the registers that the start lacks, take the fan-in cones of the new netlist down to the nets that both share. The copied cells keep the synthesized sizes, and the gates of the old cones that then drive nothing are removed.
 #. The new cells are placed in free rows near the logic they connect to, with every start cell held in place. The error flop sits by the output buffer at the east end of the spine, and the counters and read multiplexers by the register file.
 #. New flops are scan flops. Each goes into a ``core_clk`` chain of the top, ahead of the nearest chain flop, and no chain takes more than an eighth of them. Each takes its clock from the nearest ``core_clk`` leaf buffer with fewer than eight sinks within 80 um, or from a new leaf buffer, of the size of its neighbours, on a tree net that has room.
 #. Setup and hold are repaired with the top's rules kept: the kit update's do-not-use list, ``sg13g2_a21oi_2`` out, the padding of the padded cells and the ``dont_touch`` of the reset hold buffers and the bank input drivers. Only the nets of new, changed or moved cells, and nets that lost a load, are routed again.
 
 The 1.1 top is signed off under a configuration of its own with the top's limits, against the kit-update top as its frozen start, whose outline, pins, pin order and placement it keeps. Every start cell that the ECO removed or moved is listed there with its reason. The lanes are the kit-update lanes and keep their sign-off.
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 has the function, ports, registers, clocks, outlines and pins of release 1.1 and draws less power on the workload. Release 1.1 drew 22.80 mW a lane and 146.0 mW for the top with its lanes, and 1.2 must draw at most 85% of that (19.38 mW and 124.1 mW). Most of the 1.1 figure was clocking: every register with an enable was clocked in every cycle and recirculated its value through a multiplexer, and the registers' clock pins alone took 13.7 mW of a lane and 24.4 mW of the top's own 54.8 mW (the measured breakdown is in ``runs/power.rst``). Release 1.2 puts the registers that load under an enable and otherwise hold behind clock gates.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``jdec_clock_gate`` (the kit's latch-based ``sg13g2_slgcp_1``) with ``scan_en`` as its test enable, so that scan shift clocks every register. A gate's enable is a wide condition formed from flops or through one shallow gate level, and each gated register keeps its exact 1.1 load condition in its data input. A gate that opens more often than needed is therefore harmless, and the enable only has to cover every cycle in which the register can change. Every enable also holds while the domain's reset is asserted (the lane's ``rst_n``, and at the top the flop ``port_block`` or ``ctrl_port_block``, which is high through the reset sequence), because a simulation that starts in reset sees no falling reset edge and takes the reset values only at a clock edge.
+
+The saving is measured register by register against release 1.1 at the workload (runs ``lane-r12-p1`` and ``top-r12-p2`` against ``lane-eco-p1`` and ``top-r11-p1``). It counts the gated registers' own power and leaves out the clock tree, which fell by 0.57 mW in a lane and 1.63 mW at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register group
+     - Gates
+     - Flops
+     - Enable
+     - Saving (mW)
+   * - lane intake
+     - descriptor entries
+     - 16
+     - 848
+     - a valid first or last word of an interval, with the tail at the entry or the one before it
+     - 4.06
+   * - coefficient writer
+     - slot masks, block numbers, components and error flags, a slot a gate
+     - 8
+     - 696
+     - the slot being written, an item for the slot, or the drain loading it
+     - 2.57
+   * - lane configuration
+     - scan configuration copies and the symbol write registers
+     - 1
+     - 123
+     - a configuration write
+     - 0.60
+   * - QM decoder
+     - coder state and DC contexts
+     - 1
+     - 106
+     - arithmetic coding configured, or a decoder start
+     - 0.52
+   * - drain
+     - the loaded slot's head, count, block number and flags
+     - 1
+     - 99
+     - a slot loaded or full
+     - 0.20
+   * - coefficient writer
+     - DC predictors
+     - 1
+     - 48
+     - idle, or a DC item
+     - 0.20
+   * - bit window
+     - second queue word
+     - 1
+     - 39
+     - a fetched word
+     - 0.14
+   * - lane intake
+     - buffer pointers and queue ends
+     - 1
+     - 22
+     - a word, an interval start or a flush
+     - 0.08
+   * - coefficient writer
+     - block buffer write address and data
+     - 1
+     - 25
+     - an item
+     - 0.04
+   * - Huffman decoder
+     - symbol state and cycle C registers
+     - 1
+     - 76
+     - the decoder starting or running
+     - 0.01 (it saves in arithmetic scans)
+   * - reassembly
+     - lane queue entries
+     - 16
+     - 1,264
+     - the spine valid with the entry as the write index
+     - 4.72
+   * - reassembly
+     - slot flags (complete, component and error), four slots a gate
+     - 32
+     - 512
+     - a release of one of the four slots, or a valid last queue head of any lane naming one of them
+     - 2.43
+   * - reassembly
+     - lane queue spines
+     - 4
+     - 316
+     - a gather that is valid and done, or a drain beat arriving
+     - 0.66
+   * - reassembly
+     - drain gathers
+     - 4
+     - 320
+     - a drain beat from the lane
+     - 0.68
+   * - core registers
+     - scan configuration and table write registers
+     - 1
+     - 129
+     - a write access
+     - 0.64
+   * - core registers
+     - busy counter snapshots
+     - 1
+     - 128
+     - an access, or the end of a scan
+     - 0.63
+   * - core registers
+     - error report
+     - 1
+     - 66
+     - an access, or an error block sent
+     - 0.32
+   * - core registers
+     - ``SCAN_CYCLES`` and ``BLOCKS_OUT``
+     - 1
+     - 56
+     - an access, or a block sent
+     - 0.24
+   * - control bridge
+     - read data held for the control side (core clock), and the access registers (control clock)
+     - 2
+     - 76
+     - a request in flight; a complete write or a read address held
+     - 0.26
+   * - control register file
+     - write and read address and data registers (control clock)
+     - 2
+     - 86
+     - a write or read channel valid, or a response pending
+     - 0.21
+
+With the 1.1 Huffman table gate, 3,202 of a lane's 3,825 registers and 3,209 of the top's 5,156 are gated.
+
+The slot flags are gated four slots a gate. Two slots a gate, as first planned, would give groups of eight flops, and the gate with the buffer below it costs more than it saves below 16. The enable is the planned one over four slots: the bank grant, the round-robin turn and ``head_taken`` stay in the data input.
+
+These stay on the free-running clocks:
+
+- the lane's port registers and every register that loads in almost every cycle (the bit window's read pipeline, window and first queue word, the Huffman decoder's item outputs, the QM decoder's table word, the writer's item capture and interval counters, the drain's read pipeline and credits), whose gates would be open nearly always;
+- the output beat buffer and every register whose load depends on ``m_axis_tready``, and the reassembly's reader, turn, queue pointers, counts and credits, whose loads depend on the bank grant;
+- the bank capture registers, which load the bank outputs in every cycle in 1.1, so a gate could only be justified by the memories' hold between reads and the registers would no longer equal those of 1.1 one by one;
+- the synchronizers, the reset sequence flops and the bank clear counter, the marker scanner and the dispatcher, and groups of fewer than 16 flops.
+
+The memory enables are unchanged, because they are already access strobes, and the bank clear after every read stays.
+
+Gate enables in time
+~~~~~~~~~~~~~~~~~~~~
+
+A gate sits ahead of its registers in the tree, so its enable must settle before the gate's clock edge, which leads the registers' edge by the gate, the buffer below it and the subtree (0.45 to 0.65 ns at the slow corner). The enables are therefore formed from flops or through one gate level, and none of ``m_axis_tready``, the bank grant or the round-robin turn reaches one. The gating checks are timed by sign-off with the rest of the design, and the bank arbitration cone, whose queue entries are now gated, is timed after the tree is built from the gated entries' real clock arrival.
+
+Gate tree
+~~~~~~~~~
+
+Before the tree is built, each gate's registers are split at the median of their longer side until every part spans at most 200 um, and each part gets its own copy of the gate at the centre of its registers, with the enable and test enable shared. A ``sg13g2_buf_8`` below each copy drives the part, because the drive-1 gate cannot drive a leaf of eight clock pins within the slew limit. The tree is then built below the buffers with the fanout limit of eight. The lane's 33 gates become 104 copies and the top's 64 become 130. The gated tree is about 0.3 ns deeper, so two buffers, not three, delay the lane's register tree behind the memories' branch, and the memory lead stays within 1.0 to 1.5 ns.
+
+How the release is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 and 1.1 sources, bench and scripts are unchanged. The 1.2 RTL is a patch in ``eco/`` on the 1.1 sources, applied by the build to a copy, and the 1.2 design files name that copy. The bench is the 1.1 bench. The equivalence tool proves the 1.2 RTL equal to the 1.1 RTL register by register at each level, with each gate taken as an enable. Both levels are built again from synthesis on the updated kit, with its do-not-use list and RC rules and ``sg13g2_a21oi_2`` kept out, in the floorplans, grids, pin orders and chain plans of the ECO lane and the 1.1 top. Setup repair on global routes then sizes cells down where more than 0.2 ns of slack remains, and the top's fix stage repairs hold to 0.1 ns on extracted wires. Each level has its own sign-off configuration with the 1.2 limits and a ``[frozen]`` table that keeps the outline, pins and pin order of the ECO lane and of the 1.1 top.

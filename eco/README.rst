@@ -108,3 +108,12 @@ Release 1.1 patch
    make r11-sources
 
 The patch is a unified diff with ``a/`` and ``b/`` prefixes, applied with ``patch -p1``. It fails the build when a hunk does not apply.
+
+Release 1.2 patch
+=================
+
+``release_1_2.patch`` holds the RTL changes of release 1.2 (the clock gates of the specification's Release 1.2 section) against the 1.1 sources. The build copies ``build/r11/src`` to ``build/r12/src``, applies it there and writes the file lists of both levels with the copy's paths, and the 1.2 design files (``designs/jdec_lane_r12.json``, ``designs/jdec_r12.json``) and synthesis read the copy. The testbench is the 1.1 bench, unchanged.
+
+.. code-block:: sh
+
+   make r12-sources
