@@ -1,0 +1,511 @@
+`timescale 1ns / 1ps
+
+module jdec_gating_tb;
+
+  localparam real PERIOD_NS = 8.695;
+  localparam real DRIVE_DELAY = 1.0;
+  localparam int POWER_ON_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 6;
+  localparam int STALL_LIMIT = 40000;
+  localparam longint RUN_LIMIT = 2000000;
+
+  localparam int AXIL_DEPTH = 4096;
+  localparam int STREAM_DEPTH = 65536;
+  localparam int EXPECT_DEPTH = 65536;
+
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CONTROL = 12'h010;
+  localparam logic [11:0] REG_BLOCKS_OUT = 12'h044;
+  localparam logic [11:0] REG_LANE_BUSY0 = 12'h050;
+
+  localparam logic [31:0] CONTROL_START = 32'h1;
+  localparam logic [31:0] CONTROL_CLEAR = 32'h6;
+  localparam logic [31:0] CONTROL_SNAPSHOT = 32'h8;
+
+  // registers polled while a scan runs
+  localparam int POLL_COUNT = 14;
+  localparam logic [11:0] POLL_ADDRESS [POLL_COUNT] = '{
+    12'h008, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C,
+    12'h060, 12'h064, 12'h014, 12'h020, 12'h030};
+
+  logic core_clk = 1'b0;
+  logic ctrl_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ctrl_rst_n = 1'b0;
+  longint core_cycle = 0;
+
+  logic [31:0] s_axis_tdata = '0;
+  logic [3:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic [2:0] m_axis_tuser;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic irq;
+  logic [8:0] scan_out;
+
+  jdec dut (
+    .core_clk(core_clk),
+    .ctrl_clk(ctrl_clk),
+    .core_rst_n(core_rst_n),
+    .ctrl_rst_n(ctrl_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(9'd0),
+    .scan_out(scan_out)
+  );
+
+  // both clocks from one process, rising edges aligned
+  initial begin
+    forever begin
+      #(PERIOD_NS / 2.0);
+      core_clk = 1'b1;
+      if (core_cycle % 2 == 0) begin
+        ctrl_clk = 1'b1;
+      end
+      #(PERIOD_NS / 2.0);
+      core_clk = 1'b0;
+      if (core_cycle % 2 == 1) begin
+        ctrl_clk = 1'b0;
+      end
+      core_cycle = core_cycle + 1;
+    end
+  end
+
+  // case data
+  logic [43:0] axil_words [AXIL_DEPTH];
+  logic [39:0] stream_beats [STREAM_DEPTH];
+  logic [67:0] expect_beats [EXPECT_DEPTH];
+  logic [31:0] meta [16];
+  string case_name;
+  int axil_count;
+  int stream_count;
+  int expect_count;
+
+  // run state
+  int unsigned seed = 1;
+  logic [31:0] stimulus_random;
+  logic [31:0] axil_random;
+  int stream_gap;
+  int ready_gap;
+  bit stream_enable = 1'b0;
+  int stream_sent;
+  int stream_taken;
+  int output_count;
+  int mismatch_count;
+  int hold_at;
+  int hold_length;
+  int hold_left;
+
+  // port trace
+  int trace_file;
+  bit trace_write;
+  bit tracing = 1'b0;
+  int trace_lines;
+  logic [127:0] port_state;
+  logic [127:0] port_last;
+  string trace_line;
+  string reference_line;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next;
+    next = value ^ (value << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (cycle %0d, case %s)", reason, core_cycle, case_name);
+    $finish;
+  endtask
+
+  // Every port is compared in every core cycle from the first reset release on, so a port that takes one
+  // cycle longer shows even where the data is right.
+  assign port_state = {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata,
+                       s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
+                       s_axil_rvalid, s_axil_rresp, s_axil_rdata, irq, scan_out};
+
+  always @(negedge core_clk) begin
+    if (tracing && (trace_lines == 0 || port_state !== port_last)) begin
+      trace_line = $sformatf("%0d %h", core_cycle, port_state);
+      if (trace_write) begin
+        $fdisplay(trace_file, "%s", trace_line);
+      end else begin
+        if ($fgets(reference_line, trace_file) == 0) begin
+          fail($sformatf("ports change after the reference trace ended: %s", trace_line));
+        end
+        if (reference_line.len() > 0 && reference_line[reference_line.len() - 1] == "\n") begin
+          reference_line = reference_line.substr(0, reference_line.len() - 2);
+        end
+        if (reference_line != trace_line) begin
+          fail($sformatf("ports differ from the reference: %s, expected %s", trace_line, reference_line));
+        end
+      end
+      trace_lines = trace_lines + 1;
+      port_last = port_state;
+    end
+  end
+
+  // stream driver
+  always @(posedge core_clk) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      stream_taken = stream_taken + 1;
+    end
+    if (!s_axis_tvalid || s_axis_tready) begin
+      stimulus_random = xorshift(stimulus_random);
+      #(DRIVE_DELAY);
+      if (core_rst_n && stream_enable && stream_sent < stream_count && stimulus_random % 100 >= stream_gap) begin
+        s_axis_tdata = stream_beats[stream_sent][31:0];
+        s_axis_tkeep = stream_beats[stream_sent][35:32];
+        s_axis_tlast = stream_beats[stream_sent][36];
+        s_axis_tvalid = 1'b1;
+        stream_sent = stream_sent + 1;
+      end else begin
+        s_axis_tvalid = 1'b0;
+      end
+    end
+  end
+
+  // coefficient port: data against the model, back-pressure at random and one long hold a scan
+  always @(posedge core_clk) begin
+    logic [67:0] beat;
+    logic [67:0] expected;
+    if (m_axis_tvalid && m_axis_tready) begin
+      beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+      expected = expect_beats[output_count];
+      if (output_count >= expect_count) begin
+        fail("a coefficient beat is offered with none due");
+      end
+      if (beat != expected) begin
+        mismatch_count = mismatch_count + 1;
+        $display("mismatch at beat %0d: %h, expected %h", output_count, beat, expected);
+        if (mismatch_count >= 4) begin
+          fail("coefficient beats differ from the model");
+        end
+      end
+      output_count = output_count + 1;
+    end
+    stimulus_random = xorshift(stimulus_random);
+    #(DRIVE_DELAY);
+    if (!core_rst_n) begin
+      m_axis_tready = 1'b0;
+    end else if (hold_left > 0) begin
+      hold_left = hold_left - 1;
+      m_axis_tready = 1'b0;
+    end else if (output_count == hold_at && hold_length > 0) begin
+      hold_left = hold_length;
+      hold_length = 0;
+      m_axis_tready = 1'b0;
+    end else begin
+      m_axis_tready = stimulus_random[15:0] % 100 >= ready_gap;
+    end
+  end
+
+  // AXI4-Lite master, one access at a time, address and data skewed by up to two cycles
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+    int address_delay;
+    int data_delay;
+    int cycles;
+    bit address_done;
+    bit data_done;
+    axil_random = xorshift(axil_random);
+    address_delay = axil_random[1:0] % 3;
+    data_delay = axil_random[3:2] % 3;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    cycles = 0;
+    @(posedge ctrl_clk);
+    #(DRIVE_DELAY);
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    while (!address_done || !data_done) begin
+      s_axil_awvalid = !address_done && cycles >= address_delay;
+      s_axil_wvalid = !data_done && cycles >= data_delay;
+      @(posedge ctrl_clk);
+      address_done = address_done || (s_axil_awvalid && s_axil_awready);
+      data_done = data_done || (s_axil_wvalid && s_axil_wready);
+      #(DRIVE_DELAY);
+      cycles = cycles + 1;
+      if (cycles > 2000) begin
+        fail($sformatf("write to 0x%03h not accepted", address));
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    do begin
+      @(posedge ctrl_clk);
+    end while (!s_axil_bvalid);
+    response = s_axil_bresp;
+    #(DRIVE_DELAY);
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int cycles;
+    @(posedge ctrl_clk);
+    #(DRIVE_DELAY);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge ctrl_clk);
+      cycles = cycles + 1;
+      if (cycles > 2000) begin
+        fail($sformatf("read of 0x%03h not accepted", address));
+      end
+    end while (!s_axil_arready);
+    #(DRIVE_DELAY);
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    do begin
+      @(posedge ctrl_clk);
+    end while (!s_axil_rvalid);
+    data = s_axil_rdata;
+    response = s_axil_rresp;
+    #(DRIVE_DELAY);
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic write_okay(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axil_write(address, data, response);
+    if (response != 2'd0) begin
+      fail($sformatf("write of 0x%08h to 0x%03h answered %0d", data, address, response));
+    end
+  endtask
+
+  task automatic wait_status(input int bit_index, input string what);
+    logic [31:0] status;
+    logic [1:0] response;
+    int tries;
+    tries = 0;
+    do begin
+      axil_read(REG_STATUS, status, response);
+      tries = tries + 1;
+      if (tries > 4000) begin
+        fail({"STATUS never showed ", what});
+      end
+    end while (!status[bit_index]);
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    int file;
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+    file = $fopen({folder, "meta.mem"}, "r");
+    if (file == 0) begin
+      fail($sformatf("case files missing: %smeta.mem", folder));
+    end
+    $fclose(file);
+    $readmemh({folder, "meta.mem"}, meta);
+    axil_count = meta[0];
+    stream_count = meta[1];
+    expect_count = meta[2];
+    $readmemh({folder, "axil.mem"}, axil_words);
+    $readmemh({folder, "stream.mem"}, stream_beats);
+    $readmemh({folder, "expect.mem"}, expect_beats);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    repeat (POWER_ON_CYCLES) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    tracing = 1'b1;
+    wait_status(3, "READY after power-on");
+  endtask
+
+  // A core reset in mid-scan abandons the scan, after which the bench must see READY again.
+  task automatic core_reset();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b0;
+    stream_enable = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 1'b1;
+    wait_status(3, "READY after a core reset");
+  endtask
+
+  // One scan: program, start, poll the counters and snapshot while it runs, then check and clear.
+  // With cut_after > 0 the scan is abandoned by a core reset once that many beats have left.
+  task automatic run_scan(input string name, input int input_gap, input int output_gap, input int hold_beat,
+                          input int hold_cycles, input int cut_after);
+    logic [31:0] data;
+    logic [1:0] response;
+    int poll;
+    int idle;
+    int seen;
+    logic [31:0] busy_sum;
+    load_case(name);
+    for (int i = 0; i < axil_count; i++) begin
+      write_okay(axil_words[i][43:32], axil_words[i][31:0]);
+    end
+    stream_sent = 0;
+    stream_taken = 0;
+    output_count = 0;
+    mismatch_count = 0;
+    stream_gap = input_gap;
+    ready_gap = output_gap;
+    hold_at = hold_beat;
+    hold_length = hold_cycles;
+    hold_left = 0;
+    write_okay(REG_IRQ_ENABLE, 32'h3);
+    write_okay(REG_CONTROL, CONTROL_START);
+    stream_enable = 1'b1;
+    poll = 0;
+    idle = 0;
+    seen = 0;
+    while (output_count < expect_count || stream_taken < stream_count) begin
+      if (cut_after > 0 && output_count >= cut_after) begin
+        core_reset();
+        return;
+      end
+      axil_random = xorshift(axil_random);
+      if (axil_random[4:0] == 0) begin
+        write_okay(REG_CONTROL, CONTROL_SNAPSHOT);
+      end else begin
+        axil_read(POLL_ADDRESS[poll % POLL_COUNT], data, response);
+        poll = poll + 1;
+      end
+      repeat (axil_random[7:5]) @(posedge ctrl_clk);
+      idle = (output_count == seen) ? idle + 1 : 0;
+      seen = output_count;
+      if (idle > STALL_LIMIT / 16) begin
+        fail($sformatf("no progress: %0d of %0d beats out, %0d of %0d stream beats in",
+                       output_count, expect_count, stream_taken, stream_count));
+      end
+    end
+    stream_enable = 1'b0;
+    wait_status(1, "DONE");
+
+    // the end of the scan takes the busy snapshot, so no SNAPSHOT is written here
+    busy_sum = 0;
+    for (int i = 0; i < POLL_COUNT; i++) begin
+      axil_read(POLL_ADDRESS[i], data, response);
+      if (POLL_ADDRESS[i] >= REG_LANE_BUSY0 && POLL_ADDRESS[i] < REG_LANE_BUSY0 + 12'h010) begin
+        busy_sum = busy_sum + data;
+      end
+      if (POLL_ADDRESS[i] == REG_BLOCKS_OUT && data != meta[3]) begin
+        fail($sformatf("BLOCKS_OUT reads %0d, expected %0d", data, meta[3]));
+      end
+    end
+    if (busy_sum != meta[4]) begin
+      fail($sformatf("the busy counters add up to %0d, expected %0d", busy_sum, meta[4]));
+    end
+    if (mismatch_count != 0) begin
+      fail("coefficient beats differ from the model");
+    end
+    write_okay(REG_CONTROL, CONTROL_CLEAR);
+    $display("scan %s: %0d beats at cycle %0d", name, output_count, core_cycle);
+  endtask
+
+  initial begin
+    string trace_name;
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    stimulus_random = 32'h1234_5678 ^ seed;
+    axil_random = 32'h8765_4321 ^ (seed << 8);
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace_write = 1'b1;
+      trace_file = $fopen(trace_name, "w");
+    end else if ($value$plusargs("reference=%s", trace_name)) begin
+      trace_write = 1'b0;
+      trace_file = $fopen(trace_name, "r");
+    end else begin
+      fail("give +trace=FILE to record or +reference=FILE to compare");
+    end
+    if (trace_file == 0) begin
+      fail({"cannot open ", trace_name});
+    end
+
+    power_on();
+
+    // modes in turn, so that each decoder's gates close and open again
+    run_scan("three_comp", 20, 20, 600, 3000, 0);
+    run_scan("arith8", 10, 30, -1, 0, 0);
+    run_scan("reload_a", 0, 0, -1, 0, 0);
+    run_scan("reload_arith", 30, 10, -1, 0, 0);
+    run_scan("reload_b", 10, 10, 200, 1500, 0);
+
+    // short intervals, a held output with every slot filled, errors
+    run_scan("ri1", 0, 0, 1, 4000, 0);
+    run_scan("slots_full", 10, 10, 1, 3000, 0);
+    run_scan("bad_code", 20, 20, -1, 0, 0);
+    run_scan("lost_rst", 10, 30, -1, 0, 0);
+    run_scan("short_last", 0, 0, -1, 0, 0);
+
+    // abandoned by a core reset, then run again in full
+    run_scan("three_comp", 10, 10, -1, 0, 1000);
+    run_scan("three_comp", 30, 30, -1, 0, 0);
+    run_scan("arith12", 0, 0, -1, 0, 0);
+
+    if (!trace_write && $fgets(reference_line, trace_file) != 0) begin
+      fail($sformatf("the reference trace goes on after the run: %s", reference_line));
+    end
+    $fclose(trace_file);
+    $display("BENCH PASS %0d core cycles, %0d trace lines", core_cycle, trace_lines);
+    $finish;
+  end
+
+  initial begin
+    wait (core_cycle == RUN_LIMIT);
+    fail("run limit reached");
+  end
+
+endmodule
