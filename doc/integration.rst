@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Budgerigar-JDEC is handed over as the top ``jdec`` with four placements of the hardened lane ``jdec_lane``. Release 1.0 has two versions: the frozen design and the ECO that takes the late kit update. Release 1.1 adds the error report registers to the top of the ECO by a functional ECO and places the ECO's lane unchanged (section Release 1.1 below). All are rebuilt from the repository by ``make handoff``, which writes the views below into ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/r11``. The ECO and release 1.1 are the versions for tape-out, because the updated kit bans cells that the frozen design uses. Unless a table gives two columns, a statement holds for every version.
+Budgerigar-JDEC is handed over as the top ``jdec`` with four placements of the hardened lane ``jdec_lane``. Release 1.0 has two versions: the frozen design and the ECO that takes the late kit update. Release 1.1 adds the error report registers to the top of the ECO by a functional ECO and places the ECO's lane unchanged (section Release 1.1 below). Release 1.2 has the function, ports and registers of 1.1 and draws less power, with both levels built again and clock gates added (section Release 1.2 below). All are rebuilt from the repository by ``make handoff``, which writes the views below into ``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/r11`` and ``build/handoff/r12``. The ECO and releases 1.1 and 1.2 are the versions for tape-out, because the updated kit bans cells that the frozen design uses. Unless a table gives two columns, a statement holds for every version.
 
 Hand-off views
 --------------
@@ -33,7 +33,7 @@ Hand-off views
 
 ``make handoff`` reads every view back before it finishes, and fails when one is missing or cannot be read. The timer loads the cells, the memories and the lane's LEF and Liberty at all three corners, links each routed netlist (the top's with four lanes), reads the parasitics of every corner and then each mode's hand-off SDC with no helper present, and reports the worst slacks. An SDC that sources a file or uses a command that the timer does not know fails. The same netlist and parasitics are also timed with the project's own constraints and their helper, and at every corner the worst setup and hold slacks, over all paths and over the paths that start or end at a port, must agree within 1 ps. Each GDS is opened and must have one top cell of its level's name that places its memories, and at the top the four lanes. The logs are in ``build/handoff_logs``.
 
-``make handoff`` hands over release 1.0 (``make handoff-r10``) and the top of release 1.1 (``make handoff-r11``). The 1.1 views in ``build/handoff/r11`` are the top's netlist, parasitics, GDS and hand-off SDCs. Release 1.1 places the ECO's lane unchanged, so its lane views are those in ``build/handoff/eco``, and the read-back uses them.
+``make handoff`` hands over release 1.0 (``make handoff-r10``), the top of release 1.1 (``make handoff-r11``) and both levels of release 1.2 (``make handoff-r12``). The 1.1 views in ``build/handoff/r11`` are the top's netlist, parasitics, GDS and hand-off SDCs. Release 1.1 places the ECO's lane unchanged, so its lane views are those in ``build/handoff/eco``, and the read-back uses them.
 
 The lane's timing views carry no port driver, so the parent's driving cell is not counted twice. Each view and each set of parasitics is at its corner's own RC: the slow corner has 1.12 times the nominal wire capacitance and the fast corner 0.88 times. The ECO's views and parasitics are those of the updated kit, with 10% more nominal wire capacitance on Metal1 to Metal5.
 
@@ -184,7 +184,7 @@ Both resets are asserted asynchronously and released through a two-flop synchron
 Scan
 ----
 
-Scan shift runs at 20 MHz on both clock pins with ``scan_en`` high. Chains 0 to 7 run from ``scan_in[i]`` through the top's own ``core_clk`` flops and then chain i of lanes 0, 1, 2 and 3, and chain 8 holds the ``ctrl_clk`` flops. ``test_mode`` bypasses the reset synchronizers. Both inputs must be held low in functional operation. The ECO resizes flops in place and keeps every chain as it was.
+Scan shift runs at 20 MHz on both clock pins with ``scan_en`` high. Chains 0 to 7 run from ``scan_in[i]`` through the top's own ``core_clk`` flops and then chain i of lanes 0, 1, 2 and 3, and chain 8 holds the ``ctrl_clk`` flops. ``test_mode`` bypasses the reset synchronizers. Both inputs must be held low in functional operation. The ECO resizes flops in place and keeps every chain as it was. In release 1.2 ``scan_en`` also opens every clock gate, so shift clocks every register, and the chains are stitched again by place in the same plan of chains and ports.
 
 .. list-table::
    :header-rows: 1

@@ -568,7 +568,7 @@ Clock gates
 
 Every gate is a ``jdec_clock_gate`` (the kit's latch-based ``sg13g2_slgcp_1``) with ``scan_en`` as its test enable, so that scan shift clocks every register. A gate's enable is a wide condition formed from flops or through one shallow gate level, and each gated register keeps its exact 1.1 load condition in its data input. A gate that opens more often than needed is therefore harmless, and the enable only has to cover every cycle in which the register can change. Every enable also holds while the domain's reset is asserted (the lane's ``rst_n``, and at the top the flop ``port_block`` or ``ctrl_port_block``, which is high through the reset sequence), because a simulation that starts in reset sees no falling reset edge and takes the reset values only at a clock edge.
 
-The saving is measured register by register against release 1.1 at the workload (runs ``lane-r12-p1`` and ``top-r12-p2`` against ``lane-eco-p1`` and ``top-r11-p1``). It counts the gated registers' own power and leaves out the clock tree, which fell by 0.57 mW in a lane and 1.63 mW at the top.
+The saving is measured register by register against release 1.1 at the workload (runs ``lane-r12-p1`` and ``top-r12-rec`` against ``lane-eco-p1`` and ``top-r11-p1``). It counts the gated registers' own power and leaves out the clock tree, which fell by 0.57 mW in a lane and 1.63 mW at the top.
 
 .. list-table::
    :header-rows: 1

@@ -41,6 +41,10 @@ Runs
      - 1.2 top, its own logic, first build
      - ``signoff run signoff/jdec_r12.toml --only power``
      - 41.051
+   * - ``top-r12-rec``
+     - 1.2 top, third build, with the 1.2 lanes' own figure from ``lane-r12-rec``
+     - ``signoff run signoff/jdec_r12.toml --only size,placement,routing,power,slack,exceptions,bench,constrained,sdc,goals --record``
+     - 92.573 (41.087 of its own)
 
 The top's own figure leaves its lanes out, because a run with ``--only`` does not read the lane's whole sign-off report. Release 1.1's 146.0 mW is 54.8 mW of the top's own logic and four lanes of 22.8 mW.
 
@@ -115,7 +119,7 @@ Release 1.2
      - 1.72
      - 1.76
      - 3.08
-     - 2.93
+     - 2.96
    * - leakage
      - 0.005
      - 0.006
@@ -130,8 +134,8 @@ Release 1.2
      - 22.80
      - 12.87
      - 54.82
-     - 41.05
+     - 41.09
 
-The lane falls to 56% of 1.1 and the top's own logic to 75%. Built again from synthesis without new gates, the lane drew 22.94 mW (``lane-r12-b1``), so the rebuild on the updated kit alone saved nothing, and the table gate, split into 14 copies over its 1,120 registers, cost 0.16 mW more in the tree. The clock tree itself fell less than the registers, because each gate copy and the buffer below it still toggle in every cycle. The saving of each gate group is in the specification's Release 1.2 section. At the top, the queue entries (4.72 mW) and the slot flags (2.43 mW) gave most, as predicted. The top's register data rose by 0.17 mW, in the dispatcher, two of the lane ports and the reassembly, whose registers drive new wiring in the rebuilt layout; this was not traced further.
+The 1.2 top's column is its third build (``top-r12-rec``); the first build drew 41.05 mW of its own, and the two later ones changed only the fix stage. The lane falls to 56% of 1.1 and the top's own logic to 75%. Built again from synthesis without new gates, the lane drew 22.94 mW (``lane-r12-b1``), so the rebuild on the updated kit alone saved nothing, and the table gate, split into 14 copies over its 1,120 registers, cost 0.16 mW more in the tree. The clock tree itself fell less than the registers, because each gate copy and the buffer below it still toggle in every cycle. The saving of each gate group is in the specification's Release 1.2 section. At the top, the queue entries (4.72 mW) and the slot flags (2.43 mW) gave most, as predicted. The top's register data rose by 0.17 mW, in the dispatcher, two of the lane ports and the reassembly. The cause was not traced.
 
-With the lanes' own figure, the top draws 41.05 + 4 x 12.87 = 92.5 mW, 63% of 1.1 and 31.6 mW below the goal of 124.1 mW. The release's own sign-off figures are in ``runs/release_1_2.rst``.
+With the lanes' own figure, the top draws 92.57 mW (``top-r12-rec``, 41.09 + 4 x 12.87), 63% of 1.1 and 31.5 mW below the goal of 124.1 mW. The release's own sign-off figures are in ``runs/release_1_2.rst``.

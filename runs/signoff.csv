@@ -67,6 +67,22 @@ jdec_lane_eco,setup_slack_ns,1.05998
 jdec_lane_eco,synth_cells,19256
 jdec_lane_eco,timed_endpoints,23384
 jdec_lane_eco,wire_length_um,1.42991e+06
+jdec_lane_r12,bench_lane_busy_cycles,90656
+jdec_lane_r12,bench_sparse_dense_ratio,1.011
+jdec_lane_r12,bench_symbols_per_block,44.27
+jdec_lane_r12,bench_workload_cycles,23964
+jdec_lane_r12,cell_area_um2,441665
+jdec_lane_r12,core_area_um2,1.26937e+06
+jdec_lane_r12,die_area_um2,1.32358e+06
+jdec_lane_r12,excepted_endpoints,0
+jdec_lane_r12,exceptions,2
+jdec_lane_r12,hold_slack_ns,0.060291
+jdec_lane_r12,period_ns,8.695
+jdec_lane_r12,power_mw,12.8715
+jdec_lane_r12,setup_slack_ns,0.952457
+jdec_lane_r12,synth_cells,20142
+jdec_lane_r12,timed_endpoints,23590
+jdec_lane_r12,wire_length_um,1.51758e+06
 jdec_r11,bench_lane_busy_cycles,90656
 jdec_r11,bench_sparse_dense_ratio,1.011
 jdec_r11,bench_symbols_per_block,44.27
@@ -85,3 +101,21 @@ jdec_r11,synth_cells,24723
 jdec_r11,throughput_ratio,1.05736
 jdec_r11,timed_endpoints,32946
 jdec_r11,wire_length_um,3.16688e+06
+jdec_r12,bench_lane_busy_cycles,90656
+jdec_r12,bench_sparse_dense_ratio,1.011
+jdec_r12,bench_symbols_per_block,44.27
+jdec_r12,bench_workload_cycles,23964
+jdec_r12,cell_area_um2,616936
+jdec_r12,core_area_um2,7.49183e+06
+jdec_r12,die_area_um2,7.74484e+06
+jdec_r12,excepted_endpoints,12
+jdec_r12,exceptions,6
+jdec_r12,hold_slack_ns,0.108493
+jdec_r12,max_delays_ns,8.695
+jdec_r12,period_ns,8.695
+jdec_r12,power_mw,92.5732
+jdec_r12,setup_slack_ns,0.187554
+jdec_r12,synth_cells,24875
+jdec_r12,throughput_ratio,1.05736
+jdec_r12,timed_endpoints,33206
+jdec_r12,wire_length_um,3.23184e+06
