@@ -155,6 +155,7 @@ include flow/handoff.mk
 
 # own checks: scan shift through every chain, four-state outputs after reset
 include tools/checks.mk
+include tests/common/fault_copy.mk
 include tools/error_bits.mk
 include flow/r11.mk
 include flow/r12.mk

@@ -2,133 +2,27 @@
 
 module jdec_error_bits_tb;
 
-  localparam real PERIOD = 8.695;
-  localparam real DRIVE_DELAY = 1.0;
-  localparam int POWER_ON_CYCLES = 16;
-
-  localparam int AXIL_DEPTH = 4096;
   localparam int STREAM_DEPTH = 1 << 18;
+  localparam int AXIL_IDLE_CYCLES = 0;
+  localparam bit AXIL_SKEW = 1'b0;
+
+  `include "jdec_bench.svh"
+
   localparam int REGION_DEPTH = 16;
   localparam int HOLD_DEPTH = 32;
   localparam int SCAN_DEPTH = 8;
-
-  localparam int RESPONSE_TIMEOUT = 2000;
   localparam int STATUS_TIMEOUT = 4000;
-  localparam int STALL_LIMIT = 40000;
-
-  // register map
-  localparam logic [11:0] REG_ID = 12'h000;
-  localparam logic [11:0] REG_IRQ_ENABLE = 12'h004;
-  localparam logic [11:0] REG_STATUS = 12'h008;
-  localparam logic [11:0] REG_VERSION = 12'h00C;
-  localparam logic [11:0] REG_CONTROL = 12'h010;
-  localparam logic [11:0] REG_MCU_COUNT = 12'h018;
-  localparam logic [11:0] REG_ERROR_FLAGS = 12'h040;
-  localparam logic [11:0] REG_BLOCKS_OUT = 12'h044;
-  localparam logic [11:0] REG_SCAN_CYCLES = 12'h048;
-  localparam logic [11:0] REG_ERROR_BLOCKS = 12'h04C;
-  localparam logic [11:0] REG_LANE_BUSY0 = 12'h050;
-  localparam logic [11:0] REG_FIRST_ERROR = 12'h060;
-  localparam logic [11:0] REG_LAST_ERROR = 12'h064;
 
   localparam logic [31:0] ID_VALUE = 32'h4A44_4543;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
   localparam logic [31:0] NUMBER_MASK = 32'h800F_FFFF;
   localparam logic [19:0] ALL_BITS = 20'hF_FFFF;
 
-  localparam logic [31:0] CONTROL_START = 32'h1;
-  localparam logic [31:0] CONTROL_CLEAR_DONE = 32'h2;
-  localparam logic [31:0] CONTROL_CLEAR_ERROR = 32'h4;
-
-  localparam logic [1:0] OKAY = 2'd0;
-
-  // clocks and resets
-  logic core_clk;
-  logic ctrl_clk;
-  logic core_rst_n;
-  logic ctrl_rst_n;
-  longint core_cycle;
-
-  // ports
-  logic [31:0] s_axis_tdata;
-  logic [3:0] s_axis_tkeep;
-  logic s_axis_tlast;
-  logic s_axis_tvalid;
-  logic s_axis_tready;
-  logic [63:0] m_axis_tdata;
-  logic [2:0] m_axis_tuser;
-  logic m_axis_tlast;
-  logic m_axis_tvalid;
-  logic m_axis_tready;
-  logic [11:0] s_axil_awaddr;
-  logic s_axil_awvalid;
-  logic s_axil_awready;
-  logic [31:0] s_axil_wdata;
-  logic [3:0] s_axil_wstrb;
-  logic s_axil_wvalid;
-  logic s_axil_wready;
-  logic [1:0] s_axil_bresp;
-  logic s_axil_bvalid;
-  logic s_axil_bready;
-  logic [11:0] s_axil_araddr;
-  logic s_axil_arvalid;
-  logic s_axil_arready;
-  logic [31:0] s_axil_rdata;
-  logic [1:0] s_axil_rresp;
-  logic s_axil_rvalid;
-  logic s_axil_rready;
-  logic irq;
-  logic [8:0] scan_out;
-
-  jdec dut (
-    .core_clk(core_clk),
-    .ctrl_clk(ctrl_clk),
-    .core_rst_n(core_rst_n),
-    .ctrl_rst_n(ctrl_rst_n),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tkeep(s_axis_tkeep),
-    .s_axis_tlast(s_axis_tlast),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tuser(m_axis_tuser),
-    .m_axis_tlast(m_axis_tlast),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(m_axis_tready),
-    .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_awvalid(s_axil_awvalid),
-    .s_axil_awready(s_axil_awready),
-    .s_axil_wdata(s_axil_wdata),
-    .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_wvalid(s_axil_wvalid),
-    .s_axil_wready(s_axil_wready),
-    .s_axil_bresp(s_axil_bresp),
-    .s_axil_bvalid(s_axil_bvalid),
-    .s_axil_bready(s_axil_bready),
-    .s_axil_araddr(s_axil_araddr),
-    .s_axil_arvalid(s_axil_arvalid),
-    .s_axil_arready(s_axil_arready),
-    .s_axil_rdata(s_axil_rdata),
-    .s_axil_rresp(s_axil_rresp),
-    .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(s_axil_rready),
-    .irq(irq),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(9'h0),
-    .scan_out(scan_out)
-  );
-
   // scan files
   string scan_folder;
   string scan_name;
-  logic [43:0] axil_words [AXIL_DEPTH];
-  logic [39:0] stream_beats [STREAM_DEPTH];
   logic [63:0] region_words [REGION_DEPTH];
   logic [31:0] hold_blocks [HOLD_DEPTH];
-  logic [31:0] meta [8];
-  int axil_count;
-  int stream_count;
   int block_count;
   logic [31:0] busy_expected;
   logic [31:0] flags_expected;
@@ -175,26 +69,6 @@ module jdec_error_bits_tb;
     $display("BENCH FAIL: %s (scan %s, core cycle %0d, %0d beats out)", reason, scan_name, core_cycle, output_count);
     $finish;
   endtask
-
-  function automatic logic [31:0] xorshift(input logic [31:0] value);
-    logic [31:0] state;
-    state = value ^ (value << 13);
-    state = state ^ (state >> 17);
-    return state ^ (state << 5);
-  endfunction
-
-  // one source for both clocks, rising edges aligned
-  initial begin
-    core_clk = 1'b0;
-    ctrl_clk = 1'b0;
-    forever begin
-      #(PERIOD / 2.0);
-      core_clk = ~core_clk;
-      if (core_clk) begin
-        ctrl_clk = ~ctrl_clk;
-      end
-    end
-  end
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
@@ -307,93 +181,7 @@ module jdec_error_bits_tb;
     m_axis_tready <= !(hold_armed && output_count == hold_beat) && ready_random % 100 >= ready_gap;
   end
 
-  // AXI4-Lite master, sampling at the clock edge and driving a drive delay after it
-  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
-    bit address_done;
-    bit data_done;
-    int waited;
-    #(DRIVE_DELAY);
-    s_axil_awaddr = address;
-    s_axil_wdata = data;
-    s_axil_wstrb = 4'hF;
-    s_axil_awvalid = 1'b1;
-    s_axil_wvalid = 1'b1;
-    address_done = 1'b0;
-    data_done = 1'b0;
-    waited = 0;
-    while (!(address_done && data_done)) begin
-      @(posedge ctrl_clk);
-      address_done = address_done || s_axil_awready;
-      data_done = data_done || s_axil_wready;
-      waited = waited + 1;
-      #(DRIVE_DELAY);
-      s_axil_awvalid = !address_done;
-      s_axil_wvalid = !data_done;
-      if (waited > RESPONSE_TIMEOUT) begin
-        fail($sformatf("the write to 0x%03h was not accepted in %0d control cycles", address, RESPONSE_TIMEOUT));
-      end
-    end
-    s_axil_bready = 1'b1;
-    waited = 0;
-    forever begin
-      @(posedge ctrl_clk);
-      response = s_axil_bresp;
-      waited = waited + 1;
-      if (s_axil_bvalid) begin
-        break;
-      end
-      if (waited > RESPONSE_TIMEOUT) begin
-        fail($sformatf("the write to 0x%03h got no response in %0d control cycles", address, RESPONSE_TIMEOUT));
-      end
-    end
-    #(DRIVE_DELAY);
-    s_axil_bready = 1'b0;
-  endtask
-
-  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-    int waited;
-    #(DRIVE_DELAY);
-    s_axil_araddr = address;
-    s_axil_arvalid = 1'b1;
-    waited = 0;
-    forever begin
-      @(posedge ctrl_clk);
-      waited = waited + 1;
-      if (s_axil_arready) begin
-        break;
-      end
-      if (waited > RESPONSE_TIMEOUT) begin
-        fail($sformatf("the read of 0x%03h was not accepted in %0d control cycles", address, RESPONSE_TIMEOUT));
-      end
-    end
-    #(DRIVE_DELAY);
-    s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b1;
-    waited = 0;
-    forever begin
-      @(posedge ctrl_clk);
-      data = s_axil_rdata;
-      response = s_axil_rresp;
-      waited = waited + 1;
-      if (s_axil_rvalid) begin
-        break;
-      end
-      if (waited > RESPONSE_TIMEOUT) begin
-        fail($sformatf("the read of 0x%03h got no response in %0d control cycles", address, RESPONSE_TIMEOUT));
-      end
-    end
-    #(DRIVE_DELAY);
-    s_axil_rready = 1'b0;
-  endtask
-
-  task automatic write_check(input logic [11:0] address, input logic [31:0] data);
-    logic [1:0] response;
-    axil_write(address, data, response);
-    if (response != OKAY) begin
-      fail($sformatf("the write of 0x%08h to 0x%03h ended with response %0d", data, address, response));
-    end
-  endtask
-
+  // AXI4-Lite reads
   task automatic read_check(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
     axil_read(address, data, response);
@@ -540,17 +328,9 @@ module jdec_error_bits_tb;
 
   task automatic load_scan(input string name);
     string folder;
-    int file;
     scan_name = name;
     folder = {scan_folder, "/", name, "/"};
-    file = $fopen({folder, "meta.mem"}, "r");
-    if (file == 0) begin
-      fail($sformatf("scan files missing: %smeta.mem", folder));
-    end
-    $fclose(file);
-    $readmemh({folder, "meta.mem"}, meta);
-    axil_count = meta[0];
-    stream_count = meta[1];
+    read_meta(folder, "scan");
     block_count = meta[2];
     busy_expected = meta[3];
     flags_expected = meta[4];
@@ -579,9 +359,7 @@ module jdec_error_bits_tb;
     longint cycles;
 
     // program and start
-    for (int i = 0; i < axil_count; i++) begin
-      write_check(axil_words[i][43:32], axil_words[i][31:0]);
-    end
+    write_registers();
     read_expect(REG_MCU_COUNT, 32'hF_FFFF, block_count);
     read_expect(REG_STATUS, 32'h1F, 32'h08);
     stream_sent = 0;
@@ -657,9 +435,6 @@ module jdec_error_bits_tb;
     int names;
     string name;
     string scans [SCAN_DEPTH];
-    core_cycle = 0;
-    core_rst_n = 1'b0;
-    ctrl_rst_n = 1'b0;
     stream_enable = 1'b0;
     stream_sent = 0;
     stream_taken = 0;
@@ -671,19 +446,6 @@ module jdec_error_bits_tb;
     hold_armed = 1'b0;
     hold_beat = 0;
     offer_pending = 1'b0;
-    m_axis_tready = 1'b0;
-    s_axis_tdata = 32'h0;
-    s_axis_tkeep = 4'h0;
-    s_axis_tlast = 1'b0;
-    s_axil_awaddr = 12'h0;
-    s_axil_awvalid = 1'b0;
-    s_axil_wdata = 32'h0;
-    s_axil_wstrb = 4'h0;
-    s_axil_wvalid = 1'b0;
-    s_axil_bready = 1'b0;
-    s_axil_araddr = 12'h0;
-    s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b0;
     count_ones = '0;
     count_zeros = '0;
     first_ones = '0;
@@ -723,10 +485,7 @@ module jdec_error_bits_tb;
 
     // the design's assertions are judged only once the power-on reset has acted
     $assertoff;
-    repeat (POWER_ON_CYCLES) @(posedge core_clk);
-    #(DRIVE_DELAY);
-    core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
+    release_resets();
     wait_status(32'h1F, 32'h08, "READY after reset");
     $asserton;
     read_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);

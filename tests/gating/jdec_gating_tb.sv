@@ -2,26 +2,15 @@
 
 module jdec_gating_tb;
 
-  localparam real PERIOD_NS = 8.695;
-  localparam real DRIVE_DELAY = 1.0;
-  localparam int POWER_ON_CYCLES = 16;
-  localparam int CORE_RESET_CYCLES = 6;
-  localparam int STALL_LIMIT = 40000;
-  localparam longint RUN_LIMIT = 2000000;
-
-  localparam int AXIL_DEPTH = 4096;
   localparam int STREAM_DEPTH = 65536;
+  localparam int AXIL_IDLE_CYCLES = 1;
+  localparam bit AXIL_SKEW = 1'b1;
+
+  `include "jdec_bench.svh"
+
+  localparam int CORE_RESET_CYCLES = 6;
+  localparam longint RUN_LIMIT = 2000000;
   localparam int EXPECT_DEPTH = 65536;
-
-  localparam logic [11:0] REG_IRQ_ENABLE = 12'h004;
-  localparam logic [11:0] REG_STATUS = 12'h008;
-  localparam logic [11:0] REG_CONTROL = 12'h010;
-  localparam logic [11:0] REG_BLOCKS_OUT = 12'h044;
-  localparam logic [11:0] REG_LANE_BUSY0 = 12'h050;
-
-  localparam logic [31:0] CONTROL_START = 32'h1;
-  localparam logic [31:0] CONTROL_CLEAR = 32'h6;
-  localparam logic [31:0] CONTROL_SNAPSHOT = 32'h8;
 
   // registers polled while a scan runs
   localparam int POLL_COUNT = 14;
@@ -29,112 +18,14 @@ module jdec_gating_tb;
     12'h008, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C,
     12'h060, 12'h064, 12'h014, 12'h020, 12'h030};
 
-  logic core_clk = 1'b0;
-  logic ctrl_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ctrl_rst_n = 1'b0;
-  longint core_cycle = 0;
-
-  logic [31:0] s_axis_tdata = '0;
-  logic [3:0] s_axis_tkeep = '0;
-  logic s_axis_tlast = 1'b0;
-  logic s_axis_tvalid = 1'b0;
-  logic s_axis_tready;
-  logic [63:0] m_axis_tdata;
-  logic [2:0] m_axis_tuser;
-  logic m_axis_tlast;
-  logic m_axis_tvalid;
-  logic m_axis_tready = 1'b0;
-  logic [11:0] s_axil_awaddr = '0;
-  logic s_axil_awvalid = 1'b0;
-  logic s_axil_awready;
-  logic [31:0] s_axil_wdata = '0;
-  logic [3:0] s_axil_wstrb = '0;
-  logic s_axil_wvalid = 1'b0;
-  logic s_axil_wready;
-  logic [1:0] s_axil_bresp;
-  logic s_axil_bvalid;
-  logic s_axil_bready = 1'b0;
-  logic [11:0] s_axil_araddr = '0;
-  logic s_axil_arvalid = 1'b0;
-  logic s_axil_arready;
-  logic [31:0] s_axil_rdata;
-  logic [1:0] s_axil_rresp;
-  logic s_axil_rvalid;
-  logic s_axil_rready = 1'b0;
-  logic irq;
-  logic [8:0] scan_out;
-
-  jdec dut (
-    .core_clk(core_clk),
-    .ctrl_clk(ctrl_clk),
-    .core_rst_n(core_rst_n),
-    .ctrl_rst_n(ctrl_rst_n),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tkeep(s_axis_tkeep),
-    .s_axis_tlast(s_axis_tlast),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tuser(m_axis_tuser),
-    .m_axis_tlast(m_axis_tlast),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(m_axis_tready),
-    .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_awvalid(s_axil_awvalid),
-    .s_axil_awready(s_axil_awready),
-    .s_axil_wdata(s_axil_wdata),
-    .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_wvalid(s_axil_wvalid),
-    .s_axil_wready(s_axil_wready),
-    .s_axil_bresp(s_axil_bresp),
-    .s_axil_bvalid(s_axil_bvalid),
-    .s_axil_bready(s_axil_bready),
-    .s_axil_araddr(s_axil_araddr),
-    .s_axil_arvalid(s_axil_arvalid),
-    .s_axil_arready(s_axil_arready),
-    .s_axil_rdata(s_axil_rdata),
-    .s_axil_rresp(s_axil_rresp),
-    .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(s_axil_rready),
-    .irq(irq),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(9'd0),
-    .scan_out(scan_out)
-  );
-
-  // both clocks from one process, rising edges aligned
-  initial begin
-    forever begin
-      #(PERIOD_NS / 2.0);
-      core_clk = 1'b1;
-      if (core_cycle % 2 == 0) begin
-        ctrl_clk = 1'b1;
-      end
-      #(PERIOD_NS / 2.0);
-      core_clk = 1'b0;
-      if (core_cycle % 2 == 1) begin
-        ctrl_clk = 1'b0;
-      end
-      core_cycle = core_cycle + 1;
-    end
-  end
-
   // case data
-  logic [43:0] axil_words [AXIL_DEPTH];
-  logic [39:0] stream_beats [STREAM_DEPTH];
   logic [67:0] expect_beats [EXPECT_DEPTH];
-  logic [31:0] meta [16];
   string case_name;
-  int axil_count;
-  int stream_count;
   int expect_count;
 
   // run state
   int unsigned seed = 1;
   logic [31:0] stimulus_random;
-  logic [31:0] axil_random;
   int stream_gap;
   int ready_gap;
   bit stream_enable = 1'b0;
@@ -156,14 +47,6 @@ module jdec_gating_tb;
   string trace_line;
   string reference_line;
 
-  function automatic logic [31:0] xorshift(input logic [31:0] value);
-    logic [31:0] next;
-    next = value ^ (value << 13);
-    next = next ^ (next >> 17);
-    next = next ^ (next << 5);
-    return next;
-  endfunction
-
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (cycle %0d, case %s)", reason, core_cycle, case_name);
     $finish;
@@ -175,7 +58,9 @@ module jdec_gating_tb;
                        s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
                        s_axil_rvalid, s_axil_rresp, s_axil_rdata, irq, scan_out};
 
+  // cycles are counted at the falling edge, ahead of the trace, and the clock starts low with no edge at time zero
   always @(negedge core_clk) begin
+    core_cycle = core_cycle + 1;
     if (tracing && (trace_lines == 0 || port_state !== port_last)) begin
       trace_line = $sformatf("%0d %h", core_cycle, port_state);
       if (trace_write) begin
@@ -251,81 +136,6 @@ module jdec_gating_tb;
     end
   end
 
-  // AXI4-Lite master, one access at a time, address and data skewed by up to two cycles
-  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
-    int address_delay;
-    int data_delay;
-    int cycles;
-    bit address_done;
-    bit data_done;
-    axil_random = xorshift(axil_random);
-    address_delay = axil_random[1:0] % 3;
-    data_delay = axil_random[3:2] % 3;
-    address_done = 1'b0;
-    data_done = 1'b0;
-    cycles = 0;
-    @(posedge ctrl_clk);
-    #(DRIVE_DELAY);
-    s_axil_awaddr = address;
-    s_axil_wdata = data;
-    s_axil_wstrb = 4'hF;
-    while (!address_done || !data_done) begin
-      s_axil_awvalid = !address_done && cycles >= address_delay;
-      s_axil_wvalid = !data_done && cycles >= data_delay;
-      @(posedge ctrl_clk);
-      address_done = address_done || (s_axil_awvalid && s_axil_awready);
-      data_done = data_done || (s_axil_wvalid && s_axil_wready);
-      #(DRIVE_DELAY);
-      cycles = cycles + 1;
-      if (cycles > 2000) begin
-        fail($sformatf("write to 0x%03h not accepted", address));
-      end
-    end
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_bready = 1'b1;
-    do begin
-      @(posedge ctrl_clk);
-    end while (!s_axil_bvalid);
-    response = s_axil_bresp;
-    #(DRIVE_DELAY);
-    s_axil_bready = 1'b0;
-  endtask
-
-  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-    int cycles;
-    @(posedge ctrl_clk);
-    #(DRIVE_DELAY);
-    s_axil_araddr = address;
-    s_axil_arvalid = 1'b1;
-    cycles = 0;
-    do begin
-      @(posedge ctrl_clk);
-      cycles = cycles + 1;
-      if (cycles > 2000) begin
-        fail($sformatf("read of 0x%03h not accepted", address));
-      end
-    end while (!s_axil_arready);
-    #(DRIVE_DELAY);
-    s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b1;
-    do begin
-      @(posedge ctrl_clk);
-    end while (!s_axil_rvalid);
-    data = s_axil_rdata;
-    response = s_axil_rresp;
-    #(DRIVE_DELAY);
-    s_axil_rready = 1'b0;
-  endtask
-
-  task automatic write_okay(input logic [11:0] address, input logic [31:0] data);
-    logic [1:0] response;
-    axil_write(address, data, response);
-    if (response != 2'd0) begin
-      fail($sformatf("write of 0x%08h to 0x%03h answered %0d", data, address, response));
-    end
-  endtask
-
   task automatic wait_status(input int bit_index, input string what);
     logic [31:0] status;
     logic [1:0] response;
@@ -342,17 +152,9 @@ module jdec_gating_tb;
 
   task automatic load_case(input string name);
     string folder;
-    int file;
     case_name = name;
     folder = {"tests/cases/", name, "/"};
-    file = $fopen({folder, "meta.mem"}, "r");
-    if (file == 0) begin
-      fail($sformatf("case files missing: %smeta.mem", folder));
-    end
-    $fclose(file);
-    $readmemh({folder, "meta.mem"}, meta);
-    axil_count = meta[0];
-    stream_count = meta[1];
+    read_meta(folder, "case");
     expect_count = meta[2];
     $readmemh({folder, "axil.mem"}, axil_words);
     $readmemh({folder, "stream.mem"}, stream_beats);
@@ -360,12 +162,7 @@ module jdec_gating_tb;
   endtask
 
   task automatic power_on();
-    core_rst_n = 1'b0;
-    ctrl_rst_n = 1'b0;
-    repeat (POWER_ON_CYCLES) @(posedge core_clk);
-    #(DRIVE_DELAY);
-    core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
+    release_resets();
     tracing = 1'b1;
     wait_status(3, "READY after power-on");
   endtask
@@ -393,9 +190,7 @@ module jdec_gating_tb;
     int seen;
     logic [31:0] busy_sum;
     load_case(name);
-    for (int i = 0; i < axil_count; i++) begin
-      write_okay(axil_words[i][43:32], axil_words[i][31:0]);
-    end
+    write_registers();
     stream_sent = 0;
     stream_taken = 0;
     output_count = 0;
@@ -405,8 +200,8 @@ module jdec_gating_tb;
     hold_at = hold_beat;
     hold_length = hold_cycles;
     hold_left = 0;
-    write_okay(REG_IRQ_ENABLE, 32'h3);
-    write_okay(REG_CONTROL, CONTROL_START);
+    write_check(REG_IRQ_ENABLE, 32'h3);
+    write_check(REG_CONTROL, CONTROL_START);
     stream_enable = 1'b1;
     poll = 0;
     idle = 0;
@@ -418,7 +213,7 @@ module jdec_gating_tb;
       end
       axil_random = xorshift(axil_random);
       if (axil_random[4:0] == 0) begin
-        write_okay(REG_CONTROL, CONTROL_SNAPSHOT);
+        write_check(REG_CONTROL, CONTROL_SNAPSHOT);
       end else begin
         axil_read(POLL_ADDRESS[poll % POLL_COUNT], data, response);
         poll = poll + 1;
@@ -451,7 +246,7 @@ module jdec_gating_tb;
     if (mismatch_count != 0) begin
       fail("coefficient beats differ from the model");
     end
-    write_okay(REG_CONTROL, CONTROL_CLEAR);
+    write_check(REG_CONTROL, CONTROL_CLEAR_DONE | CONTROL_CLEAR_ERROR);
     $display("scan %s: %0d beats at cycle %0d", name, output_count, core_cycle);
   endtask
 
