@@ -30,14 +30,8 @@ EQUIV_RTL_FAULT_NAMES ?= u_coef_writer.slot_mask
 
 # passes only when the check finds the faulty copy not equivalent and names the registers
 r12-equiv-lane-bad: r11-sources r12-sources $(EQUIV_RTL)/r11_jdec_lane.f
-	rm -rf $(EQUIV_RTL_BAD)
-	mkdir -p $(EQUIV_RTL_BAD)
-	cp -r $(R12_SOURCES)/rtl $(EQUIV_RTL_BAD)/
+	$(call fault_copy,$(R12_SOURCES),$(EQUIV_RTL_BAD),$(EQUIV_RTL_FAULT_FILE),$(EQUIV_RTL_FAULT),equiv_rtl)
 	sed -i 's#^.*/rtl/#$(EQUIV_RTL_BAD)/rtl/#' $(EQUIV_RTL_BAD)/rtl/jdec_lane.f
-	sed -i "$(EQUIV_RTL_FAULT)" $(EQUIV_RTL_BAD)/$(EQUIV_RTL_FAULT_FILE)
-	diff $(R12_SOURCES)/$(EQUIV_RTL_FAULT_FILE) $(EQUIV_RTL_BAD)/$(EQUIV_RTL_FAULT_FILE) \
-		> $(EQUIV_RTL_BAD)/fault.diff; test $$? -eq 1 || (echo "equiv_rtl: the fault did not apply"; exit 1)
-	test $$(grep -c "^>" $(EQUIV_RTL_BAD)/fault.diff) -eq 1 || (echo "equiv_rtl: the fault changed more than one line"; exit 1)
 	cat $(EQUIV_RTL_BAD)/fault.diff
 	! THREADS=$(THREADS) $(EQUIV_RTL_RUN) jdec_lane $(EQUIV_RTL)/r11_jdec_lane.f $(EQUIV_RTL_BAD)/rtl/jdec_lane.f \
 		$(EQUIV_RTL_BAD)/equiv "$(LANE_EQUIV_LIBS)" "HUFF_TABLES=4"

@@ -26,7 +26,7 @@ define error_bits_sim
 	mkdir -p $(2)
 	{ sed 's#^rtl/#$(1)/rtl/#' $(1)/rtl/jdec_lane.f; cat $(1)/rtl/jdec.f; } | awk '!seen[$$0]++' > $(2)/sources.f
 	start=$$(date +%s); \
-	timeout $(ERROR_BITS_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) -f $(2)/sources.f \
+	timeout $(ERROR_BITS_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) -f $(2)/sources.f +incdir+tests/common \
 		tests/error_bits/jdec_error_bits_tb.sv --top jdec_error_bits_tb +scans=$(ERROR_BITS_SCANS) $(ERROR_BITS_PLUSARGS) \
 		--threads $(THREADS) > $(2)/sim.log 2>&1; \
 	echo "error bits: exit $$? after $$(( $$(date +%s) - start )) s" | tee -a $(2)/sim.log
@@ -39,14 +39,8 @@ error-bits-check: $(ERROR_BITS_SOURCES)/rtl/jdec.f $(ERROR_BITS_SCANS)/scans.txt
 
 # passes only when the bench itself fails on the faulty copy and names the register
 error-bits-stuck: $(ERROR_BITS_SOURCES)/rtl/jdec.f $(ERROR_BITS_SCANS)/scans.txt
-	rm -rf $(ERROR_BITS_STUCK)
-	mkdir -p $(ERROR_BITS_STUCK)
-	cp -r $(ERROR_BITS_SOURCES)/rtl $(ERROR_BITS_STUCK)/
+	$(call fault_copy,$(ERROR_BITS_SOURCES),$(ERROR_BITS_STUCK),$(ERROR_BITS_FAULT_FILE),$(ERROR_BITS_FAULT),error bits)
 	sed -i 's#^.*/rtl/#$(ERROR_BITS_STUCK)/rtl/#' $(ERROR_BITS_STUCK)/rtl/jdec.f
-	sed -i "$(ERROR_BITS_FAULT)" $(ERROR_BITS_STUCK)/$(ERROR_BITS_FAULT_FILE)
-	diff $(ERROR_BITS_SOURCES)/$(ERROR_BITS_FAULT_FILE) $(ERROR_BITS_STUCK)/$(ERROR_BITS_FAULT_FILE) \
-		> $(ERROR_BITS_STUCK)/fault.diff; test $$? -eq 1 || (echo "error bits: the fault did not apply"; exit 1)
-	test $$(grep -c "^>" $(ERROR_BITS_STUCK)/fault.diff) -eq 1 || (echo "error bits: the fault changed more than one line"; exit 1)
 	cat $(ERROR_BITS_STUCK)/fault.diff
 	$(call error_bits_sim,$(ERROR_BITS_STUCK),$(ERROR_BITS_STUCK))
 	! grep -q "^BENCH PASS" $(ERROR_BITS_STUCK)/sim.log || (echo "error bits: the bench passed on the faulty copy"; exit 1)

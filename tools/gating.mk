@@ -11,9 +11,9 @@ GATING_RANDOM ?= 5
 
 # $(call gating_sim,sources folder,run folder,plusargs and options), one shell command: both file lists are
 # pointed at the sources folder, so a copy needs no edited list
-gating_sim = mkdir -p $(2) && cat $(1)/rtl/jdec_lane.f $(1)/rtl/jdec.f | sed "s\#^.*rtl/\#$(1)/rtl/\#" | awk '!seen[$$0]++' > $(2)/sources.f && { timeout $(GATING_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) -f $(2)/sources.f tests/gating/jdec_gating_tb.sv --top jdec_gating_tb $(3) --threads $(THREADS) > $(2)/sim.log 2>&1; echo "gating: exit $$?" >> $(2)/sim.log; }
+gating_sim = mkdir -p $(2) && cat $(1)/rtl/jdec_lane.f $(1)/rtl/jdec.f | sed "s\#^.*rtl/\#$(1)/rtl/\#" | awk '!seen[$$0]++' > $(2)/sources.f && { timeout $(GATING_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) -f $(2)/sources.f +incdir+tests/common tests/gating/jdec_gating_tb.sv --top jdec_gating_tb $(3) --threads $(THREADS) > $(2)/sim.log 2>&1; echo "gating: exit $$?" >> $(2)/sim.log; }
 
-$(GATING_REFERENCE): tests/gating/jdec_gating_tb.sv $(GATING_REFERENCE_SOURCES)/rtl/jdec.f
+$(GATING_REFERENCE): tests/gating/jdec_gating_tb.sv tests/common/jdec_bench.svh $(GATING_REFERENCE_SOURCES)/rtl/jdec.f
 	$(call gating_sim,$(GATING_REFERENCE_SOURCES),$(GATING)/reference,+trace=$@)
 	grep -q "^BENCH PASS" $(GATING)/reference/sim.log || (rm -f $@; grep -v "^ *Time:" $(GATING)/reference/sim.log | tail -20; exit 1)
 
@@ -34,10 +34,7 @@ gating-mutants: $(GATING_REFERENCE) $(GATING_SOURCES)/rtl/jdec.f
 	@survived=0; total=0; \
 	while IFS='|' read -r name file fault; do \
 		copy=$(GATING_MUTANTS)/$$name; total=$$((total + 1)); \
-		mkdir -p $$copy; cp -r $(GATING_SOURCES)/rtl $$copy/; \
-		sed -i "$$fault" $$copy/$$file; \
-		diff $(GATING_SOURCES)/$$file $$copy/$$file > $$copy/fault.diff; \
-		if [ $$(grep -c "^>" $$copy/fault.diff) -ne 1 ]; then echo "$$name: the fault did not change exactly one line"; exit 1; fi; \
+		$(call fault_copy,$(GATING_SOURCES),$$copy,$$file,$$fault,$$name) || exit 1; \
 		$(call gating_sim,$$copy,$$copy,+reference=$(GATING_REFERENCE)); \
 		if grep -q "^BENCH FAIL" $$copy/sim.log; then \
 			echo "$$name: caught, $$(grep -m1 '^BENCH FAIL' $$copy/sim.log | cut -c1-160)"; \
