@@ -102,7 +102,7 @@ own-checks-r12: r12-lane r12-top own-checks-r11
 	$(MAKE) -j1 scan-check-lane scan-check-top CHECKS=$(R12_CHECKS) SCAN_LANE_NETLIST=$(R12_LANE)/6_final.v \
 		SCAN_TOP_NETLIST=$(R12_TOP)/6_final.v SCAN_TOP_LANE_NETLIST=$(R12_LANE)/6_final.v
 	$(MAKE) -j1 xprop-check-lane xprop-check-top xprop-check-top-netlist throughput-check CHECKS=$(R12_CHECKS) \
-		DESIGN_FILE=designs/jdec_r12.json LANE_SOURCES="$$(cat $(R12_SOURCES)/rtl/jdec_lane.f)" \
+		DESIGN_FILE=designs/jdec_r12.json LANE_SOURCES="$(shell cat $(R12_SOURCES)/rtl/jdec_lane.f)" \
 		XPROP_LANE_NETLIST=$(R12_LANE)/6_final.v XPROP_TOP_NETLIST=$(R12_TOP)/6_final.v \
 		XPROP_TOP_LANE_NETLIST=$(R12_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(R12_TOP)/6_final.v \
 		THROUGHPUT_LANE_NETLIST=$(R12_LANE)/6_final.v
