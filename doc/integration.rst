@@ -310,3 +310,56 @@ The 67 new flops are scan flops on ``core_clk``. 59 take a clock from the eight 
      - ``u_port0.lane_ivl_data[21]``, ``u_reassembly.u_out.entry[139]``
 
 Each flop's chain and successor are listed in ``runs/excerpts/r11_eco_plan.txt``, and the chain order is that of the routed netlist. Chains 0 to 7 are now all 2,537 flops long from ``scan_in`` to ``scan_out`` (2,528, and 2,533 for chain 7, before), and chain 8 is unchanged at 146 (``make own-checks-r11``).
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, ports, registers, clocks, resets, port budgets and supply feed of release 1.1, and draws less power (the specification, section Release 1.2). Both levels were built again, so an integrator takes again every view of both levels, all in ``build/handoff/r12``: the lane's abstract and three timing views, both levels' netlists, parasitics at the three corners, GDS and hand-off SDCs. The lane's outline, pins and pin order are those of the ECO lane, and the top's those of the 1.1 top, so 1.2 takes the place of 1.1 without change to a parent. ``VERSION`` reads 0x00010001 as in 1.1, because it gives the release of the register map, so software cannot tell the two builds apart by their registers.
+
+The figures are sign-off's (``lane-r12-r1``, ``top-r12-r1``), against the ECO lane and the 1.1 top of the same rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO lane
+     - 1.2 lane
+     - 1.1 top
+     - 1.2 top
+   * - power on the workload, typical corner (mW)
+     - 22.80
+     - 12.87
+     - 146.0 with its lanes, 54.8 of its own
+     - 92.57 with its lanes, 41.09 of its own
+   * - cell area (um2)
+     - 429,826
+     - 441,665
+     - 605,828
+     - 616,936
+   * - setup slack, slow corner (ns)
+     - +1.060
+     - +0.952
+     - +0.215
+     - +0.188
+   * - hold slack (ns)
+     - +0.064
+     - +0.060
+     - +0.117
+     - +0.108
+   * - hold buffers, share of the cell area
+     - 0.45%
+     - 0.37%
+     - 3.89%
+     - 5.36%
+   * - static drop (limit 1.5% a level)
+     - 0.037%
+     - 0.033%
+     - 0.991%
+     - 0.818%
+   * - clock gates (copies placed)
+     - 1 (the tables)
+     - 33 (104)
+     - none
+     - 64 (130)
+
+Every gate is the kit's ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so scan shift clocks every register, and a ``sg13g2_buf_8`` below each copy drives its part of the tree. The registers' clock arrivals spread further than in 1.1, because gated branches are balanced against free ones: the lane's register skew is 0.142 ns and the top's 0.274 ns. The lane's memory lead is 1.374 to 1.380 ns at the slow corner, within 1.0 to 1.5 ns. Flat timing across the levels gives setup +0.156 ns and hold +0.025 ns (shift, fast corner), where a top input's zero hold budget is counted from a mean arrival that includes the lanes' gated registers (``runs/flat_timing.rst``); a changed parent clock must be checked flat again.

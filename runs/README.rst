@@ -501,3 +501,190 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 605,828 of cells
      - release_1_1.rst, excerpts/release_top_r11_r1.txt
+   * - ``lane-eco-p1``
+     - 459fd30
+     - jdec_lane (ECO)
+     - power only, 22.797 mW, the 1.1 breakdown
+     - +1.060
+     - 0
+     - +0.064 (fast)
+     - 0
+     - not run
+     - 429,826 of cells
+     - power.rst
+   * - ``top-r11-p1``
+     - 459fd30
+     - jdec (1.1)
+     - power only, 54.823 mW of its own
+     - +0.215
+     - 0
+     - +0.117 (fast)
+     - 0
+     - not run
+     - 605,828 of cells
+     - power.rst
+   * - ``lane-r12-b1``
+     - d69d24c, patch empty
+     - jdec_lane (1.2 flow, 1.1 RTL)
+     - final; power only, 22.942 mW
+     - +0.688
+     - 0
+     - +0.119 (fast)
+     - 0
+     - not run
+     - not read
+     - r12_build.rst
+   * - ``lane-r12-p1``
+     - d69d24c
+     - jdec_lane (1.2)
+     - final; power only, 12.872 mW
+     - +0.902
+     - 0
+     - +0.101 (fast)
+     - 0
+     - not run
+     - 441,665 of cells
+     - r12_build.rst, power.rst
+   * - ``top-r12-p1``
+     - d69d24c
+     - jdec (1.2)
+     - final; power only, 41.051 mW of its own; flat hold -0.007 ns
+     - +0.109
+     - 0
+     - +0.035 (fast)
+     - 0
+     - not run
+     - not read
+     - r12_build.rst
+   * - ``lane-r12-c1``
+     - d69d24c
+     - jdec_lane (1.2)
+     - sign-off --only, 24 of 24 checks
+     - +0.952
+     - 0
+     - +0.060
+     - 0
+     - not run
+     - 441,665 of cells
+     - r12_build.rst
+   * - ``top-r12-c2``
+     - 717e749
+     - jdec (1.2)
+     - sign-off --only, stopped after electrical failed (2 pins over 300 fF)
+     - +0.102
+     - 0
+     - +0.102 (fast)
+     - 0
+     - not run
+     - not read
+     - r12_build.rst
+   * - ``top-r12-c3``
+     - 4b0969a
+     - jdec (1.2)
+     - sign-off --only, 20 checks passed, 4 stopped on the lane's emptied report
+     - +0.188
+     - 0
+     - +0.108
+     - 0
+     - not run
+     - 616,936 of cells
+     - r12_build.rst
+   * - ``r12-f1``, ``lane-r12-f1``
+     - 7f57e60
+     - jdec, jdec_lane (1.2)
+     - function checks: bench, coverage, mutants 29 of 30 and 19 of 20 each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tb/README.rst
+   * - ``lane-r12-rec``
+     - 4b0969a
+     - jdec_lane (1.2)
+     - whole sign-off with the extra DRC rules, --record, SIGNOFF PASS
+     - +0.952
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 441,665 of cells
+     - r12_build.rst
+   * - ``top-r12-rec``
+     - 4b0969a
+     - jdec (1.2)
+     - sign-off --only ten checks, --record, 92.573 mW with its lanes
+     - +0.188
+     - 0
+     - +0.108
+     - 0
+     - not run
+     - 616,936 of cells
+     - r12_build.rst, power.rst
+   * - ``drc-lane-eco-x1``
+     - 459fd30
+     - jdec_lane (ECO)
+     - sign-off --only drc with the extra rules, passed in 753 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_1_2.rst
+   * - ``drc-top-r11-x1``, ``x2``
+     - 459fd30
+     - jdec (1.1)
+     - sign-off --only drc with the extra rules, both stopped after about 40 minutes for memory
+     - 
+     - 
+     - 
+     - 
+     - not finished
+     - 
+     - README.rst
+   * - ``flat-r10-w1``, ``flat-eco-w1``, ``flat-r11-w1``, ``flat-r12-w3``
+     - working folder
+     - flat, every version
+     - flat timing, every corner and mode
+     - +0.268, +0.221, +0.077, +0.156
+     - 0
+     - +0.028, +0.034, +0.083, +0.025
+     - 
+     - 
+     - 
+     - flat_timing.rst
+   * - ``lane-r3``, ``top-r3``, ``lane-eco-r3``, ``top-eco-r3``, ``top-r11-r2``
+     - 6190d5e
+     - 1.0 and 1.1
+     - release sign-off in a fresh clone, SIGNOFF PASS, files byte-identical to the 1.1 release build
+     - as ``lane-r2`` to ``top-r11-r1``
+     - 0
+     - the same
+     - 0
+     - 0
+     - the same
+     - release_1_2.rst
+   * - ``lane-r12-r1``
+     - 6190d5e
+     - jdec_lane (1.2)
+     - release sign-off in a fresh clone, SIGNOFF PASS, 12.872 mW
+     - +0.952
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 441,665 of cells
+     - release_1_2.rst
+   * - ``top-r12-r1``
+     - 6190d5e
+     - jdec (1.2)
+     - release sign-off in a fresh clone, SIGNOFF PASS, 92.573 mW with its lanes
+     - +0.188
+     - 0
+     - +0.108 (fast)
+     - 0
+     - 0
+     - 616,936 of cells
+     - release_1_2.rst
