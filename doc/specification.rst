@@ -716,7 +716,7 @@ The memory enables are unchanged, because they are already access strobes, and t
 Gate enables in time
 ~~~~~~~~~~~~~~~~~~~~
 
-A gate sits ahead of its registers in the tree, so its enable must settle before the gate's clock edge, which leads the registers' edge by the gate, the buffer below it and the subtree (0.45 to 0.65 ns at the slow corner). The enables are therefore formed from flops or through one gate level, and none of ``m_axis_tready``, the bank grant or the round-robin turn reaches one. The gating checks are timed by sign-off with the rest of the design, and the bank arbitration cone, whose queue entries are now gated, is timed after the tree is built from the gated entries' real clock arrival.
+A gate sits ahead of its registers in the tree, so its enable must settle before the gate's clock edge, which leads the registers' edge by the gate, the buffer below it and the subtree (0.45 to 0.65 ns at the slow corner). The enables are therefore formed from flops or through one gate level, and none of ``m_axis_tready``, the bank grant or the round-robin turn reaches one. The gating checks are timed by sign-off with the rest of the design, and the bank arbitration cone, whose queue entries are now gated, is timed after the tree is built from the gated entries' real clock arrival. Every stage report names the worst enable path: in the routed 1.2 top it runs from a lane queue's count to a slot-flag gate with +1.372 ns, and in the lane from the lane's reset input to a copy of the Huffman symbol gate with +2.062 ns. The top's worst setup path stays the ungated one from ``m_axis_tready`` into the beat buffer (+0.188 ns in sign-off).
 
 Gate tree
 ~~~~~~~~~

@@ -45,12 +45,12 @@ Flat timing (``make flat-timing``, ``flat-timing-eco``, ``flat-timing-r11``, ``f
      - setup, func, slow
      - +0.156
      - ``u_reassembly.g_queue[1].u_queue.count[2]`` to the address of ``u_reassembly.u_bank1``
-     - see ``runs/release_1_2.rst``
+     - +0.188, from ``m_axis_tready`` into the beat buffer
    * - 1.2
      - hold, shift, fast
      - +0.025
      - ``ctrl_rst_n`` to the removal check of ``u_axil_regs.aw_address[0]``
-     - see ``runs/release_1_2.rst``
+     - +0.108, from ``s_axis_tdata[5]`` into the scanner
 
 No worst path of any version crosses a lane's edge, so none of them exceeds the lanes' own edge budgets (2.5 ns each way, 0.3 ns held), which the lanes are signed off against. Two effects move the flat figures away from the top's own.
 
