@@ -362,4 +362,55 @@ The figures are sign-off's (``lane-r12-r1``, ``top-r12-r1``), against the ECO la
      - none
      - 64 (130)
 
+Power at the workload by group, from the release runs' databases, parasitics and activity (``make power-groups``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW, typical corner)
+     - Lane 1.1 (``lane-eco-p1``)
+     - Lane 1.2 (``lane-r12-r1``)
+     - Top's own 1.1 (``top-r11-p1``)
+     - Top's own 1.2 (``top-r12-r1``)
+   * - clock tree buffers and wires
+     - 3.45
+     - 2.88
+     - 8.37
+     - 6.74
+   * - register clock pins
+     - 13.74
+     - 4.36
+     - 24.35
+     - 12.20
+   * - register data
+     - 0.88
+     - 0.88
+     - 2.24
+     - 2.41
+   * - logic
+     - 1.72
+     - 1.76
+     - 3.08
+     - 2.96
+   * - leakage
+     - 0.005
+     - 0.006
+     - 0.008
+     - 0.008
+   * - memories
+     - 3.00
+     - 2.99
+     - 16.77
+     - 16.77
+   * - total
+     - 22.80
+     - 12.87
+     - 54.82
+     - 41.09
+   * - goal
+     - 
+     - 19.38
+     - 
+     - 124.1 with the lanes; 92.57 measured
+
 Every gate is the kit's ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so scan shift clocks every register, and a ``sg13g2_buf_8`` below each copy drives its part of the tree. The registers' clock arrivals spread further than in 1.1, because gated branches are balanced against free ones: the lane's register skew is 0.142 ns and the top's 0.274 ns. The lane's memory lead is 1.374 to 1.380 ns at the slow corner, within 1.0 to 1.5 ns. Flat timing across the levels gives setup +0.156 ns and hold +0.025 ns (shift, fast corner), where a top input's zero hold budget is counted from a mean arrival that includes the lanes' gated registers (``runs/flat_timing.rst``); a changed parent clock must be checked flat again.
