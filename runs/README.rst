@@ -636,14 +636,25 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
    * - ``drc-top-r11-x1``, ``x2``
      - 459fd30
      - jdec (1.1)
-     - sign-off --only drc with the extra rules, both stopped after about 40 minutes for memory
+     - sign-off --only drc with the extra rules, both stopped for memory beside other runs
      - 
      - 
      - 
      - 
      - not finished
      - 
-     - README.rst
+     - release_1_2.rst
+   * - ``drc-top-r11-x3``, ``drc-top-r12-x1``
+     - 6190d5e
+     - jdec (1.1, 1.2)
+     - sign-off --only drc with the extra rules on the release clone's GDS, passed in 2,346 s and 2,356 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release_1_2.rst, excerpts/drc_extra.txt
    * - ``flat-r10-w1``, ``flat-eco-w1``, ``flat-r11-w1``, ``flat-r12-w3``
      - working folder
      - flat, every version

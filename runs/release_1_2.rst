@@ -79,5 +79,5 @@ The rebuild's release 1.0 and 1.1 files were compared byte by byte with a build 
 Not run or not checked
 ----------------------
 
-- The kit's extra DRC rules, which release runs leave out above 10,000 cells, ran on the ECO lane (``drc-lane-eco-x1``, passed, 753 s) and the 1.2 lane (in ``lane-r12-rec``, passed); for the 1.2 top see ``runs/README.rst``. On the 1.1 top they were not run to the end (see the README). The density rules were not run, because no level carries fill.
+- The kit's extra DRC rules, which release runs leave out above 10,000 cells, were run with ``make drc-extra-CONFIG`` in runs of their own: on the ECO lane (``drc-lane-eco-x1``, 753 s) and the 1.2 lane (in ``lane-r12-rec``, 994 s) in the working folder, and on the release clone's GDS of the 1.1 top (``drc-top-r11-x3``, 2,346 s) and the 1.2 top (``drc-top-r12-x1``, 2,356 s). All four passed (``excerpts/drc_extra.txt``). The tops' runs read the lane as a black box. Two earlier runs on the 1.1 top in the working folder were stopped for memory beside other runs. The density rules were not run, because no level carries fill.
 - The ``rebuilt`` and ``faults`` checks had nothing to judge, and ``levels`` at the lanes, as the verdict lines say.
