@@ -159,6 +159,7 @@ include tests/common/fault_copy.mk
 include tools/error_bits.mk
 include flow/r11.mk
 include flow/r12.mk
+include flow/r13.mk
 include tools/equiv_rtl.mk
 include tools/gating.mk
 include flow/power.mk

@@ -8,6 +8,73 @@ proc lane_clock_pins {} {
 
 proc clock_estimate {} {
     set_clock_latency -1.73 [lane_clock_pins]
+    if {[info exists ::bank_lead_target]} {
+        set_clock_latency -$::bank_lead_target [get_pins -of_objects [bank_cells] -filter "name == A_CLK"]
+    }
+}
+
+# bank clock lead, where the speed grade sets one
+# The banks leave the register tree and hang on a branch of their own from the root, one buffer per bank
+# below a common driver. That branch alone puts the banks some 2 ns ahead of the registers, so buffers are
+# added at its head until the lead comes down to the target.
+proc bank_cells {} {
+    get_cells -filter "ref_name =~ RM_IHPSG13_1P_512x64*" *
+}
+
+proc bank_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+            lappend pins [$inst findITerm A_CLK]
+        }
+    }
+    return $pins
+}
+
+proc clock_tree_prepare {} {
+    if {![info exists ::bank_lead_target]} {
+        return
+    }
+    foreach iterm [bank_clock_pins] {
+        $iterm disconnect
+    }
+}
+
+proc bank_lead {} {
+    lassign [clock_means] core control
+    set least ""
+    foreach pin [get_pins -of_objects [bank_cells] -filter "name == A_CLK"] {
+        set lead [expr {$core - [clock_pin_latency $pin slow]}]
+        set least [expr {$least eq "" ? $lead : min($least, $lead)}]
+    }
+    return $least
+}
+
+proc bank_branch {} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm core_clk] getNet]
+    set bank_pins {}
+    foreach iterm [bank_clock_pins] {
+        $iterm connect $root
+        lappend bank_pins "[[$iterm getInst] getName]/A_CLK"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net core_clk -load_pins [get_pins $bank_pins] \
+        -buffer_name bank_clock -net_name bank_clock
+    foreach pin $bank_pins {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -buffer_name bank_clock_leaf \
+            -net_name bank_clock_leaf
+    }
+
+    set stages 0
+    set lead [bank_lead]
+    while {$lead > $::bank_lead_target + 0.1 && $stages < 12} {
+        set driver [get_cells bank_clock]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins -of_objects $driver -filter "direction == input"] \
+            -buffer_name bank_clock_delay -net_name bank_clock_delay
+        incr stages
+        set lead [bank_lead]
+    }
+    puts [format "clock: %d delay stages on the bank branch, bank lead %.3f ns at the slow corner" $stages $lead]
 }
 
 # bridge balance
@@ -92,6 +159,9 @@ proc reset_capture_delay {} {
 }
 
 proc clock_tree_finish {} {
+    if {[info exists ::bank_lead_target]} {
+        bank_branch
+    }
     balance_bridge
     lane_pin_diodes
     reset_capture_delay

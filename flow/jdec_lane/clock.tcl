@@ -6,7 +6,9 @@ proc clock_estimate {} {
     set_clock_latency -1.2 [get_pins -of_objects $memories -filter "name =~ *_CLK"]
 }
 
-set memory_lead {1.0 1.5}
+if {![info exists memory_lead]} {
+    set memory_lead {1.0 1.5}
+}
 
 proc memory_clock_pins {} {
     set pins {}
@@ -35,7 +37,9 @@ proc clock_tree_prepare {} {
 # 0.85 ns after that buffer's loads at the slow corner, so three buffers between the root and the register
 # tree make up the rest of the lead. A tree built below clock gates is about 0.3 ns deeper, and two buffers
 # then give the lead.
-set lead_buffers [expr {[info exists ::env(GATE_TREE)] ? 2 : 3}]
+if {![info exists lead_buffers]} {
+    set lead_buffers [expr {[info exists ::env(GATE_TREE)] ? 2 : 3}]
+}
 
 proc clock_tree_finish {} {
     set block [ord::get_db_block]

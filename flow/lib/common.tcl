@@ -9,6 +9,12 @@ file mkdir $results
 set_thread_count $::env(THREADS)
 
 source flow/$block/setup.tcl
+set shift_sdc [string map {.func. .shift.} $func_sdc]
+
+# a speed grade's own constraints and settings
+if {[info exists ::env(SPEED_GRADE)]} {
+    source flow/$block/$::env(SPEED_GRADE).tcl
+}
 
 # kit views: the installed kit, or the updated one that an ECO runs on
 if {[info exists ::env(KIT_UPDATE)]} {

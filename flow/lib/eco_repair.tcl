@@ -21,7 +21,7 @@ repair_design
 repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
     -skip_size_down -skip_cell_moves -skip_placing_again -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -skip_size_down
-read_sdc [string map {.func. .shift.} $func_sdc]
+read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.1 -skip_size_down
 read_sdc $func_sdc

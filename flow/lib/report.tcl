@@ -61,7 +61,7 @@ proc report_memory_lead {name corner {range {}}} {
     }
     lassign $range low high
     if {$least < $low || $most > $high} {
-        error [format "memory lead %.3f to %.3f ns is outside %.1f to %.1f ns" $least $most $low $high]
+        error [format "memory lead %.3f to %.3f ns is outside %.2f to %.2f ns" $least $most $low $high]
     }
 }
 

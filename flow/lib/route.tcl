@@ -51,7 +51,7 @@ repair_timing -hold -hold_margin 0.1
 # shift mode hold
 # scan_en is held by case analysis in both modes, so the scan paths and the tester's zero input budget are
 # seen only under the shift constraints.
-read_sdc [string map {.func. .shift.} $func_sdc]
+read_sdc $shift_sdc
 repair_timing -hold -hold_margin 0.1
 read_sdc $func_sdc
 detailed_placement

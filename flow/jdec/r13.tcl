@@ -1,0 +1,27 @@
+# 125 MHz speed grade
+set func_sdc constraints/jdec_r13.func.sdc
+
+# bank clock lead
+# The banks' clock leads the capture registers at their outputs by about 1.0 ns, which the 6.4 to 6.7 ns
+# clock-to-output needs at 8.0 ns. Their inputs come straight from registers and can give up that much.
+set bank_lead_target 1.0
+set memory_lead {0.8 1.3}
+
+# path classes of the speed grade, in the order matched
+set path_classes {
+    {"m_axis_tready into the beat buffer" port:m_axis_tready u_reassembly.u_out.* *}
+    {"m_axis_tready elsewhere" port:m_axis_tready * *}
+    {"bank outputs into capture" u_reassembly.u_bank* u_reassembly.capture* *}
+    {"arbitration into the banks" * u_reassembly.u_bank* *}
+    {"clock gate enables" * */GATE *}
+    {"reset recovery" * */RESET_B *}
+    {"AXI4-Lite ports" port:s_axil_* * *}
+    {"AXI4-Lite ports" * port:s_axil_* *}
+    {"control to core" * * ctrl_clk>core_clk}
+    {"core to control" * * core_clk>ctrl_clk}
+    {"control domain" * * ctrl_clk>ctrl_clk}
+    {"lane edge" u_lane* * *}
+    {"lane edge" * u_lane* *}
+    {"other ports" port:* * *}
+    {"other ports" * port:* *}
+}

@@ -1,0 +1,109 @@
+# release 1.3: the 125 MHz speed grade, both levels built again from synthesis at 8.0 ns
+# The lane's RTL is that of 1.2. The top's is the 1.2 RTL with the patch in eco/ applied to a copy. Every
+# stage is the 1.2 flow's own with the speed grade's constraints and settings (flow/LEVEL/r13.tcl).
+
+R13 := $(BUILD)/r13
+R13_SOURCES := $(R13)/src
+R13_PATCH := eco/release_1_3.patch
+R13_ENV := $(R12_ENV) SPEED_GRADE=r13
+
+$(R13_SOURCES)/sources.stamp: $(R13_PATCH) $(R12_PATCH) $(R11_PATCH) $(shell cat rtl/jdec_lane.f rtl/jdec.f) tb/jdec_tb.sv FORCE
+	$(stamp)
+$(R13_SOURCES)/rtl/jdec.f: $(R13_SOURCES)/sources.stamp $(R12_SOURCES)/rtl/jdec.f
+	rm -rf $(R13_SOURCES)/rtl $(R13_SOURCES)/tb
+	mkdir -p $(R13_SOURCES)
+	cp -r $(R12_SOURCES)/rtl $(R12_SOURCES)/tb $(R13_SOURCES)
+	patch -d $(R13_SOURCES) -p1 --no-backup-if-mismatch -s < $(R13_PATCH)
+	sed -e 's#^rtl/#$(R13_SOURCES)/rtl/#' rtl/jdec_lane.f > $(R13_SOURCES)/rtl/jdec_lane.f
+	sed -e 's#^rtl/#$(R13_SOURCES)/rtl/#' rtl/jdec.f > $@
+
+r13-sources: $(R13_SOURCES)/rtl/jdec.f
+.PHONY: r13-sources
+
+# $(call r13_stage,level,stage,input,scripts,output)
+define r13_stage
+$(R13)/$(1)/$(2).stamp: $(3) $(4) FORCE
+	$$(stamp)
+$(R13)/$(1)/$(5): $(R13)/$(1)/$(2).stamp
+	$$(call layout_in,$(1),$(2),$(R13)/$(1),$(R13_ENV))
+endef
+
+# lane, from the 1.2 sources
+R13_LANE := $(R13)/jdec_lane
+R13_LANE_FLOW := $(LANE_FLOW) flow/lib/path_classes.tcl
+
+$(R13_LANE)/synth.stamp: $(R12_SOURCES)/rtl/jdec.f $(R12_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
+	constraints/jdec_lane_r13.func.sdc flow/jdec_lane/synth.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(R13_LANE)/synth/jdec_lane.v: $(R13_LANE)/synth.stamp
+	$(call synthesize,jdec_lane,$(R12_SOURCES)/rtl/jdec_lane.f,constraints/jdec_lane_r13.func.sdc,$(R13_LANE)/synth,$(R12_LANE_LIBS),,HUFF_TABLES=4,flow/jdec_lane/synth.sdc,sg13g2_a21oi_2)
+
+$(eval $(call r13_stage,jdec_lane,floorplan,$(R13_LANE)/synth/jdec_lane.v,flow/lib/floorplan.tcl $(R13_LANE_FLOW),1_floorplan.odb))
+$(eval $(call r13_stage,jdec_lane,place,$(R13_LANE)/1_floorplan.odb,flow/lib/place.tcl $(R13_LANE_FLOW),2_place.odb))
+$(eval $(call r13_stage,jdec_lane,cts,$(R13_LANE)/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(R13_LANE_FLOW),3_cts.odb))
+$(eval $(call r13_stage,jdec_lane,route,$(R13_LANE)/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(R13_LANE_FLOW),5_2_route.odb))
+$(eval $(call r13_stage,jdec_lane,finish,$(R13_LANE)/5_2_route.odb,flow/lib/finish.tcl $(R13_LANE_FLOW),6_final.odb))
+
+$(R13_LANE)/abstract/jdec_lane_slow.lib: $(R13_LANE)/6_final.odb flow/lib/abstract.tcl
+	$(call lane_views,$(R13_LANE),6_final,$(ECO_ENV) SPEED_GRADE=r13)
+
+r13-lane-place: $(R13_LANE)/2_place.odb
+r13-lane: $(R13_LANE)/6_final.gds $(R13_LANE)/6_final.png $(R13_LANE)/abstract/jdec_lane_slow.lib
+.PHONY: r13-lane-place r13-lane
+
+# top, on the 1.3 lane's views
+R13_TOP := $(R13)/jdec
+R13_TOP_FLOW := $(TOP_FLOW) flow/lib/path_classes.tcl
+R13_TOP_LIBS := $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SRAM_SLOW,1P_512x64) \
+	$(R13_LANE)/abstract/jdec_lane_slow.lib
+
+$(R13_TOP)/synth.stamp: $(R13_SOURCES)/rtl/jdec.f $(R13_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt $(R13_LANE)/abstract/jdec_lane_slow.lib \
+	constraints/jdec_r13.func.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(R13_TOP)/synth/jdec.v: $(R13_TOP)/synth.stamp
+	$(call synthesize,jdec,$(R13_SOURCES)/rtl/jdec.f,constraints/jdec_r13.func.sdc,$(R13_TOP)/synth,$(R13_TOP_LIBS),,,,sg13g2_a21oi_2)
+
+$(eval $(call r13_stage,jdec,floorplan,$(R13_TOP)/synth/jdec.v,flow/lib/floorplan.tcl $(R13_TOP_FLOW),1_floorplan.odb))
+$(eval $(call r13_stage,jdec,place,$(R13_TOP)/1_floorplan.odb,flow/lib/place.tcl $(R13_TOP_FLOW),2_place.odb))
+$(eval $(call r13_stage,jdec,cts,$(R13_TOP)/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(R13_TOP_FLOW),3_cts.odb))
+$(eval $(call r13_stage,jdec,route,$(R13_TOP)/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(R13_TOP_FLOW),5_2_route.odb))
+$(eval $(call r13_stage,jdec,fix,$(R13_TOP)/5_2_route.odb,flow/lib/fix.tcl flow/lib/routing.tcl $(R13_TOP_FLOW),5_3_fix.odb))
+$(eval $(call r13_stage,jdec,finish,$(R13_TOP)/5_3_fix.odb,flow/lib/finish.tcl $(R13_TOP_FLOW),6_final.odb))
+
+r13-top-place: $(R13_TOP)/2_place.odb
+r13-top: $(R13_TOP)/6_final.gds $(R13_TOP)/6_final.png
+.PHONY: r13-top-place r13-top
+
+# sign-off of both 1.3 levels, the lane first, whose report the top's levels check reads
+signoff-lane-r13: r13-lane signoff-top-r12
+	$(call signoff_run,jdec_lane_r13)
+
+signoff-top-r13: r13-top signoff-lane-r13
+	$(call signoff_run,jdec_r13)
+
+.PHONY: signoff-lane-r13 signoff-top-r13
+
+# the routed 1.2 levels under the 1.3 constraints: sign-off's timing, then every path class at each corner
+# It reads the 1.2 build in place and builds nothing.
+MEASURE := $(BUILD)/measure
+MEASURE_ENV = SPEED_GRADE=r13 KIT_UPDATE=$(KIT_UPDATE) THREADS=$(THREADS)
+measure_corner = slow_1p08V_125C fast_1p32V_m40C
+
+define measure_level
+	signoff run signoff/$(2)_r13.toml -D build=r12 --only timing --out $(MEASURE)/$(1) -j $(THREADS) > $(MEASURE)/$(1).log 2>&1 || true
+	grep -E "^(PASS|FAIL)|fail |^figures|^SIGNOFF" $(MEASURE)/$(1).log
+	for corner in slow fast; do \
+		spef=$(MEASURE)/$(1)/parasitics/$$(echo $(measure_corner) | tr ' ' '\n' | grep ^$$corner).spef; \
+		BLOCK=$(2) RESULTS=$(R12)/$(2) MEASURE_CORNER=$$corner MEASURE_NETLIST=$(R12)/$(2)/6_final.v MEASURE_SPEF=$$spef \
+		MEASURE_OUT=$(MEASURE)/$(1)_$$corner.rpt $(3) $(MEASURE_ENV) \
+		$(PNR) -exit flow/lib/measure.tcl > $(MEASURE)/$(1)_$$corner.log 2>&1 || exit 1; \
+		grep "^stage" $(MEASURE)/$(1)_$$corner.log; \
+	done
+endef
+
+measure-r13:
+	mkdir -p $(MEASURE)
+	$(call measure_level,lane_r12,jdec_lane,)
+	$(call measure_level,top_r12,jdec,MEASURE_LANE_VIEWS=$(R12_LANE)/abstract)
+
+.PHONY: measure-r13
