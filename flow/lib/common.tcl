@@ -14,6 +14,7 @@ set shift_sdc [string map {.func. .shift.} $func_sdc]
 # a speed grade's own constraints and settings
 if {[info exists ::env(SPEED_GRADE)]} {
     source flow/$block/$::env(SPEED_GRADE).tcl
+    source flow/lib/path_classes.tcl
 }
 
 # kit views: the installed kit, or the updated one that an ECO runs on

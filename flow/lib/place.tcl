@@ -39,4 +39,7 @@ detailed_placement
 check_placement
 
 report_stage 2_place
+if {[info exists path_classes]} {
+    report_path_classes 2_place $path_classes max slow
+}
 save_stage 2_place

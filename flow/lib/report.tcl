@@ -10,6 +10,10 @@ proc report_corners {name} {
             $name $corner $setup_wns $setup_tns $hold_wns $hold_tns]
     }
     report_gating $name
+    if {[info exists ::path_classes]} {
+        report_path_classes $name $::path_classes max slow
+        report_path_classes $name $::path_classes min fast
+    }
 }
 
 # worst setup and hold of the clock gates' enables, with the path's start
