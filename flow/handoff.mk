@@ -17,9 +17,9 @@ SDC_TOLERANCE := 0.001
 
 # hand-off SDCs: each mode's constraints with the clock arrivals that the helper measures written out from the
 # final database and its parasitics
-# $(call handoff_sdc,level folder,level,mode,environment)
+# $(call handoff_sdc,level folder,level,mode,environment[,constraints])
 define handoff_sdc
-	BLOCK=$(2) SDC_DATABASE=$(1)/6_final.odb SDC_CONSTRAINTS=constraints/$(2).$(3).sdc SDC_OUT=$@ THREADS=$(THREADS) $(4) \
+	BLOCK=$(2) SDC_DATABASE=$(1)/6_final.odb SDC_CONSTRAINTS=$(or $(5),constraints/$(2).$(3).sdc) SDC_OUT=$@ THREADS=$(THREADS) $(4) \
 	$(PNR) -exit flow/lib/handoff_sdc.tcl > $(1)/handoff_sdc_$(3).log 2>&1 || (rm -f $@; tail -20 $(1)/handoff_sdc_$(3).log; exit 1)
 	grep "^handoff sdc:" $(1)/handoff_sdc_$(3).log
 endef
@@ -75,7 +75,7 @@ endef
 # place
 # Each mode is first timed with the project's own constraints and the helper on the same netlist and
 # parasitics, and the hand-off SDC must give the same worst slacks at every corner.
-# $(call read_views,hand-off folder,log folder,levels,environment)
+# $(call read_views,hand-off folder,log folder,levels,environment[,speed grade of the functional constraints])
 LANE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist:1,RM_IHPSG13_1P_512x32_c2_bm_bist:1,RM_IHPSG13_2P_512x16_c2_bm_bist:1
 TOP_MACROS := jdec_lane:4,RM_IHPSG13_1P_512x64_c2_bm_bist:4
 define read_views
@@ -83,7 +83,9 @@ define read_views
 	mkdir -p $(2)
 	failed=0; \
 	for level in $(3); do for mode in func shift; do \
-		VIEWS=$(1) VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_CONSTRAINTS=constraints/$$level.$$mode.sdc \
+		constraints=constraints/$$level.$$mode.sdc; \
+		test -z "$(5)" -o $$mode != func || constraints=constraints/$${level}_$(5).func.sdc; \
+		VIEWS=$(1) VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_CONSTRAINTS=$$constraints \
 		THREADS=$(THREADS) $(4) $(PNR) -exit flow/lib/read_views.tcl > $(2)/$${level}_$${mode}_constraints.log 2>&1 || \
 		{ echo "views: $$level $$mode with the project's constraints did not finish"; failed=1; }; \
 		VIEWS=$(1) VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_AGAINST=$(2)/$${level}_$${mode}_constraints.log \

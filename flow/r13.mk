@@ -107,3 +107,54 @@ measure-r13:
 	$(call measure_level,top_r12,jdec,MEASURE_LANE_VIEWS=$(R12_LANE)/abstract)
 
 .PHONY: measure-r13
+
+# flat timing of both 1.3 levels
+flat-timing-r13: $(R13_TOP)/6_final.odb $(R13_LANE)/abstract/jdec_lane_slow.lib
+	$(call flat_timing,$(R13),$(FLAT)/r13,$(ECO_ENV) FLAT_FUNC_SDC=constraints/jdec_r13.func.sdc)
+
+.PHONY: flat-timing-r13
+
+# the project's own checks on the 1.3 databases
+R13_CHECKS := $(BUILD)/checks/r13
+
+own-checks-r13: r13-lane r13-top own-checks-r12
+	$(MAKE) -j1 flat-timing-r13
+	$(call final_targets,$(R13),$(FINAL_CHECKS)/r13,$(ECO_ENV) SPEED_GRADE=r13 TARGETS_FROZEN_DEF=$(R12)/$$block/6_final.def)
+	$(MAKE) -j1 scan-check-lane scan-check-top CHECKS=$(R13_CHECKS) SCAN_LANE_NETLIST=$(R13_LANE)/6_final.v \
+		SCAN_TOP_NETLIST=$(R13_TOP)/6_final.v SCAN_TOP_LANE_NETLIST=$(R13_LANE)/6_final.v
+	$(MAKE) -j1 xprop-check-lane xprop-check-top xprop-check-top-netlist throughput-check CHECKS=$(R13_CHECKS) \
+		DESIGN_FILE=designs/jdec_r13.json LANE_SOURCES="$(shell cat $(R12_SOURCES)/rtl/jdec_lane.f)" \
+		XPROP_LANE_NETLIST=$(R13_LANE)/6_final.v XPROP_TOP_NETLIST=$(R13_TOP)/6_final.v \
+		XPROP_TOP_LANE_NETLIST=$(R13_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(R13_TOP)/6_final.v \
+		THROUGHPUT_LANE_NETLIST=$(R13_LANE)/6_final.v
+	$(MAKE) -j1 error-bits-check ERROR_BITS_SOURCES=$(R13_SOURCES) ERROR_BITS=$(BUILD)/error_bits/r13
+
+.PHONY: own-checks-r13
+
+# power by group and unit of both 1.3 levels at 125 MHz, against 1.2
+power-groups-r13: signoff-top-r13 power-groups-r12
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_lane_r13 POWER_GOAL=19.38 POWER_EARLIER=$(BUILD)/signoff/jdec_lane_r12
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r13 POWER_EARLIER=$(BUILD)/signoff/jdec_r12
+
+.PHONY: power-groups-r13
+
+# hand-off SDCs of both 1.3 levels: the speed grade's functional constraints and the shared shift ones
+$(R13_LANE)/6_final.func.sdc: $(R13_LANE)/6_final.odb constraints/jdec_lane_r13.func.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(R13_LANE),jdec_lane,func,$(ECO_ENV),constraints/jdec_lane_r13.func.sdc)
+$(R13_LANE)/6_final.shift.sdc: $(R13_LANE)/6_final.odb constraints/jdec_lane.shift.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(R13_LANE),jdec_lane,shift,$(ECO_ENV))
+$(R13_TOP)/6_final.func.sdc: $(R13_TOP)/6_final.odb $(R13_LANE)/abstract/jdec_lane_slow.lib constraints/jdec_r13.func.sdc \
+	flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(R13_TOP),jdec,func,$(ECO_ENV) SDC_LANE_VIEWS=$(R13_LANE)/abstract,constraints/jdec_r13.func.sdc)
+$(R13_TOP)/6_final.shift.sdc: $(R13_TOP)/6_final.odb $(R13_LANE)/abstract/jdec_lane_slow.lib constraints/jdec.shift.sdc \
+	flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(R13_TOP),jdec,shift,$(ECO_ENV) SDC_LANE_VIEWS=$(R13_LANE)/abstract)
+
+R13_SDCS := $(foreach level,$(R13_LANE) $(R13_TOP),$(foreach mode,func shift,$(level)/6_final.$(mode).sdc))
+
+handoff-r13: handoff-r12 r13-lane r13-top $(R13_SDCS)
+	$(call handoff_views,$(R13),$(HANDOFF)/r13)
+	$(call read_views,$(HANDOFF)/r13,$(HANDOFF_LOGS)/r13,jdec_lane jdec,$(ECO_ENV),r13)
+	ls -l $(HANDOFF)/r13/*
+
+.PHONY: handoff-r13

@@ -43,7 +43,12 @@ foreach lane $lanes {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/jdec.$mode.sdc
+# a speed grade has functional constraints of its own
+set constraints constraints/jdec.$mode.sdc
+if {$mode eq "func" && [info exists ::env(FLAT_FUNC_SDC)]} {
+    set constraints $::env(FLAT_FUNC_SDC)
+}
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # figures
