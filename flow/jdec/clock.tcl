@@ -15,8 +15,8 @@ proc clock_estimate {} {
 
 # bank clock lead, where the speed grade sets one
 # The banks leave the register tree and hang on a branch of their own from the root, one buffer per bank
-# below a common driver. That branch alone puts the banks some 2 ns ahead of the registers, so buffers are
-# added at its head until the lead comes down to the target.
+# below a common driver. That branch alone puts the banks about 1.7 ns ahead of the registers, so drive-1
+# buffers, about 0.1 ns each, are added at its head until the lead comes down to the target.
 proc bank_cells {} {
     get_cells -filter "ref_name =~ RM_IHPSG13_1P_512x64*" *
 }
@@ -58,8 +58,8 @@ proc bank_branch {} {
         $iterm connect $root
         lappend bank_pins "[[$iterm getInst] getName]/A_CLK"
     }
-    insert_buffer -buffer_cell sg13g2_buf_16 -net core_clk -load_pins [get_pins $bank_pins] \
-        -buffer_name bank_clock -net_name bank_clock
+    set head [insert_buffer -buffer_cell sg13g2_buf_16 -net core_clk -load_pins [get_pins $bank_pins] \
+        -buffer_name bank_clock -net_name bank_clock]
     foreach pin $bank_pins {
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -buffer_name bank_clock_leaf \
             -net_name bank_clock_leaf
@@ -67,10 +67,10 @@ proc bank_branch {} {
 
     set stages 0
     set lead [bank_lead]
-    while {$lead > $::bank_lead_target + 0.1 && $stages < 12} {
-        set driver [get_cells bank_clock]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins -of_objects $driver -filter "direction == input"] \
-            -buffer_name bank_clock_delay -net_name bank_clock_delay
+    puts [format "clock: bank branch alone leads by %.3f ns at the slow corner" $lead]
+    while {$lead > $::bank_lead_target + 0.05 && $stages < 30} {
+        set head [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins "[get_full_name $head]/A"] \
+            -buffer_name bank_clock_delay -net_name bank_clock_delay]
         incr stages
         set lead [bank_lead]
     }
