@@ -162,6 +162,7 @@ include flow/r12.mk
 include flow/r13.mk
 include tools/equiv_rtl.mk
 include tools/gating.mk
+include tools/speed_grade.mk
 include flow/power.mk
 include flow/drc.mk
 include flow/unit_sizes.mk

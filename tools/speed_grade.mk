@@ -1,0 +1,79 @@
+# the 1.3 speed grade's own benches: the port trace against 1.2, the release of single-coefficient blocks, and a
+# write that meets a control reset
+
+SPEED_GRADE := $(BUILD)/speed_grade
+SPEED_GRADE_SOURCES ?= $(BUILD)/r13/src
+SPEED_GRADE_REFERENCE_SOURCES ?= $(BUILD)/r12/src
+SPEED_GRADE_FAULT_SOURCES ?= $(SPEED_GRADE_REFERENCE_SOURCES)
+SPEED_GRADE_FAULT_LIST ?= tests/speed_grade/faults.txt
+SPEED_GRADE_TRACE := $(SPEED_GRADE)/reference/trace.txt
+SPEED_GRADE_SCAN := $(SPEED_GRADE)/single_coefficient
+SPEED_GRADE_SECONDS ?= 300
+SPEED_GRADE_RANDOM ?= 5
+SPEED_GRADE_PLUSARGS ?=
+
+# $(call speed_grade_sim,sources folder,run folder,bench,plusargs and options), one shell command: both file
+# lists are pointed at the sources folder, so a copy needs no edited list
+speed_grade_sim = mkdir -p $(2) && cat $(1)/rtl/jdec_lane.f $(1)/rtl/jdec.f | sed "s\#^.*rtl/\#$(1)/rtl/\#" | awk '!seen[$$0]++' > $(2)/sources.f && { start=$$(date +%s); timeout $(SPEED_GRADE_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) -f $(2)/sources.f +incdir+tests/common tests/speed_grade/$(3).sv --top $(3) $(4) $(SPEED_GRADE_PLUSARGS) --threads $(THREADS) > $(2)/sim.log 2>&1; echo "speed grade: exit $$? after $$(( $$(date +%s) - start )) s" >> $(2)/sim.log; }
+
+# $(call speed_grade_result,run folder): the bench's own lines, and a pass only on its closing line
+define speed_grade_result
+	grep -E "^(scan |FIGURE|alignment|BENCH|speed grade:)" $(1)/sim.log || true
+	grep -q "^BENCH PASS" $(1)/sim.log || (grep -v "^ *Time:" $(1)/sim.log | tail -20; exit 1)
+endef
+
+$(SPEED_GRADE_TRACE): tests/speed_grade/jdec_trace_tb.sv tests/common/jdec_bench.svh $(SPEED_GRADE_REFERENCE_SOURCES)/rtl/jdec.f
+	$(call speed_grade_sim,$(SPEED_GRADE_REFERENCE_SOURCES),$(SPEED_GRADE)/reference,jdec_trace_tb,+trace=$@)
+	grep -q "^BENCH PASS" $(SPEED_GRADE)/reference/sim.log \
+		|| (rm -f $@; grep -v "^ *Time:" $(SPEED_GRADE)/reference/sim.log | tail -20; exit 1)
+
+$(SPEED_GRADE_SCAN)/meta.mem: tests/speed_grade/gen_single_coefficient.py $(wildcard model/*.py)
+	mkdir -p $(SPEED_GRADE)
+	python3 tests/speed_grade/gen_single_coefficient.py $(SPEED_GRADE_SCAN) > $(SPEED_GRADE)/generate.log 2>&1 \
+		|| (cat $(SPEED_GRADE)/generate.log; exit 1)
+	cat $(SPEED_GRADE)/generate.log
+
+# the same beats, tuser and tlast in the same order as 1.2, from reset and from a random start of every lane flop
+speed-grade-trace: $(SPEED_GRADE_TRACE) $(SPEED_GRADE_SOURCES)/rtl/jdec.f
+	$(call speed_grade_sim,$(SPEED_GRADE_SOURCES),$(SPEED_GRADE)/trace,jdec_trace_tb,\
+		+reference=$(SPEED_GRADE_TRACE))
+	$(call speed_grade_result,$(SPEED_GRADE)/trace)
+	$(call speed_grade_sim,$(SPEED_GRADE_SOURCES),$(SPEED_GRADE)/trace_random,jdec_trace_tb,\
+		+reference=$(SPEED_GRADE_TRACE) --two-state=random:$(SPEED_GRADE_RANDOM) --two-state-module jdec_lane)
+	$(call speed_grade_result,$(SPEED_GRADE)/trace_random)
+
+# single-coefficient blocks released within 6 cycles, at full rate and under back-pressure
+speed-grade-release: $(SPEED_GRADE_SCAN)/meta.mem $(SPEED_GRADE_SOURCES)/rtl/jdec.f
+	$(call speed_grade_sim,$(SPEED_GRADE_SOURCES),$(SPEED_GRADE)/release,jdec_release_tb,\
+		+scan=$(SPEED_GRADE_SCAN)/)
+	$(call speed_grade_result,$(SPEED_GRADE)/release)
+
+# a START and a register write at every alignment of a control reset, each performed exactly once
+speed-grade-reset: $(SPEED_GRADE_SOURCES)/rtl/jdec.f
+	$(call speed_grade_sim,$(SPEED_GRADE_SOURCES),$(SPEED_GRADE)/reset,jdec_reset_tb,)
+	$(call speed_grade_result,$(SPEED_GRADE)/reset)
+
+speed-grade: speed-grade-trace speed-grade-release speed-grade-reset
+
+# Passes only when each fault of the list, a one-line change to a copy of the sources, makes its bench fail with
+# the named text. The RTL's own assertions are left out of these runs, so that the bench alone must see the fault.
+speed-grade-faults: $(SPEED_GRADE_TRACE) $(SPEED_GRADE_SCAN)/meta.mem $(SPEED_GRADE_FAULT_SOURCES)/rtl/jdec.f
+	rm -rf $(SPEED_GRADE)/faults
+	mkdir -p $(SPEED_GRADE)/faults
+	@missed=0; total=0; \
+	while IFS='|' read -r name bench file fault expected; do \
+		case "$$name" in ""|\#*) continue;; esac; \
+		copy=$(SPEED_GRADE)/faults/$$name; total=$$((total + 1)); \
+		$(call fault_copy,$(SPEED_GRADE_FAULT_SOURCES),$$copy,$$file,$$fault,$$name) || exit 1; \
+		$(call speed_grade_sim,$$copy,$$copy,jdec_$${bench}_tb,+reference=$(SPEED_GRADE_TRACE) \
+			+scan=$(SPEED_GRADE_SCAN)/ --no-assert); \
+		line=$$(grep -m1 "^BENCH" $$copy/sim.log); \
+		case "$$line" in \
+			"BENCH FAIL"*"$$expected"*) echo "$$name: caught by $$bench, $$(echo "$$line" | cut -c1-200)";; \
+			*) echo "$$name: missed by $$bench, $${line:-no closing line}"; missed=$$((missed + 1));; \
+		esac; \
+	done < $(SPEED_GRADE_FAULT_LIST); \
+	echo "speed grade: $$((total - missed)) of $$total faults caught"; \
+	test $$missed -eq 0 -a $$total -gt 0
+
+.PHONY: speed-grade speed-grade-trace speed-grade-release speed-grade-reset speed-grade-faults
