@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed twice against the requirements before the design work (findings R and S). The closure of the frozen design and its ECO (C), the hand-off of release 1.0 (H) and the error report of release 1.1 (E) were reviewed later. Every finding below gives its failing case, its severity, the change made or the reason for none, and the test or run that covers it.
+The architecture was reviewed twice against the requirements before the design work (findings R and S). The closure of the frozen design and its ECO (C), the hand-off of release 1.0 (H), the error report of release 1.1 (E) and the power recovery of release 1.2 (P) were reviewed later. Every finding below gives its failing case, its severity, the change made or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,38 @@ The architecture was reviewed twice against the requirements before the design w
      - medium
      - The exact load condition stays in the data input, so an enable stuck open is provably harmless. The equivalence tool proves the 1.2 RTL equal to 1.1 register by register, and the gating faults that the locked bench misses get tests of their own in ``tests/gating``.
      - mutants of ``jdec_lane_r12`` and ``jdec_r12``; ``make r12-equiv-lane``, ``make r12-equiv-top``; ``make gating-check``
+
+Release 1.3
+-----------
+
+The 125 MHz speed grade's plan was reviewed once by reading, against the requirements, the reassembly, release latency and bridge sections of the specification, the top's RTL, the pipeline model, the 1.2 run records and the SRAM timing views. Its findings are numbered apart from the architecture's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1, a skid stage behind the beat buffer makes the release take 7 cycles
+     - With the bank write at edge 3, the read at 4, the capture at 5 and the beat buffer at 6, a skid register behind the buffer that loads on registered occupancy puts beat 0 at the port in cycle 7, and the release bound has no cycle to spare.
+     - high
+     - The two skid entries are the port registers, loaded straight from the capture register when nothing older waits, and the overflow buffer behind them holds only what they cannot take.
+     - ``release_within_six``; ``make speed-grade-release`` (single-coefficient blocks at full rate and under back-pressure, 6 cycles; a copy one cycle slower gives 7); the 1.3 pipeline model
+   * - S2, four beats in flight no longer give a beat a cycle
+     - With the grant a cycle ahead a read holds its count for four cycles, five with a registered take, so four counts give four beats in five or six cycles and a block takes 20 or 24 cycles against 16. The workload's ratio would rise to 1.25 or more.
+     - medium
+     - The reader counts a read from its grant decision, its bound is six, and the port registers with the overflow buffer hold six beats.
+     - throughput on the 1.3 RTL and netlists; ``in_flight_bound`` and ``buffer_bound``; the 1.3 pipeline model and its overflow fault
+   * - S3, a registered crossing drops a write sent just before a control reset
+     - If the core end registered the request first and compared afterwards, a request whose toggle flips at the control edge where ``ctrl_port_block`` rises would be blocked at the core and its toggle cleared by the reset, so a completed START or table write would be lost. The locked reset sweep accepts either outcome.
+     - medium
+     - The routed 1.2 top keeps +1.365 ns on the crossing at 8.0 ns, so 1.3 keeps the 1.2 crossing, which decides at the first core edge, and no register is added.
+     - ``runs/r13_measure.rst``; ``make speed-grade-reset`` (a START and a register write at every alignment of a control reset, each performed exactly once; a copy blocked one core edge earlier loses the write)
+   * - S4, cycle A's figure was not from sign-off, and the lead window no longer protected cycle B
+     - Cycle A's margin came from the 1.0 lane's placement with ideal clocks, so it might have had only +0.26 ns at 8.0 ns. Cycle B reaches zero at a lead of about 1.12 ns, so a stage check of 1.0 to 1.5 ns would pass a tree that fails cycle B by up to 0.12 ns.
+     - low
+     - Cycle A's address path was timed on the routed 1.2 lane at 8.0 ns (+0.378 ns), and the 1.3 lane's lead window is 1.15 to 1.70 ns.
+     - ``runs/r13_measure.rst``; the memory lead in every stage report of the 1.3 lane

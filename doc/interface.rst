@@ -20,12 +20,12 @@ All inputs are sampled and all outputs are driven on the rising edge of the cloc
      - in
      - 1
      - 
-     - core clock, 115 MHz
+     - core clock, 115 MHz (125 MHz in the release 1.3 speed grade)
    * - ``ctrl_clk``
      - in
      - 1
      - 
-     - control clock, 57.5 MHz
+     - control clock, 57.5 MHz (62.5 MHz in release 1.3)
    * - ``core_rst_n``
      - in
      - 1
@@ -357,6 +357,8 @@ Error report
 Release 1.1 adds ``VERSION``, ``ERROR_BLOCKS``, ``FIRST_ERROR`` and ``LAST_ERROR``. In release 1.0 they are unlisted addresses and read 0. An error block is a block sent with ``m_axis_tuser`` bit 2 set, and it counts when its beat 15 is taken at the port. Blocks leave in number order, so the number of the k-th block sent in a scan (from 0) is k, and an error block's number is the value that ``BLOCKS_OUT`` held before that block was counted. ``ERROR_BLOCKS`` counts the error blocks. ``FIRST_ERROR`` takes the number of the first error block and sets ``VALID``, and later error blocks leave it unchanged. ``LAST_ERROR`` takes the number of every error block and sets ``VALID``. In a scan without an error block both read 0, with ``VALID`` low. When ``ERROR_BLOCKS`` is below ``LAST_ERROR`` - ``FIRST_ERROR`` + 1 the damage is split into separate regions, and each block's own flag stays on ``m_axis_tuser`` bit 2.
 
 ``VERSION`` gives the release of the register map, not of the build. Release 1.2 changes only the power drawn and keeps the register map and the port behaviour of release 1.1, so it reads 0x00010001 as 1.1 does, and software cannot tell the two builds apart by their registers.
+
+Release 1.3 is a speed grade of 1.2 with the same register map, register access latency in control cycles and port behaviour, so it also reads 0x00010001, and software cannot tell the speed grades apart by their registers. Cycle counts at the coefficient port can differ from 1.2 by a few cycles, since the reassembly decides its bank accesses a cycle earlier, but the beats, ``m_axis_tuser`` and ``m_axis_tlast`` leave in the same order.
 
 The three registers are updated in the cycle after the block's beat 15 is taken, together with ``BLOCKS_OUT``, and read through the control bridge like ``BLOCKS_OUT``, so a read returns one consistent value of each register. ``START`` clears them with the other scan counters, and a core reset clears them. A control reset alone leaves them unchanged. A scan has fewer than 2^20 blocks, so ``ERROR_BLOCKS`` never wraps.
 

@@ -727,3 +727,119 @@ How the release is made
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1.0 and 1.1 sources, bench and scripts are unchanged. The 1.2 RTL is a patch in ``eco/`` on the 1.1 sources, applied by the build to a copy, and the 1.2 design files name that copy. The bench is the 1.1 bench. The equivalence tool proves the 1.2 RTL equal to the 1.1 RTL register by register at each level, with each gate taken as an enable. Both levels are built again from synthesis on the updated kit, with its do-not-use list and RC rules and ``sg13g2_a21oi_2`` kept out, in the floorplans, grids, pin orders and chain plans of the ECO lane and the 1.1 top. Setup repair on global routes then sizes cells down where more than 0.2 ns of slack remains, and the top's fix stage repairs hold to 0.1 ns on extracted wires. Each level has its own sign-off configuration with the 1.2 limits and a ``[frozen]`` table that keeps the outline, pins and pin order of the ECO lane and of the 1.1 top.
+
+Release 1.3: 125 MHz speed grade
+--------------------------------
+
+Release 1.3 is a faster speed grade of release 1.2. ``core_clk`` runs at 125 MHz (8.0 ns) and ``ctrl_clk`` at 62.5 MHz (16.0 ns), from the same source with rising edges aligned, and scan shift stays at 20 MHz. Function, ports, registers, outlines, pins and pin order, memories, corners, uncertainty and OCV are those of 1.2. The port budgets stay in nanoseconds (stream 3.9 ns, coefficients 3.1 ns, AXI4-Lite 8.7 ns), because the neighbours' own paths do not shrink with this block's clock, and the asynchronous resets are bounded by one core period, now 8.0 ns. The workload's power at 125 MHz must stay within the 1.2 goals, 19.38 mW a lane and 124.1 mW for the top with its lanes.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+The routed 1.2 databases were timed under the 1.3 constraints before any change (``runs/r13_measure.rst``). The lane met 8.0 ns as it stood (+0.257 ns), and the top missed by 0.507 ns in three classes of path, each a part of the reassembly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (1.2 at 8.0 ns)
+     - Slack
+     - Change in 1.3
+   * - ``m_axis_tready`` into the beat buffer
+     - -0.509 ns
+     - output skid: ``m_axis_tready`` reaches only the output select and the two valid flops
+   * - queue counts through the grant into the bank pins
+     - -0.475 ns
+     - bank grants decided a cycle ahead and registered, bank pins from registers
+   * - bank outputs into the capture registers
+     - -0.219 ns
+     - the banks' clock leads the capture registers by about 1.0 ns
+   * - the reset into the lanes' ``core_rst_n``
+     - -0.283 ns
+     - none, an ordinary net that timing repair buffers at 8.0 ns
+   * - control-to-core crossing
+     - +1.365 ns
+     - none
+   * - AXI4-Lite ports and gate enables
+     - +4.693 ns, +5.51 ns
+     - none
+
+The control-to-core crossing keeps its 1.2 form. Its request fields come from gated control registers and the decode into the core registers is shallow, so it has more than a nanosecond to spare at 8.0 ns, and a registered decision would only add a core cycle and a control cycle to every register access. Register access latency is therefore unchanged. The register file's gates keep their enables from ``s_axil_*valid`` through one level, because their setup margin at 16.0 ns is more than 5 ns.
+
+Bank access a cycle ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank access is decided in the cycle before it and registered, with the same order as in 1.2: at each bank the clear first, then the reader, then the lanes in round-robin order with a turn per bank. The decision reads only registers. For the clear this is the read now at the bank pins, and for the reader it is ``head_ready``, the in-flight count and the read pointer. For a lane it is the beat that will head its queue in the next cycle: the oldest queued beat left after this cycle's write, or the spine's beat joining an empty queue, or the beat entering the spine register, whose valid, bank and slot bits are taken from the gather register a cycle ahead of its data. The decision loads each bank's enable, write enable and address registers, which drive the macro pins, and a one-hot lane select register. The write data pin is the AND-OR of the four lane heads under the registered lane select, and each head is picked from its spine register or queue entry by registered pointers. The clear and the bank wipe write zero, because no lane is selected.
+
+The reader may grant the read of beat 0 in the cycle in which the block's last beat is written, one cycle before the complete flag is set, so ``head_ready`` also takes the lane grants and writes in progress that carry the slot's last beat. Order, the slot flags' meaning, the zero fill and the clear after every read are those of 1.2. The release limit still advances at the clear of the block's last beat.
+
+Release latency under 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound stays 6 cycles and the assertion ``release_within_six`` checks it. Each step moves to an earlier cycle, and the bank pins carry each access from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - last coefficient in the top's lane-boundary register
+   * - 1
+     - beat complete in the gather register; its bank write is decided and registered, and ``head_ready`` takes the grant
+   * - 2
+     - spine register; the bank pins carry the write; the reader decides the read of beat 0
+   * - 3
+     - bank write, slot complete flag set; the bank pins carry the read of beat 0
+   * - 4
+     - bank read of beat 0; the pins carry its clear
+   * - 5
+     - bank output captured in the register at the macro
+   * - 6
+     - port register, ``m_axis_tvalid`` high
+
+Reader bound and output path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reader counts a beat from its grant decision and uncounts it in the cycle after the port takes it. At full rate a count is held for six cycles (the decision, the read at the pins, the bank output, the capture, the port register and the cycle after the take), so the bound is six beats, and six in flight keep one beat a cycle leaving while ``m_axis_tready`` is high. The reader learns of a take from the output select register, which turns once for each beat taken.
+
+The two port registers are the output skid. The free one takes the oldest overflow beat, or the capture register's beat when no overflow waits, so beat 0 reaches the port in cycle 6. A beat that finds no free port register, or an older beat waiting, goes into a four-entry overflow buffer behind them, which with the two port registers holds the six beats that the count allows. ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` come from the older port register through a 2:1 multiplexer whose select is a register, and ``m_axis_tvalid`` is that entry's valid flop, held low while the ports are blocked. Every load is decided from the valid flops as they stand, so a port register that is taken is refilled one cycle later while the other is presented. ``m_axis_tready`` reaches the output select, the two valid flops and, as in 1.2, the ``block_out`` flops that the core register file counts. Beats leave in order, and ``m_axis_tvalid`` never falls without a handshake except when the ports are blocked for a reset.
+
+Clock gates in 1.3
+~~~~~~~~~~~~~~~~~~
+
+The 1.2 gates are kept with their enables, and two groups are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Gates
+     - Flops
+     - Enable
+   * - bank capture registers, a bank a gate
+     - 4
+     - 256
+     - the bank's registered read flag, in the cycle after its read at the pins
+   * - overflow buffer entries, an entry a gate
+     - 4
+     - 272
+     - a captured beat with the entry as the write index
+
+A capture register is clocked only in the cycle after its bank is read, so it needs no load condition in its data input. The port registers, the bank pin registers, the read pipeline, the reader, the turn and the queue pointers and counts stay on the free-running clock. No enable sees ``m_axis_tready``, a grant, the lane select or the turn.
+
+Clock leads
+~~~~~~~~~~~
+
+The banks leave the top's register tree and hang on a branch of their own from the ``core_clk`` root: a ``sg13g2_buf_16``, a ``sg13g2_buf_8`` at each bank and a chain of ``sg13g2_buf_1`` at the branch head, added until the banks lead the top's registers by 1.0 ns at the slow corner. The bank outputs then have 8.0 ns plus the lead for their 6.4 to 6.7 ns clock-to-output, and the bank inputs, which now come from registers, give up the lead. Every stage report checks the lead against 0.8 to 1.3 ns.
+
+The lane's memories lead its registers as in 1.2. Cycle B, from the table RAM into the Huffman decision, reached zero slack at a lead of about 1.12 ns at 8.0 ns, and cycle A's address into the table RAM had +0.378 ns at the 1.2 lead of 1.377 ns, so the lead must lie within 1.15 to 1.70 ns, which every stage report checks. Synthesis at 8.0 ns gives a register tree about 0.1 ns shallower than in 1.2, so three buffers delay it behind the memories' branch.
+
+Lane edge budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port is registered on both sides, and each side keeps 2.5 ns for its own flop, buffer and channel wire, since none of these speeds up with the clock. The lane's own part of an edge path falls from 6.2 to 5.5 ns.
+
+How the release is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0, 1.1 and 1.2 sources, bench and scripts build as before. The 1.3 RTL is the patch ``eco/release_1_3.patch`` on the 1.2 sources, applied by the build to a copy, and changes only the reassembly, its queues and the output buffer. The lane's RTL is that of 1.2. Both levels have design files and functional constraints of their own (``core_clk`` 8.0 ns, ``ctrl_clk`` 16.0 ns) and share the shift constraints of 1.2. The speed grade's flow settings (constraints, leads, path classes) are in ``flow/LEVEL/r13.tcl``. Both levels are built again from synthesis on the updated kit in the 1.2 outlines, floorplans, grids, pin orders and chain plans. Each has its own sign-off configuration with the 1.3 limits and a ``[frozen]`` table that keeps the outline, pins and pin order of the 1.2 lane and top. ``VERSION`` reads 0x00010001 as in 1.1 and 1.2.
