@@ -55,16 +55,17 @@ speed-grade-reset: $(SPEED_GRADE_SOURCES)/rtl/jdec.f
 
 speed-grade: speed-grade-trace speed-grade-release speed-grade-reset
 
-# Passes only when each fault of the list, a one-line change to a copy of the sources, makes its bench fail with
-# the named text. The RTL's own assertions are left out of these runs, so that the bench alone must see the fault.
-speed-grade-faults: $(SPEED_GRADE_TRACE) $(SPEED_GRADE_SCAN)/meta.mem $(SPEED_GRADE_FAULT_SOURCES)/rtl/jdec.f
-	rm -rf $(SPEED_GRADE)/faults
-	mkdir -p $(SPEED_GRADE)/faults
+# $(call speed_grade_faults,sources folder,fault list,run folder): passes only when each fault of the list, a
+# one-line change to a copy of the sources, makes its bench fail with the named text. The RTL's own assertions
+# are left out of these runs, so that the bench alone must see the fault.
+define speed_grade_faults
+	rm -rf $(3)
+	mkdir -p $(3)
 	@missed=0; total=0; \
 	while IFS='|' read -r name bench file fault expected; do \
 		case "$$name" in ""|\#*) continue;; esac; \
-		copy=$(SPEED_GRADE)/faults/$$name; total=$$((total + 1)); \
-		$(call fault_copy,$(SPEED_GRADE_FAULT_SOURCES),$$copy,$$file,$$fault,$$name) || exit 1; \
+		copy=$(3)/$$name; total=$$((total + 1)); \
+		$(call fault_copy,$(1),$$copy,$$file,$$fault,$$name) || exit 1; \
 		$(call speed_grade_sim,$$copy,$$copy,jdec_$${bench}_tb,+reference=$(SPEED_GRADE_TRACE) \
 			+scan=$(SPEED_GRADE_SCAN)/ --no-assert); \
 		line=$$(grep -m1 "^BENCH" $$copy/sim.log); \
@@ -72,8 +73,20 @@ speed-grade-faults: $(SPEED_GRADE_TRACE) $(SPEED_GRADE_SCAN)/meta.mem $(SPEED_GR
 			"BENCH FAIL"*"$$expected"*) echo "$$name: caught by $$bench, $$(echo "$$line" | cut -c1-200)";; \
 			*) echo "$$name: missed by $$bench, $${line:-no closing line}"; missed=$$((missed + 1));; \
 		esac; \
-	done < $(SPEED_GRADE_FAULT_LIST); \
+	done < $(2); \
 	echo "speed grade: $$((total - missed)) of $$total faults caught"; \
 	test $$missed -eq 0 -a $$total -gt 0
+endef
 
-.PHONY: speed-grade speed-grade-trace speed-grade-release speed-grade-reset speed-grade-faults
+# faults in copies of the 1.2 sources
+speed-grade-faults: $(SPEED_GRADE_TRACE) $(SPEED_GRADE_SCAN)/meta.mem $(SPEED_GRADE_FAULT_SOURCES)/rtl/jdec.f
+	$(call speed_grade_faults,$(SPEED_GRADE_FAULT_SOURCES),$(SPEED_GRADE_FAULT_LIST),$(SPEED_GRADE)/faults)
+
+# faults in the parts that 1.3 changes, in copies of its own sources
+SPEED_GRADE_FAULT_LIST_R13 ?= tests/speed_grade/faults_r13.txt
+
+speed-grade-faults-r13: $(SPEED_GRADE_TRACE) $(SPEED_GRADE_SCAN)/meta.mem $(SPEED_GRADE_SOURCES)/rtl/jdec.f
+	$(call speed_grade_faults,$(SPEED_GRADE_SOURCES),$(SPEED_GRADE_FAULT_LIST_R13),$(SPEED_GRADE)/faults_r13)
+
+.PHONY: speed-grade speed-grade-trace speed-grade-release speed-grade-reset speed-grade-faults \
+	speed-grade-faults-r13
