@@ -2,9 +2,11 @@
 set func_sdc constraints/jdec_r13.func.sdc
 
 # bank clock lead
-# The banks' clock leads the capture registers at their outputs by about 1.0 ns, which the 6.4 to 6.7 ns
-# clock-to-output needs at 8.0 ns. Their inputs come straight from registers and can give up that much.
-set bank_lead_target 1.0
+# The banks' clock leads the capture registers at their outputs, which the 6.4 to 6.7 ns clock-to-output
+# needs at 8.0 ns, and their inputs, which come straight from registers, give that much up. At a lead of
+# 1.0 ns the write data through the lane head select kept +0.047 ns in sign-off and the outputs +0.34 ns in
+# the flow, so the target is 0.9 ns.
+set bank_lead_target 0.9
 set memory_lead {0.8 1.3}
 
 # path classes of the speed grade, in the order matched
