@@ -117,7 +117,7 @@ flat-timing-r13: $(R13_TOP)/6_final.odb $(R13_LANE)/abstract/jdec_lane_slow.lib
 # the project's own checks on the 1.3 databases
 R13_CHECKS := $(BUILD)/checks/r13
 
-own-checks-r13: r13-lane r13-top own-checks-r12
+own-checks-r13: r13-lane r13-top
 	$(MAKE) -j1 flat-timing-r13
 	$(call final_targets,$(R13),$(FINAL_CHECKS)/r13,$(ECO_ENV) SPEED_GRADE=r13 TARGETS_FROZEN_DEF=$(R12)/$$block/6_final.def)
 	$(MAKE) -j1 scan-check-lane scan-check-top CHECKS=$(R13_CHECKS) SCAN_LANE_NETLIST=$(R13_LANE)/6_final.v \
@@ -128,13 +128,14 @@ own-checks-r13: r13-lane r13-top own-checks-r12
 		XPROP_TOP_LANE_NETLIST=$(R13_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(R13_TOP)/6_final.v \
 		THROUGHPUT_LANE_NETLIST=$(R13_LANE)/6_final.v
 	$(MAKE) -j1 error-bits-check ERROR_BITS_SOURCES=$(R13_SOURCES) ERROR_BITS=$(BUILD)/error_bits/r13
+	$(MAKE) -j1 speed-grade speed-grade-faults speed-grade-faults-r13
 
 .PHONY: own-checks-r13
 
-# power by group and unit of both 1.3 levels at 125 MHz, against 1.2
-power-groups-r13: signoff-top-r13 power-groups-r12
-	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_lane_r13 POWER_GOAL=19.38 POWER_EARLIER=$(BUILD)/signoff/jdec_lane_r12
-	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r13 POWER_EARLIER=$(BUILD)/signoff/jdec_r12
+# power by group and unit of both 1.3 levels at 125 MHz
+power-groups-r13: signoff-top-r13
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_lane_r13 POWER_GOAL=19.38
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r13
 
 .PHONY: power-groups-r13
 

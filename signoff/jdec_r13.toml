@@ -2,12 +2,12 @@ include = "signoff/jdec_r13.limits.toml"
 design = "designs/jdec_r13.json"
 patience = 4
 
+# ctrl_clk is core_clk divided by two at the source, with rising edges aligned
+related_clocks = [["core_clk", "ctrl_clk"]]
+
 # the databases timed: the 1.3 build, or with -D build=r12 the routed 1.2 levels under the 1.3 limits
 [vars]
 build = "r13"
-
-# ctrl_clk is core_clk divided by two at the source, with rising edges aligned
-related_clocks = [["core_clk", "ctrl_clk"]]
 
 [files]
 synth = "build/$build/jdec/synth/jdec.v"
