@@ -90,10 +90,12 @@ top-place: $(BUILD)/jdec/2_place.odb
 model:
 	murphi/check.sh murphi/release_messages.m $(BUILD)/murphi
 	murphi/check.sh murphi/reassembly_pipeline.m $(BUILD)/murphi
+	murphi/check.sh murphi/reassembly_pipeline_r13.m $(BUILD)/murphi
 
 model-faults:
 	for fault in 1 2 3 4 5 6 7; do murphi/check.sh murphi/release_messages.m $(BUILD)/murphi $$fault || exit 1; done
 	for fault in 1 2 3 4 5 6 7 8; do murphi/check.sh murphi/reassembly_pipeline.m $(BUILD)/murphi $$fault || exit 1; done
+	for fault in 1 2 3 4 5 6 7 8 9 10 11 12 13 14; do murphi/check.sh murphi/reassembly_pipeline_r13.m $(BUILD)/murphi $$fault || exit 1; done
 
 # continuous integration
 CI := $(BUILD)/ci
