@@ -42,3 +42,126 @@ r12-equiv-lane-bad: r11-sources r12-sources $(EQUIV_RTL)/r11_jdec_lane.f
 	@echo "equiv_rtl: the check fails on the faulty copy, as it must"
 
 .PHONY: r12-equiv-lane r12-equiv-top r12-equiv-lane-bad
+
+# the gating bench's survivors against the unmutated 1.2 RTL: register by register at the unit that holds the
+# mutant, else from reset at that unit, else from reset at its level
+GATING_PROOFS := $(BUILD)/gating/proofs
+GATING_PROOF_LIST ?= tests/gating/proofs.txt
+GATING_PROOF_SECONDS ?= 1200
+
+# $(call equiv_step,words,folder,top,parameters,clocks,resets,libraries,boxes), one shell command: one run of the
+# check on the mutant copy in $$copy, which sets proven on a pass and prints the step, the tool's exit and the time
+equiv_step = begin=$$(date +%s); job=pair; [ -z "$(6)" ] || job=reset; \
+	if THREADS=$(THREADS) BUDGET=$(GATING_PROOF_SECONDS) FROM_RESET="$(6)" $(EQUIV_RTL_RUN) $(3) \
+		"$(R12_SOURCES)/rtl/jdec_lane.f $(R12_SOURCES)/rtl/jdec.f" "$$copy/rtl/jdec_lane.f $$copy/rtl/jdec.f" \
+		$$copy/$(2) "$(7)" "$(4)" "$(5)" "$(8)" > $$copy/$(2).log 2>&1; then proven=1; fi; \
+	result=$$(grep -hE '^[a-z]+: FAIL' $$copy/$(2)/summary.txt 2>/dev/null | head -1); \
+	[ -n "$$result" ] || result=$$(tail -1 $$copy/$(2)/summary.txt 2>/dev/null || tail -1 $$copy/$(2).log); \
+	echo "$$name: $(1) $(3), exit $$(cat $$copy/$(2)/$$job.status 2>/dev/null || echo none), \
+		$$(( $$(date +%s) - begin )) s, $$(echo "$$result" | cut -c1-240)"
+
+gating-mutant-proofs: r12-sources
+	rm -rf $(GATING_PROOFS)
+	mkdir -p $(GATING_PROOFS)
+	@unproven=0; total=0; \
+	while IFS='|' read -r name file clocks resets params fault; do \
+		copy=$(GATING_PROOFS)/$$name; unit=$$(basename $$file .sv); total=$$((total + 1)); proven=0; \
+		$(call fault_copy,$(R12_SOURCES),$$copy,$$file,$$fault,$$name) || exit 1; \
+		sed -i "s#^.*/rtl/#$$copy/rtl/#" $$copy/rtl/jdec_lane.f $$copy/rtl/jdec.f; \
+		$(call equiv_step,register by register at,unit,$$unit,$$params,$$clocks,,$(EQUIV_RTL_TOP_LIBS),); \
+		if [ $$proven = 0 ]; then \
+			$(call equiv_step,from reset at,unit_reset,$$unit,$$params,$$clocks,$$resets,$(EQUIV_RTL_TOP_LIBS),); \
+		fi; \
+		if [ $$proven = 0 ] && [ $${file#rtl/lane/} != $$file ]; then \
+			$(call equiv_step,from reset at,level_reset,jdec_lane,HUFF_TABLES=4,core_clk,core_rst_n,$(LANE_EQUIV_LIBS),); \
+		elif [ $$proven = 0 ]; then \
+			$(call equiv_step,from reset at,level_reset,jdec,,core_clk ctrl_clk,core_rst_n ctrl_rst_n,$(EQUIV_RTL_TOP_LIBS),$(EQUIV_RTL_TOP_BOXES)); \
+		fi; \
+		if [ $$proven = 0 ]; then echo "$$name: not proven"; unproven=$$((unproven + 1)); fi; \
+	done < $(GATING_PROOF_LIST); \
+	echo "gating: $$((total - unproven)) of $$total mutants proven equivalent"; \
+	test $$unproven -eq 0
+
+# passes only when the proofs end as not equivalent at every step on a mutant that the bench catches
+GATING_PROOF_BAD ?= slot_drain
+GATING_PROOF_BAD_FIELDS ?= clk|rst_n|
+
+gating-mutant-proofs-bad:
+	mkdir -p $(GATING_PROOFS)_bad
+	grep "^$(GATING_PROOF_BAD)|" $(GATING_MUTANT_LIST) | sed 's/^\([^|]*|[^|]*\)|/\1|$(GATING_PROOF_BAD_FIELDS)|/' \
+		> $(GATING_PROOFS)_bad/list.txt
+	cat $(GATING_PROOFS)_bad/list.txt
+	! $(MAKE) --no-print-directory gating-mutant-proofs GATING_PROOF_LIST=$(GATING_PROOFS)_bad/list.txt \
+		GATING_PROOFS=$(GATING_PROOFS)_bad/run
+	for step in unit/pair unit_reset/reset level_reset/reset; do \
+		test "$$(cat $(GATING_PROOFS)_bad/run/$(GATING_PROOF_BAD)/$$step.status)" -eq 1 \
+			|| { echo "equiv_rtl: $$step did not end as not equivalent"; exit 1; }; \
+	done
+	@echo "equiv_rtl: every proof fails on $(GATING_PROOF_BAD), as it must"
+
+.PHONY: gating-mutant-proofs gating-mutant-proofs-bad
+
+# release 1.3 against 1.2, unit by unit: every unit on its own, and the top with the lanes and the changed units as
+# boxes, which proves the kept units as the 1.3 top connects them; only a unit of the changed list whose file differs
+# is left to the benches, so any other change has to be proven
+EQUIV_R13_SOURCES ?= $(R13_SOURCES)
+EQUIV_R13 := $(EQUIV_RTL)/r13
+EQUIV_R13_CHANGED ?= jdec_reassembly jdec_beat_buffer jdec_word_queue
+
+# unit:clocks:parameters, with commas between clocks; a unit's parameters must be the defaults of its 1.3 file, and
+# no 1.3 instance may set them
+EQUIV_R13_UNITS ?= jdec_reset_ctrl:core_clk,ctrl_clk: jdec_axil_regs:ctrl_clk: jdec_ctrl_bridge:core_clk,ctrl_clk: \
+	jdec_core_regs:core_clk: jdec_marker_scanner:core_clk: jdec_dispatcher:core_clk: jdec_lane_port:core_clk: \
+	jdec_drain_gather:core_clk: jdec_word_queue:core_clk: jdec_beat_buffer:core_clk: jdec_reassembly:core_clk: \
+	jdec_lane:core_clk:HUFF_TABLES=4 jdec:core_clk,ctrl_clk:
+
+r13-equiv-units: r12-sources $(EQUIV_R13_SOURCES)/rtl/jdec.f
+	rm -rf $(EQUIV_R13)
+	mkdir -p $(EQUIV_R13)
+	@echo "files that differ: $$(diff -rq -x '*.f' $(R12_SOURCES)/rtl $(EQUIV_R13_SOURCES)/rtl | sed 's#^.*$(EQUIV_R13_SOURCES)/##; s# differ$$##' \
+		| tr '\n' ' ')"
+	@failed=0; proven=0; changed=""; \
+	for unit in $(EQUIV_R13_CHANGED); do \
+		file=$$(cd $(R12_SOURCES) && ls rtl/*/$$unit.sv 2>/dev/null | head -1); \
+		if [ -z "$$file" ] || ! cmp -s $(R12_SOURCES)/$$file $(EQUIV_R13_SOURCES)/$$file; then changed="$$changed $$unit"; fi; \
+	done; \
+	echo "changed units, left to the benches:$${changed:- none}"; \
+	for entry in $(EQUIV_R13_UNITS); do \
+		unit=$${entry%%:*}; rest=$${entry#*:}; clocks=$$(echo $${rest%%:*} | tr , ' '); params=$${rest#*:}; \
+		case " $$changed " in *" $$unit "*) continue ;; esac; \
+		file=$$(ls $(EQUIV_R13_SOURCES)/rtl/*/$$unit.sv 2>/dev/null | head -1); boxes=""; \
+		if [ -z "$$file" ]; then echo "$$unit: FAIL, no file in the 1.3 sources"; failed=$$((failed + 1)); continue; fi; \
+		[ $$unit != jdec ] || boxes="jdec_lane$$changed"; \
+		declared=$$(grep -oE '^\s*parameter\s+(int\s+)?\w+\s*=\s*\w+' $$file | sed -E 's/^\s*parameter\s+(int\s+)?//; s/\s//g' \
+			| sort | tr '\n' ' '); \
+		if [ "$$declared" != "$$(printf '%s' "$$params" | tr , '\n' | sort | tr '\n' ' ')" ]; then \
+			echo "$$unit: FAIL, the 1.3 file declares '$$declared', the list gives '$$params'"; failed=$$((failed + 1)); \
+		elif grep -qE "^\s*$$unit\s*#" $(EQUIV_R13_SOURCES)/rtl/*/*.sv; then \
+			echo "$$unit: FAIL, an instance in the 1.3 sources sets its parameters"; failed=$$((failed + 1)); \
+		else \
+			THREADS=$(THREADS) $(EQUIV_RTL_RUN) $$unit "$(R12_SOURCES)/rtl/jdec_lane.f $(R12_SOURCES)/rtl/jdec.f" \
+				"$(EQUIV_R13_SOURCES)/rtl/jdec_lane.f $(EQUIV_R13_SOURCES)/rtl/jdec.f" $(EQUIV_R13)/$$unit "$(EQUIV_RTL_TOP_LIBS)" \
+				"$$(echo $$params | tr , ' ')" "$$clocks" "$$boxes" > $(EQUIV_R13)/$$unit.log 2>&1 \
+				&& proven=$$((proven + 1)) || failed=$$((failed + 1)); \
+			grep -hE '^[a-z]+: FAIL' $(EQUIV_R13)/$$unit/summary.txt 2>/dev/null || true; \
+			tail -1 $(EQUIV_R13)/$$unit.log; \
+		fi; \
+	done; \
+	echo "equiv_rtl: $$proven units of 1.3 proven, $$failed not proven"; \
+	test $$failed -eq 0
+
+# passes only when the unit proofs fail on a copy of the 1.3 sources in which a kept unit's gate misses a load
+EQUIV_R13_BAD := $(EQUIV_RTL)/r13_bad
+EQUIV_R13_FAULT_FILE ?= rtl/top/jdec_core_regs.sv
+EQUIV_R13_FAULT ?= s/(access_valid | block_out | port_block)/(access_valid | port_block)/
+
+r13-equiv-units-bad: r12-sources $(EQUIV_R13_SOURCES)/rtl/jdec.f
+	$(call fault_copy,$(EQUIV_R13_SOURCES),$(EQUIV_R13_BAD)/src,$(EQUIV_R13_FAULT_FILE),$(EQUIV_R13_FAULT),equiv_rtl)
+	sed -i 's#^.*/rtl/#$(EQUIV_R13_BAD)/src/rtl/#' $(EQUIV_R13_BAD)/src/rtl/jdec.f $(EQUIV_R13_BAD)/src/rtl/jdec_lane.f
+	cat $(EQUIV_R13_BAD)/src/fault.diff
+	! $(MAKE) --no-print-directory r13-equiv-units EQUIV_R13_SOURCES=$(EQUIV_R13_BAD)/src EQUIV_R13=$(EQUIV_R13_BAD)/run
+	unit=$$(basename $(EQUIV_R13_FAULT_FILE) .sv); test "$$(cat $(EQUIV_R13_BAD)/run/$$unit/pair.status)" -eq 1 \
+		|| (echo "equiv_rtl: $$unit did not end as not equivalent"; exit 1)
+	@echo "equiv_rtl: the unit proofs fail on the faulty copy, as they must"
+
+.PHONY: r13-equiv-units r13-equiv-units-bad

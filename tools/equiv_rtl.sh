@@ -1,6 +1,8 @@
 #!/bin/bash
-# proves the RTL of one level equal to that of the previous release, register by register, clock gates as enables
-# usage: tools/equiv_rtl.sh TOP "OLD_LISTS" "NEW_LISTS" OUT "LIBS" "PARAMS" "CLOCKS" "BLACKBOXES"
+# proves the RTL of one level or unit equal to that of another release or copy, register by register, clock gates
+# as enables; with FROM_RESET set to reset inputs the last job compares the ports from that reset instead
+# usage: [THREADS=N] [BUDGET=S] [FROM_RESET="RESETS"] tools/equiv_rtl.sh TOP "OLD_LISTS" "NEW_LISTS" OUT "LIBS" \
+#   "PARAMS" "CLOCKS" "BLACKBOXES"
 set -euo pipefail
 top=$1
 old_lists=$2
@@ -11,6 +13,8 @@ params=${6:-}
 clocks=${7:-core_clk}
 boxes=${8:-}
 threads=${THREADS:-4}
+budget=${BUDGET:-1200}
+resets=${FROM_RESET:-}
 start=$(date +%s)
 
 # eqcheck refuses paths through links and inputs in its working folder
@@ -66,8 +70,16 @@ for release in old new; do
         "$dir/blast.gates.v" "$dir/ref.v.boxes" > "$dir/counts.log" 2>&1 || { tail -20 "$dir/counts.log"; exit 1; }
 done
 
-# run_job NAME GOLDEN CANDIDATE KEYS: one check in the working folder, its exit status in NAME.status
+# scan_en is held only where the top has it
+held=""
+if grep -m1 "^module $top(" "$work/new/ref.v" | grep -qw scan_en; then
+    held="constants: {scan_en: 0}"
+fi
+
+# run_job NAME GOLDEN CANDIDATE KEYS [CLAIM]: one check in the working folder, its exit status in NAME.status
 run_job() {
+    local claim=${5:-"mode: strict
+registers: paired"}
     cat > "$work/$1.yaml" <<JOB
 input_paths:
   - ['$2', '${2%/*}/ref.v.boxes']
@@ -75,14 +87,13 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list#, }]
-mode: strict
-registers: paired
+$claim
 fine_cells: both
 clock: [$clock_list]
 control_rule: off
 threads: $threads
 report_json: '$1.json'
-budget_wall_s: 1200
+budget_wall_s: $budget
 $4
 JOB
     local status=0
@@ -93,15 +104,27 @@ JOB
 # each gate form against its own reference, then the releases against each other
 run_job old old/ref.v old/blast.gates.v "coarse_cells: true"
 run_job new new/ref.v new/blast.gates.v "coarse_cells: true"
-run_job pair old/blast.gates.v new/blast.gates.v "clock_gates: as_enables
-constants: {scan_en: 0}"
+if [ -z "$resets" ]; then
+    last=pair
+    run_job pair old/blast.gates.v new/blast.gates.v "clock_gates: as_enables
+$held"
+else
+    # registers free, both designs started from their reset
+    last=reset
+    reset_map=$(printf '%s: 0, ' $resets)
+    run_job reset old/blast.gates.v new/blast.gates.v "clock_gates: as_enables
+$held
+reset: {${reset_map%, }}
+reset_cycles: 1" "mode: reset
+registers: free"
+fi
 
-python3 - "$work" "$top" "$(( $(date +%s) - start ))" <<'CHECK'
+python3 - "$work" "$top" "$(( $(date +%s) - start ))" "$last" <<'CHECK'
 import json
 import re
 import sys
 
-work, top, seconds = sys.argv[1], sys.argv[2], int(sys.argv[3])
+work, top, seconds, last = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
 gates = {}
 flops = {}
 for release in ('old', 'new'):
@@ -122,7 +145,7 @@ if registers['old'] != registers['new']:
     lines.append(f'registers: {len(registers["old"] - registers["new"])} only in the old sources, '
                  f'{len(registers["new"] - registers["old"])} only in the new')
 reports = {}
-for job in ('old', 'new', 'pair'):
+for job in ('old', 'new', last):
     status = int(open(f'{work}/{job}.status').read())
     try:
         report = json.load(open(f'{work}/{job}.json'))
@@ -145,9 +168,11 @@ for job in ('old', 'new', 'pair'):
     if report['comparison']['compare_points_compared'] != golden['compare_points']['common']:
         problems.append(f'{report["comparison"]["compare_points_compared"]} of '
                         f'{golden["compare_points"]["common"]} points compared')
-    # with the gates taken as enables, only the gates themselves may go without a partner
-    if job == 'pair' and not problems and [golden['compare_points']['one_sided'], candidate['compare_points']['one_sided']] \
-            != [gates['old'], gates['new']]:
+    # with the gates taken as enables, only the gates themselves may go without a partner, and from the reset
+    # nothing may
+    sides = [gates['old'], gates['new']] if job == 'pair' else [0, 0]
+    if job == last and not problems and [golden['compare_points']['one_sided'], candidate['compare_points']['one_sided']] \
+            != sides:
         problems.append(f'one-sided points {golden["compare_points"]["one_sided"]} and '
                         f'{candidate["compare_points"]["one_sided"]}, clock gates {gates["old"]} and {gates["new"]}')
     compared = report['comparison']['compare_points_compared']
@@ -160,10 +185,16 @@ for job in ('old', 'new', 'pair'):
 
 if failed:
     verdict = f'equiv_rtl {top}: FAIL, see {work}'
-else:
+elif last == 'pair':
     pair = reports['pair']
     golden = pair['designs'][0]['compare_points']
     verdict = (f'equiv_rtl {top}: pass, {flops["new"]} flip-flops paired by name, {golden["common"]} points '
+               f'proven ({golden["top_outputs"]} outputs, {golden["sequential_inputs"]} register pins, '
+               f'{golden["other"]} macro pins), {gates["new"]} clock gates taken as enables against {gates["old"]}, '
+               f'{seconds} s')
+else:
+    golden = reports['reset']['designs'][0]['compare_points']
+    verdict = (f'equiv_rtl {top}: pass from reset, {flops["new"]} flip-flops free, {golden["common"]} points '
                f'proven ({golden["top_outputs"]} outputs, {golden["sequential_inputs"]} register pins, '
                f'{golden["other"]} macro pins), {gates["new"]} clock gates taken as enables against {gates["old"]}, '
                f'{seconds} s')
