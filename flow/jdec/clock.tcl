@@ -155,6 +155,13 @@ proc reset_capture_delay {} {
             insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name reset_hold -net_name reset_hold
         }
     }
+    if {[info exists ::reset_bypass_stages]} {
+        foreach pin [get_pins u_reset.u_*_sync.u_bypass/A1] {
+            for {set stage 0} {$stage < $::reset_bypass_stages} {incr stage} {
+                insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name reset_hold -net_name reset_hold
+            }
+        }
+    }
     set_dont_touch [get_cells reset_hold*]
 }
 

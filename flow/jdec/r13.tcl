@@ -9,6 +9,13 @@ set func_sdc constraints/jdec_r13.func.sdc
 set bank_lead_target 0.9
 set memory_lead {0.8 1.3}
 
+# reset pin hold in shift mode
+# Timed flat, where the port budgets count from a mean arrival that includes the lanes' registers, the
+# reset pins reached the control registers' reset through the test bypass 0.005 ns short of removal at the
+# fast corner. Three buffers ahead of each bypass input add about 0.1 ns there. Only shift mode uses that
+# input, and its setup has more than 20 ns to spare.
+set reset_bypass_stages 3
+
 # path classes of the speed grade, in the order matched
 set path_classes {
     {"m_axis_tready into the beat buffer" port:m_axis_tready u_reassembly.u_out.* *}
