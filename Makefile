@@ -110,7 +110,8 @@ ci-checks: $(BUILD)/jdec_lane/2_1_global.odb
 ci-cases:
 	python3 model/check_cases.py
 
-# the 1.1 and 1.2 configurations are timed at the updated kit's corners, so the kit update is made before them
+# the 1.1, 1.2 and 1.3 configurations are timed at the updated kit's corners, so the kit update is made before them
+# The 1.3 lane's RTL and bench are those of the 1.2 lane.
 ci-function:
 	signoff run signoff/jdec_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane.function
 	signoff run signoff/jdec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec.function
@@ -119,6 +120,8 @@ ci-function:
 	$(MAKE) r12-sources
 	signoff run signoff/jdec_lane_r12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane_r12.function
 	signoff run signoff/jdec_r12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r12.function
+	$(MAKE) r13-sources
+	signoff run signoff/jdec_r13.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r13.function
 
 $(BUILD)/jdec_lane/2_1_global.odb: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
 	mkdir -p $(BUILD)/jdec_lane

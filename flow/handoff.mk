@@ -100,8 +100,8 @@ define read_views
 	test $$failed = 0
 endef
 
-# release 1.0, the 1.1 top, whose lane is the ECO's, and both levels of release 1.2
-handoff: handoff-r10 handoff-r11 handoff-r12
+# release 1.0, the 1.1 top, whose lane is the ECO's, and both levels of releases 1.2 and 1.3
+handoff: handoff-r10 handoff-r11 handoff-r12 handoff-r13
 
 R10_SDCS := $(foreach levels,$(BUILD) $(ECO),$(foreach level,jdec_lane jdec,$(foreach mode,func shift, \
 	$(levels)/$(level)/6_final.$(mode).sdc)))

@@ -83,6 +83,22 @@ jdec_lane_r12,setup_slack_ns,0.952457
 jdec_lane_r12,synth_cells,20142
 jdec_lane_r12,timed_endpoints,23590
 jdec_lane_r12,wire_length_um,1.51758e+06
+jdec_lane_r13,bench_lane_busy_cycles,90656
+jdec_lane_r13,bench_sparse_dense_ratio,1.011
+jdec_lane_r13,bench_symbols_per_block,44.27
+jdec_lane_r13,bench_workload_cycles,23964
+jdec_lane_r13,cell_area_um2,443554
+jdec_lane_r13,core_area_um2,1.26937e+06
+jdec_lane_r13,die_area_um2,1.32358e+06
+jdec_lane_r13,excepted_endpoints,0
+jdec_lane_r13,exceptions,2
+jdec_lane_r13,hold_slack_ns,0.059346
+jdec_lane_r13,period_ns,8
+jdec_lane_r13,power_mw,14.0287
+jdec_lane_r13,setup_slack_ns,0.32277
+jdec_lane_r13,synth_cells,20079
+jdec_lane_r13,timed_endpoints,23576
+jdec_lane_r13,wire_length_um,1.51447e+06
 jdec_r11,bench_lane_busy_cycles,90656
 jdec_r11,bench_sparse_dense_ratio,1.011
 jdec_r11,bench_symbols_per_block,44.27
