@@ -49,38 +49,45 @@ GATING_PROOFS := $(BUILD)/gating/proofs
 GATING_PROOF_LIST ?= tests/gating/proofs.txt
 GATING_PROOF_SECONDS ?= 1200
 
-# $(call equiv_step,words,folder,top,parameters,clocks,resets,libraries,boxes), one shell command: one run of the
-# check on the mutant copy in $$copy, which sets proven on a pass and prints the step, the tool's exit and the time
+# $(call equiv_step,words,folder,top,parameters,clocks,resets,libraries,boxes,sources), one shell command: one run
+# of the check on the mutant copy in $$copy against the sources, which sets proven on a pass and prints the step, the
+# tool's exit and the time
 equiv_step = begin=$$(date +%s); job=pair; [ -z "$(6)" ] || job=reset; \
 	if THREADS=$(THREADS) BUDGET=$(GATING_PROOF_SECONDS) FROM_RESET="$(6)" $(EQUIV_RTL_RUN) $(3) \
-		"$(R12_SOURCES)/rtl/jdec_lane.f $(R12_SOURCES)/rtl/jdec.f" "$$copy/rtl/jdec_lane.f $$copy/rtl/jdec.f" \
+		"$(9)/rtl/jdec_lane.f $(9)/rtl/jdec.f" "$$copy/rtl/jdec_lane.f $$copy/rtl/jdec.f" \
 		$$copy/$(2) "$(7)" "$(4)" "$(5)" "$(8)" > $$copy/$(2).log 2>&1; then proven=1; fi; \
 	result=$$(grep -hE '^[a-z]+: FAIL' $$copy/$(2)/summary.txt 2>/dev/null | head -1); \
 	[ -n "$$result" ] || result=$$(tail -1 $$copy/$(2)/summary.txt 2>/dev/null || tail -1 $$copy/$(2).log); \
 	echo "$$name: $(1) $(3), exit $$(cat $$copy/$(2)/$$job.status 2>/dev/null || echo none), \
 		$$(( $$(date +%s) - begin )) s, $$(echo "$$result" | cut -c1-240)"
 
+# $(call mutant_proofs,sources,list,folder,name in the summary), one shell command: every mutant of the list on its
+# own copy of the sources, proven against the unmutated sources in the steps above
+define mutant_proofs
+unproven=0; total=0; \
+	while IFS='|' read -r name file clocks resets params fault; do \
+		copy=$(3)/$$name; unit=$$(basename $$file .sv); total=$$((total + 1)); proven=0; \
+		$(call fault_copy,$(1),$$copy,$$file,$$fault,$$name) || exit 1; \
+		sed -i "s#^.*/rtl/#$$copy/rtl/#" $$copy/rtl/jdec_lane.f $$copy/rtl/jdec.f; \
+		$(call equiv_step,register by register at,unit,$$unit,$$params,$$clocks,,$(EQUIV_RTL_TOP_LIBS),,$(1)); \
+		if [ $$proven = 0 ]; then \
+			$(call equiv_step,from reset at,unit_reset,$$unit,$$params,$$clocks,$$resets,$(EQUIV_RTL_TOP_LIBS),,$(1)); \
+		fi; \
+		if [ $$proven = 0 ] && [ $${file#rtl/lane/} != $$file ]; then \
+			$(call equiv_step,from reset at,level_reset,jdec_lane,HUFF_TABLES=4,core_clk,core_rst_n,$(LANE_EQUIV_LIBS),,$(1)); \
+		elif [ $$proven = 0 ]; then \
+			$(call equiv_step,from reset at,level_reset,jdec,,core_clk ctrl_clk,core_rst_n ctrl_rst_n,$(EQUIV_RTL_TOP_LIBS),$(EQUIV_RTL_TOP_BOXES),$(1)); \
+		fi; \
+		if [ $$proven = 0 ]; then echo "$$name: not proven"; unproven=$$((unproven + 1)); fi; \
+	done < $(2); \
+	echo "$(4): $$((total - unproven)) of $$total mutants proven equivalent"; \
+	test $$unproven -eq 0
+endef
+
 gating-mutant-proofs: r12-sources
 	rm -rf $(GATING_PROOFS)
 	mkdir -p $(GATING_PROOFS)
-	@unproven=0; total=0; \
-	while IFS='|' read -r name file clocks resets params fault; do \
-		copy=$(GATING_PROOFS)/$$name; unit=$$(basename $$file .sv); total=$$((total + 1)); proven=0; \
-		$(call fault_copy,$(R12_SOURCES),$$copy,$$file,$$fault,$$name) || exit 1; \
-		sed -i "s#^.*/rtl/#$$copy/rtl/#" $$copy/rtl/jdec_lane.f $$copy/rtl/jdec.f; \
-		$(call equiv_step,register by register at,unit,$$unit,$$params,$$clocks,,$(EQUIV_RTL_TOP_LIBS),); \
-		if [ $$proven = 0 ]; then \
-			$(call equiv_step,from reset at,unit_reset,$$unit,$$params,$$clocks,$$resets,$(EQUIV_RTL_TOP_LIBS),); \
-		fi; \
-		if [ $$proven = 0 ] && [ $${file#rtl/lane/} != $$file ]; then \
-			$(call equiv_step,from reset at,level_reset,jdec_lane,HUFF_TABLES=4,core_clk,core_rst_n,$(LANE_EQUIV_LIBS),); \
-		elif [ $$proven = 0 ]; then \
-			$(call equiv_step,from reset at,level_reset,jdec,,core_clk ctrl_clk,core_rst_n ctrl_rst_n,$(EQUIV_RTL_TOP_LIBS),$(EQUIV_RTL_TOP_BOXES)); \
-		fi; \
-		if [ $$proven = 0 ]; then echo "$$name: not proven"; unproven=$$((unproven + 1)); fi; \
-	done < $(GATING_PROOF_LIST); \
-	echo "gating: $$((total - unproven)) of $$total mutants proven equivalent"; \
-	test $$unproven -eq 0
+	@$(call mutant_proofs,$(R12_SOURCES),$(GATING_PROOF_LIST),$(GATING_PROOFS),gating)
 
 # passes only when the proofs end as not equivalent at every step on a mutant that the bench catches
 GATING_PROOF_BAD ?= slot_drain
@@ -165,3 +172,31 @@ r13-equiv-units-bad: r12-sources $(EQUIV_R13_SOURCES)/rtl/jdec.f
 	@echo "equiv_rtl: the unit proofs fail on the faulty copy, as they must"
 
 .PHONY: r13-equiv-units r13-equiv-units-bad
+
+# survivors of the 1.3 top's mutation check against the unmutated 1.3 RTL, in the steps of the gating bench's proofs
+R13_PROOFS := $(EQUIV_RTL)/r13_proofs
+R13_PROOF_LIST ?= tests/speed_grade/proofs_r13.txt
+
+r13-mutant-proofs: r13-sources
+	rm -rf $(R13_PROOFS)
+	mkdir -p $(R13_PROOFS)
+	@$(call mutant_proofs,$(R13_SOURCES),$(R13_PROOF_LIST),$(R13_PROOFS),r13)
+
+# passes only when every step ends as not equivalent on a fault that the release bench catches; the fault's line
+# keeps its file and sed expression, and the bench and failure text give way to the unit's clocks and resets
+R13_PROOF_BAD ?= reader_bound
+R13_PROOF_BAD_FIELDS ?= core_clk|core_rst_n|
+
+r13-mutant-proofs-bad: r13-sources
+	mkdir -p $(R13_PROOFS)_bad
+	grep "^$(R13_PROOF_BAD)|" $(SPEED_GRADE_FAULT_LIST_R13) \
+		| sed 's/^\([^|]*\)|[^|]*|\([^|]*\)|\(.*\)|[^|]*$$/\1|\2|$(R13_PROOF_BAD_FIELDS)|\3/' > $(R13_PROOFS)_bad/list.txt
+	cat $(R13_PROOFS)_bad/list.txt
+	! $(MAKE) --no-print-directory r13-mutant-proofs R13_PROOF_LIST=$(R13_PROOFS)_bad/list.txt R13_PROOFS=$(R13_PROOFS)_bad/run
+	for step in unit/pair unit_reset/reset level_reset/reset; do \
+		test "$$(cat $(R13_PROOFS)_bad/run/$(R13_PROOF_BAD)/$$step.status)" -eq 1 \
+			|| { echo "equiv_rtl: $$step did not end as not equivalent"; exit 1; }; \
+	done
+	@echo "equiv_rtl: every proof fails on $(R13_PROOF_BAD), as it must"
+
+.PHONY: r13-mutant-proofs r13-mutant-proofs-bad
