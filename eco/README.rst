@@ -117,3 +117,12 @@ Release 1.2 patch
 .. code-block:: sh
 
    make r12-sources
+
+Release 1.3 patch
+=================
+
+``release_1_3.patch`` holds the RTL changes of the 125 MHz speed grade (the specification's Release 1.3 section) against the 1.2 sources. It changes only the reassembly (``jdec_reassembly.sv``), the lane queues (``jdec_word_queue.sv``) and the output buffer (``jdec_beat_buffer.sv``) of the top. The build copies ``build/r12/src`` to ``build/r13/src`` and applies it there, and the top's 1.3 design file (``designs/jdec_r13.json``) and synthesis read the copy. The 1.3 lane is synthesized from the 1.2 sources, which it does not change. The testbench is the 1.1 bench, unchanged.
+
+.. code-block:: sh
+
+   make r13-sources
