@@ -129,7 +129,7 @@ own-checks-r13: r13-lane r13-top
 		THROUGHPUT_LANE_NETLIST=$(R13_LANE)/6_final.v
 	$(MAKE) -j1 error-bits-check ERROR_BITS_SOURCES=$(R13_SOURCES) ERROR_BITS=$(BUILD)/error_bits/r13
 	$(MAKE) -j1 speed-grade speed-grade-faults speed-grade-faults-r13
-	$(MAKE) -j1 r13-equiv-units
+	$(MAKE) -j1 r13-equiv-units r13-mutant-proofs
 
 .PHONY: own-checks-r13
 
