@@ -699,3 +699,102 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 616,936 of cells
      - release_1_2.rst
+   * - ``lane-m1``
+     - 037d9e3
+     - jdec_lane (1.2 at 8.0 ns)
+     - timing only, the routed 1.2 lane under the 1.3 limits; every timing check passes
+     - +0.257
+     - 0
+     - +0.060 (fast)
+     - 0
+     - not run
+     - 441,665 of cells
+     - r13_measure.rst
+   * - ``top-m1``
+     - 037d9e3
+     - jdec (1.2 at 8.0 and 16.0 ns)
+     - timing only, the routed 1.2 top under the 1.3 limits; slack fails, 93 endpoints
+     - -0.507
+     - -14.2
+     - +0.108 (fast)
+     - 0
+     - not run
+     - 616,936 of cells
+     - r13_measure.rst
+   * - ``lane-r13-b1``
+     - 037d9e3
+     - jdec_lane (1.3)
+     - clock tree; stopped, memory lead 1.101 to 1.139 ns below the window
+     - -1.857 before repair
+     - -11.9
+     - +0.019 (fast)
+     - not run
+     - not run
+     - not run
+     - r13_build.rst
+   * - ``lane-r13-b2``, ``lane-r13-s1``
+     - 84753a7
+     - jdec_lane (1.3)
+     - final, lead 1.302 to 1.307 ns; sign-off 30 checks pass, record has no row
+     - +0.323
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 443,554 of cells
+     - r13_build.rst
+   * - ``lane-r13-rec``
+     - 167457b
+     - jdec_lane (1.3)
+     - sign-off with --record, SIGNOFF PASS, extra DRC rules included, 14.03 mW
+     - +0.323
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 443,554 of cells
+     - r13_build.rst
+   * - ``top-r13-t1``
+     - 1cfd6f9 (1.2 RTL)
+     - jdec (trial)
+     - clock tree; stopped, bank lead 1.715 to 1.781 ns, the delay loop inserted nothing
+     - -0.482 before repair
+     - -1.58
+     - -0.064 (fast)
+     - not run
+     - not run
+     - not run
+     - r13_build.rst
+   * - ``top-r13-b1``, ``top-r13-s1``
+     - 1cfd6f9
+     - jdec (1.3)
+     - final, bank lead 1.0 ns target; sign-off slack and electrical only
+     - +0.047
+     - 0
+     - +0.103 (fast)
+     - 0
+     - not run
+     - not run
+     - r13_build.rst
+   * - ``top-r13-b2``, ``top-r13-s2``
+     - 5bf66f4
+     - jdec (1.3)
+     - final, bank lead 0.9 ns target; sign-off without DRC: crossings unlisted (configuration fault) and levels fail, 28 checks pass, 100.07 mW; flat shift hold -0.005 ns
+     - +0.093
+     - 0
+     - +0.094 (fast)
+     - 0
+     - not run
+     - 637,480 of cells
+     - r13_build.rst
+   * - ``top-r13-b3``, ``top-r13-s3``
+     - 3952efc
+     - jdec (1.3)
+     - final, three hold buffers at each reset bypass; flat timing passes (+0.068 setup, +0.045 hold)
+     - +0.134
+     - 0
+     - +0.113 (fast)
+     - 0
+     - not run
+     - not run
+     - r13_build.rst

@@ -52,7 +52,7 @@ Synthesis of the 1.3 RTL at 8.0 ns gave 26,302 cells and 5,373 registers (1.2: 5
    Startpoint: u_reset.u_core_sync.delay_n[4]$_DFF_P_
    Endpoint: u_reassembly.capture_data[44]$_DFF_PN0_               0.6467   slack (MET)
 
-The bank outputs had +0.34 ns in the flow, so the second build (``top-r13-b2``, 5bf66f4) moves 0.1 ns from them to the inputs with a lead target of 0.9 ns (0.946 ns built). Sign-off's timing then gave +0.093 ns setup and +0.094 ns hold (``top-r13-s2``).
+The bank outputs had +0.34 ns in the flow, so the second build (``top-r13-b2``, 5bf66f4) moves 0.1 ns from them to the inputs with a lead target of 0.9 ns (0.946 ns after the tree, 1.024 to 1.067 ns in the final database). Sign-off's timing then gave +0.093 ns setup and +0.094 ns hold (``top-r13-s2``).
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +79,40 @@ The bank outputs had +0.34 ns in the flow, so the second build (``top-r13-b2``, 
 ``m_axis_tready`` now reaches only the output select, the two valid flops and the ``block_out`` flops, and keeps more than 0.99 ns. The reset into the lanes' ``core_rst_n``, which missed by 0.283 ns in the measurement, is buffered by repair and no longer appears among the worst paths.
 
 The flow's global-route report shows a setup figure near -17 ns at the reset pins in every top build, 1.2 included. It comes from the shift constraints, which the stage reads for hold repair before the functional ones, and which leave a 20 ns input delay on the reset pins under the functional one-period bound. The extracted stages that follow read the functional constraints alone.
+
+The top's own checks then found flat timing 0.005 ns short of removal at the fast corner in shift mode, on two endpoints: ``ctrl_rst_n`` through the reset synchronizer's test bypass into the reset pins of the control register file (``aw_address[9]``). Timed flat, the port budgets count from a mean clock arrival that includes the lanes' registers, which puts the input 0.2 ns earlier against the control registers than the top's own timing does, where the same path keeps its margin.
+
+.. code-block:: text
+
+   flat: shift fast setup 26.346 ns (tns 0.000), hold -0.005 ns (tns -0.011)
+   flat: FAIL shift fast
+
+The third build (``top-r13-b3``, 3952efc) puts three ``sg13g2_buf_1`` ahead of each synchronizer's bypass input, which only shift mode uses. Flat timing then passes at every corner and mode (setup +0.068 ns at the slow corner, hold +0.045 ns in shift at the fast corner), and sign-off's timing gives +0.134 ns setup and +0.113 ns hold (``top-r13-s3``). The bank lead is 0.991 to 1.032 ns in the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top build
+     - Bank lead target
+     - Flow setup (final)
+     - Sign-off setup
+     - Sign-off hold
+     - Flat hold (shift, fast)
+   * - ``top-r13-b1``
+     - 1.0 ns
+     - +0.121 ns
+     - +0.047 ns
+     - +0.103 ns
+     - not run
+   * - ``top-r13-b2``
+     - 0.9 ns
+     - +0.093 ns
+     - +0.093 ns
+     - +0.094 ns
+     - -0.005 ns
+   * - ``top-r13-b3``
+     - 0.9 ns
+     - +0.130 ns
+     - +0.134 ns
+     - +0.113 ns
+     - +0.045 ns
