@@ -414,3 +414,58 @@ Power at the workload by group, from the release runs' databases, parasitics and
      - 124.1 with the lanes; 92.57 measured
 
 Every gate is the kit's ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, so scan shift clocks every register, and a ``sg13g2_buf_8`` below each copy drives its part of the tree. The registers' clock arrivals spread further than in 1.1, because gated branches are balanced against free ones: the lane's register skew is 0.142 ns and the top's 0.274 ns. The lane's memory lead is 1.374 to 1.380 ns at the slow corner, within 1.0 to 1.5 ns. Flat timing across the levels gives setup +0.156 ns and hold +0.025 ns (shift, fast corner), where a top input's zero hold budget is counted from a mean arrival that includes the lanes' gated registers (``runs/flat_timing.rst``); a changed parent clock must be checked flat again.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 125 MHz speed grade of release 1.2 (the specification, section Release 1.3). ``core_clk`` runs at 125 MHz (8.0 ns) and ``ctrl_clk`` at 62.5 MHz (16.0 ns), from the same source with rising edges aligned, and scan shift stays at 20 MHz. Function, ports, registers, resets, the port budgets in nanoseconds and the supply feed are those of 1.2. The lane's outline, pins and pin order are those of the 1.2 lane, and the top's those of the 1.2 top, so 1.3 takes the place of 1.2 without change to a parent. Both levels were built again, so an integrator takes again every view of both levels, all in ``build/handoff/r13``. The functional hand-off SDCs are at 8.0 and 16.0 ns, and the shift ones are those of 1.2.
+
+Register accesses take the same number of control cycles as in 1.2, because the control bridge is unchanged. The asynchronous resets must stay low for the same numbers of cycles, which at the faster clocks are 48.0 ns for ``core_rst_n`` (6 core cycles) and 64.0 ns for ``ctrl_rst_n`` (4 control cycles), and each reset pin is bounded by one core period, 8.0 ns, to its synchronizer. A finished block that is next in order still leaves within 6 core cycles. The beats, ``m_axis_tuser`` and ``m_axis_tlast`` leave in the order of 1.2, and the cycle in which a beat is offered can differ from 1.2 by a few cycles. ``VERSION`` reads 0x00010001, so software cannot tell the speed grades apart by their registers.
+
+The figures are sign-off's (``lane-r13-r1``, ``top-r13-r1``), against the release 1.2 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 lane
+     - 1.3 lane
+     - 1.2 top
+     - 1.3 top
+   * - clock
+     - 115 MHz
+     - 125 MHz
+     - 115 and 57.5 MHz
+     - 125 and 62.5 MHz
+   * - power on the workload, typical corner (mW)
+     - 12.87
+     - 14.03
+     - 92.57 with its lanes
+     - 100.07 with its lanes
+   * - cell area (um2)
+     - 441,665
+     - 443,554
+     - 616,936
+     - 637,480
+   * - setup slack, slow corner (ns)
+     - +0.952
+     - +0.323
+     - +0.188
+     - +0.093
+   * - hold slack (ns)
+     - +0.060
+     - +0.059
+     - +0.108
+     - +0.094
+   * - static drop (limit 1.5% a level)
+     - 0.033%
+     - 0.041%
+     - 0.818%
+     - 0.797%
+   * - memory clock lead, slow corner
+     - 1.374 to 1.380 ns
+     - 1.302 to 1.307 ns
+     - none
+     - 1.024 to 1.067 ns at the banks
+
+The top's banks hang on a clock branch of their own and lead the top's registers by 1.02 to 1.07 ns at the slow corner in the final database (0.95 ns when the tree was built), so a flat timing of the banks' paths must use the top's own tree. The lane's memories lead its registers by 1.30 ns, within the speed grade's window of 1.15 to 1.70 ns.

@@ -80,7 +80,7 @@ The bank outputs had +0.34 ns in the flow, so the second build (``top-r13-b2``, 
 
 The flow's global-route report shows a setup figure near -17 ns at the reset pins in every top build, 1.2 included. It comes from the shift constraints, which the stage reads for hold repair before the functional ones, and which leave a 20 ns input delay on the reset pins under the functional one-period bound. The extracted stages that follow read the functional constraints alone.
 
-The top's own checks then found flat timing 0.005 ns short of removal at the fast corner in shift mode, on two endpoints: ``ctrl_rst_n`` through the reset synchronizer's test bypass into the reset pins of the control register file (``aw_address[9]``). Timed flat, the port budgets count from a mean clock arrival that includes the lanes' registers, which puts the input 0.2 ns earlier against the control registers than the top's own timing does, where the same path keeps its margin.
+The top's own checks then found flat timing 0.005 ns short of removal at the fast corner in shift mode, on two endpoints: ``ctrl_rst_n`` through the reset synchronizer's test bypass into the reset pins of the control register file (``aw_address[9]``). Timed flat, the port budgets count from a mean clock arrival that includes the lanes' registers, which can place the input earlier against the control registers than the top's own timing, where the path keeps its margin, does.
 
 .. code-block:: text
 
