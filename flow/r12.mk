@@ -32,19 +32,34 @@ $(R12_LANE)/synth.stamp: $(R12_SOURCES)/rtl/jdec.f $(R12_SOURCES)/sources.stamp 
 $(R12_LANE)/synth/jdec_lane.v: $(R12_LANE)/synth.stamp
 	$(call synthesize,jdec_lane,$(R12_SOURCES)/rtl/jdec_lane.f,constraints/jdec_lane.func.sdc,$(R12_LANE)/synth,$(R12_LANE_LIBS),,HUFF_TABLES=4,flow/jdec_lane/synth.sdc,sg13g2_a21oi_2)
 
-# $(call r12_stage,level,stage,input,scripts): the stamp and the stage of one level
-define r12_stage
-$(R12)/$(1)/$(2).stamp: $(3) $(4) FORCE
+# $(call release_stage,folder,level,stage,input,scripts,output,environment): the stamp and the stage of one level
+define release_stage
+$(1)/$(2)/$(3).stamp: $(4) $(5) FORCE
 	$$(stamp)
-$(R12)/$(1)/$(5): $(R12)/$(1)/$(2).stamp
-	$$(call layout_in,$(1),$(2),$(R12)/$(1),$(R12_ENV))
+$(1)/$(2)/$(6): $(1)/$(2)/$(3).stamp
+	$$(call layout_in,$(2),$(3),$(1)/$(2),$(7))
 endef
 
-$(eval $(call r12_stage,jdec_lane,floorplan,$(R12_LANE)/synth/jdec_lane.v,flow/lib/floorplan.tcl $(LANE_FLOW),1_floorplan.odb))
-$(eval $(call r12_stage,jdec_lane,place,$(R12_LANE)/1_floorplan.odb,flow/lib/place.tcl $(LANE_FLOW),2_place.odb))
-$(eval $(call r12_stage,jdec_lane,cts,$(R12_LANE)/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(LANE_FLOW),3_cts.odb))
-$(eval $(call r12_stage,jdec_lane,route,$(R12_LANE)/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(LANE_FLOW),5_2_route.odb))
-$(eval $(call r12_stage,jdec_lane,finish,$(R12_LANE)/5_2_route.odb,flow/lib/finish.tcl $(LANE_FLOW),6_final.odb))
+# $(call release_lane_stages,folder,flow files,environment) and $(call release_top_stages,...): every stage of a
+# level built again from synthesis, the top with its fix stage on extracted wires
+define release_lane_stages
+$(call release_stage,$(1),jdec_lane,floorplan,$(1)/jdec_lane/synth/jdec_lane.v,flow/lib/floorplan.tcl $(2),1_floorplan.odb,$(3))
+$(call release_stage,$(1),jdec_lane,place,$(1)/jdec_lane/1_floorplan.odb,flow/lib/place.tcl $(2),2_place.odb,$(3))
+$(call release_stage,$(1),jdec_lane,cts,$(1)/jdec_lane/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(2),3_cts.odb,$(3))
+$(call release_stage,$(1),jdec_lane,route,$(1)/jdec_lane/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(2),5_2_route.odb,$(3))
+$(call release_stage,$(1),jdec_lane,finish,$(1)/jdec_lane/5_2_route.odb,flow/lib/finish.tcl $(2),6_final.odb,$(3))
+endef
+
+define release_top_stages
+$(call release_stage,$(1),jdec,floorplan,$(1)/jdec/synth/jdec.v,flow/lib/floorplan.tcl $(2),1_floorplan.odb,$(3))
+$(call release_stage,$(1),jdec,place,$(1)/jdec/1_floorplan.odb,flow/lib/place.tcl $(2),2_place.odb,$(3))
+$(call release_stage,$(1),jdec,cts,$(1)/jdec/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(2),3_cts.odb,$(3))
+$(call release_stage,$(1),jdec,route,$(1)/jdec/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(2),5_2_route.odb,$(3))
+$(call release_stage,$(1),jdec,fix,$(1)/jdec/5_2_route.odb,flow/lib/fix.tcl flow/lib/routing.tcl $(2),5_3_fix.odb,$(3))
+$(call release_stage,$(1),jdec,finish,$(1)/jdec/5_3_fix.odb,flow/lib/finish.tcl $(2),6_final.odb,$(3))
+endef
+
+$(eval $(call release_lane_stages,$(R12),$(LANE_FLOW),$(R12_ENV)))
 
 $(R12_LANE)/abstract/jdec_lane_slow.lib: $(R12_LANE)/6_final.odb flow/lib/abstract.tcl
 	$(call lane_views,$(R12_LANE),6_final,$(ECO_ENV))
@@ -64,12 +79,7 @@ $(R12_TOP)/synth.stamp: $(R12_SOURCES)/rtl/jdec.f $(R12_SOURCES)/sources.stamp $
 $(R12_TOP)/synth/jdec.v: $(R12_TOP)/synth.stamp
 	$(call synthesize,jdec,$(R12_SOURCES)/rtl/jdec.f,constraints/jdec.func.sdc,$(R12_TOP)/synth,$(R12_TOP_LIBS),,,,sg13g2_a21oi_2)
 
-$(eval $(call r12_stage,jdec,floorplan,$(R12_TOP)/synth/jdec.v,flow/lib/floorplan.tcl $(TOP_FLOW),1_floorplan.odb))
-$(eval $(call r12_stage,jdec,place,$(R12_TOP)/1_floorplan.odb,flow/lib/place.tcl $(TOP_FLOW),2_place.odb))
-$(eval $(call r12_stage,jdec,cts,$(R12_TOP)/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(TOP_FLOW),3_cts.odb))
-$(eval $(call r12_stage,jdec,route,$(R12_TOP)/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(TOP_FLOW),5_2_route.odb))
-$(eval $(call r12_stage,jdec,fix,$(R12_TOP)/5_2_route.odb,flow/lib/fix.tcl flow/lib/routing.tcl $(TOP_FLOW),5_3_fix.odb))
-$(eval $(call r12_stage,jdec,finish,$(R12_TOP)/5_3_fix.odb,flow/lib/finish.tcl $(TOP_FLOW),6_final.odb))
+$(eval $(call release_top_stages,$(R12),$(TOP_FLOW),$(R12_ENV)))
 
 r12-top-place: $(R12_TOP)/2_place.odb
 r12-top: $(R12_TOP)/6_final.gds $(R12_TOP)/6_final.png

@@ -20,14 +20,6 @@ $(R13_SOURCES)/rtl/jdec.f: $(R13_SOURCES)/sources.stamp $(R12_SOURCES)/rtl/jdec.
 r13-sources: $(R13_SOURCES)/rtl/jdec.f
 .PHONY: r13-sources
 
-# $(call r13_stage,level,stage,input,scripts,output)
-define r13_stage
-$(R13)/$(1)/$(2).stamp: $(3) $(4) FORCE
-	$$(stamp)
-$(R13)/$(1)/$(5): $(R13)/$(1)/$(2).stamp
-	$$(call layout_in,$(1),$(2),$(R13)/$(1),$(R13_ENV))
-endef
-
 # lane, from the 1.2 sources
 R13_LANE := $(R13)/jdec_lane
 R13_LANE_FLOW := $(LANE_FLOW) flow/lib/path_classes.tcl
@@ -38,11 +30,7 @@ $(R13_LANE)/synth.stamp: $(R12_SOURCES)/rtl/jdec.f $(R12_SOURCES)/sources.stamp 
 $(R13_LANE)/synth/jdec_lane.v: $(R13_LANE)/synth.stamp
 	$(call synthesize,jdec_lane,$(R12_SOURCES)/rtl/jdec_lane.f,constraints/jdec_lane_r13.func.sdc,$(R13_LANE)/synth,$(R12_LANE_LIBS),,HUFF_TABLES=4,flow/jdec_lane/synth.sdc,sg13g2_a21oi_2)
 
-$(eval $(call r13_stage,jdec_lane,floorplan,$(R13_LANE)/synth/jdec_lane.v,flow/lib/floorplan.tcl $(R13_LANE_FLOW),1_floorplan.odb))
-$(eval $(call r13_stage,jdec_lane,place,$(R13_LANE)/1_floorplan.odb,flow/lib/place.tcl $(R13_LANE_FLOW),2_place.odb))
-$(eval $(call r13_stage,jdec_lane,cts,$(R13_LANE)/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(R13_LANE_FLOW),3_cts.odb))
-$(eval $(call r13_stage,jdec_lane,route,$(R13_LANE)/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(R13_LANE_FLOW),5_2_route.odb))
-$(eval $(call r13_stage,jdec_lane,finish,$(R13_LANE)/5_2_route.odb,flow/lib/finish.tcl $(R13_LANE_FLOW),6_final.odb))
+$(eval $(call release_lane_stages,$(R13),$(R13_LANE_FLOW),$(R13_ENV)))
 
 $(R13_LANE)/abstract/jdec_lane_slow.lib: $(R13_LANE)/6_final.odb flow/lib/abstract.tcl
 	$(call lane_views,$(R13_LANE),6_final,$(ECO_ENV) SPEED_GRADE=r13)
@@ -63,12 +51,7 @@ $(R13_TOP)/synth.stamp: $(R13_SOURCES)/rtl/jdec.f $(R13_SOURCES)/sources.stamp $
 $(R13_TOP)/synth/jdec.v: $(R13_TOP)/synth.stamp
 	$(call synthesize,jdec,$(R13_SOURCES)/rtl/jdec.f,constraints/jdec_r13.func.sdc,$(R13_TOP)/synth,$(R13_TOP_LIBS),,,,sg13g2_a21oi_2)
 
-$(eval $(call r13_stage,jdec,floorplan,$(R13_TOP)/synth/jdec.v,flow/lib/floorplan.tcl $(R13_TOP_FLOW),1_floorplan.odb))
-$(eval $(call r13_stage,jdec,place,$(R13_TOP)/1_floorplan.odb,flow/lib/place.tcl $(R13_TOP_FLOW),2_place.odb))
-$(eval $(call r13_stage,jdec,cts,$(R13_TOP)/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(R13_TOP_FLOW),3_cts.odb))
-$(eval $(call r13_stage,jdec,route,$(R13_TOP)/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(R13_TOP_FLOW),5_2_route.odb))
-$(eval $(call r13_stage,jdec,fix,$(R13_TOP)/5_2_route.odb,flow/lib/fix.tcl flow/lib/routing.tcl $(R13_TOP_FLOW),5_3_fix.odb))
-$(eval $(call r13_stage,jdec,finish,$(R13_TOP)/5_3_fix.odb,flow/lib/finish.tcl $(R13_TOP_FLOW),6_final.odb))
+$(eval $(call release_top_stages,$(R13),$(R13_TOP_FLOW),$(R13_ENV)))
 
 r13-top-place: $(R13_TOP)/2_place.odb
 r13-top: $(R13_TOP)/6_final.gds $(R13_TOP)/6_final.png
