@@ -114,6 +114,11 @@ int axil_count;
 int stream_count;
 logic [31:0] axil_random;
 
+// stream
+bit stream_enable = 1'b0;
+int stream_sent;
+int stream_taken;
+
 function automatic logic [31:0] xorshift(input logic [31:0] value);
   logic [31:0] state;
   state = value ^ (value << 13);
@@ -157,6 +162,15 @@ task automatic release_resets();
   #(DRIVE_DELAY);
   core_rst_n = 1'b1;
   ctrl_rst_n = 1'b1;
+endtask
+
+// next beat of stream.mem onto the port
+task automatic send_stream_beat();
+  s_axis_tdata = stream_beats[stream_sent][31:0];
+  s_axis_tkeep = stream_beats[stream_sent][35:32];
+  s_axis_tlast = stream_beats[stream_sent][36];
+  s_axis_tvalid = 1'b1;
+  stream_sent = stream_sent + 1;
 endtask
 
 // AXI4-Lite master, sampling at the control clock's edge and driving a drive delay after it
@@ -238,6 +252,14 @@ task automatic write_check(input logic [11:0] address, input logic [31:0] data);
   axil_write(address, data, response);
   if (response != OKAY) begin
     fail($sformatf("the write of 0x%08h to 0x%03h ended with response %0d", data, address, response));
+  end
+endtask
+
+task automatic read_check(input logic [11:0] address, output logic [31:0] data);
+  logic [1:0] response;
+  axil_read(address, data, response);
+  if (response != OKAY) begin
+    fail($sformatf("the read of 0x%03h ended with response %0d", address, response));
   end
 endtask
 

@@ -42,10 +42,7 @@ module jdec_error_bits_tb;
   int sampled_reads;
 
   // stream driver
-  bit stream_enable;
   int stream_gap;
-  int stream_sent;
-  int stream_taken;
   logic [31:0] stream_random;
   longint first_beat_cycle;
 
@@ -180,15 +177,6 @@ module jdec_error_bits_tb;
     ready_random = xorshift(ready_random);
     m_axis_tready <= !(hold_armed && output_count == hold_beat) && ready_random % 100 >= ready_gap;
   end
-
-  // AXI4-Lite reads
-  task automatic read_check(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    axil_read(address, data, response);
-    if (response != OKAY) begin
-      fail($sformatf("the read of 0x%03h ended with response %0d", address, response));
-    end
-  endtask
 
   task automatic read_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected);
     logic [31:0] data;

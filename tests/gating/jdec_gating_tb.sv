@@ -8,44 +8,19 @@ module jdec_gating_tb;
 
   `include "jdec_bench.svh"
 
-  localparam int CORE_RESET_CYCLES = 6;
   localparam longint RUN_LIMIT = 2000000;
   localparam int EXPECT_DEPTH = 65536;
 
-  // registers polled while a scan runs
-  localparam int POLL_COUNT = 14;
-  localparam logic [11:0] POLL_ADDRESS [POLL_COUNT] = '{
-    12'h008, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054, 12'h058, 12'h05C,
-    12'h060, 12'h064, 12'h014, 12'h020, 12'h030};
+  `include "jdec_case.svh"
+  `include "jdec_gating_scans.svh"
 
-  // case data
-  logic [67:0] expect_beats [EXPECT_DEPTH];
-  string case_name;
-  int expect_count;
-
-  // run state
-  int unsigned seed = 1;
   logic [31:0] stimulus_random;
-  int stream_gap;
-  int ready_gap;
-  bit stream_enable = 1'b0;
-  int stream_sent;
-  int stream_taken;
-  int output_count;
-  int mismatch_count;
-  int hold_at;
-  int hold_length;
-  int hold_left;
 
   // port trace
-  int trace_file;
-  bit trace_write;
   bit tracing = 1'b0;
-  int trace_lines;
   logic [127:0] port_state;
   logic [127:0] port_last;
   string trace_line;
-  string reference_line;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (cycle %0d, case %s)", reason, core_cycle, case_name);
@@ -66,11 +41,8 @@ module jdec_gating_tb;
       if (trace_write) begin
         $fdisplay(trace_file, "%s", trace_line);
       end else begin
-        if ($fgets(reference_line, trace_file) == 0) begin
+        if (read_reference() == 0) begin
           fail($sformatf("ports change after the reference trace ended: %s", trace_line));
-        end
-        if (reference_line.len() > 0 && reference_line[reference_line.len() - 1] == "\n") begin
-          reference_line = reference_line.substr(0, reference_line.len() - 2);
         end
         if (reference_line != trace_line) begin
           fail($sformatf("ports differ from the reference: %s, expected %s", trace_line, reference_line));
@@ -89,95 +61,22 @@ module jdec_gating_tb;
     if (!s_axis_tvalid || s_axis_tready) begin
       stimulus_random = xorshift(stimulus_random);
       #(DRIVE_DELAY);
-      if (core_rst_n && stream_enable && stream_sent < stream_count && stimulus_random % 100 >= stream_gap) begin
-        s_axis_tdata = stream_beats[stream_sent][31:0];
-        s_axis_tkeep = stream_beats[stream_sent][35:32];
-        s_axis_tlast = stream_beats[stream_sent][36];
-        s_axis_tvalid = 1'b1;
-        stream_sent = stream_sent + 1;
-      end else begin
-        s_axis_tvalid = 1'b0;
-      end
+      offer_stream(stimulus_random);
     end
   end
 
   // coefficient port: data against the model, back-pressure at random and one long hold a scan
   always @(posedge core_clk) begin
-    logic [67:0] beat;
-    logic [67:0] expected;
     if (m_axis_tvalid && m_axis_tready) begin
-      beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
-      expected = expect_beats[output_count];
       if (output_count >= expect_count) begin
         fail("a coefficient beat is offered with none due");
       end
-      if (beat != expected) begin
-        mismatch_count = mismatch_count + 1;
-        $display("mismatch at beat %0d: %h, expected %h", output_count, beat, expected);
-        if (mismatch_count >= 4) begin
-          fail("coefficient beats differ from the model");
-        end
-      end
-      output_count = output_count + 1;
+      check_beat();
     end
     stimulus_random = xorshift(stimulus_random);
     #(DRIVE_DELAY);
-    if (!core_rst_n) begin
-      m_axis_tready = 1'b0;
-    end else if (hold_left > 0) begin
-      hold_left = hold_left - 1;
-      m_axis_tready = 1'b0;
-    end else if (output_count == hold_at && hold_length > 0) begin
-      hold_left = hold_length;
-      hold_length = 0;
-      m_axis_tready = 1'b0;
-    end else begin
-      m_axis_tready = stimulus_random[15:0] % 100 >= ready_gap;
-    end
+    m_axis_tready = next_ready(!core_rst_n, stimulus_random);
   end
-
-  task automatic wait_status(input int bit_index, input string what);
-    logic [31:0] status;
-    logic [1:0] response;
-    int tries;
-    tries = 0;
-    do begin
-      axil_read(REG_STATUS, status, response);
-      tries = tries + 1;
-      if (tries > 4000) begin
-        fail({"STATUS never showed ", what});
-      end
-    end while (!status[bit_index]);
-  endtask
-
-  task automatic load_case(input string name);
-    string folder;
-    case_name = name;
-    folder = {"tests/cases/", name, "/"};
-    read_meta(folder, "case");
-    expect_count = meta[2];
-    $readmemh({folder, "axil.mem"}, axil_words);
-    $readmemh({folder, "stream.mem"}, stream_beats);
-    $readmemh({folder, "expect.mem"}, expect_beats);
-  endtask
-
-  task automatic power_on();
-    release_resets();
-    tracing = 1'b1;
-    wait_status(3, "READY after power-on");
-  endtask
-
-  // A core reset in mid-scan abandons the scan, after which the bench must see READY again.
-  task automatic core_reset();
-    @(posedge core_clk);
-    #(DRIVE_DELAY);
-    core_rst_n = 1'b0;
-    stream_enable = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-    #(DRIVE_DELAY);
-    core_rst_n = 1'b1;
-    wait_status(3, "READY after a core reset");
-  endtask
 
   // One scan: program, start, poll the counters and snapshot while it runs, then check and clear.
   // With cut_after > 0 the scan is abandoned by a core reset once that many beats have left.
@@ -185,49 +84,14 @@ module jdec_gating_tb;
                           input int hold_cycles, input int cut_after);
     logic [31:0] data;
     logic [1:0] response;
-    int poll;
-    int idle;
-    int seen;
     logic [31:0] busy_sum;
+    bit cut;
     load_case(name);
-    write_registers();
-    stream_sent = 0;
-    stream_taken = 0;
-    output_count = 0;
-    mismatch_count = 0;
-    stream_gap = input_gap;
-    ready_gap = output_gap;
-    hold_at = hold_beat;
-    hold_length = hold_cycles;
-    hold_left = 0;
-    write_check(REG_IRQ_ENABLE, 32'h3);
-    write_check(REG_CONTROL, CONTROL_START);
-    stream_enable = 1'b1;
-    poll = 0;
-    idle = 0;
-    seen = 0;
-    while (output_count < expect_count || stream_taken < stream_count) begin
-      if (cut_after > 0 && output_count >= cut_after) begin
-        core_reset();
-        return;
-      end
-      axil_random = xorshift(axil_random);
-      if (axil_random[4:0] == 0) begin
-        write_check(REG_CONTROL, CONTROL_SNAPSHOT);
-      end else begin
-        axil_read(POLL_ADDRESS[poll % POLL_COUNT], data, response);
-        poll = poll + 1;
-      end
-      repeat (axil_random[7:5]) @(posedge ctrl_clk);
-      idle = (output_count == seen) ? idle + 1 : 0;
-      seen = output_count;
-      if (idle > STALL_LIMIT / 16) begin
-        fail($sformatf("no progress: %0d of %0d beats out, %0d of %0d stream beats in",
-                       output_count, expect_count, stream_taken, stream_count));
-      end
+    start_scan(input_gap, output_gap, hold_beat, hold_cycles);
+    poll_scan(cut_after, 1'b0, cut);
+    if (cut) begin
+      return;
     end
-    stream_enable = 1'b0;
-    wait_status(1, "DONE");
 
     // the end of the scan takes the busy snapshot, so no SNAPSHOT is written here
     busy_sum = 0;
@@ -251,49 +115,15 @@ module jdec_gating_tb;
   endtask
 
   initial begin
-    string trace_name;
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
+    read_plusargs();
     stimulus_random = 32'h1234_5678 ^ seed;
-    axil_random = 32'h8765_4321 ^ (seed << 8);
-    if ($value$plusargs("trace=%s", trace_name)) begin
-      trace_write = 1'b1;
-      trace_file = $fopen(trace_name, "w");
-    end else if ($value$plusargs("reference=%s", trace_name)) begin
-      trace_write = 1'b0;
-      trace_file = $fopen(trace_name, "r");
-    end else begin
-      fail("give +trace=FILE to record or +reference=FILE to compare");
-    end
-    if (trace_file == 0) begin
-      fail({"cannot open ", trace_name});
-    end
 
-    power_on();
+    release_resets();
+    tracing = 1'b1;
+    wait_status(3, "READY after power-on");
 
-    // modes in turn, so that each decoder's gates close and open again
-    run_scan("three_comp", 20, 20, 600, 3000, 0);
-    run_scan("arith8", 10, 30, -1, 0, 0);
-    run_scan("reload_a", 0, 0, -1, 0, 0);
-    run_scan("reload_arith", 30, 10, -1, 0, 0);
-    run_scan("reload_b", 10, 10, 200, 1500, 0);
-
-    // short intervals, a held output with every slot filled, errors
-    run_scan("ri1", 0, 0, 1, 4000, 0);
-    run_scan("slots_full", 10, 10, 1, 3000, 0);
-    run_scan("bad_code", 20, 20, -1, 0, 0);
-    run_scan("lost_rst", 10, 30, -1, 0, 0);
-    run_scan("short_last", 0, 0, -1, 0, 0);
-
-    // abandoned by a core reset, then run again in full
-    run_scan("three_comp", 10, 10, -1, 0, 1000);
-    run_scan("three_comp", 30, 30, -1, 0, 0);
-    run_scan("arith12", 0, 0, -1, 0, 0);
-
-    if (!trace_write && $fgets(reference_line, trace_file) != 0) begin
-      fail($sformatf("the reference trace goes on after the run: %s", reference_line));
-    end
-    $fclose(trace_file);
+    run_scans();
+    close_trace();
     $display("BENCH PASS %0d core cycles, %0d trace lines", core_cycle, trace_lines);
     $finish;
   end

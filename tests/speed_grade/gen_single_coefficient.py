@@ -13,7 +13,7 @@ import huffman
 from case_files import write_case, write_lines
 from gen_cases import standard_tables
 from jdec_model import decode_case
-from scan import Scan
+from scan import Scan, pack_beats
 from schedule import bounds
 
 RESTART = 24
@@ -48,16 +48,11 @@ def marker(number, last):
 
 
 def pack(data, pause_each):
-    # pause_each: every beat waits for the port, otherwise only the first
-    beats = []
-    for start in range(0, len(data), 4):
-        chunk = data[start:start + 4]
-        word = 0
-        for index, byte in enumerate(chunk):
-            word |= byte << (8 * index)
-        pause = pause_each or start == 0
-        beats.append([pause, 0, (1 << len(chunk)) - 1, word])
-    return beats
+    # pause_each: every beat waits for the port, otherwise only the first. tlast is set on the stream's last beat
+    # alone, so the model's mark on the last word of data is dropped.
+    if not data:
+        return []
+    return [[pause_each or number == 0, 0, keep, word] for number, (_, keep, word) in enumerate(pack_beats(data))]
 
 
 def stream(segments):

@@ -31,11 +31,10 @@ module jdec_release_tb;
   // fewest counted blocks a run
   localparam int MIN_COUNTED = 32;
 
-  // scan files
-  logic [67:0] expect_beats [EXPECT_DEPTH];
+  `include "jdec_case.svh"
+
   string scan_folder;
   string run_name = "power-on";
-  int expect_count;
 
   // lane-boundary registers, cycle 0
   logic [LANES-1:0] drain_valid;
@@ -54,9 +53,6 @@ module jdec_release_tb;
   logic [31:0] ready_random;
 
   // stream
-  bit stream_enable = 1'b0;
-  int stream_sent;
-  int stream_taken;
   int port_idle;
 
   // port
@@ -248,24 +244,12 @@ module jdec_release_tb;
         if (paced && stream_beats[stream_sent][37]) begin
           port_idle = 0;
         end
-        s_axis_tdata = stream_beats[stream_sent][31:0];
-        s_axis_tkeep = stream_beats[stream_sent][35:32];
-        s_axis_tlast = stream_beats[stream_sent][36];
-        s_axis_tvalid = 1'b1;
-        stream_sent = stream_sent + 1;
+        send_stream_beat();
       end else begin
         s_axis_tvalid = 1'b0;
       end
     end
   end
-
-  task automatic read_check(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    axil_read(address, data, response);
-    if (response != OKAY) begin
-      fail($sformatf("the read of 0x%03h ended with response %0d", address, response));
-    end
-  endtask
 
   task automatic wait_status(input int bit_index, input string what);
     logic [31:0] status;
@@ -383,14 +367,7 @@ module jdec_release_tb;
     if (!$value$plusargs("scan=%s", scan_folder)) begin
       fail("give +scan=FOLDER/ with the single-coefficient scan");
     end
-    read_meta(scan_folder, "scan");
-    expect_count = meta[2];
-    if (expect_count > EXPECT_DEPTH || stream_count > STREAM_DEPTH) begin
-      fail("the scan is larger than the bench's arrays");
-    end
-    $readmemh({scan_folder, "axil.mem"}, axil_words);
-    $readmemh({scan_folder, "stream.mem"}, stream_beats);
-    $readmemh({scan_folder, "expect.mem"}, expect_beats);
+    read_case(scan_folder, "scan");
 
     release_resets();
     wait_status(3, "READY after power-on");

@@ -33,8 +33,8 @@ module jdec_reset_tb;
   localparam int KIND_VALUE = 1;
   localparam logic [19:0] VALUE_BASE = 20'h5A000;
 
-  logic [67:0] expect_beats [EXPECT_DEPTH];
-  int expect_count;
+  `include "jdec_case.svh"
+
   string alignment_name = "power-on";
 
   // edges, pin and handshakes
@@ -48,9 +48,6 @@ module jdec_reset_tb;
   int data_edge;
 
   // coefficient port
-  bit stream_enable = 1'b0;
-  int stream_sent;
-  int stream_taken;
   int output_count;
 
   // outcomes
@@ -114,24 +111,12 @@ module jdec_reset_tb;
     m_axis_tready = core_rst_n;
     if (!s_axis_tvalid || s_axis_tready) begin
       if (core_rst_n && stream_enable && stream_sent < stream_count) begin
-        s_axis_tdata = stream_beats[stream_sent][31:0];
-        s_axis_tkeep = stream_beats[stream_sent][35:32];
-        s_axis_tlast = stream_beats[stream_sent][36];
-        s_axis_tvalid = 1'b1;
-        stream_sent = stream_sent + 1;
+        send_stream_beat();
       end else begin
         s_axis_tvalid = 1'b0;
       end
     end
   end
-
-  task automatic read_check(input logic [11:0] address, output logic [31:0] data);
-    logic [1:0] response;
-    axil_read(address, data, response);
-    if (response != OKAY) begin
-      fail($sformatf("the read of 0x%03h ended with response %0d", address, response));
-    end
-  endtask
 
   task automatic wait_status(input int bit_index, input bit level, input string what);
     logic [31:0] status;
@@ -371,11 +356,7 @@ module jdec_reset_tb;
   endtask
 
   initial begin
-    read_meta(CASE_FOLDER, "case");
-    expect_count = meta[2];
-    $readmemh({CASE_FOLDER, "axil.mem"}, axil_words);
-    $readmemh({CASE_FOLDER, "stream.mem"}, stream_beats);
-    $readmemh({CASE_FOLDER, "expect.mem"}, expect_beats);
+    read_case(CASE_FOLDER, "case");
     axil_random = 32'h8765_4321;
     critical_hits[KIND_START] = 0;
     critical_hits[KIND_VALUE] = 0;
