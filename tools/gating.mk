@@ -13,7 +13,7 @@ GATING_RANDOM ?= 5
 # pointed at the sources folder, so a copy needs no edited list
 gating_sim = mkdir -p $(2) && cat $(1)/rtl/jdec_lane.f $(1)/rtl/jdec.f | sed "s\#^.*rtl/\#$(1)/rtl/\#" | awk '!seen[$$0]++' > $(2)/sources.f && { timeout $(GATING_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) -f $(2)/sources.f +incdir+tests/common tests/gating/jdec_gating_tb.sv --top jdec_gating_tb $(3) --threads $(THREADS) > $(2)/sim.log 2>&1; echo "gating: exit $$?" >> $(2)/sim.log; }
 
-$(GATING_REFERENCE): tests/gating/jdec_gating_tb.sv tests/common/jdec_bench.svh $(GATING_REFERENCE_SOURCES)/rtl/jdec.f
+$(GATING_REFERENCE): tests/gating/jdec_gating_tb.sv $(wildcard tests/common/*.svh) $(GATING_REFERENCE_SOURCES)/rtl/jdec.f
 	$(call gating_sim,$(GATING_REFERENCE_SOURCES),$(GATING)/reference,+trace=$@)
 	grep -q "^BENCH PASS" $(GATING)/reference/sim.log || (rm -f $@; grep -v "^ *Time:" $(GATING)/reference/sim.log | tail -20; exit 1)
 

@@ -22,7 +22,7 @@ define speed_grade_result
 	grep -q "^BENCH PASS" $(1)/sim.log || (grep -v "^ *Time:" $(1)/sim.log | tail -20; exit 1)
 endef
 
-$(SPEED_GRADE_TRACE): tests/speed_grade/jdec_trace_tb.sv tests/common/jdec_bench.svh $(SPEED_GRADE_REFERENCE_SOURCES)/rtl/jdec.f
+$(SPEED_GRADE_TRACE): tests/speed_grade/jdec_trace_tb.sv $(wildcard tests/common/*.svh) $(SPEED_GRADE_REFERENCE_SOURCES)/rtl/jdec.f
 	$(call speed_grade_sim,$(SPEED_GRADE_REFERENCE_SOURCES),$(SPEED_GRADE)/reference,jdec_trace_tb,+trace=$@)
 	grep -q "^BENCH PASS" $(SPEED_GRADE)/reference/sim.log \
 		|| (rm -f $@; grep -v "^ *Time:" $(SPEED_GRADE)/reference/sim.log | tail -20; exit 1)
