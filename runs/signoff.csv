@@ -135,3 +135,21 @@ jdec_r12,synth_cells,24875
 jdec_r12,throughput_ratio,1.05736
 jdec_r12,timed_endpoints,33206
 jdec_r12,wire_length_um,3.23184e+06
+jdec_r13,bench_lane_busy_cycles,90656
+jdec_r13,bench_sparse_dense_ratio,1.011
+jdec_r13,bench_symbols_per_block,44.27
+jdec_r13,bench_workload_cycles,23964
+jdec_r13,cell_area_um2,632738
+jdec_r13,core_area_um2,7.49183e+06
+jdec_r13,die_area_um2,7.74484e+06
+jdec_r13,excepted_endpoints,12
+jdec_r13,exceptions,6
+jdec_r13,hold_slack_ns,0.112942
+jdec_r13,max_delays_ns,8
+jdec_r13,period_ns,8
+jdec_r13,power_mw,100.04
+jdec_r13,setup_slack_ns,0.133848
+jdec_r13,synth_cells,26294
+jdec_r13,throughput_ratio,1.05736
+jdec_r13,timed_endpoints,34582
+jdec_r13,wire_length_um,3.30306e+06
