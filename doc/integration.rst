@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Budgerigar-JDEC is handed over as the top ``jdec`` with four placements of the hardened lane ``jdec_lane``. Release 1.0 has two versions: the frozen design and the ECO that takes the late kit update. Release 1.1 adds the error report registers to the top of the ECO by a functional ECO and places the ECO's lane unchanged (section Release 1.1 below). Release 1.2 has the function, ports and registers of 1.1 and draws less power, with both levels built again and clock gates added (section Release 1.2 below). All are rebuilt from the repository by ``make handoff``, which writes the views below into ``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/r11`` and ``build/handoff/r12``. The ECO and releases 1.1 and 1.2 are the versions for tape-out, because the updated kit bans cells that the frozen design uses. Unless a table gives two columns, a statement holds for every version.
+Budgerigar-JDEC is handed over as the top ``jdec`` with four placements of the hardened lane ``jdec_lane``. Release 1.0 has two versions: the frozen design and the ECO that takes the late kit update. Release 1.1 adds the error report registers to the top of the ECO by a functional ECO and places the ECO's lane unchanged (section Release 1.1 below). Release 1.2 has the function, ports and registers of 1.1 and draws less power, with both levels built again and clock gates added (section Release 1.2 below). Release 1.3 is the 125 MHz speed grade of 1.2 (section Release 1.3 below). All are rebuilt from the repository by ``make handoff``, which writes the views below into ``build/handoff/frozen``, ``build/handoff/eco``, ``build/handoff/r11``, ``build/handoff/r12`` and ``build/handoff/r13``. The ECO and releases 1.1, 1.2 and 1.3 are the versions for tape-out, because the updated kit bans cells that the frozen design uses. Unless a table gives two columns, a statement holds for every version.
 
 Hand-off views
 --------------
@@ -441,22 +441,27 @@ The figures are sign-off's (``lane-r13-r1``, ``top-r13-r1``), against the releas
      - 12.87
      - 14.03
      - 92.57 with its lanes
-     - 100.07 with its lanes
+     - 100.04 with its lanes
    * - cell area (um2)
      - 441,665
      - 443,554
      - 616,936
-     - 637,480
+     - 632,740
    * - setup slack, slow corner (ns)
      - +0.952
      - +0.323
      - +0.188
-     - +0.093
+     - +0.134
    * - hold slack (ns)
      - +0.060
      - +0.059
      - +0.108
-     - +0.094
+     - +0.113
+   * - hold buffers, share of the cell area
+     - 0.37%
+     - 0.47%
+     - 5.36%
+     - 3.23%
    * - static drop (limit 1.5% a level)
      - 0.033%
      - 0.041%
@@ -466,6 +471,6 @@ The figures are sign-off's (``lane-r13-r1``, ``top-r13-r1``), against the releas
      - 1.374 to 1.380 ns
      - 1.302 to 1.307 ns
      - none
-     - 1.024 to 1.067 ns at the banks
+     - 0.991 to 1.032 ns at the banks
 
-The top's banks hang on a clock branch of their own and lead the top's registers by 1.02 to 1.07 ns at the slow corner in the final database (0.95 ns when the tree was built), so a flat timing of the banks' paths must use the top's own tree. The lane's memories lead its registers by 1.30 ns, within the speed grade's window of 1.15 to 1.70 ns.
+The top's banks hang on a clock branch of their own and lead the top's registers by 0.99 to 1.03 ns at the slow corner in the final database (0.95 ns when the tree was built), so a flat timing of the banks' paths must use the top's own tree. The lane's memories lead its registers by 1.30 ns, within the speed grade's window of 1.15 to 1.70 ns.

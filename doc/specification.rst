@@ -830,7 +830,7 @@ A capture register is clocked only in the cycle after its bank is read, so it ne
 Clock leads
 ~~~~~~~~~~~
 
-The banks leave the top's register tree and hang on a branch of their own from the ``core_clk`` root: a ``sg13g2_buf_16``, a ``sg13g2_buf_8`` at each bank and a chain of ``sg13g2_buf_1`` at the branch head, added until the banks lead the top's registers by 1.0 ns at the slow corner. The bank outputs then have 8.0 ns plus the lead for their 6.4 to 6.7 ns clock-to-output, and the bank inputs, which now come from registers, give up the lead. Every stage report checks the lead against 0.8 to 1.3 ns.
+The banks leave the top's register tree and hang on a branch of their own from the ``core_clk`` root: a ``sg13g2_buf_16``, a ``sg13g2_buf_8`` at each bank and a chain of ``sg13g2_buf_1`` at the branch head, added until the banks lead the top's registers by no more than 0.95 ns at the slow corner when the tree is built. Routing adds a little, and the final lead is 0.99 to 1.03 ns. The bank outputs then have 8.0 ns plus the lead for their 6.4 to 6.7 ns clock-to-output, and the bank inputs, which now come from registers, give up the lead. A target of 1.0 ns left the write data through the lane head select with +0.047 ns in sign-off against +0.34 ns at the outputs, so the target is 0.9 ns (``runs/r13_build.rst``). Every stage report checks the lead against 0.8 to 1.3 ns. Three buffers also stand ahead of each reset synchronizer's test bypass input, which only shift mode uses, for the hold of the reset pins timed flat.
 
 The lane's memories lead its registers as in 1.2. Cycle B, from the table RAM into the Huffman decision, reached zero slack at a lead of about 1.12 ns at 8.0 ns, and cycle A's address into the table RAM had +0.378 ns at the 1.2 lead of 1.377 ns, so the lead must lie within 1.15 to 1.70 ns, which every stage report checks. Synthesis at 8.0 ns gives a register tree about 0.1 ns shallower than in 1.2, so three buffers delay it behind the memories' branch.
 
