@@ -798,3 +798,36 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - not run
      - not run
      - r13_build.rst
+   * - ``top-r13-rec``
+     - 5520b95 (3952efc's databases)
+     - jdec (1.3)
+     - sign-off with --record, SIGNOFF PASS, extra DRC rules included (2,402 s), 100.04 mW with its lanes
+     - +0.134
+     - 0
+     - +0.113 (fast)
+     - 0
+     - 0
+     - 632,740 of cells
+     - r13_build.rst
+   * - ``lane-r13-r1``
+     - b088e77
+     - jdec_lane (1.3)
+     - release sign-off in a fresh clone, SIGNOFF PASS, 14.029 mW
+     - +0.323
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 443,554 of cells
+     - release_1_3.rst
+   * - ``top-r13-r1``
+     - b088e77
+     - jdec (1.3)
+     - release sign-off in a fresh clone, SIGNOFF PASS, 100.04 mW with its lanes
+     - +0.134
+     - 0
+     - +0.113 (fast)
+     - 0
+     - 0
+     - 632,740 of cells
+     - release_1_3.rst

@@ -1,5 +1,5 @@
-Power at the workload, release 1.1 and 1.2
-=========================================
+Power at the workload, releases 1.1 to 1.3
+==========================================
 
 Each level's power at the workload was taken apart by group and by unit with ``make power-groups``, which reads the database, the typical parasitics and the per-pin activity of a sign-off power run and recomputes every instance's power with them. Its totals equal sign-off's ``power_mw`` in every run below. Sign-off computes power at the typical corner, 1.20 V and 25 C, so these figures lie above the plan's estimates, which took the typical Liberty energies at a lower clock-pin activity.
 
@@ -139,3 +139,54 @@ Release 1.2
 The 1.2 top's column is its third build (``top-r12-rec``); the first build drew 41.05 mW of its own, and the two later ones changed only the fix stage. The lane falls to 56% of 1.1 and the top's own logic to 75%. Built again from synthesis without new gates, the lane drew 22.94 mW (``lane-r12-b1``), so the rebuild on the updated kit alone saved nothing, and the table gate, split into 14 copies over its 1,120 registers, cost 0.16 mW more in the tree. The clock tree itself fell less than the registers, because each gate copy and the buffer below it still toggle in every cycle. The saving of each gate group is in the specification's Release 1.2 section. At the top, the queue entries (4.72 mW) and the slot flags (2.43 mW) gave most, as predicted. The top's register data rose by 0.17 mW, in the dispatcher, two of the lane ports and the reassembly. The cause was not traced.
 
 With the lanes' own figure, the top draws 92.57 mW (``top-r12-rec``, 41.09 + 4 x 12.87), 63% of 1.1 and 31.5 mW below the goal of 124.1 mW. The release's own sign-off figures are in ``runs/release_1_2.rst``.
+
+Release 1.3
+-----------
+
+The 125 MHz speed grade was taken apart in the same way from its release runs (``make power-groups-r13``, runs ``lane-r13-r1`` and ``top-r13-r1``). Every figure is at 125 MHz and the 1.2 figures at 115 MHz, a ratio of 1.087.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW, typical corner)
+     - Lane 1.2
+     - Lane 1.3
+     - Top's own 1.2
+     - Top's own 1.3
+   * - clock tree buffers and wires
+     - 2.88
+     - 3.17
+     - 6.74
+     - 7.45
+   * - register clock pins
+     - 4.36
+     - 4.75
+     - 12.20
+     - 12.03
+   * - register data
+     - 0.88
+     - 0.96
+     - 2.41
+     - 2.81
+   * - logic
+     - 1.76
+     - 1.90
+     - 2.96
+     - 3.44
+   * - leakage
+     - 0.006
+     - 0.006
+     - 0.008
+     - 0.008
+   * - memories
+     - 2.99
+     - 3.25
+     - 16.77
+     - 18.19
+   * - total
+     - 12.87
+     - 14.03
+     - 41.09
+     - 43.93
+
+The lane scales with the clock (1.090), since its RTL and gates are those of 1.2. The top's own power rises by 1.069 only: its registers' clock pins fall by 0.17 mW although the clock is faster, because the four bank capture registers (256 flops) are now clocked only in the cycle after their bank is read. Register data and logic rise by 0.19 and 0.22 mW more than the clock ratio gives, which the look-ahead's and the output path's new registers would explain; this was not traced register by register. With its lanes the top draws 100.04 mW (43.93 + 4 x 14.03), 24.1 mW below the 1.2 goal of 124.1 mW, and a lane 14.03 mW against 19.38 mW.
