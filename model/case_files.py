@@ -26,6 +26,6 @@ def write_case(folder, writes, beats, result, bounds):
         result.intervals,
         1 if result.arithmetic else 0,
         bounds['bound'],
-        0,
+        1 if result.refused else 0,
     ]
     write_lines(os.path.join(folder, 'meta.mem'), meta, 8)

@@ -11,10 +11,11 @@ import huffman
 import images
 import qm
 from case_files import write_case
-from jdec_model import decode_case, CODE, SHORT, RESTART, TRUNCATED, EXTRA
+from jdec_model import decode_case, TableState, UnknownSymbol, CODE, SHORT, RESTART, TRUNCATED, EXTRA
 from jpeg_tables import (STANDARD_DC_LUMINANCE, STANDARD_DC_CHROMINANCE,
                          STANDARD_AC_LUMINANCE, STANDARD_AC_CHROMINANCE)
-from scan import Scan, pack_beats
+from scan import (Scan, pack_beats, decision_writes, symbol_writes, SCAN_MODE, COMPONENT, HUFF_CODE,
+                  HUFF_SYMBOL)
 from schedule import bounds
 
 FLAG_NAMES = ['CODE', 'SHORT', 'RESTART', 'TRUNCATED', 'MARKER', 'EXTRA']
@@ -84,7 +85,7 @@ def assemble(segments, drop=(), fill=None, eoi=True):
 
 
 class Case:
-    def __init__(self, name, scan, tables=None, faults=(), positions=None):
+    def __init__(self, name, scan, tables=None, faults=(), positions=None, written=None):
         self.name = name
         self.scan = scan
         self.tables = tables
@@ -92,11 +93,14 @@ class Case:
             self.segments, self.symbols = qm.encode_scan(scan)
         else:
             self.segments, self.symbols = huffman.encode_scan(scan, tables, faults, positions)
-        self.writes = scan.register_writes(tables)
+        self.writes = scan.register_writes(tables, written)
         self.beats = pack_beats(assemble(self.segments))
         self.expected_flags = 0
         self.error_blocks = set()
         self.expected_report = None
+        self.expected_symbols = None
+        self.refused = False
+        self.full_block_same = True
 
     def expect_errors(self, flags, blocks):
         self.expected_flags = flags
@@ -105,8 +109,12 @@ class Case:
     def expect_report(self, count, first, last):
         self.expected_report = (count, first, last)
 
-    def finish(self, folder):
-        result = decode_case(self.writes, self.beats)
+    def decode(self, two_tables=False, tables=None):
+        return decode_case(self.writes, self.beats, two_tables, tables)
+
+    def finish(self, folder, result=None):
+        if result is None:
+            result = self.decode()
         check_round_trip(self, result)
         figures = bounds(result, len(self.beats))
         write_case(os.path.join(folder, self.name), self.writes, self.beats, result, figures)
@@ -114,6 +122,10 @@ class Case:
 
 
 def check_round_trip(case, result):
+    if result.refused != case.refused:
+        raise SystemExit('%s: START %s' % (case.name, 'refused' if result.refused else 'accepted'))
+    if result.refused:
+        return
     scan = case.scan
     problems = []
     if result.flags != case.expected_flags:
@@ -130,6 +142,8 @@ def check_round_trip(case, result):
         problems.append('error report %s, expected %s' % (result.error_report(), case.expected_report))
     if not case.error_blocks and result.symbols != case.symbols:
         problems.append('decoded %d symbols, encoded %d' % (result.symbols, case.symbols))
+    if case.expected_symbols is not None and result.symbols != case.expected_symbols:
+        problems.append('decoded %d symbols, expected %d' % (result.symbols, case.expected_symbols))
     if problems:
         raise SystemExit('%s: round trip failed: %s' % (case.name, '; '.join(problems[:8])))
 
@@ -455,12 +469,155 @@ CASES = [workload, three_comp, arith8, arith12, short_last, ri0, ri1, lost_rst, 
          arith_starve, code_lengths, second_tables, long_scan, one_error, two_regions, first_block, no_eoi_whole]
 
 
+def same_outcome(result, reference):
+    return (result.refused == reference.refused and result.beats() == reference.beats()
+            and result.flags == reference.flags and result.symbols == reference.symbols
+            and result.busy == reference.busy and result.intervals == reference.intervals)
+
+
+def mono_huffman():
+    plane = images.ct_slice(64, 48, 301, body=(0.7, 0.7))
+    scan = monochrome(plane, 12, images.flat_quantizer(6), 8)
+    return Case('mono_huffman', scan, optimal_tables(scan))
+
+
+def mono_arith():
+    # the bins of AC conditioning table 1 reach table ram words 128 to 159, which hold AC table 0 on the derivative
+    plane = images.test_card(48, 48, 311, 8, 8)
+    scan = monochrome(plane, 8, images.graded_quantizer(3, 1), 6, arithmetic=True, dc_table=(1,), ac_table=(1,),
+                      cond_lower=(0, 1), cond_upper=(1, 3), cond_kx=(5, 3))
+    return Case('mono_arith', scan)
+
+
+def mono_d1_huffman():
+    plane = images.test_card(64, 32, 321, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 4)
+    return Case('mono_d1_huffman', scan, standard_tables())
+
+
+def mono_d1_arith():
+    plane = images.soft_plane(32, 32, 331, 8, 4)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 1), 4, arithmetic=True)
+    return Case('mono_d1_arith', scan)
+
+
+def reload_scan():
+    plane = images.test_card(64, 32, 341, 8, 10)
+    return monochrome(plane, 8, images.graded_quantizer(3, 2), 4)
+
+
+def mono_d1_reload():
+    # only DC table 0 is written after the arithmetic scan, so AC table 0 stays invalid and every interval stops
+    # at its first AC code; the full block keeps AC table 0 through the arithmetic scan and decodes it
+    scan = reload_scan()
+    tables = standard_tables()
+    tables[0] = optimal_tables(scan)[0]
+    case = Case('mono_d1_reload', scan, tables, written=(0,))
+    blocks = len(scan.blocks)
+    case.expect_errors(CODE, range(blocks))
+    case.expect_report(blocks, 0, blocks - 1)
+    case.expected_symbols = 2 * len(scan.intervals())
+    case.full_block_same = False
+    return case
+
+
+def mono_d1_full():
+    scan = reload_scan()
+    return Case('mono_d1_full', scan, optimal_tables(scan))
+
+
+def components_first(writes):
+    # SCAN_MODE moves behind the COMPONENT registers
+    mode = [write for write in writes if write[0] == SCAN_MODE]
+    others = [write for write in writes if write[0] != SCAN_MODE]
+    place = max(index for index, write in enumerate(others) if write[0] in COMPONENT) + 1
+    return others[:place] + mode + others[place:]
+
+
+def mono_table1_before():
+    plane = images.test_card(32, 32, 351, 8, 8)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 4, dc_table=(1,))
+    case = Case('mono_table1_before', scan, standard_tables())
+    case.refused = True
+    case.full_block_same = False
+    return case
+
+
+def mono_table1_after():
+    # component 1 takes AC table 1 and is written while SCAN_MODE still holds one component
+    planes = [images.test_card(32, 32, 361, 8, 8), images.soft_plane(32, 32, 362, 8, 6)]
+    quantizers = [images.graded_quantizer(4, 2), images.graded_quantizer(5, 2)]
+    blocks = images.interleave(planes, 8, quantizers, [(1, 1), (1, 1)])
+    scan = Scan(8, [1, 1], blocks, 4, dc_table=(0, 0), ac_table=(0, 1))
+    case = Case('mono_table1_after', scan, standard_tables())
+    case.writes = components_first(case.writes)
+    case.refused = True
+    case.full_block_same = False
+    return case
+
+
+def mono_table1_unused():
+    # components 1 and 2 select tables 1 and 3 but lie above SCAN_MODE[3:2], which is written after them and until
+    # then holds the two components of mono_table1_after
+    plane = images.test_card(32, 32, 371, 8, 8)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 4)
+    case = Case('mono_table1_unused', scan, standard_tables())
+    selected = {COMPONENT[1]: 0x31, COMPONENT[2]: 0x21}
+    case.writes = components_first([(address, selected.get(address, data)) for address, data in case.writes])
+    return case
+
+
+def interleaved(columns):
+    writes = []
+    for index in range(max(len(column) for column in columns)):
+        writes += [column[index] for column in columns if index < len(column)]
+    return writes
+
+
+def odd_to_even(address):
+    if HUFF_CODE <= address < HUFF_SYMBOL and (address - HUFF_CODE) // 0x40 % 2:
+        return address - 0x40
+    if HUFF_SYMBOL <= address < HUFF_SYMBOL + 0x400 and (address - HUFF_SYMBOL) // 0x100 % 2:
+        return address - 0x100
+    return address
+
+
+def mono_tables13():
+    # each write to table 1 or 3 follows the same entry or word of table 0 or 2, so a write that lands in the
+    # wrong table replaces good data
+    plane = images.test_card(64, 64, 381, 8, 10)
+    scan = monochrome(plane, 8, images.graded_quantizer(4, 2), 8)
+    tables = optimal_tables(scan)
+    tables[1] = huffman.HuffmanTable([0, 0, 0, 12] + [0] * 12, list(range(11, -1, -1)))
+    tables[3] = huffman.HuffmanTable(*STANDARD_AC_CHROMINANCE)
+    case = Case('mono_tables13', scan, tables)
+    case.writes = (scan.register_writes(tables, written=())
+                   + interleaved([decision_writes(tables[t], t) for t in range(4)])
+                   + interleaved([symbol_writes(tables[t], t) for t in range(4)]))
+
+    misrouted = Case('misrouted', scan, tables)
+    misrouted.writes = [(odd_to_even(address), data) for address, data in case.writes]
+    assert not same_outcome(case.decode(True), misrouted.decode(True))
+    return case
+
+
+MONO_SEQUENCES = [
+    [mono_huffman],
+    [mono_arith],
+    [mono_d1_huffman, mono_d1_arith, mono_d1_reload, mono_d1_full],
+    [mono_table1_before, mono_table1_after, mono_table1_unused],
+    [mono_tables13],
+]
+
+
 def describe(name, result, figures):
+    if result.refused:
+        return '%-18s START refused' % name
     flags = ' '.join(FLAG_NAMES[bit] for bit in range(6) if result.flags >> bit & 1) or '-'
     kind = 'decisions' if result.arithmetic else 'symbols'
     count, first, last = result.error_report()
     errors = '%d (%d to %d)' % (count, first, last) if count else '-'
-    return ('%-12s blocks %5d  %-9s %6d (%5.1f a block)  intervals %3d  busy %6d  flags %-17s '
+    return ('%-18s blocks %5d  %-9s %6d (%5.1f a block)  intervals %3d  busy %6d  flags %-17s '
             'error blocks %-16s bounds: lane %5d  output %5d  stream %5d  window %5d  ->  %5d' % (
                 name, len(result.blocks), kind, result.symbols, result.symbols / len(result.blocks),
                 result.intervals, result.busy, flags, errors, figures['lane'], figures['output'],
@@ -481,8 +638,29 @@ def main():
         print(describe(case.name, result, figures))
         if case.name == 'workload':
             limit = 1.2 * result.busy / 4
-            print('%-12s limit 1.2 x busy / 4 = %d, window bound %d (%.3f of the limit)' % (
+            print('%-18s limit 1.2 x busy / 4 = %d, window bound %d (%.3f of the limit)' % (
                 '', limit, figures['window'], figures['window'] / limit))
+
+    # the two-table cases of a sequence share the table state, on the derivative and on the full block
+    for sequence in MONO_SEQUENCES:
+        names = [make.__name__ for make in sequence]
+        if arguments.only and not set(names) & set(arguments.only):
+            continue
+        derivative = TableState()
+        full_block = TableState()
+        for make in sequence:
+            case = make()
+            try:
+                result = case.decode(True, derivative)
+                same = same_outcome(result, case.decode(False, full_block))
+            except UnknownSymbol as error:
+                raise SystemExit('%s: %s' % (case.name, error))
+            if same != case.full_block_same:
+                raise SystemExit('%s: the full block %s' % (case.name, 'agrees' if same else 'differs'))
+            if arguments.only and case.name not in arguments.only:
+                continue
+            result, figures = case.finish(arguments.out, result)
+            print('%s  full block %s' % (describe(case.name, result, figures), 'same' if same else 'differs'))
     with open(os.path.join(arguments.out, 'README.rst'), 'w') as handle:
         handle.write('The files in this folder are generated by model/gen_cases.py; '
                      'rerun it from the project root with ``python3 model/gen_cases.py --out tests/cases``. '

@@ -15,15 +15,34 @@ class DecodeError(Exception):
         self.flag = flag
 
 
+class UnknownSymbol(Exception):
+    pass
+
+
+class TableState:
+    # None marks a symbol whose value the host never wrote or that the statistics overwrote
+    def __init__(self):
+        self.decision = [[0] * 17 for _ in range(4)]
+        self.symbols = [[None] * 256 for _ in range(4)]
+
+    def invalidate(self, table):
+        self.decision[table] = [0] * 17
+
+    def overwrite(self, table, count):
+        self.symbols[table][:count] = [None] * count
+
+
 class Configuration:
-    def __init__(self, writes):
+    def __init__(self, writes, two_tables=False, tables=None):
         self.mode = 0
         self.mcu_count = 0
         self.restart = 0
         self.component = [1, 1, 1]
         self.condition = 0x05051010
-        self.decision = [[0] * 17 for _ in range(4)]
-        self.symbols = [[0] * 256 for _ in range(4)]
+        self.two_tables = two_tables
+        self.tables = tables if tables is not None else TableState()
+        self.decision = self.tables.decision
+        self.symbols = self.tables.symbols
         for address, data in writes:
             self.write(address, data)
 
@@ -39,12 +58,39 @@ class Configuration:
         elif address == 0x030:
             self.condition = data
         elif 0x400 <= address < 0x500:
-            self.decision[(address - 0x400) // 0x40][(address & 0x3F) // 4 + 1] = data
+            table = (address - 0x400) // 0x40
+            if not self.resident(table):
+                return
+            self.decision[table][(address & 0x3F) // 4 + 1] = data
         elif 0x800 <= address < 0xC00:
             table = (address - 0x800) // 0x100
+            if not self.resident(table):
+                return
             index = (address & 0xFF)
             for b in range(4):
                 self.symbols[table][index + b] = (data >> (8 * b)) & 0xFF
+
+    def resident(self, table):
+        return not self.two_tables or table in (0, 2)
+
+    def refused(self):
+        # a huffman scan on the two-table product may not select table 1 or 3 in a component in use
+        if not self.two_tables or self.arithmetic:
+            return False
+        return any(self.component[c] & 0x30 for c in range(self.components))
+
+    def start(self):
+        # the statistics take table ram words 0 to 159, a whole table and 64 symbols of the next
+        if not self.arithmetic:
+            return
+        if self.two_tables:
+            self.tables.invalidate(0)
+            self.tables.invalidate(2)
+            self.tables.overwrite(0, 256)
+            self.tables.overwrite(2, 64)
+        else:
+            self.tables.overwrite(0, 256)
+            self.tables.overwrite(1, 64)
 
     @property
     def arithmetic(self):
@@ -220,7 +266,10 @@ class HuffmanLane:
             if entry >> 16 & 1 and code <= entry & 0xFFFF:
                 self.reader.take(length)
                 index = (code + (entry >> 24)) % 256
-                return self.config.symbols[table][index]
+                symbol = self.config.symbols[table][index]
+                if symbol is None:
+                    raise UnknownSymbol('symbol %d of table %d is not known' % (index, table))
+                return symbol
         raise DecodeError(CODE)
 
     def block(self, component, prediction):
@@ -360,6 +409,7 @@ class Result:
         self.busy = 0
         self.intervals = 0
         self.arithmetic = False
+        self.refused = False
         self.interval_records = []
 
     def error_report(self):
@@ -380,8 +430,14 @@ class Result:
         return words
 
 
-def decode_case(writes, beats):
-    config = Configuration(writes)
+def decode_case(writes, beats, two_tables=False, tables=None):
+    config = Configuration(writes, two_tables, tables)
+    if config.refused():
+        result = Result()
+        result.refused = True
+        return result
+    config.start()
+
     layout = config.layout()
     per_mcu = sum(layout)
     pattern = [c for c, count in enumerate(layout) for _ in range(count)]

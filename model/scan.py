@@ -49,7 +49,7 @@ class Scan:
             used.add(self.table_index(component, 'ac'))
         return sorted(used)
 
-    def register_writes(self, tables=None):
+    def register_writes(self, tables=None, written=None):
         mode = (1 if self.arithmetic else 0) | (2 if self.precision == 12 else 0) | ((len(self.layout) - 1) << 2)
         writes = [(SCAN_MODE, mode), (MCU_COUNT, self.mcu_count), (RESTART_INTERVAL, self.restart)]
         for component in range(3):
@@ -62,13 +62,21 @@ class Scan:
                      | self.cond_upper[1] << 12 | self.cond_kx[0] << 16 | self.cond_kx[1] << 24)
         writes.append((ARITH_COND, condition))
         if not self.arithmetic:
-            for t in self.used_tables():
-                for length in range(1, 17):
-                    writes.append((HUFF_CODE + 0x40 * t + 4 * (length - 1), tables[t].decision_entry(length)))
-            for t in self.used_tables():
-                for k, word in enumerate(tables[t].symbol_words()):
-                    writes.append((HUFF_SYMBOL + 0x100 * t + 4 * k, word))
+            if written is None:
+                written = self.used_tables()
+            for t in written:
+                writes += decision_writes(tables[t], t)
+            for t in written:
+                writes += symbol_writes(tables[t], t)
         return writes
+
+
+def decision_writes(table, t):
+    return [(HUFF_CODE + 0x40 * t + 4 * (length - 1), table.decision_entry(length)) for length in range(1, 17)]
+
+
+def symbol_writes(table, t):
+    return [(HUFF_SYMBOL + 0x100 * t + 4 * k, word) for k, word in enumerate(table.symbol_words())]
 
 
 def pack_beats(data):
