@@ -1,0 +1,462 @@
+diff --git a/tb/jdec_tb.sv b/tb/jdec_tb.sv
+index 33c39a4..b0ec213 100644
+--- a/tb/jdec_tb.sv
++++ b/tb/jdec_tb.sv
+@@ -50,6 +50,7 @@ module jdec_tb;
+   localparam logic [11:0] REG_LANE_BUSY0 = 12'h050;
+   localparam logic [11:0] REG_FIRST_ERROR = 12'h060;
+   localparam logic [11:0] REG_LAST_ERROR = 12'h064;
++  localparam logic [11:0] REG_FEATURES = 12'h080;
+   localparam logic [11:0] REG_HUFF_CODE = 12'h400;
+   localparam logic [11:0] REG_HUFF_SYMBOL = 12'h800;
+ 
+@@ -58,6 +59,13 @@ module jdec_tb;
+   localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+   localparam logic [31:0] ERROR_NUMBER_MASK = 32'h800F_FFFF;
+ 
++  // FEATURES reads 1 on the monochrome derivative. On the full block 0x080 is unlisted and reads 0.
++`ifdef JDEC_FULL_BLOCK
++  localparam logic [31:0] FEATURES_VALUE = 32'h0;
++`else
++  localparam logic [31:0] FEATURES_VALUE = 32'h1;
++`endif
++
+   localparam int STATUS_BUSY = 0;
+   localparam int STATUS_DONE = 1;
+   localparam int STATUS_ERROR = 2;
+@@ -88,6 +96,17 @@ module jdec_tb;
+     12'h068, 12'h070, 12'h0E0, 12'h160, 12'h260, 12'h460, 12'h860,
+     12'h074, 12'h0E4, 12'h164, 12'h264, 12'h464};
+ 
++  // unlisted or write-only addresses one address bit away from FEATURES
++  localparam int NEAR_FEATURES_COUNT = 9;
++  localparam logic [11:0] NEAR_FEATURES [NEAR_FEATURES_COUNT] = '{
++    12'h084, 12'h088, 12'h090, 12'h0A0, 12'h0C0, 12'h180, 12'h280, 12'h480, 12'h880};
++
++  // registers that START clears, which a refused START must leave
++  localparam int KEPT_COUNT = 10;
++  localparam logic [11:0] KEPT_ADDRESS [KEPT_COUNT] = '{REG_ERROR_FLAGS, REG_BLOCKS_OUT, REG_SCAN_CYCLES, REG_ERROR_BLOCKS,
++                                                       12'h050, 12'h054, 12'h058, 12'h05C, REG_FIRST_ERROR, REG_LAST_ERROR};
++  localparam int REFUSED_WAIT = 400;
++
+   // clocks and resets
+   real period_ns;
+   logic core_clk;
+@@ -141,7 +160,11 @@ module jdec_tb;
+   assign s_axil_wvalid = data_valid && ctrl_rst_n;
+   assign s_axil_arvalid = read_valid && ctrl_rst_n;
+ 
++`ifdef JDEC_FULL_BLOCK
+   jdec dut (
++`else
++  jdec_mono dut (
++`endif
+     .core_clk(core_clk),
+     .ctrl_clk(ctrl_clk),
+     .core_rst_n(core_rst_n),
+@@ -267,6 +290,13 @@ module jdec_tb;
+   int plan_hold_length [8];
+   int plan_count;
+ 
++  // port trace
++  int trace_file = 0;
++  bit trace_write;
++  int trace_lines;
++  int trace_scan;
++  string trace_reference;
++
+   // protocol monitor state
+   int write_address_count;
+   int write_data_count;
+@@ -292,6 +322,51 @@ module jdec_tb;
+     $finish;
+   endtask
+ 
++  // port trace, one line a taken beat, written with +trace=FILE or compared line by line with +reference=FILE
++  task automatic open_trace();
++    string name;
++    trace_lines = 0;
++    trace_scan = 0;
++    if ($value$plusargs("trace=%s", name)) begin
++      trace_write = 1'b1;
++      trace_file = $fopen(name, "w");
++    end else if ($value$plusargs("reference=%s", name)) begin
++      trace_write = 1'b0;
++      trace_file = $fopen(name, "r");
++    end else begin
++      fail("give +trace=FILE to record or +reference=FILE to compare");
++    end
++    if (trace_file == 0) begin
++      fail({"cannot open the trace ", name});
++    end
++  endtask
++
++  task automatic trace(input string line);
++    if (trace_write) begin
++      $fdisplay(trace_file, "%s", line);
++    end else begin
++      if ($fgets(trace_reference, trace_file) == 0) begin
++        fail($sformatf("the reference trace ended before line %0d: %s", trace_lines + 1, line));
++      end
++      if (trace_reference.len() > 0 && trace_reference[trace_reference.len() - 1] == "\n") begin
++        trace_reference = trace_reference.substr(0, trace_reference.len() - 2);
++      end
++      if (trace_reference != line) begin
++        fail($sformatf("trace line %0d differs from the reference: %s, expected %s", trace_lines + 1, line,
++                       trace_reference));
++      end
++    end
++    trace_lines = trace_lines + 1;
++  endtask
++
++  task automatic close_trace();
++    if (!trace_write && $fgets(trace_reference, trace_file) != 0) begin
++      fail($sformatf("the reference trace goes on after line %0d: %s", trace_lines, trace_reference));
++    end
++    $fclose(trace_file);
++    trace_file = 0;
++  endtask
++
+   // one source for both clocks
+   initial begin
+     period_ns = 8.695;
+@@ -410,6 +485,9 @@ module jdec_tb;
+         fail($sformatf("m_axis_tvalid is high with no beat due (%0d of %0d beats taken)", output_count, output_expected));
+       end
+       if (m_axis_tvalid && m_axis_tready) begin
++        if (trace_file != 0) begin
++          trace($sformatf("beat %0d %0d %h %0d %h", trace_scan, output_count, m_axis_tuser, m_axis_tlast, m_axis_tdata));
++        end
+         expected = expect_beats[output_count];
+         if (expect_error_blocks) begin
+           expected = {1'b1, expected[66:65], output_count % 16 == 15, 64'h0};
+@@ -1362,12 +1440,12 @@ module jdec_tb;
+ 
+   // The first core reset hits a running scan whose last bridge write was START, so a replayed START would show. The
+   // second is held long enough for accesses during it.
+-  task automatic test_reset_core();
++  task automatic test_reset_core(input string name);
+     logic [1:0] response;
+     logic [31:0] data;
+     bit completed;
+     power_on(1'b0);
+-    load_case("three_comp");
++    load_case(name);
+     program_case(1'b1);
+     start_scan(10, 10, 2'b01);
+     wait_output(expect_count / 3);
+@@ -1429,7 +1507,7 @@ module jdec_tb;
+     finish_scan(1'b0);
+     expect_error_blocks = 1'b0;
+ 
+-    run_scan("three_comp", 15, 15, 2'b01);
++    run_scan(name, 15, 15, 2'b01);
+   endtask
+ 
+   // The first control reset is at the minimum length in mid-scan, after a CLEAR_DONE. The second spans the end of a
+@@ -1559,7 +1637,7 @@ module jdec_tb;
+     $display("%s reset sweep: %0d offsets, %0d writes cut off, %0d landed", kind, offsets, cut, landed);
+   endtask
+ 
+-  task automatic test_reset_both();
++  task automatic test_reset_both(input string name);
+     logic [1:0] response;
+     bit completed;
+     int duration;
+@@ -1568,7 +1646,7 @@ module jdec_tb;
+     run_scan("ri0", 10, 10, 2'b01);
+ 
+     // both resets in mid-scan
+-    load_case("three_comp");
++    load_case(name);
+     program_case(1'b1);
+     start_scan(10, 10, 2'b01);
+     wait_output(expect_count / 3);
+@@ -1586,7 +1664,7 @@ module jdec_tb;
+ 
+     reset_sweep(1'b0, duration + 2);
+     reset_sweep(1'b1, duration + 2);
+-    run_scan("three_comp", 10, 10, 2'b11);
++    run_scan(name, 10, 10, 2'b11);
+   endtask
+ 
+   task automatic test_error_report();
+@@ -1705,6 +1783,248 @@ module jdec_tb;
+     $display("core reset sweep: %0d of 6 resets took the error block's beat 15 in their first cycles", taken);
+   endtask
+ 
++  // release 1.4
++  // FEATURES at every byte offset and after writes, and the addresses around it
++  task automatic check_features();
++    for (int offset = 0; offset < 4; offset++) begin
++      read_expect(REG_FEATURES + 12'(offset), 32'hFFFF_FFFF, FEATURES_VALUE, OKAY);
++    end
++    write_check(REG_FEATURES, ~FEATURES_VALUE, OKAY);
++    read_expect(REG_FEATURES, 32'hFFFF_FFFF, FEATURES_VALUE, OKAY);
++    write_check(REG_FEATURES, 32'h0, OKAY);
++    read_expect(REG_FEATURES, 32'hFFFF_FFFF, FEATURES_VALUE, OKAY);
++    for (int i = 0; i < NEAR_FEATURES_COUNT; i++) begin
++      read_expect(NEAR_FEATURES[i], 32'hFFFF_FFFF, 32'h0, OKAY);
++    end
++    read_expect(REG_VERSION, 32'hFFFF_FFFF, VERSION_VALUE, OKAY);
++  endtask
++
++  task automatic test_mono_features();
++    power_on(1'b0);
++    check_features();
++
++    // a long core reset, then a control reset with a read in the first cycle after it
++    #(DRIVE_DELAY);
++    core_rst_n = 1'b0;
++    reset_side_effects(1'b1, 1'b0);
++    repeat (16) @(posedge core_clk);
++    read_expect(REG_STATUS, 32'h18, 32'h10, OKAY);
++    read_expect(REG_FEATURES, 32'hFFFF_FFFF, FEATURES_VALUE, OKAY);
++    write_check(REG_FEATURES, ~FEATURES_VALUE, OKAY);
++    read_expect(REG_FEATURES, 32'hFFFF_FFFF, FEATURES_VALUE, OKAY);
++    @(posedge ctrl_clk);
++    #(DRIVE_DELAY);
++    core_rst_n = 1'b1;
++    repeat (100) @(posedge core_clk);
++    wait_ready();
++    pulse_reset(1'b0, 1'b1);
++    read_expect(REG_FEATURES, 32'hFFFF_FFFF, FEATURES_VALUE, OKAY);
++    check_features();
++    check_registers("after the FEATURES checks");
++    $display("FEATURES reads 0x%08h", FEATURES_VALUE);
++  endtask
++
++  // the register rules of three_comp on a monochrome scan, with FEATURES and the tables that are not resident
++  task automatic test_mono_registers();
++    power_on(1'b0);
++    check_features();
++    load_case("mono_huffman");
++    program_case(1'b1);
++    check_idle_registers();
++    add_hold(0, 2000);
++    start_scan(20, 25, 2'b11);
++    check_busy_registers();
++    write_check(REG_HUFF_CODE + 12'h040, 32'h0, SLVERR);
++    write_check(REG_HUFF_SYMBOL + 12'h100, 32'hFFFF_FFFF, SLVERR);
++    write_check(REG_HUFF_SYMBOL + 12'h3FC, 32'hFFFF_FFFF, SLVERR);
++    read_expect(REG_FEATURES, 32'hFFFF_FFFF, FEATURES_VALUE, OKAY);
++    read_expect(REG_STATUS, 32'h1, 32'h1, OKAY);
++    finish_scan(1'b1);
++  endtask
++
++  // The stream port must stay closed after a refused START, so nothing is offered to it.
++  task automatic refuse_start(input string when);
++    logic [31:0] kept [KEPT_COUNT];
++    logic [31:0] data;
++    logic [1:0] interrupt_enable;
++    for (int i = 0; i < KEPT_COUNT; i++) begin
++      read_check(KEPT_ADDRESS[i], kept[i]);
++    end
++    read_expect(REG_STATUS, 32'h1F, {27'h0, 2'b01, error_left, 2'b00}, OKAY);
++    write_check(REG_CONTROL, CONTROL_START, SLVERR);
++    read_expect(REG_STATUS, 32'h1F, {27'h0, 2'b01, error_left, 2'b00}, OKAY);
++    repeat (REFUSED_WAIT) @(posedge core_clk);
++    read_expect(REG_STATUS, 32'h1F, {27'h0, 2'b01, error_left, 2'b00}, OKAY);
++    for (int i = 0; i < KEPT_COUNT; i++) begin
++      read_check(KEPT_ADDRESS[i], data);
++      if (data != kept[i]) begin
++        fail($sformatf("%s: 0x%03h reads 0x%08h, 0x%08h before it", when, KEPT_ADDRESS[i], data, kept[i]));
++      end
++    end
++    interrupt_enable = shadow_value(REG_IRQ_ENABLE);
++    if (irq != (interrupt_enable[1] && error_left)) begin
++      fail($sformatf("%s: irq is %b", when, irq));
++    end
++    check_registers(when);
++  endtask
++
++  task automatic refuse_case(input string name);
++    load_case(name);
++    if (meta[10] != 32'h1) begin
++      fail("the case does not expect its START to be refused");
++    end
++    program_case(1'b1);
++    refuse_start({"after the refused START of ", name});
++  endtask
++
++  // A scan with error blocks comes first, so that a START which cleared anything would show. The cases of the
++  // sequence follow in order, because mono_table1_unused writes its components while SCAN_MODE still holds the
++  // two components of mono_table1_after.
++  task automatic test_mono_refused();
++    int refused;
++    power_on(1'b0);
++    run_scan("bad_code", 15, 15, 2'b11);
++
++    // each table bit of each component in use, with the other components on tables 0 and 2
++    refused = 0;
++    for (int component = 0; component < 3; component++) begin
++      for (int bit_index = 4; bit_index < 6; bit_index++) begin
++        write_check(REG_SCAN_MODE, {28'h0, 2'(component), 2'b00}, OKAY);
++        for (int other = 0; other < 3; other++) begin
++          write_check(REG_COMPONENT0 + 12'(4 * other), 32'h1, OKAY);
++        end
++        write_check(REG_COMPONENT0 + 12'(4 * component), 32'h1 | (32'h1 << bit_index), OKAY);
++        refuse_start($sformatf("after a START refused for bit %0d of COMPONENT%0d", bit_index, component));
++        refused = refused + 1;
++      end
++    end
++
++    refuse_case("mono_table1_before");
++    refuse_case("mono_table1_after");
++    run_scan("mono_table1_unused", 15, 15, 2'b11);
++    $display("refused START: %0d register settings and 2 cases, then mono_table1_unused ran", refused);
++  endtask
++
++  // After mono_tables13 every entry and word of tables 1 and 3 is written with other values, and the scan is
++  // played again without its table writes.
++  task automatic test_mono_tables();
++    power_on(1'b0);
++    run_scan("code_lengths", 15, 15, 2'b01);
++    run_scan("mono_tables13", 15, 15, 2'b01);
++    for (int t = 1; t < 4; t = t + 2) begin
++      for (int entry = 0; entry < 16; entry++) begin
++        write_check(REG_HUFF_CODE + 12'(64 * t + 4 * entry), 32'h0001_FFFF, OKAY);
++      end
++      for (int word = 0; word < 64; word++) begin
++        write_check(REG_HUFF_SYMBOL + 12'(256 * t + 4 * word), 32'h0F0F_0F0F, OKAY);
++      end
++    end
++    program_case(1'b0);
++    start_scan(15, 15, 2'b01);
++    finish_scan(1'b1);
++  endtask
++
++  // The arithmetic START invalidates tables 0 and 2, so a scan without table writes after it leaves only error
++  // blocks, and so does mono_d1_reload, which writes table 0 alone.
++  task automatic test_mono_reload();
++    power_on(1'b0);
++    run_scan("mono_d1_huffman", 15, 15, 2'b01);
++    run_scan("mono_d1_arith", 15, 15, 2'b11);
++    load_case("mono_d1_huffman");
++    program_case(1'b0);
++    flags_expected = ERROR_CODE;
++    expect_error_blocks = 1'b1;
++    count_error_blocks();
++    start_scan(15, 15, 2'b10);
++    finish_scan(1'b0);
++    expect_error_blocks = 1'b0;
++    run_scan("mono_d1_reload", 15, 15, 2'b10);
++    run_scan("mono_d1_full", 15, 15, 2'b01);
++    run_scan("mono_arith", 15, 15, 2'b01);
++    run_scan("mono_huffman", 15, 15, 2'b01);
++  endtask
++
++  // the monochrome cases that select only tables 0 and 2, in an order that both products can play
++  function automatic string trace_case(input int index);
++    case (index)
++      0: return "workload";
++      1: return "sparse_dense";
++      2: return "short_last";
++      3: return "ri0";
++      4: return "ri1";
++      5: return "lost_rst";
++      6: return "bad_code";
++      7: return "no_eoi";
++      8: return "eoi_pad";
++      9: return "fill_tkeep";
++      10: return "extra_tail";
++      11: return "slots_full";
++      12: return "long_scan";
++      13: return "code_lengths";
++      14: return "arith12";
++      15: return "arith_detail";
++      16: return "arith_starve";
++      17: return "one_error";
++      18: return "two_regions";
++      19: return "first_block";
++      20: return "no_eoi_whole";
++      21: return "mono_huffman";
++      22: return "mono_arith";
++      23: return "mono_d1_huffman";
++      24: return "mono_d1_arith";
++      25: return "mono_d1_full";
++      26: return "mono_table1_unused";
++      27: return "mono_tables13";
++      default: return "";
++    endcase
++  endfunction
++
++  task automatic test_mono_trace();
++    string name;
++    int input_gap;
++    int output_gap;
++    logic [31:0] flags;
++    logic [31:0] blocks;
++    logic [31:0] errors;
++    logic [31:0] first;
++    logic [31:0] last;
++    int beats;
++    open_trace();
++    power_on(1'b0);
++    beats = 0;
++    for (int i = 0; trace_case(i) != ""; i++) begin
++      name = trace_case(i);
++      input_gap = 10 * (i % 4);
++      output_gap = 10 * ((i / 4) % 4);
++
++      // the holds of the locked runs, so that the slots fill behind a held block
++      if (name == "ri1") begin
++        add_hold(2, 4000);
++      end else if (name == "slots_full") begin
++        add_hold(2, 3000);
++        add_hold(16 * 131 + 2, 1500);
++      end else if (name == "long_scan") begin
++        add_hold(16 * 2000 + 2, 3000);
++      end else if (name == "arith_starve") begin
++        input_gap = 99;
++      end
++
++      trace_scan = i + 1;
++      trace($sformatf("scan %0d %s", trace_scan, name));
++      run_scan(name, input_gap, output_gap, 2'b01);
++      read_check(REG_ERROR_FLAGS, flags);
++      read_check(REG_BLOCKS_OUT, blocks);
++      read_check(REG_ERROR_BLOCKS, errors);
++      read_check(REG_FIRST_ERROR, first);
++      read_check(REG_LAST_ERROR, last);
++      trace($sformatf("scan %0d end flags %02h blocks %0d error blocks %0d first %h last %h", trace_scan, flags, blocks,
++                      errors, first, last));
++      beats = beats + output_count;
++    end
++    close_trace();
++    $display("trace: %0d scans, %0d beats, %0d trace lines, %0d core cycles", trace_scan, beats, trace_lines, core_cycle);
++  endtask
++
+   initial begin
+     core_cycle = 0;
+     core_rst_n = 1'b0;
+@@ -1774,7 +2094,7 @@ module jdec_tb;
+     // The design's assertions are judged only once the power-on reset has acted, since the start state may be random.
+     // A random start runs with both resets released until they are asserted together.
+     $assertoff;
+-    if (test_name == "reset_both") begin
++    if (test_name == "reset_both" || test_name == "mono_reset_both") begin
+       core_rst_n = 1'b1;
+       ctrl_rst_n = 1'b1;
+     end
+@@ -1818,10 +2138,18 @@ module jdec_tb;
+       end
+       "three_comp": test_three_comp();
+       "slots_full": test_slots_full();
+-      "reset_core": test_reset_core();
++      "reset_core": test_reset_core("three_comp");
+       "reset_ctrl": test_reset_ctrl();
+-      "reset_both": test_reset_both();
++      "reset_both": test_reset_both("three_comp");
+       "error_report": test_error_report();
++      "mono_registers": test_mono_registers();
++      "mono_features": test_mono_features();
++      "mono_reset_core": test_reset_core("mono_huffman");
++      "mono_reset_both": test_reset_both("mono_huffman");
++      "mono_refused": test_mono_refused();
++      "mono_tables": test_mono_tables();
++      "mono_reload": test_mono_reload();
++      "mono_trace": test_mono_trace();
+       default: fail("unknown test");
+     endcase
+     if (plan_count > 0) begin
