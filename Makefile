@@ -165,6 +165,7 @@ include tools/error_bits.mk
 include flow/r11.mk
 include flow/r12.mk
 include flow/r13.mk
+include flow/mono.mk
 include tools/equiv_rtl.mk
 include tools/gating.mk
 include tools/speed_grade.mk

@@ -17,9 +17,12 @@ $(BUILD)/jdec_lane/6_final.odb: $(BUILD)/jdec_lane/final.stamp
 	$(call layout,jdec_lane,finish)
 
 # GDS: the routed DEF merged with the kit's cell and memory layouts
-LANE_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
-LANE_MEMORY_LEFS := $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef)
-LANE_MEMORY_GDS := $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
+# A derivative sets its own module names and memories for its targets.
+LANE_MODULE = jdec_lane
+TOP_MODULE = jdec
+LANE_MEMORIES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+LANE_MEMORY_LEFS = $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef)
+LANE_MEMORY_GDS = $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
 
 # The LEF paths in the technology file count from the DEF's folder, else the GDS loses its vias. These rules
 # serve the frozen lane in $(BUILD) and the ECO's in $(BUILD)/eco alike.
@@ -31,7 +34,7 @@ LANE_MEMORY_GDS := $(foreach memory,$(LANE_MEMORIES),$(KIT)/sg13g2_sram/gds/$(me
 
 # The memories' bit-cell kit cells are drawn inside the memory layouts and come out empty of their own.
 %/jdec_lane/6_final.gds: %/jdec_lane/6_final.odb %/jdec_lane/klayout.lyt flow/lib/gds_fixed_dates.py
-	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=jdec_lane \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(LANE_MODULE) \
 		-rd in_def=$*/jdec_lane/6_final.def -rd out_file=$@ \
 		-rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(LANE_MEMORY_GDS)" -rd seal_file= \
 		-rd tech_file=$*/jdec_lane/klayout.lyt -rd layer_map= \

@@ -26,15 +26,16 @@ $(BUILD)/jdec/6_final.odb: $(BUILD)/jdec/final.stamp
 # in $(BUILD) and the ECO's in $(BUILD)/eco
 TOP_MEMORY := RM_IHPSG13_1P_512x64_c2_bm_bist
 
-%/jdec/klayout.lyt: $(PLATFORM)/sg13g2.lyt %/jdec_lane/abstract/jdec_lane.lef
+.SECONDEXPANSION:
+%/jdec/klayout.lyt: $(PLATFORM)/sg13g2.lyt $$*/jdec_lane/abstract/$$(LANE_MODULE).lef
 	mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--reference-dir $*/jdec --map-files $(PLATFORM)/sg13g2.map \
-		--lef-files $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(TOP_MEMORY).lef $*/jdec_lane/abstract/jdec_lane.lef
+		--lef-files $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(TOP_MEMORY).lef $*/jdec_lane/abstract/$(LANE_MODULE).lef
 
 # The lane's layout brings its own copies of the kit's cells and memories, which match those read before it.
 %/jdec/6_final.gds: %/jdec/6_final.odb %/jdec/klayout.lyt %/jdec_lane/6_final.gds flow/lib/gds_fixed_dates.py
-	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=jdec \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(TOP_MODULE) \
 		-rd in_def=$*/jdec/6_final.def -rd out_file=$@ \
 		-rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(TOP_MEMORY).gds $*/jdec_lane/6_final.gds" \
 		-rd seal_file= -rd tech_file=$*/jdec/klayout.lyt -rd layer_map= \
@@ -43,7 +44,7 @@ TOP_MEMORY := RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # picture
 %/jdec/6_final.png: %/jdec/6_final.odb flow/lib/picture.tcl
-	PICTURE_DEF=$*/jdec/6_final.def PICTURE_LEFS="$*/jdec_lane/abstract/jdec_lane.lef" PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$*/jdec/6_final.def PICTURE_LEFS="$*/jdec_lane/abstract/$(LANE_MODULE).lef" PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/lib/picture.tcl > $*/jdec/picture.log 2>&1
 
 top-cts: $(BUILD)/jdec/3_cts.odb

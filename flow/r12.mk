@@ -40,10 +40,10 @@ $(1)/$(2)/$(6): $(1)/$(2)/$(3).stamp
 	$$(call layout_in,$(2),$(3),$(1)/$(2),$(7))
 endef
 
-# $(call release_lane_stages,folder,flow files,environment) and $(call release_top_stages,...): every stage of a
-# level built again from synthesis, the top with its fix stage on extracted wires
+# $(call release_lane_stages,folder,flow files,environment[,module]) and $(call release_top_stages,...): every
+# stage of a level built again from synthesis, the top with its fix stage on extracted wires
 define release_lane_stages
-$(call release_stage,$(1),jdec_lane,floorplan,$(1)/jdec_lane/synth/jdec_lane.v,flow/lib/floorplan.tcl $(2),1_floorplan.odb,$(3))
+$(call release_stage,$(1),jdec_lane,floorplan,$(1)/jdec_lane/synth/$(or $(4),jdec_lane).v,flow/lib/floorplan.tcl $(2),1_floorplan.odb,$(3))
 $(call release_stage,$(1),jdec_lane,place,$(1)/jdec_lane/1_floorplan.odb,flow/lib/place.tcl $(2),2_place.odb,$(3))
 $(call release_stage,$(1),jdec_lane,cts,$(1)/jdec_lane/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(2),3_cts.odb,$(3))
 $(call release_stage,$(1),jdec_lane,route,$(1)/jdec_lane/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(2),5_2_route.odb,$(3))
@@ -51,7 +51,7 @@ $(call release_stage,$(1),jdec_lane,finish,$(1)/jdec_lane/5_2_route.odb,flow/lib
 endef
 
 define release_top_stages
-$(call release_stage,$(1),jdec,floorplan,$(1)/jdec/synth/jdec.v,flow/lib/floorplan.tcl $(2),1_floorplan.odb,$(3))
+$(call release_stage,$(1),jdec,floorplan,$(1)/jdec/synth/$(or $(4),jdec).v,flow/lib/floorplan.tcl $(2),1_floorplan.odb,$(3))
 $(call release_stage,$(1),jdec,place,$(1)/jdec/1_floorplan.odb,flow/lib/place.tcl $(2),2_place.odb,$(3))
 $(call release_stage,$(1),jdec,cts,$(1)/jdec/2_place.odb,flow/lib/cts.tcl flow/lib/gate_tree.tcl flow/lib/report.tcl $(2),3_cts.odb,$(3))
 $(call release_stage,$(1),jdec,route,$(1)/jdec/3_cts.odb,flow/lib/route.tcl flow/lib/routing.tcl $(2),5_2_route.odb,$(3))

@@ -3,7 +3,7 @@
 # reads that insertion delay from the views and feeds the lane pins early by about as much. Until the tree
 # is built the pins carry the lead as an ideal latency.
 proc lane_clock_pins {} {
-    get_pins -of_objects [get_cells -filter "ref_name == jdec_lane" *] -filter "name == core_clk"
+    get_pins -of_objects [get_cells -filter "ref_name == $::lane_design" *] -filter "name == core_clk"
 }
 
 proc clock_estimate {} {
@@ -117,7 +117,7 @@ proc add_diode {net x y} {
 proc lane_pin_diodes {} {
     set ::lane_diodes 0
     set row_height [dbu 3.78]
-    foreach lane [instances_of jdec_lane] {
+    foreach lane [instances_of $::lane_design] {
         foreach iterm [$lane getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {

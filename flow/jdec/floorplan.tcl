@@ -3,7 +3,7 @@ lassign [core_box] core_left core_bottom core_right core_top
 # lanes
 # Lanes 0 and 1 form the north row and lanes 2 and 3 the south row, mirrored, so that every lane's pin edge
 # faces the spine between the rows.
-set lanes [instances_of jdec_lane]
+set lanes [instances_of $lane_design]
 lassign [macro_size [lindex $lanes 0]] lane_width lane_height
 set east_column [expr {$core_left + $lane_width + $lane_channel}]
 place_macro -macro_name [[lindex $lanes 0] getName] -location [list $core_left [expr {$core_top - $lane_height}]] -orientation R0 -exact

@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # lanes
 # Each lane brings its supply on TopMetal1 straps, which the TopMetal2 straps cross.
-define_pdn_grid -name lanes -macro -cells {jdec_lane} -voltage_domains CORE
+define_pdn_grid -name lanes -macro -cells [list $lane_design] -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 # reorder banks

@@ -1,7 +1,7 @@
 # chains 0 to 7 run through the top's core_clk flops and then lanes 0 to 3 in order; chain 8 holds the
 # ctrl_clk flops, so no chain mixes clocks
 set block [ord::get_db_block]
-set lanes [instances_of jdec_lane]
+set lanes [instances_of $lane_design]
 set index 0
 foreach segment [scan_split [scan_ordered core_clk] $scan_chains] {
     set net [scan_link $segment [scan_port_net "scan_in\[$index\]"] $index]

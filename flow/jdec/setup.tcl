@@ -2,10 +2,10 @@ set sram_macros {
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 set lane_views [file dirname $results]/jdec_lane/abstract
-set block_lefs [list $lane_views/jdec_lane.lef]
-set block_libs [list slow $lane_views/jdec_lane_slow.lib typ $lane_views/jdec_lane_typ.lib fast $lane_views/jdec_lane_fast.lib]
+set block_lefs [list $lane_views/$lane_design.lef]
+set block_libs [concat {*}[lmap corner {slow typ fast} {list $corner $lane_views/${lane_design}_$corner.lib}]]
 
-set netlist $results/synth/jdec.v
+set netlist $results/synth/$design.v
 set func_sdc constraints/jdec.func.sdc
 
 # outline
@@ -16,7 +16,7 @@ set spine_height 680.0
 set core_margin 22.68
 
 proc block_outline {} {
-    set lane [[ord::get_db] findMaster jdec_lane]
+    set lane [[ord::get_db] findMaster $::lane_design]
     set lane_width [microns [$lane getWidth]]
     set lane_height [microns [$lane getHeight]]
     set ::die_width [expr {2 * $lane_width + $::lane_channel + 2 * $::core_margin}]
@@ -39,7 +39,7 @@ set pin_pitch 2.94
 # targets held by flow/lib/targets.tcl
 set target_aspect 1.3333
 set target_channel 25.0
-set target_channel_master jdec_lane
+set target_channel_master $lane_design
 set target_orientation {*u_lane0 R0 *u_lane1 R0 *u_lane2 MX *u_lane3 MX *u_bank0* R0 *u_bank1* R0 *u_bank2* MX *u_bank3* MX}
 set target_pin_sides {m_axis_* east * west}
 set target_supply_layer TopMetal2

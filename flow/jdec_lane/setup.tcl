@@ -6,7 +6,7 @@ set sram_macros {
 set block_lefs {}
 set block_libs {}
 
-set netlist $results/synth/jdec_lane.v
+set netlist $results/synth/$design.v
 set func_sdc constraints/jdec_lane.func.sdc
 
 # outline

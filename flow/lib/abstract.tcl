@@ -27,7 +27,7 @@ if {$stage ni {2_place 2_1_global}} {
     set_propagated_clock [all_clocks]
 }
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$block.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 
 # parasitics
@@ -39,4 +39,4 @@ if {$stage in {5_2_route 6_final}} {
     estimate_parasitics -placement
 }
 
-write_timing_model -corner $corner -library_name ${block}_$corner $views/${block}_$corner.lib
+write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib

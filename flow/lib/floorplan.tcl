@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 
 read_verilog $netlist
-link_design $block
+link_design $design
 read_sdc $func_sdc
 load_parasitic_model
 

@@ -7,6 +7,8 @@ set out $::env(MEASURE_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir [file dirname $out]
 set_thread_count $::env(THREADS)
+set design $block
+set lane_design jdec_lane
 source flow/$block/setup.tcl
 source flow/$block/$::env(SPEED_GRADE).tcl
 source flow/lib/path_classes.tcl

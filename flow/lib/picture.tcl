@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_512x*_c2_bm_bist.lef] {
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_512x*_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef] {
     read_lef $lef
 }
 foreach lef $::env(PICTURE_LEFS) {

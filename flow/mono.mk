@@ -1,0 +1,101 @@
+# release 1.4: the monochrome derivative, with two Huffman tables resident in each lane
+# Its sources are the 1.3 sources with the patches in eco/ applied to a copy: the RTL's (module names, the
+# 256-word table RAM, the table addresses, the START check, the product register) and the bench's. The lane
+# and the top have module names of their own, so that both products' views can sit in one library.
+
+MONO := $(BUILD)/mono
+MONO_SOURCES := $(MONO)/src
+MONO_PATCH := eco/release_1_4.patch
+MONO_BENCH_PATCH := eco/release_1_4_bench.patch
+MONO_NAMES := s\#/jdec_lane.sv\#/jdec_lane_mono.sv\#; s\#/jdec.sv\#/jdec_mono.sv\#; s\#1p_512x32\#1p_256x32\#
+
+$(MONO_SOURCES)/sources.stamp: $(MONO_PATCH) $(MONO_BENCH_PATCH) $(R13_PATCH) $(R12_PATCH) $(R11_PATCH) \
+	$(shell cat rtl/jdec_lane.f rtl/jdec.f) tb/jdec_tb.sv FORCE
+	$(stamp)
+$(MONO_SOURCES)/rtl/jdec_mono.f: $(MONO_SOURCES)/sources.stamp $(R13_SOURCES)/rtl/jdec.f
+	rm -rf $(MONO_SOURCES)/rtl $(MONO_SOURCES)/tb
+	mkdir -p $(MONO_SOURCES)
+	cp -r $(R13_SOURCES)/rtl $(R13_SOURCES)/tb $(MONO_SOURCES)
+	rm -f $(MONO_SOURCES)/rtl/*.f
+	patch -d $(MONO_SOURCES) -p1 --no-backup-if-mismatch -s < $(MONO_PATCH)
+	patch -d $(MONO_SOURCES) -p1 --no-backup-if-mismatch -s < $(MONO_BENCH_PATCH)
+	sed -e '$(MONO_NAMES)' -e 's#^rtl/#$(MONO_SOURCES)/rtl/#' rtl/jdec_lane.f > $(MONO_SOURCES)/rtl/jdec_lane_mono.f
+	sed -e '$(MONO_NAMES)' -e 's#^rtl/#$(MONO_SOURCES)/rtl/#' rtl/jdec.f > $@
+
+mono-sources: $(MONO_SOURCES)/rtl/jdec_mono.f
+.PHONY: mono-sources
+
+MONO_LANE_ENV := $(R12_ENV) SPEED_GRADE=mono DESIGN=jdec_lane_mono LANE_DESIGN=jdec_lane_mono
+MONO_TOP_ENV := $(R12_ENV) SPEED_GRADE=mono DESIGN=jdec_mono LANE_DESIGN=jdec_lane_mono
+
+# lane
+MONO_LANE := $(MONO)/jdec_lane
+MONO_LANE_FLOW := $(LANE_FLOW) flow/lib/path_classes.tcl
+MONO_LANE_LIBS := $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SRAM_SLOW,2P_512x32) \
+	$(call SRAM_SLOW,1P_256x32) $(call SRAM_SLOW,2P_512x16)
+
+$(MONO_LANE)/synth.stamp: $(MONO_SOURCES)/rtl/jdec_mono.f $(MONO_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
+	constraints/jdec_lane_mono.func.sdc flow/jdec_lane/synth.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(MONO_LANE)/synth/jdec_lane_mono.v: $(MONO_LANE)/synth.stamp
+	$(call synthesize,jdec_lane_mono,$(MONO_SOURCES)/rtl/jdec_lane_mono.f,constraints/jdec_lane_mono.func.sdc,$(MONO_LANE)/synth,$(MONO_LANE_LIBS),,,flow/jdec_lane/synth.sdc,sg13g2_a21oi_2)
+
+mono-lane-synth: $(MONO_LANE)/synth/jdec_lane_mono.v
+.PHONY: mono-lane-synth
+
+$(eval $(call release_lane_stages,$(MONO),$(MONO_LANE_FLOW),$(MONO_LANE_ENV),jdec_lane_mono))
+
+mono-lane-place: $(MONO_LANE)/2_place.odb
+.PHONY: mono-lane-place
+
+$(MONO_LANE)/abstract/jdec_lane_mono_slow.lib: $(MONO_LANE)/6_final.odb flow/lib/abstract.tcl
+	$(call lane_views,$(MONO_LANE),6_final,$(ECO_ENV) SPEED_GRADE=mono DESIGN=jdec_lane_mono)
+
+mono-lane: $(MONO_LANE)/6_final.gds $(MONO_LANE)/6_final.png $(MONO_LANE)/abstract/jdec_lane_mono_slow.lib
+.PHONY: mono-lane
+
+# top, on the derivative lane's views
+MONO_TOP := $(MONO)/jdec
+MONO_TOP_FLOW := $(TOP_FLOW) flow/lib/path_classes.tcl
+MONO_TOP_LIBS := $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SRAM_SLOW,1P_512x64) \
+	$(MONO_LANE)/abstract/jdec_lane_mono_slow.lib
+
+$(MONO_TOP)/synth.stamp: $(MONO_SOURCES)/rtl/jdec_mono.f $(MONO_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
+	$(MONO_LANE)/abstract/jdec_lane_mono_slow.lib constraints/jdec_mono.func.sdc tools/synth.tcl FORCE
+	$(stamp)
+$(MONO_TOP)/synth/jdec_mono.v: $(MONO_TOP)/synth.stamp
+	$(call synthesize,jdec_mono,$(MONO_SOURCES)/rtl/jdec_mono.f,constraints/jdec_mono.func.sdc,$(MONO_TOP)/synth,$(MONO_TOP_LIBS),,,,sg13g2_a21oi_2)
+
+$(eval $(call release_top_stages,$(MONO),$(MONO_TOP_FLOW),$(MONO_TOP_ENV),jdec_mono))
+
+mono-top-place: $(MONO_TOP)/2_place.odb
+mono-top: $(MONO_TOP)/6_final.gds $(MONO_TOP)/6_final.png
+.PHONY: mono-top-place mono-top
+
+# the derivative's module names and table RAM in the GDS, the technology file and the top's picture
+$(MONO)/%: LANE_MODULE = jdec_lane_mono
+$(MONO)/%: TOP_MODULE = jdec_mono
+$(MONO)/%: LANE_MEMORIES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# supply feed points of both levels, generated from the routed layouts into the sign-off configurations' includes
+# The lane's are those of the south row, placed MX.
+mono-supply: $(MONO_TOP)/6_final.def $(MONO_LANE)/6_final.def flow/lib/supply_points.py
+	python3 flow/lib/supply_points.py --top $(MONO_TOP)/6_final.def --lane $(MONO_LANE)/6_final.def --level lane \
+		--orientation MX > signoff/jdec_lane_mono.supply.toml
+	python3 flow/lib/supply_points.py --top $(MONO_TOP)/6_final.def --lane $(MONO_LANE)/6_final.def --level top \
+		> signoff/jdec_mono.supply.toml
+	git diff --stat -- signoff/jdec_lane_mono.supply.toml signoff/jdec_mono.supply.toml
+
+.PHONY: mono-supply
+
+# sign-off of both derivative levels, the lane first, whose report the top's levels check reads
+# These are full runs without the release bars, which wait for the outline goals of the derivative's limits.
+mono_signoff = signoff run signoff/$(1).toml -j $(THREADS)
+
+signoff-lane-mono: mono-lane signoff-top-r13
+	$(call mono_signoff,jdec_lane_mono)
+
+signoff-top-mono: mono-top signoff-lane-mono
+	$(call mono_signoff,jdec_mono)
+
+.PHONY: signoff-lane-mono signoff-top-mono
