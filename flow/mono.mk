@@ -25,8 +25,7 @@ $(MONO_SOURCES)/rtl/jdec_mono.f: $(MONO_SOURCES)/sources.stamp $(R13_SOURCES)/rt
 mono-sources: $(MONO_SOURCES)/rtl/jdec_mono.f
 .PHONY: mono-sources
 
-MONO_LANE_ENV := $(R12_ENV) SPEED_GRADE=mono DESIGN=jdec_lane_mono LANE_DESIGN=jdec_lane_mono
-MONO_TOP_ENV := $(R12_ENV) SPEED_GRADE=mono DESIGN=jdec_mono LANE_DESIGN=jdec_lane_mono
+MONO_ENV := $(R12_ENV) SPEED_GRADE=mono DESIGN_SUFFIX=_mono
 
 # lane
 MONO_LANE := $(MONO)/jdec_lane
@@ -43,13 +42,13 @@ $(MONO_LANE)/synth/jdec_lane_mono.v: $(MONO_LANE)/synth.stamp
 mono-lane-synth: $(MONO_LANE)/synth/jdec_lane_mono.v
 .PHONY: mono-lane-synth
 
-$(eval $(call release_lane_stages,$(MONO),$(MONO_LANE_FLOW),$(MONO_LANE_ENV),jdec_lane_mono))
+$(eval $(call release_lane_stages,$(MONO),$(MONO_LANE_FLOW),$(MONO_ENV),jdec_lane_mono))
 
 mono-lane-place: $(MONO_LANE)/2_place.odb
 .PHONY: mono-lane-place
 
 $(MONO_LANE)/abstract/jdec_lane_mono_slow.lib: $(MONO_LANE)/6_final.odb flow/lib/abstract.tcl
-	$(call lane_views,$(MONO_LANE),6_final,$(ECO_ENV) SPEED_GRADE=mono DESIGN=jdec_lane_mono)
+	$(call lane_views,$(MONO_LANE),6_final,$(ECO_ENV) SPEED_GRADE=mono DESIGN_SUFFIX=_mono)
 
 mono-lane: $(MONO_LANE)/6_final.gds $(MONO_LANE)/6_final.png $(MONO_LANE)/abstract/jdec_lane_mono_slow.lib
 .PHONY: mono-lane
@@ -66,7 +65,7 @@ $(MONO_TOP)/synth.stamp: $(MONO_SOURCES)/rtl/jdec_mono.f $(MONO_SOURCES)/sources
 $(MONO_TOP)/synth/jdec_mono.v: $(MONO_TOP)/synth.stamp
 	$(call synthesize,jdec_mono,$(MONO_SOURCES)/rtl/jdec_mono.f,constraints/jdec_mono.func.sdc,$(MONO_TOP)/synth,$(MONO_TOP_LIBS),,,,sg13g2_a21oi_2)
 
-$(eval $(call release_top_stages,$(MONO),$(MONO_TOP_FLOW),$(MONO_TOP_ENV),jdec_mono))
+$(eval $(call release_top_stages,$(MONO),$(MONO_TOP_FLOW),$(MONO_ENV),jdec_mono))
 
 mono-top-place: $(MONO_TOP)/2_place.odb
 mono-top: $(MONO_TOP)/6_final.gds $(MONO_TOP)/6_final.png

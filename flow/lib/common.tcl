@@ -8,9 +8,10 @@ file mkdir $results
 
 set_thread_count $::env(THREADS)
 
-# module names: a derivative's own, or those of the full block
-set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $block}]
-set lane_design [expr {[info exists ::env(LANE_DESIGN)] ? $::env(LANE_DESIGN) : "jdec_lane"}]
+# module names: those of the full block, or a derivative's with its suffix
+set design_suffix [expr {[info exists ::env(DESIGN_SUFFIX)] ? $::env(DESIGN_SUFFIX) : ""}]
+set design $block$design_suffix
+set lane_design jdec_lane$design_suffix
 
 source flow/$block/setup.tcl
 set shift_sdc [string map {.func. .shift.} $func_sdc]
