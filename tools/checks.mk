@@ -17,7 +17,7 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdce
 LANE_MODELS = +define+FUNCTIONAL $(CELL_MODELS) \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(call SRAM_MODEL,2P_512x32) $(call SRAM_MODEL,1P_512x32) $(call SRAM_MODEL,2P_512x16)
+	$(call SRAM_MODEL,2P_512x32) $(call SRAM_MODEL,1P_512x32) $(call SRAM_MODEL,1P_256x32) $(call SRAM_MODEL,2P_512x16)
 TOP_MODELS = $(LANE_MODELS) $(call SRAM_MODEL,1P_512x64)
 DESIGN_FILE ?= design.json
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -25,15 +25,20 @@ TOP_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 
 .PHONY: scan-check-lane scan-check-top xprop-check-lane xprop-check-top xprop-check-top-netlist throughput-check
 
-# $(call scan_check,name,testbench,netlist,models,block netlists)
+# a derivative names its modules, which the benches take as defines
+CHECK_LANE_MODULE ?= jdec_lane
+CHECK_TOP_MODULE ?= jdec
+CHECK_DEFINES = +define+JDEC_LANE=$(CHECK_LANE_MODULE) +define+JDEC_TOP=$(CHECK_TOP_MODULE)
+
+# $(call scan_check,name,testbench,netlist,models,block netlists,module)
 define scan_check
 	@test -f $(3) || (echo "scan check: $(3) is missing"; exit 1)
 	mkdir -p $(CHECKS)/$(1)
-	python3 tests/scan/scan_chains.py $(3) --top $(1) $(addprefix --block ,$(5)) \
+	python3 tests/scan/scan_chains.py $(3) --top $(6) $(addprefix --block ,$(5)) \
 		--args $(CHECKS)/$(1)/chains.args > $(CHECKS)/$(1)/chains.log \
 		|| (cat $(CHECKS)/$(1)/chains.log; exit 1)
 	cat $(CHECKS)/$(1)/chains.log
-	$(SIM) sim -nospecify $(4) $(5) $(3) tests/scan/scan_shift.sv tests/scan/$(2).sv -f $(CHECKS)/$(1)/chains.args \
+	$(SIM) sim -nospecify $(CHECK_DEFINES) $(4) $(5) $(3) tests/scan/scan_shift.sv tests/scan/$(2).sv -f $(CHECKS)/$(1)/chains.args \
 		--top $(2) +seed=$(SCAN_SEED) --threads $(THREADS) \
 		> $(CHECKS)/$(1)/scan.log 2>&1 || (grep -v "^ *Time:" $(CHECKS)/$(1)/scan.log | tail -30; exit 1)
 	grep -E "^(chain|SCAN)" $(CHECKS)/$(1)/scan.log
@@ -43,18 +48,18 @@ endef
 # $(call xprop_check,run name,testbench,sources)
 define xprop_check
 	mkdir -p $(CHECKS)/xprop
-	$(SIM) sim -nospecify $(3) tests/xprop/$(2).sv --top $(2) --threads $(THREADS) \
+	$(SIM) sim -nospecify $(CHECK_DEFINES) $(3) tests/xprop/$(2).sv --top $(2) --threads $(THREADS) \
 		> $(CHECKS)/xprop/$(1).log 2>&1 || (grep -v "^ *Time:" $(CHECKS)/xprop/$(1).log | sort | uniq -c | sort -rn | head -30; exit 1)
 	grep -E "XPROP|unknown" $(CHECKS)/xprop/$(1).log | sed "s/^/$(1): /"
 	grep -q "^XPROP PASS" $(CHECKS)/xprop/$(1).log
 endef
 
 scan-check-lane:
-	$(call scan_check,jdec_lane,jdec_lane_scan_tb,$(SCAN_LANE_NETLIST),$(LANE_MODELS),)
+	$(call scan_check,jdec_lane,jdec_lane_scan_tb,$(SCAN_LANE_NETLIST),$(LANE_MODELS),,$(CHECK_LANE_MODULE))
 
 scan-check-top:
 	@test -f $(SCAN_TOP_LANE_NETLIST) || (echo "scan check: $(SCAN_TOP_LANE_NETLIST) is missing"; exit 1)
-	$(call scan_check,jdec,jdec_scan_tb,$(SCAN_TOP_NETLIST),$(TOP_MODELS),$(SCAN_TOP_LANE_NETLIST))
+	$(call scan_check,jdec,jdec_scan_tb,$(SCAN_TOP_NETLIST),$(TOP_MODELS),$(SCAN_TOP_LANE_NETLIST),$(CHECK_TOP_MODULE))
 
 xprop-check-lane:
 	$(call xprop_check,jdec_lane_rtl,jdec_lane_xprop_tb,$(LANE_MODELS) $(LANE_SOURCES))
