@@ -97,56 +97,6 @@ model-faults:
 	for fault in 1 2 3 4 5 6 7 8; do murphi/check.sh murphi/reassembly_pipeline.m $(BUILD)/murphi $$fault || exit 1; done
 	for fault in 1 2 3 4 5 6 7 8 9 10 11 12 13 14; do murphi/check.sh murphi/reassembly_pipeline_r13.m $(BUILD)/murphi $$fault || exit 1; done
 
-# continuous integration
-CI := $(BUILD)/ci
-LANE_EQUIV_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
-
-ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early ci-checks
-	@echo "ci: 7 passed, 0 failed"
-
-ci-checks: $(BUILD)/jdec_lane/2_1_global.odb
-	$(MAKE) xprop-check-lane xprop-check-top scan-check-lane SCAN_LANE_NETLIST=$(BUILD)/jdec_lane/2_1_global.v
-
-ci-cases:
-	python3 model/check_cases.py
-
-# the 1.1, 1.2 and 1.3 configurations are timed at the updated kit's corners, so the kit update is made before them
-# The 1.3 lane's RTL and bench are those of the 1.2 lane.
-ci-function:
-	signoff run signoff/jdec_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane.function
-	signoff run signoff/jdec.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec.function
-	$(MAKE) r11-sources $(KIT_UPDATE)/banned_twins.txt
-	signoff run signoff/jdec_r11.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r11.function
-	$(MAKE) r12-sources
-	signoff run signoff/jdec_lane_r12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane_r12.function
-	signoff run signoff/jdec_r12.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r12.function
-	$(MAKE) r13-sources
-	signoff run signoff/jdec_r13.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r13.function
-
-$(BUILD)/jdec_lane/2_1_global.odb: $(BUILD)/jdec_lane/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
-	mkdir -p $(BUILD)/jdec_lane
-	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) PLACE_UNTIL=global \
-	$(PNR) -exit flow/lib/place.tcl > $(BUILD)/jdec_lane/global.log 2>&1 || (tail -40 $(BUILD)/jdec_lane/global.log; exit 1)
-	grep -E "^(gate|scan)" $(BUILD)/jdec_lane/global.log
-	! grep -hE "STA-[0-9]+.*(not found|does nothing)" $(BUILD)/jdec_lane/floorplan.log $(BUILD)/jdec_lane/global.log
-
-ci-flow: $(BUILD)/jdec_lane/2_1_global.odb
-
-ci-targets: $(BUILD)/jdec_lane/2_1_global.odb
-	mkdir -p $(CI)
-	BLOCK=jdec_lane RESULTS=$(BUILD)/jdec_lane THREADS=$(THREADS) TARGETS_DB=$< \
-	$(PNR) -exit flow/lib/targets.tcl > $(CI)/targets.log 2>&1 || (grep targets: $(CI)/targets.log; exit 1)
-	grep targets: $(CI)/targets.log
-
-ci-equiv: $(BUILD)/jdec_lane/2_1_global.odb
-	$(EQUIV_RUN) jdec_lane rtl/jdec_lane.f $(BUILD)/jdec_lane/2_1_global.equiv.v $(BUILD)/jdec_lane/synth/stages $(CI)/equiv "$(LANE_EQUIV_LIBS)" "HUFF_TABLES=4"
-
-# the top is synthesized against views of the lane at global placement
-ci-early: $(BUILD)/jdec_lane/2_1_global.odb
-	signoff run signoff/jdec_lane.toml --early $(BUILD)/jdec_lane/2_1_global.def -j $(THREADS) --out $(CI)/jdec_lane.early
-	$(MAKE) top-synth LANE_VIEW_STAGE=2_1_global
-	signoff run signoff/jdec.toml --early $(BUILD)/jdec/synth/jdec.v -j $(THREADS) --out $(CI)/jdec.early
-
 # clock tree, routing and hand-off views
 -include flow/backend.mk
 -include flow/backend_top.mk
@@ -172,3 +122,47 @@ include tools/speed_grade.mk
 include flow/power.mk
 include flow/drc.mk
 include flow/unit_sizes.mk
+
+# continuous integration
+# CI runs the function of the newest full-block release and of the derivative, and the derivative lane's flow to
+# global placement. The earlier releases' function runs are part of their sign-off runs in make signoff, where
+# their builds are also compared file by file.
+CI := $(BUILD)/ci
+MONO_EQUIV_LIBS := $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_256x32) \
+	$(call SRAM_SLOW,2P_512x16)
+
+ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early ci-checks
+	@echo "ci: 7 passed, 0 failed"
+
+ci-checks: $(MONO_LANE)/2_1_global.odb
+	$(MAKE) xprop-check-lane xprop-check-top scan-check-lane $(MONO_CHECK_NAMES) DESIGN_FILE=designs/jdec_mono.json \
+		LANE_SOURCES="$(shell cat $(MONO_SOURCES)/rtl/jdec_lane_mono.f)" SCAN_LANE_NETLIST=$(MONO_LANE)/2_1_global.v \
+		XPROP_LANE_NETLIST=$(MONO_LANE)/2_1_global.v
+
+ci-cases:
+	python3 model/check_cases.py
+
+# the 1.3 and derivative configurations are timed at the updated kit's corners, so the kit update is made first
+ci-function:
+	$(MAKE) r13-sources mono-sources $(KIT_UPDATE)/banned_twins.txt
+	signoff run signoff/jdec_r13.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r13.function
+	signoff run signoff/jdec_lane_mono.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane_mono.function
+	signoff run signoff/jdec_mono.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_mono.function
+
+ci-flow: $(MONO_LANE)/2_1_global.odb
+
+ci-targets: $(MONO_LANE)/2_1_global.odb
+	mkdir -p $(CI)
+	BLOCK=jdec_lane RESULTS=$(MONO_LANE) THREADS=$(THREADS) TARGETS_DB=$< $(MONO_ENV) \
+	$(PNR) -exit flow/lib/targets.tcl > $(CI)/targets.log 2>&1 || (grep targets: $(CI)/targets.log; exit 1)
+	grep targets: $(CI)/targets.log
+
+ci-equiv: $(MONO_LANE)/2_1_global.odb
+	$(EQUIV_RUN) jdec_lane_mono $(MONO_SOURCES)/rtl/jdec_lane_mono.f $(MONO_LANE)/2_1_global.equiv.v $(MONO_LANE)/synth/stages \
+		$(CI)/equiv "$(MONO_EQUIV_LIBS)" ""
+
+# the top is synthesized against views of the lane at global placement
+ci-early: $(MONO_LANE)/2_1_global.odb
+	signoff run signoff/jdec_lane_mono.toml --early $(MONO_LANE)/2_1_global.def -j $(THREADS) --out $(CI)/jdec_lane_mono.early
+	$(MAKE) $(MONO_TOP)/synth/jdec_mono.v MONO_LANE_VIEW_STAGE=2_1_global
+	signoff run signoff/jdec_mono.toml --early $(MONO_TOP)/synth/jdec_mono.v -j $(THREADS) --out $(CI)/jdec_mono.early

@@ -44,11 +44,20 @@ mono-lane-synth: $(MONO_LANE)/synth/jdec_lane_mono.v
 
 $(eval $(call release_lane_stages,$(MONO),$(MONO_LANE_FLOW),$(MONO_ENV),jdec_lane_mono))
 
+# global placement only, for CI: the database, and a netlist without the scan outputs for the equivalence check
+$(MONO_LANE)/2_1_global.odb: $(MONO_LANE)/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl
+	BLOCK=jdec_lane RESULTS=$(MONO_LANE) THREADS=$(THREADS) PLACE_UNTIL=global $(MONO_ENV) \
+	$(PNR) -exit flow/lib/place.tcl > $(MONO_LANE)/global.log 2>&1 || (tail -40 $(MONO_LANE)/global.log; exit 1)
+	grep -E "^(gate|scan)" $(MONO_LANE)/global.log
+	! grep -hE "STA-[0-9]+.*(not found|does nothing)" $(MONO_LANE)/floorplan.log $(MONO_LANE)/global.log
+
 mono-lane-place: $(MONO_LANE)/2_place.odb
 .PHONY: mono-lane-place
 
-$(MONO_LANE)/abstract/jdec_lane_mono_slow.lib: $(MONO_LANE)/6_final.odb flow/lib/abstract.tcl
-	$(call lane_views,$(MONO_LANE),6_final,$(ECO_ENV) SPEED_GRADE=mono DESIGN_SUFFIX=_mono)
+# views from the final lane, or from its global placement for CI's early sign-off of the top
+MONO_LANE_VIEW_STAGE ?= 6_final
+$(MONO_LANE)/abstract/jdec_lane_mono_slow.lib: $(MONO_LANE)/$(MONO_LANE_VIEW_STAGE).odb flow/lib/abstract.tcl
+	$(call lane_views,$(MONO_LANE),$(MONO_LANE_VIEW_STAGE),$(ECO_ENV) SPEED_GRADE=mono DESIGN_SUFFIX=_mono)
 
 mono-lane: $(MONO_LANE)/6_final.gds $(MONO_LANE)/6_final.png $(MONO_LANE)/abstract/jdec_lane_mono_slow.lib
 .PHONY: mono-lane
@@ -98,3 +107,26 @@ signoff-top-mono: mono-top signoff-lane-mono
 	$(call mono_signoff,jdec_mono)
 
 .PHONY: signoff-lane-mono signoff-top-mono
+
+# flat timing of both derivative levels
+flat-timing-mono: $(MONO_TOP)/6_final.odb $(MONO_LANE)/abstract/jdec_lane_mono_slow.lib
+	$(call flat_timing,$(MONO),$(FLAT)/mono,$(ECO_ENV) DESIGN_SUFFIX=_mono FLAT_FUNC_SDC=constraints/jdec_mono.func.sdc)
+
+.PHONY: flat-timing-mono
+
+# the project's own checks on the derivative's databases
+MONO_CHECKS := $(BUILD)/checks/mono
+MONO_CHECK_NAMES := CHECK_LANE_MODULE=jdec_lane_mono CHECK_TOP_MODULE=jdec_mono
+
+own-checks-mono: mono-lane mono-top
+	$(MAKE) -j1 flat-timing-mono
+	$(call final_targets,$(MONO),$(FINAL_CHECKS)/mono,$(ECO_ENV) SPEED_GRADE=mono DESIGN_SUFFIX=_mono)
+	$(MAKE) -j1 scan-check-lane scan-check-top CHECKS=$(MONO_CHECKS) $(MONO_CHECK_NAMES) SCAN_LANE_NETLIST=$(MONO_LANE)/6_final.v \
+		SCAN_TOP_NETLIST=$(MONO_TOP)/6_final.v SCAN_TOP_LANE_NETLIST=$(MONO_LANE)/6_final.v
+	$(MAKE) -j1 xprop-check-lane xprop-check-top xprop-check-top-netlist throughput-check CHECKS=$(MONO_CHECKS) $(MONO_CHECK_NAMES) \
+		DESIGN_FILE=designs/jdec_mono.json LANE_SOURCES="$(shell cat $(MONO_SOURCES)/rtl/jdec_lane_mono.f)" \
+		XPROP_LANE_NETLIST=$(MONO_LANE)/6_final.v XPROP_TOP_NETLIST=$(MONO_TOP)/6_final.v \
+		XPROP_TOP_LANE_NETLIST=$(MONO_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(MONO_TOP)/6_final.v \
+		THROUGHPUT_LANE_NETLIST=$(MONO_LANE)/6_final.v
+
+.PHONY: own-checks-mono

@@ -5,6 +5,7 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set suffix [expr {[info exists ::env(DESIGN_SUFFIX)] ? $::env(DESIGN_SUFFIX) : ""}]
 file mkdir $out
 set_thread_count $::env(THREADS)
 
@@ -15,6 +16,7 @@ set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p
 set memories {
     RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_2P_512x16_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
@@ -30,11 +32,11 @@ foreach memory $memories {
 # Fill and antenna cells have no Liberty view and link as empty boxes.
 read_verilog $build/jdec_lane/6_final.v
 read_verilog $build/jdec/6_final.v
-link_design -hier jdec
+link_design -hier jdec$suffix
 
 # extracted parasitics of the top and of each lane instance, at the corner's own RC
 read_spef $build/jdec/6_final_$corner.spef
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == jdec_lane" u_lane*] {get_full_name $cell}]]
+set lanes [lsort [lmap cell [get_cells -filter "ref_name == jdec_lane$suffix" u_lane*] {get_full_name $cell}]]
 if {[llength $lanes] != 4} {
     error "flat: [llength $lanes] lane instances, not 4"
 }

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// module under test, a derivative's by its define
+`ifndef JDEC_LANE
+`define JDEC_LANE jdec_lane
+`endif
+
 module jdec_lane_scan_tb;
 
   logic       clock;
@@ -15,7 +20,7 @@ module jdec_lane_scan_tb;
   );
 
   // functional inputs idle, reset released for the whole shift
-  jdec_lane dut (
+  `JDEC_LANE dut (
     .core_clk        (clock),
     .core_rst_n      (1'b1),
     .scan_en         (1'b1),

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// module under test, a derivative's by its define
+`ifndef JDEC_TOP
+`define JDEC_TOP jdec
+`endif
+
 module jdec_scan_tb;
 
   logic       clock;
@@ -16,7 +21,7 @@ module jdec_scan_tb;
 
   // Both clock pins carry the scan clock, and test_mode bypasses the reset
   // synchronizers, so the released reset pins hold every chain flop out of reset.
-  jdec dut (
+  `JDEC_TOP dut (
     .core_clk       (clock),
     .ctrl_clk       (clock),
     .core_rst_n     (1'b1),

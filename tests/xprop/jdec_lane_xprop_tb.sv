@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// module under test, a derivative's by its define
+`ifndef JDEC_LANE
+`define JDEC_LANE jdec_lane
+`endif
+
 module jdec_lane_xprop_tb;
 
   localparam realtime PERIOD = 8.695;
@@ -25,7 +30,7 @@ module jdec_lane_xprop_tb;
 
   // Data inputs are left unknown while their valid is low, so any control
   // output that depends on unqualified data shows up as X.
-  jdec_lane dut (
+  `JDEC_LANE dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .scan_en         (1'b0),

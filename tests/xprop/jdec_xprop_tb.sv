@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// module under test, a derivative's by its define
+`ifndef JDEC_TOP
+`define JDEC_TOP jdec
+`endif
+
 module jdec_xprop_tb;
 
   localparam realtime PERIOD = 8.695;
@@ -34,7 +39,7 @@ module jdec_xprop_tb;
   // Data inputs are left unknown while their valid is low, so any control
   // output that depends on unqualified data shows up as X. Ready inputs stay
   // low, so a valid flop without a reset keeps its X instead of being flushed.
-  jdec dut (
+  `JDEC_TOP dut (
     .core_clk       (core_clk),
     .ctrl_clk       (ctrl_clk),
     .core_rst_n     (core_rst_n),
