@@ -144,8 +144,8 @@ handoff-r13: handoff-r12 r13-lane r13-top $(R13_SDCS)
 
 .PHONY: handoff-r13
 
-# the 1.0, 1.1 and 1.2 levels of this build against another build folder, file by file
-RELEASED_LEVELS := jdec_lane jdec eco/jdec_lane eco/jdec r11/jdec r12/jdec_lane r12/jdec
+# the released levels, 1.0 to 1.3, of this build against another build folder, file by file
+RELEASED_LEVELS := jdec_lane jdec eco/jdec_lane eco/jdec r11/jdec r12/jdec_lane r12/jdec r13/jdec_lane r13/jdec
 
 compare-released:
 	@test -n "$(REFERENCE_BUILD)" || (echo "compare: name the other build folder in REFERENCE_BUILD"; exit 1)
