@@ -119,6 +119,7 @@ include flow/mono.mk
 include tools/equiv_rtl.mk
 include tools/gating.mk
 include tools/speed_grade.mk
+include tools/mono.mk
 include flow/power.mk
 include flow/drc.mk
 include flow/unit_sizes.mk

@@ -1,5 +1,5 @@
 diff --git a/tb/jdec_tb.sv b/tb/jdec_tb.sv
-index 33c39a4..b0ec213 100644
+index 33c39a4..8aa13b8 100644
 --- a/tb/jdec_tb.sv
 +++ b/tb/jdec_tb.sv
 @@ -50,6 +50,7 @@ module jdec_tb;
@@ -181,7 +181,7 @@ index 33c39a4..b0ec213 100644
    endtask
  
    task automatic test_error_report();
-@@ -1705,6 +1783,248 @@ module jdec_tb;
+@@ -1705,6 +1783,285 @@ module jdec_tb;
      $display("core reset sweep: %0d of 6 resets took the error block's beat 15 in their first cycles", taken);
    endtask
  
@@ -304,7 +304,21 @@ index 33c39a4..b0ec213 100644
 +    refuse_case("mono_table1_before");
 +    refuse_case("mono_table1_after");
 +    run_scan("mono_table1_unused", 15, 15, 2'b11);
-+    $display("refused START: %0d register settings and 2 cases, then mono_table1_unused ran", refused);
++
++    // Table 1 in COMPONENT2 above a two-component scan is not checked. The scan gets no data and is abandoned by a
++    // core reset.
++    write_check(REG_SCAN_MODE, 32'h4, OKAY);
++    write_check(REG_COMPONENT0, 32'h1, OKAY);
++    write_check(REG_COMPONENT1, 32'h1, OKAY);
++    write_check(REG_COMPONENT2, 32'h31, OKAY);
++    stream_port_closed = 1'b0;
++    write_check(REG_CONTROL, CONTROL_START, OKAY);
++    read_expect(REG_STATUS, 32'h1, 32'h1, OKAY);
++    pulse_reset(1'b1, 1'b0);
++    wait_ready();
++    check_registers("after the scan with table 1 above SCAN_MODE[3:2]");
++    $display("refused START: %0d register settings and 2 cases, then mono_table1_unused and a two-component START ran",
++             refused);
 +  endtask
 +
 +  // After mono_tables13 every entry and word of tables 1 and 3 is written with other values, and the scan is
@@ -326,20 +340,43 @@ index 33c39a4..b0ec213 100644
 +    finish_scan(1'b1);
 +  endtask
 +
-+  // The arithmetic START invalidates tables 0 and 2, so a scan without table writes after it leaves only error
-+  // blocks, and so does mono_d1_reload, which writes table 0 alone.
++  // Table 2 of the case moves up by 64 symbols: every offset grows by 64 and every symbol word moves by 16 words.
++  // It decodes the same and no longer reads the symbols that an arithmetic scan overwrites, so only the
++  // invalidation at the arithmetic START keeps it from decoding afterwards.
++  task automatic shift_ac_table();
++    logic [11:0] address;
++    for (int i = 0; i < axil_count; i++) begin
++      address = axil_words[i][43:32];
++      if (address >= REG_HUFF_CODE + 12'h080 && address < REG_HUFF_CODE + 12'h0C0) begin
++        axil_words[i][31:24] = axil_words[i][31:24] + 8'd64;
++      end else if (address >= REG_HUFF_SYMBOL + 12'h200 && address < REG_HUFF_SYMBOL + 12'h300) begin
++        axil_words[i][43:32] = address + 12'h040;
++      end
++    end
++  endtask
++
++  // After the arithmetic scan a scan without table writes ends every interval at its first symbol, and
++  // mono_d1_reload, which writes table 0 alone, at its first AC code.
 +  task automatic test_mono_reload();
 +    power_on(1'b0);
-+    run_scan("mono_d1_huffman", 15, 15, 2'b01);
++    load_case("mono_d1_huffman");
++    shift_ac_table();
++    program_case(1'b1);
++    start_scan(15, 15, 2'b01);
++    finish_scan(1'b1);
 +    run_scan("mono_d1_arith", 15, 15, 2'b11);
++
++    // one symbol counted in each interval
 +    load_case("mono_d1_huffman");
 +    program_case(1'b0);
 +    flags_expected = ERROR_CODE;
++    busy_expected = 2 * interval_count;
 +    expect_error_blocks = 1'b1;
 +    count_error_blocks();
 +    start_scan(15, 15, 2'b10);
-+    finish_scan(1'b0);
++    finish_scan(1'b1);
 +    expect_error_blocks = 1'b0;
++
 +    run_scan("mono_d1_reload", 15, 15, 2'b10);
 +    run_scan("mono_d1_full", 15, 15, 2'b01);
 +    run_scan("mono_arith", 15, 15, 2'b01);
@@ -430,7 +467,7 @@ index 33c39a4..b0ec213 100644
    initial begin
      core_cycle = 0;
      core_rst_n = 1'b0;
-@@ -1774,7 +2094,7 @@ module jdec_tb;
+@@ -1774,7 +2131,7 @@ module jdec_tb;
      // The design's assertions are judged only once the power-on reset has acted, since the start state may be random.
      // A random start runs with both resets released until they are asserted together.
      $assertoff;
@@ -439,7 +476,7 @@ index 33c39a4..b0ec213 100644
        core_rst_n = 1'b1;
        ctrl_rst_n = 1'b1;
      end
-@@ -1818,10 +2138,18 @@ module jdec_tb;
+@@ -1818,10 +2175,18 @@ module jdec_tb;
        end
        "three_comp": test_three_comp();
        "slots_full": test_slots_full();

@@ -33,7 +33,8 @@ MONO_LANE_FLOW := $(LANE_FLOW) flow/lib/path_classes.tcl
 MONO_LANE_LIBS := $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SRAM_SLOW,2P_512x32) \
 	$(call SRAM_SLOW,1P_256x32) $(call SRAM_SLOW,2P_512x16)
 
-$(MONO_LANE)/synth.stamp: $(MONO_SOURCES)/rtl/jdec_mono.f $(MONO_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
+# Synthesis follows the RTL's patch and the 1.3 sources, not the bench's patch.
+$(MONO_LANE)/synth.stamp: $(MONO_SOURCES)/rtl/jdec_mono.f $(MONO_PATCH) $(R13_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
 	constraints/jdec_lane_mono.func.sdc flow/jdec_lane/synth.sdc tools/synth.tcl FORCE
 	$(stamp)
 $(MONO_LANE)/synth/jdec_lane_mono.v: $(MONO_LANE)/synth.stamp
@@ -68,7 +69,7 @@ MONO_TOP_FLOW := $(TOP_FLOW) flow/lib/path_classes.tcl
 MONO_TOP_LIBS := $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SRAM_SLOW,1P_512x64) \
 	$(MONO_LANE)/abstract/jdec_lane_mono_slow.lib
 
-$(MONO_TOP)/synth.stamp: $(MONO_SOURCES)/rtl/jdec_mono.f $(MONO_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
+$(MONO_TOP)/synth.stamp: $(MONO_SOURCES)/rtl/jdec_mono.f $(MONO_PATCH) $(R13_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
 	$(MONO_LANE)/abstract/jdec_lane_mono_slow.lib constraints/jdec_mono.func.sdc tools/synth.tcl FORCE
 	$(stamp)
 $(MONO_TOP)/synth/jdec_mono.v: $(MONO_TOP)/synth.stamp
