@@ -173,6 +173,115 @@ r13-equiv-units-bad: r12-sources $(EQUIV_R13_SOURCES)/rtl/jdec.f
 
 .PHONY: r13-equiv-units r13-equiv-units-bad
 
+# the monochrome derivative against release 1.3, unit by unit, each as the two releases' file lists elaborate it;
+# a file that differs from its 1.3 partner fails the target unless its unit is on the changed list, and the top
+# is proven last with the lanes and the changed units as boxes
+EQUIV_MONO_REFERENCE ?= $(R13_SOURCES)
+EQUIV_MONO_SOURCES ?= $(MONO_SOURCES)
+EQUIV_MONO := $(EQUIV_RTL)/mono
+EQUIV_MONO_THREADS := 4
+EQUIV_MONO_LIBS := $(EQUIV_RTL_TOP_LIBS) $(call SRAM_SLOW,1P_256x32)
+EQUIV_MONO_OLD = $(EQUIV_MONO_REFERENCE)/rtl/jdec_lane.f $(EQUIV_MONO_REFERENCE)/rtl/jdec.f
+EQUIV_MONO_NEW = $(EQUIV_MONO_SOURCES)/rtl/jdec_lane_mono.f $(EQUIV_MONO_SOURCES)/rtl/jdec_mono.f
+
+# 1.3 module names against the derivative's, and the changed units by their 1.3 names
+EQUIV_MONO_NAMES ?= jdec=jdec_mono jdec_lane=jdec_lane_mono jdec_sram_1p_512x32=jdec_sram_1p_256x32
+EQUIV_MONO_CHANGED ?= jdec_axil_regs jdec_core_regs jdec_lane_cfg jdec_huff_decoder jdec_sram_1p_512x32 jdec_lane jdec
+
+# unit:clocks:parameters as for 1.3; the lane is not proven at its level, because the derivative's table RAM has
+# one address pin fewer and eqcheck pairs boxes only with equal pins
+EQUIV_MONO_UNITS ?= jdec_reset_ctrl:core_clk,ctrl_clk: jdec_axil_regs:ctrl_clk: jdec_ctrl_bridge:core_clk,ctrl_clk: \
+	jdec_core_regs:core_clk: jdec_marker_scanner:core_clk: jdec_dispatcher:core_clk: jdec_lane_port:core_clk: \
+	jdec_drain_gather:core_clk: jdec_word_queue:core_clk: jdec_beat_buffer:core_clk: jdec_reassembly:core_clk: \
+	jdec_lane_intake:clk: jdec_bit_window:clk: jdec_huff_predecode:: jdec_qm_state_table:: jdec_qm_decoder:clk: \
+	jdec_lane_cfg:clk:HUFF_TABLES=4 jdec_huff_decoder:clk:HUFF_TABLES=4 jdec_coef_writer:clk: jdec_lane_drain:clk:
+
+mono-equiv-units: r13-sources $(EQUIV_MONO_SOURCES)/rtl/jdec_mono.f
+	rm -rf $(EQUIV_MONO)
+	mkdir -p $(EQUIV_MONO)
+	@failed=0; proven=0; changed=""; \
+	old_files=$$(grep -hv '^#' $(EQUIV_MONO_OLD) | sort -u); new_files=$$(grep -hv '^#' $(EQUIV_MONO_NEW) | sort -u); \
+	for file in $$new_files; do \
+		unit=$$(basename $$file .sv); \
+		for pair in $(EQUIV_MONO_NAMES); do [ $$unit != $${pair#*=} ] || unit=$${pair%%=*}; done; \
+		partner=$$(printf '%s\n' $$old_files | grep -m1 "/$$unit\.sv$$" || true); \
+		if [ -n "$$partner" ] && cmp -s $$partner $$file; then continue; fi; \
+		difference="differs from 1.3"; [ -n "$$partner" ] || difference="has no partner in the 1.3 file lists"; \
+		case " $(EQUIV_MONO_CHANGED) " in \
+			*" $$unit "*) changed="$$changed $$unit" ;; \
+			*) echo "$$unit: FAIL, $${file#$(EQUIV_MONO_SOURCES)/} $$difference and is not on the changed list"; \
+				failed=$$((failed + 1)) ;; \
+		esac; \
+	done; \
+	for file in $$old_files; do \
+		unit=$$(basename $$file .sv); name=$$unit; \
+		for pair in $(EQUIV_MONO_NAMES); do [ $$unit != $${pair%%=*} ] || name=$${pair#*=}; done; \
+		if printf '%s\n' $$new_files | grep -q "/$$name\.sv$$"; then continue; fi; \
+		case " $(EQUIV_MONO_CHANGED) " in \
+			*" $$unit "*) changed="$$changed $$unit" ;; \
+			*) echo "$$unit: FAIL, the derivative's file lists have no $$name"; failed=$$((failed + 1)) ;; \
+		esac; \
+	done; \
+	changed=$$(echo $$(for unit in $(EQUIV_MONO_CHANGED); do case " $$changed " in *" $$unit "*) echo $$unit ;; esac; done)); \
+	echo "changed units, left to the benches: $${changed:-none}"; \
+	for entry in $(EQUIV_MONO_UNITS); do \
+		unit=$${entry%%:*}; rest=$${entry#*:}; clocks=$$(echo $${rest%%:*} | tr , ' '); params=$${rest#*:}; \
+		case " $$changed " in *" $$unit "*) continue ;; esac; \
+		file=$$(printf '%s\n' $$new_files | grep -m1 "/$$unit\.sv$$" || true); \
+		if [ -z "$$file" ]; then echo "$$unit: FAIL, no file in the derivative's sources"; failed=$$((failed + 1)); continue; fi; \
+		declared=$$(grep -oE '^\s*parameter\s+(int\s+)?\w+\s*=\s*\w+' $$file | sed -E 's/^\s*parameter\s+(int\s+)?//; s/\s//g' \
+			| sort | tr '\n' ' '); \
+		if [ "$$declared" != "$$(printf '%s' "$$params" | tr , '\n' | sort | tr '\n' ' ')" ]; then \
+			echo "$$unit: FAIL, the derivative's file declares '$$declared', the list gives '$$params'"; failed=$$((failed + 1)); \
+		elif grep -qE "^\s*$$unit\s*#" $$old_files $$new_files; then \
+			echo "$$unit: FAIL, an instance in the 1.3 or the derivative's sources sets its parameters"; failed=$$((failed + 1)); \
+		else \
+			THREADS=$(EQUIV_MONO_THREADS) $(EQUIV_RTL_RUN) $$unit "$(EQUIV_MONO_OLD)" "$(EQUIV_MONO_NEW)" $(EQUIV_MONO)/$$unit \
+				"$(EQUIV_MONO_LIBS)" "$$(echo $$params | tr , ' ')" "$$clocks" "" > $(EQUIV_MONO)/$$unit.log 2>&1 \
+				&& proven=$$((proven + 1)) || failed=$$((failed + 1)); \
+			grep -hE '^[a-z]+: FAIL' $(EQUIV_MONO)/$$unit/summary.txt 2>/dev/null || true; \
+			tail -1 $(EQUIV_MONO)/$$unit.log; \
+		fi; \
+	done; \
+	boxes=""; renames=""; \
+	for unit in $$changed; do \
+		[ $$unit != jdec ] || continue; name=$$unit; \
+		for pair in $(EQUIV_MONO_NAMES); do [ $$unit != $${pair%%=*} ] || name=$${pair#*=}; done; \
+		boxes="$$boxes $$unit"; [ $$name = $$unit ] || { boxes="$$boxes $$name"; renames="$$renames $$name=$$unit"; }; \
+	done; \
+	NEW_TOP=jdec_mono BOX_NAMES="$$renames" THREADS=$(EQUIV_MONO_THREADS) $(EQUIV_RTL_RUN) jdec "$(EQUIV_MONO_OLD)" \
+		"$(EQUIV_MONO_NEW)" $(EQUIV_MONO)/jdec_mono "$(EQUIV_MONO_LIBS)" "" "core_clk ctrl_clk" "$$boxes" \
+		> $(EQUIV_MONO)/jdec_mono.log 2>&1 && proven=$$((proven + 1)) || failed=$$((failed + 1)); \
+	grep -hE '^[a-z]+: FAIL' $(EQUIV_MONO)/jdec_mono/summary.txt 2>/dev/null || true; \
+	echo "$$(tail -1 $(EQUIV_MONO)/jdec_mono.log), boxes" $$(sed -n 's/^module \([a-z0-9_]*\)(.*/\1/p' \
+		$(EQUIV_MONO)/jdec_mono/new/ref.v.boxes 2>/dev/null); \
+	echo "equiv_rtl: $$proven units of the derivative proven, $$failed failed"; \
+	test $$failed -eq 0
+
+# passes only when the unit proofs and the top's fail on a copy of the derivative's sources whose lane port holds
+# back every write to CONTROL, so that no lane sees an arithmetic START
+EQUIV_MONO_BAD := $(EQUIV_RTL)/mono_bad
+EQUIV_MONO_FAULT_FILE ?= rtl/top/jdec_lane_port.sv
+EQUIV_MONO_FAULT ?= s/lane_cfg_we <= cfg_we;/lane_cfg_we <= cfg_we \&\& cfg_addr != 10'h004;/
+
+mono-equiv-units-bad: r13-sources $(MONO_SOURCES)/rtl/jdec_mono.f
+	$(call fault_copy,$(MONO_SOURCES),$(EQUIV_MONO_BAD)/src,$(EQUIV_MONO_FAULT_FILE),$(EQUIV_MONO_FAULT),equiv_rtl)
+	sed -i 's#^.*/rtl/#$(EQUIV_MONO_BAD)/src/rtl/#' $(EQUIV_MONO_BAD)/src/rtl/jdec_mono.f $(EQUIV_MONO_BAD)/src/rtl/jdec_lane_mono.f
+	cat $(EQUIV_MONO_BAD)/src/fault.diff
+	unit=$$(basename $(EQUIV_MONO_FAULT_FILE) .sv); \
+	if $(MAKE) --no-print-directory mono-equiv-units EQUIV_MONO_SOURCES=$(EQUIV_MONO_BAD)/src EQUIV_MONO=$(EQUIV_MONO_BAD)/run \
+		> $(EQUIV_MONO_BAD)/run.log 2>&1; then cat $(EQUIV_MONO_BAD)/run.log; echo "equiv_rtl: the proofs pass on the faulty copy"; exit 1; fi; \
+	cat $(EQUIV_MONO_BAD)/run.log; \
+	grep -q "^$$unit: FAIL, $(EQUIV_MONO_FAULT_FILE) differs" $(EQUIV_MONO_BAD)/run.log \
+		|| { echo "equiv_rtl: the file check did not name $$unit"; exit 1; }; \
+	for proof in $$unit jdec_mono; do \
+		test "$$(cat $(EQUIV_MONO_BAD)/run/$$proof/pair.status)" -eq 1 \
+			|| { echo "equiv_rtl: $$proof did not end as not equivalent"; exit 1; }; \
+	done
+	@echo "equiv_rtl: the file check, the unit proof and the top's fail on the faulty copy, as they must"
+
+.PHONY: mono-equiv-units mono-equiv-units-bad
+
 # survivors of the 1.3 top's mutation check against the unmutated 1.3 RTL, in the steps of the gating bench's proofs
 R13_PROOFS := $(EQUIV_RTL)/r13_proofs
 R13_PROOF_LIST ?= tests/speed_grade/proofs_r13.txt

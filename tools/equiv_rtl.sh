@@ -1,8 +1,9 @@
 #!/bin/bash
 # proves the RTL of one level or unit equal to that of another release or copy, register by register, clock gates
-# as enables; with FROM_RESET set to reset inputs the last job compares the ports from that reset instead
-# usage: [THREADS=N] [BUDGET=S] [FROM_RESET="RESETS"] tools/equiv_rtl.sh TOP "OLD_LISTS" "NEW_LISTS" OUT "LIBS" \
-#   "PARAMS" "CLOCKS" "BLACKBOXES"
+# as enables; with FROM_RESET set to reset inputs the last job compares the ports from that reset instead, and
+# NEW_TOP and BOX_NAMES (NEW=OLD pairs) name the new release's top and boxes where their module names differ
+# usage: [THREADS=N] [BUDGET=S] [FROM_RESET="RESETS"] [NEW_TOP=NAME] [BOX_NAMES="NEW=OLD ..."] tools/equiv_rtl.sh TOP \
+#   "OLD_LISTS" "NEW_LISTS" OUT "LIBS" "PARAMS" "CLOCKS" "BLACKBOXES"
 set -euo pipefail
 top=$1
 old_lists=$2
@@ -10,11 +11,12 @@ new_lists=$3
 out=$4
 libs=$5
 params=${6:-}
-clocks=${7:-core_clk}
+clocks=${7-core_clk}
 boxes=${8:-}
 threads=${THREADS:-4}
 budget=${BUDGET:-1200}
 resets=${FROM_RESET:-}
+new_top=${NEW_TOP:-$top}
 start=$(date +%s)
 
 # eqcheck refuses paths through links and inputs in its working folder
@@ -29,7 +31,7 @@ for lib in $libs; do
     lib_list="$lib_list, '$lib'"
 done
 param_args=()
-read_args="-top $top"
+read_args=""
 for param in $params; do
     param_args+=(-G "$param")
     read_args="$read_args -parameter $param"
@@ -39,17 +41,24 @@ for box in $boxes; do
     box_args+=(--blackbox "$box")
     read_args="$read_args -blackbox $box"
 done
-clock_list=$(echo $clocks | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
+clock_list=""
+for clock in $clocks; do
+    clock_list="$clock_list, '$clock'"
+done
 
 # each release as its reference and as one-bit gates, the gates written before any optimisation and with every
 # register kept, so that flip-flops carry their names and pair across the releases
 for release in old new; do
     lists=$old_lists
-    [ $release = new ] && lists=$new_lists
+    release_top=$top
+    if [ $release = new ]; then
+        lists=$new_lists
+        release_top=$new_top
+    fi
     dir=$work/$release
     grep -hv '^#' $lists | awk 'NF && !seen[$0]++' > "$dir/sources.f"
 
-    gatesyn ref --top "$top" "${lib_args[@]}" "${param_args[@]}" "${box_args[@]}" -o "$dir/ref.v" \
+    gatesyn ref --top "$release_top" "${lib_args[@]}" "${param_args[@]}" "${box_args[@]}" -o "$dir/ref.v" \
         --findings "$dir/findings.txt" $(cat "$dir/sources.f") > "$dir/ref.log" 2>&1 \
         || { tail -20 "$dir/ref.log"; exit 1; }
 
@@ -60,19 +69,19 @@ for release in old new; do
         done
         echo "set_register_policy keep"
         echo "set_keep_registers"
-        echo "read_rtl $read_args $(tr '\n' ' ' < "$dir/sources.f")"
+        echo "read_rtl -top $release_top$read_args $(tr '\n' ' ' < "$dir/sources.f")"
         echo "synthesize -dump blast=$dir/blast.gates.v -stop_after blast"
     } > "$dir/gates.tcl"
     gatesyn "$dir/gates.tcl" > "$dir/gates.log" 2>&1 || { tail -20 "$dir/gates.log"; exit 1; }
 
     # repeated modules stay modules in the gate form, so its cells are counted flat
-    gatesyn counts "${lib_args[@]}" --generic --attributes --top "$top" -o "$dir/counts.txt" \
+    gatesyn counts "${lib_args[@]}" --generic --attributes --top "$release_top" -o "$dir/counts.txt" \
         "$dir/blast.gates.v" "$dir/ref.v.boxes" > "$dir/counts.log" 2>&1 || { tail -20 "$dir/counts.log"; exit 1; }
 done
 
 # scan_en is held only where the top has it
 held=""
-if grep -m1 "^module $top(" "$work/new/ref.v" | grep -qw scan_en; then
+if grep -m1 "^module $new_top(" "$work/new/ref.v" | grep -qw scan_en; then
     held="constants: {scan_en: 0}"
 fi
 
@@ -80,16 +89,19 @@ fi
 run_job() {
     local claim=${5:-"mode: strict
 registers: paired"}
+    local golden_top=$top candidate_top=$top
+    [[ $2 == old/* ]] || golden_top=$new_top
+    [[ $3 == old/* ]] || candidate_top=$new_top
     cat > "$work/$1.yaml" <<JOB
 input_paths:
   - ['$2', '${2%/*}/ref.v.boxes']
   - ['$3', '${3%/*}/ref.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
+verilog_design1_top: '$golden_top'
+verilog_design2_top: '$candidate_top'
 liberty_files: [${lib_list#, }]
 $claim
 fine_cells: both
-clock: [$clock_list]
+clock: [${clock_list#, }]
 control_rule: off
 threads: $threads
 report_json: '$1.json'
@@ -104,22 +116,38 @@ JOB
 # each gate form against its own reference, then the releases against each other
 run_job old old/ref.v old/blast.gates.v "coarse_cells: true"
 run_job new new/ref.v new/blast.gates.v "coarse_cells: true"
+
+# eqcheck pairs boxes by module name, so the new release's boxes take the old names in a copy of its gates
+candidate=new/blast.gates.v
+if [ -n "${BOX_NAMES:-}" ]; then
+    renames=""
+    for pair in $BOX_NAMES; do
+        renames="$renames s/^(\\s*|module )${pair%%=*}([ (])/\\1${pair#*=}\\2/;"
+    done
+    mkdir -p "$work/renamed"
+    sed -E "$renames" "$work/new/blast.gates.v" > "$work/renamed/blast.gates.v"
+    sed -E "$renames" "$work/new/ref.v.boxes" > "$work/renamed/ref.v.boxes"
+    candidate=renamed/blast.gates.v
+fi
+
 if [ -z "$resets" ]; then
     last=pair
-    run_job pair old/blast.gates.v new/blast.gates.v "clock_gates: as_enables
+    run_job pair old/blast.gates.v $candidate "clock_gates: as_enables
 $held"
 else
     # registers free, both designs started from their reset
     last=reset
     reset_map=$(printf '%s: 0, ' $resets)
-    run_job reset old/blast.gates.v new/blast.gates.v "clock_gates: as_enables
+    run_job reset old/blast.gates.v $candidate "clock_gates: as_enables
 $held
 reset: {${reset_map%, }}
 reset_cycles: 1" "mode: reset
 registers: free"
 fi
 
-python3 - "$work" "$top" "$(( $(date +%s) - start ))" "$last" <<'CHECK'
+name=$top
+[ $new_top = $top ] || name="$top against $new_top"
+python3 - "$work" "$name" "$(( $(date +%s) - start ))" "$last" <<'CHECK'
 import json
 import re
 import sys
