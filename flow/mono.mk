@@ -129,5 +129,6 @@ own-checks-mono: mono-lane mono-top
 		XPROP_LANE_NETLIST=$(MONO_LANE)/6_final.v XPROP_TOP_NETLIST=$(MONO_TOP)/6_final.v \
 		XPROP_TOP_LANE_NETLIST=$(MONO_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(MONO_TOP)/6_final.v \
 		THROUGHPUT_LANE_NETLIST=$(MONO_LANE)/6_final.v
+	$(MAKE) -j1 mono-bench mono-trace mono-features mono-locked mono-faults mono-equiv-units
 
 .PHONY: own-checks-mono

@@ -11,7 +11,8 @@ FINAL_CHECKS := $(BUILD)/final_checks
 signoff_run = signoff run signoff/$(1).toml --release -j $(THREADS)
 
 signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-r11 signoff-top-r12 power-groups-r12 own-checks \
-	own-checks-eco own-checks-r11 own-checks-r12 signoff-top-r13 power-groups-r13 own-checks-r13
+	own-checks-eco own-checks-r11 own-checks-r12 signoff-top-r13 power-groups-r13 own-checks-r13 signoff-top-mono \
+	own-checks-mono released-check
 
 signoff-lane: lane-final
 	$(call signoff_run,jdec_lane)
