@@ -217,3 +217,58 @@ The 125 MHz speed grade's plan was reviewed once by reading, against the require
      - low
      - Cycle A's address path was timed on the routed 1.2 lane at 8.0 ns (+0.378 ns), and the 1.3 lane's lead window is 1.15 to 1.70 ns.
      - ``runs/r13_measure.rst``; the memory lead in every stage report of the 1.3 lane
+
+Release 1.4
+-----------
+
+The monochrome derivative's plan was read by two reviewers independently, in one round, against the requirements, the interface's table and register sections, the 1.3 lane RTL (configuration decode and Huffman decoder), the locked bench with its release 1.1 patch, the case files, the run records and the kit's SRAM views. Both found D1 and D3. The lane's area at 56%, the top's 4:3 outline with the 680 um spine, the fit of the lane's north edge, the cell ceiling and the power ceilings gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1, an arithmetic scan overwrites AC table 0, and the full block's rule names the wrong tables
+     - The statistics fill words 0 to 159, which on the 256-word RAM are table 0 and symbols 0 to 63 of table 2. A host that reloads tables 0 and 1 after an arithmetic scan leaves table 2 holding statistics bytes, and the next Huffman scan gives wrong coefficients, possibly without a flag.
+     - high
+     - The interface names tables 0 and 2 for the derivative, and an accepted arithmetic ``START`` makes the decision entries of tables 0 and 2 invalid in every lane, so a missed reload ends in ``CODE`` error blocks.
+     - cases ``mono_d1_huffman``, ``mono_d1_arith``, ``mono_d1_reload``, ``mono_d1_full``; run ``mono_reload``; five seeded faults of the invalidation
+   * - D2, a scan that selects table 1 decodes with table 0 and gives wrong data without an error
+     - The 1.3 RTL with two tables drops writes to tables 1 and 3 and ignores the table bit on selection. A check at the component write cannot work, because arithmetic scans use the same bits and the mode may be written afterwards.
+     - high
+     - A Huffman ``START`` whose components in use select table 1 of either kind ends in SLVERR and starts nothing.
+     - cases ``mono_table1_before``, ``mono_table1_after``, ``mono_table1_unused``; run ``mono_refused``; four seeded faults of the check
+   * - D3, a new ``VERSION`` value, or the new register at an address the bench reads as 0, fails the locked bench
+     - The locked bench reads ``VERSION`` = 0x00010001 after every power-on reset, and the error report run and the three-component register checks read 0x068 and 23 nearby addresses as 0.
+     - high
+     - ``VERSION`` stays 0x00010001. ``FEATURES`` is at 0x080, which no locked run reads, and the full block reads 0 there.
+     - the eight locked runs on the derivative; run ``mono_features`` on both products (``make mono-features``)
+   * - D4, the planned lead of about 1.0 ns lay below the hold end of its own window
+     - Cycles A and B balance at 0.72 to 0.99 ns, while hold at the memory inputs with their largest hold figures needs about 1.03 to 1.13 ns, so about 150 short paths a lane would need buffers at 1.0 ns.
+     - low
+     - The window is set from the derivative's placed minimum paths at both corners. They reach zero hold at 0.62 ns, cycle A allows 1.84 ns, and the window is 0.65 to 1.80 ns. The lane uses one lead buffer (1.16 ns).
+     - ``flow/lib/lead_window.tcl``; the memory lead and hold-buffer share in every stage report of the derivative lane
+   * - D5, CI grows well past its aim with the derivative
+     - The 1.3 CI took 1,548 s. Two more levels of bench, coverage, mutants and early sign-off bring it to about 2,080 s.
+     - medium
+     - CI keeps the function of 1.3's top and of both derivative levels and the derivative lane's flow to global placement. The earlier releases' function runs stay in their sign-off runs in ``make signoff``, where their files are checked against the sums of the 1.3 release build.
+     - CI time of the derivative's landings (README)
+   * - D6, the locked arithmetic runs fall between the plan's two groups of runs
+     - ``arith8`` sets ``COMPONENT1`` and ``COMPONENT2`` to 0x31, so it is neither a run on tables 0 and 2 nor one that needs four Huffman tables, and it is the only run that reaches statistics words 128 to 159.
+     - low
+     - The arithmetic runs run unchanged on the derivative.
+     - run ``arith`` in the derivative's sign-off; case ``mono_arith``
+   * - D7, the port trace against 1.3 cannot hold on every monochrome case
+     - ``second_tables`` is monochrome with ``COMPONENT0`` = 0x31 and writes only tables 1 and 3, which 1.3 decodes and the derivative refuses.
+     - low
+     - The trace covers the monochrome cases that select only tables 0 and 2, and the wrong-table runs cover the rest.
+     - ``make mono-trace`` (28 cases, 151,376 beats); runs ``mono_refused`` and ``mono_tables``
+   * - D8, the size estimate and the RAM access figures were stated on a narrower basis than the runs use
+     - The plan's 14,600 cells exclude buffers, while synthesis with buffers was expected near 17,150, and the Liberty tables' clock-to-output reaches 5.44 ns for the 256-word RAM and 6.69 ns for the 512-word one.
+     - low
+     - Both figures are restated in the specification. The first synthesis gives 17,483 cells with buffers and 16,378 without.
+     - the size table of the specification's Release 1.4 section

@@ -334,6 +334,12 @@ The register file is on ``ctrl_clk``. Registers in the core domain are reached t
      - RO
      - 0
      - bits 19:0 number of the latest error block sent since the scan started, bit 31 ``VALID`` (release 1.1 and later)
+   * - 0x080
+     - ``FEATURES``
+     - control
+     - RO
+     - see text
+     - bit 0 ``TWO_TABLES``: only Huffman tables 0 and 2 are resident (release 1.4, monochrome derivative)
    * - 0x400 to 0x4FF
      - ``HUFF_CODE``
      - core
@@ -360,12 +366,17 @@ Release 1.1 adds ``VERSION``, ``ERROR_BLOCKS``, ``FIRST_ERROR`` and ``LAST_ERROR
 
 Release 1.3 is a speed grade of 1.2 with the same register map, register access latency in control cycles and port behaviour, so it also reads 0x00010001, and software cannot tell the speed grades apart by their registers. Cycle counts at the coefficient port can differ from 1.2 by a few cycles, since the reassembly decides its bank accesses a cycle earlier, but the beats, ``m_axis_tuser`` and ``m_axis_tlast`` leave in the same order.
 
+Products
+~~~~~~~~
+
+Release 1.4 adds a second product, the monochrome derivative ``jdec_mono``, beside the full block ``jdec``. It has the ports, clocks, resets, register map and register access latency of release 1.3, and keeps only Huffman tables 0 and 2 in each lane (see `Huffman tables`_). Software tells the products apart by ``FEATURES``: the derivative reads 0x00000001 there, and the full block, where 0x080 is an unlisted address, reads 0, which means four tables. ``FEATURES`` is in the control domain, so it can be read while the core domain is in reset, and a write to it is ignored with OKAY. ``VERSION`` reads 0x00010001 on both products.
+
 The three registers are updated in the cycle after the block's beat 15 is taken, together with ``BLOCKS_OUT``, and read through the control bridge like ``BLOCKS_OUT``, so a read returns one consistent value of each register. ``START`` clears them with the other scan counters, and a core reset clears them. A control reset alone leaves them unchanged. A scan has fewer than 2^20 blocks, so ``ERROR_BLOCKS`` never wraps.
 
 Huffman tables
 --------------
 
-Table index t selects DC table 0 (t = 0), DC table 1 (1), AC table 0 (2) or AC table 1 (3). A component's DC table bit selects t = 0 or 1 and its AC table bit t = 2 or 3. With ``HUFF_TABLES`` = 2 only tables 0 and 2 are resident, writes to tables 1 and 3 are ignored, and a scan must select table 0 for DC and AC.
+Table index t selects DC table 0 (t = 0), DC table 1 (1), AC table 0 (2) or AC table 1 (3). A component's DC table bit selects t = 0 or 1 and its AC table bit t = 2 or 3. The monochrome derivative holds only tables 0 and 2 (see `Two resident tables`_).
 
 The decision entry of table t and code length L (1 to 16) is at 0x400 + 0x40 t + 4 (L - 1):
 
@@ -387,6 +398,13 @@ Symbols are written four at a time: the word at 0x800 + 0x100 t + 4k holds symbo
 
 Both windows are written before the scan starts. The decision entries of every table are invalid after a core reset. An arithmetic scan overwrites the symbols of tables 0 and 1 (the statistics area), which must be written again before the next Huffman scan.
 
+Two resident tables
+~~~~~~~~~~~~~~~~~~~
+
+The monochrome derivative (``FEATURES.TWO_TABLES`` set) holds only DC table 0 (t = 0) and AC table 0 (t = 2). A ``HUFF_CODE`` or ``HUFF_SYMBOL`` write to table 1 or 3 is ignored with OKAY, and gets SLVERR while ``BUSY`` like every table write. A ``START`` of a Huffman scan (``SCAN_MODE`` bit 0 clear) in which a component in use, ``COMPONENT0`` to ``COMPONENTn`` for n = ``SCAN_MODE[3:2]``, has bit 4 or bit 5 set is not performed: it ends in SLVERR, ``BUSY`` stays low, no register is cleared and no stream beat is accepted. The check reads the registers as they stand at the ``START``, so the order in which ``SCAN_MODE`` and the components were written does not matter, and components above ``SCAN_MODE[3:2]`` are not checked. Arithmetic scans use bits 4 and 5 for their conditioning tables and are never refused for them.
+
+The derivative's table RAM has 256 words. The symbols of table t sit at word 128 (t / 2) + i / 2, and the statistics of an arithmetic scan fill words 0 to 159 as on the full block, which are all the symbols of table 0 and symbols 0 to 63 of table 2. An arithmetic scan therefore overwrites tables 0 and 2, and every accepted arithmetic ``START`` also makes the decision entries of tables 0 and 2 invalid in every lane. A Huffman scan that follows must write both tables again, decision entries and symbols. Without the reload every code matches no entry, and each interval ends at its first symbol in error blocks with ``ERROR_FLAGS.CODE``. A reload of table 0 alone leaves table 2 invalid, so each interval ends at its first AC code.
+
 Collisions and ordering
 -----------------------
 
@@ -399,6 +417,10 @@ Collisions and ordering
      - not performed, SLVERR
    * - ``START`` while ``BUSY`` or while not ``READY``
      - ignored, SLVERR
+   * - on the derivative, a Huffman ``START`` whose components in use select table 1 of either kind
+     - not performed, SLVERR, nothing cleared or started
+   * - on the derivative, a ``HUFF_CODE`` or ``HUFF_SYMBOL`` write to table 1 or 3 while idle
+     - ignored, OKAY
    * - a write with ``wstrb`` other than 4'b1111
      - not performed, SLVERR
    * - any access to a core-domain register while the core domain is in reset
@@ -419,7 +441,7 @@ Collisions and ordering
 Lane ports
 ----------
 
-``jdec_lane`` is clocked by ``core_clk`` alone. Every port except ``core_clk``, ``core_rst_n`` and ``scan_en`` is registered inside the lane, and the top registers the other end, so a value takes two cycles from one register to the other. No ready signal crosses the boundary: the dispatcher and the reassembly unit count credits.
+``jdec_lane`` is clocked by ``core_clk`` alone, and so is the derivative's ``jdec_lane_mono``, which has the same ports. Every port except ``core_clk``, ``core_rst_n`` and ``scan_en`` is registered inside the lane, and the top registers the other end, so a value takes two cycles from one register to the other. No ready signal crosses the boundary: the dispatcher and the reassembly unit count credits.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +509,7 @@ Lane ports
    * - ``cfg_we``
      - in
      - 1
-     - configuration write
+     - configuration write; on the derivative also an accepted arithmetic ``START``, as a write to ``CONTROL``
    * - ``cfg_addr``
      - in
      - 10

@@ -843,3 +843,159 @@ How the release is made
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The 1.0, 1.1 and 1.2 sources, bench and scripts build as before. The 1.3 RTL is the patch ``eco/release_1_3.patch`` on the 1.2 sources, applied by the build to a copy, and changes only the reassembly, its queues and the output buffer. The lane's RTL is that of 1.2. Both levels have design files and functional constraints of their own (``core_clk`` 8.0 ns, ``ctrl_clk`` 16.0 ns) and share the shift constraints of 1.2. The speed grade's flow settings (constraints, leads, path classes) are in ``flow/LEVEL/r13.tcl``. Both levels are built again from synthesis on the updated kit in the 1.2 outlines, floorplans, grids, pin orders and chain plans. Each has its own sign-off configuration with the 1.3 limits and a ``[frozen]`` table that keeps the outline, pins and pin order of the 1.2 lane and top. ``VERSION`` reads 0x00010001 as in 1.1 and 1.2.
+
+Release 1.4: monochrome derivative
+----------------------------------
+
+Release 1.4 adds a second product beside the full block: a derivative for monochrome images (CT and MR slices) with two Huffman tables resident in each lane (``HUFF_TABLES`` = 2), a table RAM of half the size and smaller outlines at both levels, for die cost. It is built from release 1.3 at 125 MHz (``core_clk`` 8.0 ns, ``ctrl_clk`` 16.0 ns) on the updated kit. The top is ``jdec_mono`` and the lane ``jdec_lane_mono``, with instances ``u_lane0`` to ``u_lane3``, so that both products' netlists and views can sit in one library. Ports, clocks, modes, resets, lane links, register access latency, port budgets, corners, OCV, the release bound of 6 cycles, the throughput ratio of 1.2, the 1.5% static drop a level, the hold-buffer share, layers, pin sides, the 4:3 top with 25 um channels and the lane's 56% starting utilization are those of 1.3, and so are the power ceilings, 19.38 mW a lane and 124.1 mW for the top with its lanes. The full block of releases 1.0 to 1.3 builds to the same files as before.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Full block (1.3)
+     - Derivative (1.4)
+   * - Huffman tables resident in a lane
+     - 4 (DC 0, DC 1, AC 0, AC 1), 1,120 decision flops
+     - 2 (DC 0 and AC 0), 560 decision flops
+   * - table RAM
+     - RM_IHPSG13_1P_512x32_c2_bm_bist, 416.64 x 191.34 um, 6.38 to 6.69 ns clock-to-output at the slow corner
+     - RM_IHPSG13_1P_256x32_c2_bm_bist behind ``jdec_sram_1p_256x32``, 416.64 x 118.78 um, 5.13 to 5.44 ns
+   * - symbol address
+     - word 128 t + i / 2, 9 bits
+     - word 128 (t / 2) + i / 2 for t = 0 or 2, 8 bits
+   * - QM statistics
+     - words 0 to 159, over tables 0 and 1
+     - words 0 to 159, over tables 0 and 2
+   * - register map
+     - 0x080 unlisted
+     - ``FEATURES`` at 0x080, bit 0 ``TWO_TABLES``
+   * - lane outline
+     - 1,570.2 x 842.94 um
+     - 1,497.72 x 790.02 um
+   * - top outline
+     - 3,211.44 x 2,411.64 um
+     - 3,066.48 x 2,305.8 um
+
+Function
+~~~~~~~~
+
+Only DC table 0 and AC table 0 are resident. A decode of a scan that selects table 1 on table 0 would give wrong coefficients without a flag, so a Huffman ``START`` whose components in use select table 1 of either kind ends in SLVERR and starts nothing. The check is made at ``START`` and not at the component write, because arithmetic scans use the same bits for their conditioning tables and the mode may be written after the components. Writes to tables 1 and 3 are ignored with OKAY, as the 1.3 RTL with two tables already did, so a driver that loads all four tables still works, and the ``START`` check catches a scan that needs them. Arithmetic scans keep two DC and two AC conditioning tables.
+
+On the 256-word RAM the statistics area covers all of table 0 and symbols 0 to 63 of table 2, so an arithmetic scan overwrites tables 0 and 2 rather than 0 and 1. A host that followed the full block's rule would reload tables 0 and 1 and then decode AC codes from statistics bytes. Every accepted arithmetic ``START`` therefore also makes the decision entries of tables 0 and 2 invalid in every lane, and a Huffman scan without a reload ends in ``CODE`` error blocks instead of wrong coefficients. The core register file passes the accepted ``START`` to the lanes as a write to ``CONTROL`` on their configuration bus, and each lane's Huffman decoder clears its present bits on that write when its own copy of ``SCAN_MODE`` says arithmetic. The table clock gate opens for it as for a table write. The invalidation reaches every lane, whether or not the dispatcher gives it an interval of the scan.
+
+``FEATURES`` is a constant of the control register file at 0x080, so it answers while the core domain is in reset. ``VERSION`` stays 0x00010001, because the locked bench reads it after every reset, and 0x080 is an address that no run of the locked bench expects to read 0. The full block reads 0 there, which software takes as four tables.
+
+RTL
+~~~
+
+The derivative's sources are the 1.3 sources with ``eco/release_1_4.patch`` applied by the build to a copy. The patch renames the lane and the top, adds the table RAM wrapper, and changes four units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - lane configuration
+     - the symbol write address and the decoder's read address mapped onto 8 bits with two tables, the statistics left at words 0 to 159 (an assertion checks that they stay below 160)
+   * - Huffman decoder
+     - the present bits of both banks cleared by the arithmetic ``START`` on the configuration bus
+   * - core register file
+     - the ``START`` check on the components in use, and the accepted arithmetic ``START`` passed to the lanes
+   * - AXI4-Lite register file
+     - ``FEATURES``
+   * - lane, top
+     - module names, ``HUFF_TABLES`` = 2 as the lane's default, the 256-word table RAM
+
+The other 16 units are proven equal to 1.3 register by register with the equivalence tool (``make mono-equiv-units``), and the top is proven with its lanes and the changed units as boxes.
+
+Size
+~~~~
+
+Cells are counted from the synthesized netlists at 8.0 ns on the updated kit. The plan scaled the estimate of 17,000 cells a lane by the two builds of the 1.0 synthesis (15,549 cells with two tables against 18,056 with four, without buffers), which gave about 14,600 without buffers and about 17,150 with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Derivative, synthesized
+     - 1.3, synthesized
+   * - lane, all cells
+     - about 17,150
+     - 17,483 (3,255 registers)
+     - 20,082 (3,825 registers)
+   * - lane, without buffers and tie cells
+     - about 14,600
+     - 16,378
+     - 18,743
+   * - top's own logic, all cells
+     - as 1.3
+     - 26,801 (5,373 registers)
+     - 26,302 (5,373 registers)
+
+The lane comes out 13% smaller than 1.3 and 2% above the planned count with buffers. Sign-off counts 17,480 cells against the limit of 29,200.
+
+Outlines
+~~~~~~~~
+
+The first synthesis with scan flops gives 342,378 um2 of cells in the lane beside its memories' 288,620 um2 (interval buffer 150,650, table RAM 49,488, block buffer 88,482), so 56% of the core needs 1.127 mm2. The lane's aspect is chosen so that the top comes out at 4:3. With two rows of two lanes, a 25 um channel between the lanes of a row, the 680 um spine and the top's 22.68 um margin, a lane core of width w and height h gives a top of 2w + 115.7 by 2h + 770.7 um, and 4:3 with w h = 1.127 mm2 gives a core of 1,474.7 x 764.1 um. On whole sites and rows that is 1,475.04 x 767.34 um inside the lane's 11.34 um margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Against 1.3
+   * - lane ``jdec_lane_mono``
+     - 1,497.72 x 790.02
+     - 1,183,230
+     - 10.6% less
+   * - top ``jdec_mono``
+     - 3,066.48 x 2,305.8 (1.330:1)
+     - 7,070,690
+     - 8.7% less
+
+The floorplans are those of 1.3, from the same scripts and queries. The lane's north edge holds the interval buffer, the 60 um gap and the table RAM, 1,162 um of the 1,475 um core, and the shorter table RAM leaves 73 um of height free at the north-east. The pin row on the south edge and the block buffer at its east end fit as in 1.3. In the top the lanes' pin edges face the 680 um spine, which holds the top's own logic, the link channels and the 2 x 2 group of banks at its east end, and the lanes stand 25 um apart. After the tree, repair and routing, cells and macros fill 59.5% of the lane's core and 87.3% of the top's, its lanes included. Eight scan chains of 406 and 407 flops run in each lane, nine at the top.
+
+Lane clock lead
+~~~~~~~~~~~~~~~
+
+The 256-word table RAM answers 1.25 ns sooner, so cycle B (the table RAM into the Huffman decision) is no longer the lane's tightest path, and the memory lead is set again from the derivative's first placement (``flow/lib/lead_window.tcl``). On the placed lane, with the estimate's lead of 1.2 ns and before any hold buffer, each memory path is read at the slow and fast corners and moved to the lead at which it reaches zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (placed, slow corner)
+     - Slack at a lead of 1.2 ns
+     - Zero at a lead of
+   * - hold into the interval buffer's inputs (the worst memory input)
+     - +0.579 ns
+     - 0.621 ns
+   * - hold into the table RAM's inputs
+     - +0.950 ns
+     - 0.250 ns
+   * - setup from the table RAM (cycle B)
+     - +0.992 ns
+     - 0.208 ns
+   * - setup into the table RAM (cycle A)
+     - +0.641 ns
+     - 1.841 ns
+
+No memory input falls short of hold at any lead of 0.9 ns or more, at either corner, so the window's lower end comes from the hold of the interval buffer's inputs and its upper end from cycle A. The window is 0.65 to 1.80 ns, and every stage report checks it. The plan's estimate of a lower end near 1.0 to 1.1 ns rested on the memories' largest hold figures with the shortest clock-to-output, which the placed minimum paths do not reach. Two lead buffers, as in 1.2, gave a lead of 1.30 ns in the first build, with cycle A at +0.346 ns and cycle B at +1.160 ns after routing. One buffer gives 1.16 ns and moves 0.29 ns from cycle B, while cycle A stays at +0.356 ns, because its worst path (the bit window's shift into the table RAM address) is limited by its own logic and not by the lead. The lane uses one buffer, and its memory inputs need no hold buffer of their own (hold buffers are 0.50% of the lane's cell area).
+
+The top keeps the 1.3 bank branch and its 0.9 ns target, and the banks lead its registers by 0.93 to 0.97 ns in the final database. Its worst path in 1.3, the write data through a lane queue's head select into the banks, was measured first in the new outline: +1.001 ns placed, +0.789 ns after the tree, -0.741 ns on 12 endpoints after detailed routing, and +0.133 ns after the fix stage on extracted wires, as in 1.3.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at the sources of ``eco/release_1_4.patch`` as they stand with this section. The outlines for the limits are the lane's 1,497.72 x 790.02 um (1,183,230 um2) and the top's 3,066.48 x 2,305.8 um (7,070,690 um2). A later change to the derivative's RTL takes its reason from a report, a review or a failing test.
+
+How the release is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has design files, functional constraints (``constraints/jdec_lane_mono.func.sdc`` and ``constraints/jdec_mono.func.sdc``, with the 1.3 figures) and sign-off configurations of its own, and shares the shift constraints. Its flow settings are in ``flow/LEVEL/mono.tcl``, which start from those of 1.3, and its stages in ``flow/mono.mk``. The flow takes the derivative's module names from one suffix (``DESIGN_SUFFIX``). The supply feed points of both levels are generated from the routed layouts (``flow/lib/supply_points.py``) into files that the sign-off configurations include. The bench is the locked bench with the release 1.1 patch and ``eco/release_1_4_bench.patch``, which adds the derivative's runs (``tests/mono/README.rst``).

@@ -132,3 +132,35 @@ own-checks-mono: mono-lane mono-top
 	$(MAKE) -j1 mono-bench mono-trace mono-features mono-locked mono-faults mono-equiv-units
 
 .PHONY: own-checks-mono
+
+# power by group and unit of both derivative levels at 125 MHz
+power-groups-mono: signoff-top-mono
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_lane_mono POWER_GOAL=19.38
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_mono
+
+.PHONY: power-groups-mono
+
+# hand-off views of the derivative under its own module names, beside those of the full block
+MONO_VIEW_ENV := $(ECO_ENV) SPEED_GRADE=mono DESIGN_SUFFIX=_mono
+
+$(MONO_LANE)/6_final.func.sdc: $(MONO_LANE)/6_final.odb constraints/jdec_lane_mono.func.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(MONO_LANE),jdec_lane,func,$(MONO_VIEW_ENV),constraints/jdec_lane_mono.func.sdc)
+$(MONO_LANE)/6_final.shift.sdc: $(MONO_LANE)/6_final.odb constraints/jdec_lane.shift.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(MONO_LANE),jdec_lane,shift,$(MONO_VIEW_ENV))
+$(MONO_TOP)/6_final.func.sdc: $(MONO_TOP)/6_final.odb $(MONO_LANE)/abstract/jdec_lane_mono_slow.lib constraints/jdec_mono.func.sdc \
+	flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(MONO_TOP),jdec,func,$(MONO_VIEW_ENV) SDC_LANE_VIEWS=$(MONO_LANE)/abstract,constraints/jdec_mono.func.sdc)
+$(MONO_TOP)/6_final.shift.sdc: $(MONO_TOP)/6_final.odb $(MONO_LANE)/abstract/jdec_lane_mono_slow.lib constraints/jdec.shift.sdc \
+	flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(MONO_TOP),jdec,shift,$(MONO_VIEW_ENV) SDC_LANE_VIEWS=$(MONO_LANE)/abstract)
+
+MONO_SDCS := $(foreach level,$(MONO_LANE) $(MONO_TOP),$(foreach mode,func shift,$(level)/6_final.$(mode).sdc))
+MONO_LANE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist:1,RM_IHPSG13_1P_256x32_c2_bm_bist:1,RM_IHPSG13_2P_512x16_c2_bm_bist:1
+MONO_TOP_MACROS := jdec_lane_mono:4,RM_IHPSG13_1P_512x64_c2_bm_bist:4
+
+handoff-mono: mono-lane mono-top $(MONO_SDCS)
+	$(call handoff_views,$(MONO),$(HANDOFF)/mono,_mono)
+	$(call read_views,$(HANDOFF)/mono,$(HANDOFF_LOGS)/mono,jdec_lane_mono jdec_mono,$(MONO_VIEW_ENV),mono,$(MONO_LANE_MACROS),$(MONO_TOP_MACROS))
+	ls -l $(HANDOFF)/mono/*
+
+.PHONY: handoff-mono
