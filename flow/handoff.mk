@@ -50,24 +50,24 @@ $(R12_LEVELS)/jdec/6_final.%.sdc: $(R12_LEVELS)/jdec/6_final.odb $(R12_LEVELS)/j
 	constraints/jdec.%.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
 	$(call handoff_sdc,$(R12_LEVELS)/jdec,jdec,$*,$(ECO_ENV) SDC_LANE_VIEWS=$(R12_LEVELS)/jdec_lane/abstract)
 
-# one level's layout, netlist, parasitics of each corner and hand-off SDCs
-# $(call handoff_level,levels folder,hand-off folder,level)
+# one level's layout, netlist, parasitics of each corner and hand-off SDCs, in a folder of the module's name
+# $(call handoff_level,levels folder,hand-off folder,level[,module])
 define handoff_level
-	mkdir -p $(2)/$(3)
+	mkdir -p $(2)/$(or $(4),$(3))
 	cp $(1)/$(3)/6_final.gds $(1)/$(3)/6_final.v $(1)/$(3)/6_final_slow.spef $(1)/$(3)/6_final_typ.spef \
-		$(1)/$(3)/6_final_fast.spef $(2)/$(3)
-	cp $(1)/$(3)/6_final.func.sdc $(2)/$(3)/$(3).func.sdc
-	cp $(1)/$(3)/6_final.shift.sdc $(2)/$(3)/$(3).shift.sdc
+		$(1)/$(3)/6_final_fast.spef $(2)/$(or $(4),$(3))
+	cp $(1)/$(3)/6_final.func.sdc $(2)/$(or $(4),$(3))/$(or $(4),$(3)).func.sdc
+	cp $(1)/$(3)/6_final.shift.sdc $(2)/$(or $(4),$(3))/$(or $(4),$(3)).shift.sdc
 endef
 
-# both levels, and the lane's abstract for integration
-# $(call handoff_views,levels folder,hand-off folder)
+# both levels, and the lane's abstract for integration, under the full block's module names or a derivative's
+# $(call handoff_views,levels folder,hand-off folder[,design suffix])
 define handoff_views
 	rm -rf $(2)
-	$(call handoff_level,$(1),$(2),jdec_lane)
-	cp $(1)/jdec_lane/abstract/jdec_lane.lef $(1)/jdec_lane/abstract/jdec_lane_slow.lib \
-		$(1)/jdec_lane/abstract/jdec_lane_typ.lib $(1)/jdec_lane/abstract/jdec_lane_fast.lib $(2)/jdec_lane
-	$(call handoff_level,$(1),$(2),jdec)
+	$(call handoff_level,$(1),$(2),jdec_lane,jdec_lane$(3))
+	cp $(1)/jdec_lane/abstract/jdec_lane$(3).lef $(1)/jdec_lane/abstract/jdec_lane$(3)_slow.lib \
+		$(1)/jdec_lane/abstract/jdec_lane$(3)_typ.lib $(1)/jdec_lane/abstract/jdec_lane$(3)_fast.lib $(2)/jdec_lane$(3)
+	$(call handoff_level,$(1),$(2),jdec,jdec$(3))
 endef
 
 # every view read back once: LEF and Liberty by the timer, each netlist linked with the parasitics of every
@@ -75,16 +75,21 @@ endef
 # place
 # Each mode is first timed with the project's own constraints and the helper on the same netlist and
 # parasitics, and the hand-off SDC must give the same worst slacks at every corner.
-# $(call read_views,hand-off folder,log folder,levels,environment[,speed grade of the functional constraints])
+# The levels are module names. A DESIGN_SUFFIX in the environment names a derivative, whose shift
+# constraints are the full block's.
+# $(call read_views,hand-off folder,log folder,levels,environment[,speed grade of the functional constraints
+#	[,lane macros,top macros]])
 LANE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist:1,RM_IHPSG13_1P_512x32_c2_bm_bist:1,RM_IHPSG13_2P_512x16_c2_bm_bist:1
 TOP_MACROS := jdec_lane:4,RM_IHPSG13_1P_512x64_c2_bm_bist:4
+design_suffix = $(patsubst DESIGN_SUFFIX=%,%,$(filter DESIGN_SUFFIX=%,$(1)))
 define read_views
 	rm -rf $(2)
 	mkdir -p $(2)
 	failed=0; \
 	for level in $(3); do for mode in func shift; do \
-		constraints=constraints/$$level.$$mode.sdc; \
-		test -z "$(5)" -o $$mode != func || constraints=constraints/$${level}_$(5).func.sdc; \
+		block=$${level%$(call design_suffix,$(4))}; \
+		constraints=constraints/$$block.$$mode.sdc; \
+		test -z "$(5)" -o $$mode != func || constraints=constraints/$${block}_$(5).func.sdc; \
 		VIEWS=$(1) VIEW_LEVEL=$$level VIEW_MODE=$$mode VIEW_CONSTRAINTS=$$constraints \
 		THREADS=$(THREADS) $(4) $(PNR) -exit flow/lib/read_views.tcl > $(2)/$${level}_$${mode}_constraints.log 2>&1 || \
 		{ echo "views: $$level $$mode with the project's constraints did not finish"; failed=1; }; \
@@ -96,12 +101,13 @@ define read_views
 		! grep -H "STA-[0-9]*.*not found" $(2)/$${level}_$$mode.log || failed=1; \
 	done; done; \
 	$(foreach level,$(3),klayout -zz -rd gds=$(1)/$(level)/6_final.gds -rd top=$(level) \
-		-rd placed=$(if $(filter jdec,$(level)),$(TOP_MACROS),$(LANE_MACROS)) -r flow/lib/read_gds.py || failed=1;) \
+		-rd placed=$(if $(filter jdec$(call design_suffix,$(4)),$(level)),$(or $(7),$(TOP_MACROS)),$(or $(6),$(LANE_MACROS))) \
+		-r flow/lib/read_gds.py || failed=1;) \
 	test $$failed = 0
 endef
 
-# release 1.0, the 1.1 top, whose lane is the ECO's, and both levels of releases 1.2 and 1.3
-handoff: handoff-r10 handoff-r11 handoff-r12 handoff-r13
+# release 1.0, the 1.1 top, whose lane is the ECO's, both levels of releases 1.2 and 1.3, and the derivative
+handoff: handoff-r10 handoff-r11 handoff-r12 handoff-r13 handoff-mono
 
 R10_SDCS := $(foreach levels,$(BUILD) $(ECO),$(foreach level,jdec_lane jdec,$(foreach mode,func shift, \
 	$(levels)/$(level)/6_final.$(mode).sdc)))

@@ -4,6 +4,7 @@ set level $::env(BLOCK)
 set database $::env(SDC_DATABASE)
 set constraints $::env(SDC_CONSTRAINTS)
 set out $::env(SDC_OUT)
+set lane_design jdec_lane[expr {[info exists ::env(DESIGN_SUFFIX)] ? $::env(DESIGN_SUFFIX) : ""}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
 
@@ -13,6 +14,7 @@ read_db $database
 set memories {
     RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_2P_512x16_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
@@ -26,7 +28,7 @@ foreach corner {slow typ fast} {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${memory}_[dict get $corner_memories $corner].lib
     }
     if {$level eq "jdec"} {
-        read_liberty -corner $corner $::env(SDC_LANE_VIEWS)/jdec_lane_$corner.lib
+        read_liberty -corner $corner $::env(SDC_LANE_VIEWS)/${lane_design}_$corner.lib
     }
 }
 

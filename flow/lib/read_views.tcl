@@ -3,7 +3,13 @@
 set views $::env(VIEWS)
 set level $::env(VIEW_LEVEL)
 set mode $::env(VIEW_MODE)
-set lane_views [expr {[info exists ::env(VIEW_LANE)] ? $::env(VIEW_LANE) : "$views/jdec_lane"}]
+
+# module names: those of the full block, or a derivative's with its suffix
+set design_suffix [expr {[info exists ::env(DESIGN_SUFFIX)] ? $::env(DESIGN_SUFFIX) : ""}]
+set lane_design jdec_lane$design_suffix
+set top_design jdec$design_suffix
+set lane_views [expr {[info exists ::env(VIEW_LANE)] ? $::env(VIEW_LANE) : "$views/$lane_design"}]
+
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $::env(THREADS)
@@ -20,6 +26,7 @@ proc view {path} {
 set memories {
     RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_2P_512x16_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
@@ -28,16 +35,16 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach memory $memories {
     read_lef $kit/sg13g2_sram/lef/$memory.lef
 }
-if {$level eq "jdec"} {
-    read_lef [view $lane_views/jdec_lane.lef]
+if {$level eq $top_design} {
+    read_lef [view $lane_views/$lane_design.lef]
 }
 
 # antenna figures of the lane's pins
 # A parent's antenna check reads the gate area behind each input and the diffusion at every signal pin.
-if {$level eq "jdec"} {
-    set lane [[ord::get_db] findMaster jdec_lane]
+if {$level eq $top_design} {
+    set lane [[ord::get_db] findMaster $lane_design]
     if {$lane eq "NULL" || ![$lane isBlock]} {
-        puts "views: FAIL the abstract holds no block jdec_lane"
+        puts "views: FAIL the abstract holds no block $lane_design"
         exit 1
     }
     set pins 0
@@ -72,10 +79,10 @@ foreach corner {slow typ fast} {
     foreach memory $memories {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${memory}_[dict get $corner_memories $corner].lib
     }
-    if {$level eq "jdec"} {
-        read_liberty -corner $corner [view $lane_views/jdec_lane_$corner.lib]
-        if {[llength [get_lib_cells -quiet jdec_lane_$corner/jdec_lane]] != 1} {
-            puts "views: FAIL jdec_lane_$corner.lib has no cell jdec_lane"
+    if {$level eq $top_design} {
+        read_liberty -corner $corner [view $lane_views/${lane_design}_$corner.lib]
+        if {[llength [get_lib_cells -quiet ${lane_design}_$corner/$lane_design]] != 1} {
+            puts "views: FAIL ${lane_design}_$corner.lib has no cell $lane_design"
             exit 1
         }
     }
@@ -84,8 +91,8 @@ foreach corner {slow typ fast} {
 # netlist, parasitics and constraints
 read_verilog [view $views/$level/6_final.v]
 link_design $level
-if {$level eq "jdec"} {
-    set placed [llength [get_cells -quiet -filter "ref_name == jdec_lane" u_lane*]]
+if {$level eq $top_design} {
+    set placed [llength [get_cells -quiet -filter "ref_name == $lane_design" u_lane*]]
     if {$placed != 4} {
         puts "views: FAIL the top netlist links $placed lanes, not 4"
         exit 1
