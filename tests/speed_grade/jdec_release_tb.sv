@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifdef JDEC_RELEASE_CHECK
+`include "jdec_release_check.sv"
+`endif
+
 module jdec_release_tb;
 
   localparam int STREAM_DEPTH = 4096;
@@ -19,6 +23,13 @@ module jdec_release_tb;
   // that the previous word completed.
   localparam int PAUSE_IDLE = 24;
 
+  // In a staggered run every paced beat that goes after an empty port is followed by a second one a set gap
+  // later, so that some blocks finish while the beats of the blocks before are still leaving. The gaps take
+  // every value in turn.
+  localparam int STAGGER_LEAST = 8;
+  localparam int STAGGER_GAPS = 32;
+  localparam int STAGGER_RUNS = 4;
+
   // A counted block meets no drain of another lane from 6 cycles before its cycle 0 to 1 cycle after, so no
   // other lane's beat reaches a bank in its cycles 1 to 3.
   localparam int QUIET_BEFORE = 6;
@@ -28,8 +39,11 @@ module jdec_release_tb;
   localparam int RELEASE_POINTS = 16;
   localparam int RELEASE_AT [RELEASE_POINTS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 16, 21, 30, 45};
 
-  // fewest counted blocks a run
+  // fewest counted blocks a run, and fewest releases behind beats in flight and behind beats still to be taken
+  // that the bound check times in all runs
   localparam int MIN_COUNTED = 32;
+  localparam int MIN_BEHIND = 16;
+  localparam int MIN_UNTAKEN = 8;
 
   `include "jdec_case.svh"
 
@@ -49,11 +63,15 @@ module jdec_release_tb;
   int unsigned seed = 1;
   bit armed = 1'b0;
   bit paced;
+  bit staggered;
   bit pressure;
   logic [31:0] ready_random;
 
   // stream
   int port_idle;
+  longint paced_at;
+  bit stagger_due;
+  int stagger_index;
 
   // port
   int output_count;
@@ -237,12 +255,17 @@ module jdec_release_tb;
       m_axis_tready = ready_random[7:0] >= 8'd100;
     end
 
-    // stream, paced beats after an empty port
+    // stream, paced beats after an empty port or at a staggered gap
     if (!s_axis_tvalid || s_axis_tready || !core_rst_n) begin
       if (core_rst_n && stream_enable && stream_sent < stream_count
-          && (!paced || !stream_beats[stream_sent][37] || port_idle >= PAUSE_IDLE)) begin
+          && (!paced || !stream_beats[stream_sent][37]
+              || port_idle >= PAUSE_IDLE
+              || (stagger_due && core_cycle - paced_at >= STAGGER_LEAST + stagger_index % STAGGER_GAPS))) begin
         if (paced && stream_beats[stream_sent][37]) begin
+          stagger_due = staggered && port_idle >= PAUSE_IDLE;
+          stagger_index = stagger_index + (stagger_due ? 0 : 1);
           port_idle = 0;
+          paced_at = core_cycle;
         end
         send_stream_beat();
       end else begin
@@ -264,13 +287,17 @@ module jdec_release_tb;
     end while (!status[bit_index]);
   endtask
 
-  task automatic run_scan(input string name, input bit pace, input bit back_pressure);
+  task automatic run_scan(input string name, input bit pace, input bit back_pressure, input int stagger_from);
     logic [31:0] data;
     logic [31:0] busy_sum;
     int counted_total;
     string lanes;
     run_name = name;
     paced = pace;
+    staggered = stagger_from >= 0;
+    paced_at = core_cycle;
+    stagger_due = 1'b0;
+    stagger_index = stagger_from;
     pressure = back_pressure;
     stream_sent = 0;
     stream_taken = 0;
@@ -331,7 +358,7 @@ module jdec_release_tb;
     end
     $display("scan %s: %0d beats at cycle %0d, %0d blocks counted%s; %0d crowded blocks, up to %0d cycles",
              name, output_count, core_cycle, counted_total, lanes, crowded_blocks, crowded_most);
-    if (paced) begin
+    if (paced && !staggered) begin
       if (counted_total < MIN_COUNTED) begin
         fail($sformatf("only %0d blocks were counted, fewer than %0d", counted_total, MIN_COUNTED));
       end
@@ -341,7 +368,7 @@ module jdec_release_tb;
         end
       end
     end
-    if (paced && pressure) begin
+    if (paced && !staggered && pressure) begin
       lanes = "";
       for (int k = 0; k < RELEASE_POINTS; k++) begin
         lanes = {lanes, $sformatf(" %0d:%0d", RELEASE_AT[k], point_hits[k])};
@@ -357,7 +384,22 @@ module jdec_release_tb;
                  counted_most[i], counted_blocks[i]);
       end
     end
+`ifdef JDEC_RELEASE_CHECK
+    report_release_check(name);
+`endif
   endtask
+
+`ifdef JDEC_RELEASE_CHECK
+  // the bound release check's counts of the scan
+  int behind_total = 0;
+  int untaken_total = 0;
+
+  task automatic report_release_check(input string name);
+    $display("scan %s: release check, %s", name, dut.u_reassembly.u_release_check.summary());
+    behind_total = behind_total + dut.u_reassembly.u_release_check.checked_behind;
+    untaken_total = untaken_total + dut.u_reassembly.u_release_check.checked_untaken;
+  endtask
+`endif
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -372,10 +414,25 @@ module jdec_release_tb;
     release_resets();
     wait_status(3, "READY after power-on");
 
-    run_scan("full_paced", 1'b1, 1'b0);
-    run_scan("pressure_paced", 1'b1, 1'b1);
-    run_scan("pressure_bulk", 1'b0, 1'b1);
-    run_scan("full_bulk", 1'b0, 1'b0);
+    run_scan("full_paced", 1'b1, 1'b0, -1);
+    run_scan("pressure_paced", 1'b1, 1'b1, -1);
+    run_scan("pressure_bulk", 1'b0, 1'b1, -1);
+    run_scan("full_bulk", 1'b0, 1'b0, -1);
+    for (int k = 0; k < STAGGER_RUNS; k++) begin
+      run_scan($sformatf("full_staggered%0d", k), 1'b1, 1'b0, k * STAGGER_GAPS / STAGGER_RUNS);
+    end
+    for (int k = 0; k < STAGGER_RUNS; k++) begin
+      run_scan($sformatf("pressure_staggered%0d", k), 1'b1, 1'b1, k * STAGGER_GAPS / STAGGER_RUNS);
+    end
+
+`ifdef JDEC_RELEASE_CHECK
+    $display("FIGURE release_behind: %0d releases behind beats in flight within %0d cycles, %0d %s", behind_total,
+             RELEASE_BOUND, untaken_total, "of them behind beats still to be taken");
+    if (behind_total < MIN_BEHIND || untaken_total < MIN_UNTAKEN) begin
+      fail($sformatf("the release check timed %0d releases behind beats in flight, %0d behind beats still to be taken, %s",
+                     behind_total, untaken_total, $sformatf("fewer than %0d and %0d", MIN_BEHIND, MIN_UNTAKEN)));
+    end
+`endif
 
     $display("BENCH PASS %0d core cycles", core_cycle);
     $finish;

@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifdef JDEC_RELEASE_CHECK
+`include "jdec_release_check.sv"
+`endif
+
 module jdec_trace_tb;
 
   localparam int STREAM_DEPTH = 65536;
@@ -135,6 +139,9 @@ module jdec_trace_tb;
     end
     write_check(REG_CONTROL, CONTROL_CLEAR_DONE | CONTROL_CLEAR_ERROR);
     $display("scan %s: %0d beats at cycle %0d", name, output_count, core_cycle);
+`ifdef JDEC_RELEASE_CHECK
+    $display("scan %s: release check, %s", name, dut.u_reassembly.u_release_check.summary());
+`endif
   endtask
 
   initial begin
