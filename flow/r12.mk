@@ -116,7 +116,7 @@ own-checks-r12: r12-lane r12-top own-checks-r11
 		XPROP_LANE_NETLIST=$(R12_LANE)/6_final.v XPROP_TOP_NETLIST=$(R12_TOP)/6_final.v \
 		XPROP_TOP_LANE_NETLIST=$(R12_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(R12_TOP)/6_final.v \
 		THROUGHPUT_LANE_NETLIST=$(R12_LANE)/6_final.v
-	$(MAKE) -j1 r12-equiv-lane r12-equiv-top gating-check gating-mutants
+	$(MAKE) -j1 r12-equiv-lane r12-equiv-top gating-check gating-mutants gating-control-proofs gating-control-proofs-bad
 	$(MAKE) -j1 error-bits-check ERROR_BITS_SOURCES=$(R12_SOURCES) ERROR_BITS=$(BUILD)/error_bits/r12
 
 .PHONY: own-checks-r12
