@@ -10,12 +10,14 @@ routing_layers
 # gets a diode of its own beside the pin.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set index 0
+set port_diodes {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     set inst [odb::dbInst_create [ord::get_db_block] $diode port_diode_$index]
     [$inst findITerm A] connect [$bterm getNet]
+    dict set port_diodes $inst $bterm
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     $inst setLocation [$pin xMin] [$pin yMax]
     $inst setPlacementStatus PLACED
@@ -55,6 +57,19 @@ read_sdc $shift_sdc
 repair_timing -hold -hold_margin 0.1
 read_sdc $func_sdc
 detailed_placement
+
+# A buffer that repair puts on a port's net takes the diode with its loads, so each diode goes back to the net
+# of its pin, where the abstract needs it.
+set moved 0
+dict for {inst bterm} $port_diodes {
+    set pin [$inst findITerm A]
+    if {[$pin getNet] ne [$bterm getNet]} {
+        $pin disconnect
+        $pin connect [$bterm getNet]
+        incr moved
+    }
+}
+puts "route: $moved port diodes back on their pins' nets"
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_placement
