@@ -63,13 +63,9 @@
       "+test=slots_full",
       "+test=reset_ctrl",
       "+test=error_report",
-      "+test=mono_registers",
-      "+test=mono_features",
+      "+test=mono_function",
       "+test=mono_reset_core",
-      "+test=mono_reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=mono_refused",
-      "+test=mono_tables",
-      "+test=mono_reload"
+      "+test=mono_reset_both +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,5 +1,5 @@
 diff --git a/tb/jdec_tb.sv b/tb/jdec_tb.sv
-index 33c39a4..8aa13b8 100644
+index 33c39a4..07af71a 100644
 --- a/tb/jdec_tb.sv
 +++ b/tb/jdec_tb.sv
 @@ -50,6 +50,7 @@ module jdec_tb;
@@ -54,83 +54,7 @@ index 33c39a4..8aa13b8 100644
      .core_clk(core_clk),
      .ctrl_clk(ctrl_clk),
      .core_rst_n(core_rst_n),
-@@ -267,6 +290,13 @@ module jdec_tb;
-   int plan_hold_length [8];
-   int plan_count;
- 
-+  // port trace
-+  int trace_file = 0;
-+  bit trace_write;
-+  int trace_lines;
-+  int trace_scan;
-+  string trace_reference;
-+
-   // protocol monitor state
-   int write_address_count;
-   int write_data_count;
-@@ -292,6 +322,51 @@ module jdec_tb;
-     $finish;
-   endtask
- 
-+  // port trace, one line a taken beat, written with +trace=FILE or compared line by line with +reference=FILE
-+  task automatic open_trace();
-+    string name;
-+    trace_lines = 0;
-+    trace_scan = 0;
-+    if ($value$plusargs("trace=%s", name)) begin
-+      trace_write = 1'b1;
-+      trace_file = $fopen(name, "w");
-+    end else if ($value$plusargs("reference=%s", name)) begin
-+      trace_write = 1'b0;
-+      trace_file = $fopen(name, "r");
-+    end else begin
-+      fail("give +trace=FILE to record or +reference=FILE to compare");
-+    end
-+    if (trace_file == 0) begin
-+      fail({"cannot open the trace ", name});
-+    end
-+  endtask
-+
-+  task automatic trace(input string line);
-+    if (trace_write) begin
-+      $fdisplay(trace_file, "%s", line);
-+    end else begin
-+      if ($fgets(trace_reference, trace_file) == 0) begin
-+        fail($sformatf("the reference trace ended before line %0d: %s", trace_lines + 1, line));
-+      end
-+      if (trace_reference.len() > 0 && trace_reference[trace_reference.len() - 1] == "\n") begin
-+        trace_reference = trace_reference.substr(0, trace_reference.len() - 2);
-+      end
-+      if (trace_reference != line) begin
-+        fail($sformatf("trace line %0d differs from the reference: %s, expected %s", trace_lines + 1, line,
-+                       trace_reference));
-+      end
-+    end
-+    trace_lines = trace_lines + 1;
-+  endtask
-+
-+  task automatic close_trace();
-+    if (!trace_write && $fgets(trace_reference, trace_file) != 0) begin
-+      fail($sformatf("the reference trace goes on after line %0d: %s", trace_lines, trace_reference));
-+    end
-+    $fclose(trace_file);
-+    trace_file = 0;
-+  endtask
-+
-   // one source for both clocks
-   initial begin
-     period_ns = 8.695;
-@@ -410,6 +485,9 @@ module jdec_tb;
-         fail($sformatf("m_axis_tvalid is high with no beat due (%0d of %0d beats taken)", output_count, output_expected));
-       end
-       if (m_axis_tvalid && m_axis_tready) begin
-+        if (trace_file != 0) begin
-+          trace($sformatf("beat %0d %0d %h %0d %h", trace_scan, output_count, m_axis_tuser, m_axis_tlast, m_axis_tdata));
-+        end
-         expected = expect_beats[output_count];
-         if (expect_error_blocks) begin
-           expected = {1'b1, expected[66:65], output_count % 16 == 15, 64'h0};
-@@ -1362,12 +1440,12 @@ module jdec_tb;
+@@ -1362,12 +1385,12 @@ module jdec_tb;
  
    // The first core reset hits a running scan whose last bridge write was START, so a replayed START would show. The
    // second is held long enough for accesses during it.
@@ -145,7 +69,7 @@ index 33c39a4..8aa13b8 100644
      program_case(1'b1);
      start_scan(10, 10, 2'b01);
      wait_output(expect_count / 3);
-@@ -1429,7 +1507,7 @@ module jdec_tb;
+@@ -1429,7 +1452,7 @@ module jdec_tb;
      finish_scan(1'b0);
      expect_error_blocks = 1'b0;
  
@@ -154,7 +78,7 @@ index 33c39a4..8aa13b8 100644
    endtask
  
    // The first control reset is at the minimum length in mid-scan, after a CLEAR_DONE. The second spans the end of a
-@@ -1559,7 +1637,7 @@ module jdec_tb;
+@@ -1559,7 +1582,7 @@ module jdec_tb;
      $display("%s reset sweep: %0d offsets, %0d writes cut off, %0d landed", kind, offsets, cut, landed);
    endtask
  
@@ -163,7 +87,7 @@ index 33c39a4..8aa13b8 100644
      logic [1:0] response;
      bit completed;
      int duration;
-@@ -1568,7 +1646,7 @@ module jdec_tb;
+@@ -1568,7 +1591,7 @@ module jdec_tb;
      run_scan("ri0", 10, 10, 2'b01);
  
      // both resets in mid-scan
@@ -172,7 +96,7 @@ index 33c39a4..8aa13b8 100644
      program_case(1'b1);
      start_scan(10, 10, 2'b01);
      wait_output(expect_count / 3);
-@@ -1586,7 +1664,7 @@ module jdec_tb;
+@@ -1586,7 +1609,7 @@ module jdec_tb;
  
      reset_sweep(1'b0, duration + 2);
      reset_sweep(1'b1, duration + 2);
@@ -181,7 +105,7 @@ index 33c39a4..8aa13b8 100644
    endtask
  
    task automatic test_error_report();
-@@ -1705,6 +1783,285 @@ module jdec_tb;
+@@ -1705,6 +1728,228 @@ module jdec_tb;
      $display("core reset sweep: %0d of 6 resets took the error block's beat 15 in their first cycles", taken);
    endtask
  
@@ -383,91 +307,34 @@ index 33c39a4..8aa13b8 100644
 +    run_scan("mono_huffman", 15, 15, 2'b01);
 +  endtask
 +
-+  // the monochrome cases that select only tables 0 and 2, in an order that both products can play
-+  function automatic string trace_case(input int index);
-+    case (index)
-+      0: return "workload";
-+      1: return "sparse_dense";
-+      2: return "short_last";
-+      3: return "ri0";
-+      4: return "ri1";
-+      5: return "lost_rst";
-+      6: return "bad_code";
-+      7: return "no_eoi";
-+      8: return "eoi_pad";
-+      9: return "fill_tkeep";
-+      10: return "extra_tail";
-+      11: return "slots_full";
-+      12: return "long_scan";
-+      13: return "code_lengths";
-+      14: return "arith12";
-+      15: return "arith_detail";
-+      16: return "arith_starve";
-+      17: return "one_error";
-+      18: return "two_regions";
-+      19: return "first_block";
-+      20: return "no_eoi_whole";
-+      21: return "mono_huffman";
-+      22: return "mono_arith";
-+      23: return "mono_d1_huffman";
-+      24: return "mono_d1_arith";
-+      25: return "mono_d1_full";
-+      26: return "mono_table1_unused";
-+      27: return "mono_tables13";
-+      default: return "";
-+    endcase
-+  endfunction
++  // Each part runs from a power-on reset of its own. Both pins fall together a drive delay after a core edge and
++  // stay low until the part's power_on releases them, as at time zero.
++  task automatic next_part(input string part);
++    $display("part %s", part);
++    @(posedge core_clk);
++    #(DRIVE_DELAY);
++    core_rst_n = 1'b0;
++    ctrl_rst_n = 1'b0;
++  endtask
 +
-+  task automatic test_mono_trace();
-+    string name;
-+    int input_gap;
-+    int output_gap;
-+    logic [31:0] flags;
-+    logic [31:0] blocks;
-+    logic [31:0] errors;
-+    logic [31:0] first;
-+    logic [31:0] last;
-+    int beats;
-+    open_trace();
-+    power_on(1'b0);
-+    beats = 0;
-+    for (int i = 0; trace_case(i) != ""; i++) begin
-+      name = trace_case(i);
-+      input_gap = 10 * (i % 4);
-+      output_gap = 10 * ((i / 4) % 4);
-+
-+      // the holds of the locked runs, so that the slots fill behind a held block
-+      if (name == "ri1") begin
-+        add_hold(2, 4000);
-+      end else if (name == "slots_full") begin
-+        add_hold(2, 3000);
-+        add_hold(16 * 131 + 2, 1500);
-+      end else if (name == "long_scan") begin
-+        add_hold(16 * 2000 + 2, 3000);
-+      end else if (name == "arith_starve") begin
-+        input_gap = 99;
-+      end
-+
-+      trace_scan = i + 1;
-+      trace($sformatf("scan %0d %s", trace_scan, name));
-+      run_scan(name, input_gap, output_gap, 2'b01);
-+      read_check(REG_ERROR_FLAGS, flags);
-+      read_check(REG_BLOCKS_OUT, blocks);
-+      read_check(REG_ERROR_BLOCKS, errors);
-+      read_check(REG_FIRST_ERROR, first);
-+      read_check(REG_LAST_ERROR, last);
-+      trace($sformatf("scan %0d end flags %02h blocks %0d error blocks %0d first %h last %h", trace_scan, flags, blocks,
-+                      errors, first, last));
-+      beats = beats + output_count;
-+    end
-+    close_trace();
-+    $display("trace: %0d scans, %0d beats, %0d trace lines, %0d core cycles", trace_scan, beats, trace_lines, core_cycle);
++  // mono_features, mono_registers, mono_refused, mono_tables and mono_reload in one run
++  task automatic test_mono_function();
++    $display("part mono_features");
++    test_mono_features();
++    next_part("mono_registers");
++    test_mono_registers();
++    next_part("mono_refused");
++    test_mono_refused();
++    next_part("mono_tables");
++    test_mono_tables();
++    next_part("mono_reload");
++    test_mono_reload();
 +  endtask
 +
    initial begin
      core_cycle = 0;
      core_rst_n = 1'b0;
-@@ -1774,7 +2131,7 @@ module jdec_tb;
+@@ -1774,7 +2019,7 @@ module jdec_tb;
      // The design's assertions are judged only once the power-on reset has acted, since the start state may be random.
      // A random start runs with both resets released until they are asserted together.
      $assertoff;
@@ -476,7 +343,7 @@ index 33c39a4..8aa13b8 100644
        core_rst_n = 1'b1;
        ctrl_rst_n = 1'b1;
      end
-@@ -1818,10 +2175,18 @@ module jdec_tb;
+@@ -1818,10 +2063,18 @@ module jdec_tb;
        end
        "three_comp": test_three_comp();
        "slots_full": test_slots_full();
@@ -486,6 +353,7 @@ index 33c39a4..8aa13b8 100644
 -      "reset_both": test_reset_both();
 +      "reset_both": test_reset_both("three_comp");
        "error_report": test_error_report();
++      "mono_function": test_mono_function();
 +      "mono_registers": test_mono_registers();
 +      "mono_features": test_mono_features();
 +      "mono_reset_core": test_reset_core("mono_huffman");
@@ -493,7 +361,6 @@ index 33c39a4..8aa13b8 100644
 +      "mono_refused": test_mono_refused();
 +      "mono_tables": test_mono_tables();
 +      "mono_reload": test_mono_reload();
-+      "mono_trace": test_mono_trace();
        default: fail("unknown test");
      endcase
      if (plan_count > 0) begin
