@@ -236,17 +236,17 @@ The monochrome derivative's plan was read by two reviewers independently, in one
      - The statistics fill words 0 to 159, which on the 256-word RAM are table 0 and symbols 0 to 63 of table 2. A host that reloads tables 0 and 1 after an arithmetic scan leaves table 2 holding statistics bytes, and the next Huffman scan gives wrong coefficients, possibly without a flag.
      - high
      - The interface names tables 0 and 2 for the derivative, and an accepted arithmetic ``START`` makes the decision entries of tables 0 and 2 invalid in every lane, so a missed reload ends in ``CODE`` error blocks.
-     - cases ``mono_d1_huffman``, ``mono_d1_arith``, ``mono_d1_reload``, ``mono_d1_full``; run ``mono_reload``; five seeded faults of the invalidation
+     - cases ``mono_d1_huffman``, ``mono_d1_arith``, ``mono_d1_reload``, ``mono_d1_full``; part mono_reload of run ``mono_function``; five seeded faults of the invalidation
    * - D2, a scan that selects table 1 decodes with table 0 and gives wrong data without an error
      - The 1.3 RTL with two tables drops writes to tables 1 and 3 and ignores the table bit on selection. A check at the component write cannot work, because arithmetic scans use the same bits and the mode may be written afterwards.
      - high
      - A Huffman ``START`` whose components in use select table 1 of either kind ends in SLVERR and starts nothing.
-     - cases ``mono_table1_before``, ``mono_table1_after``, ``mono_table1_unused``; run ``mono_refused``; four seeded faults of the check
+     - cases ``mono_table1_before``, ``mono_table1_after``, ``mono_table1_unused``; part mono_refused of run ``mono_function``; four seeded faults of the check
    * - D3, a new ``VERSION`` value, or the new register at an address the bench reads as 0, fails the locked bench
      - The locked bench reads ``VERSION`` = 0x00010001 after every power-on reset, and the error report run and the three-component register checks read 0x068 and 23 nearby addresses as 0.
      - high
      - ``VERSION`` stays 0x00010001. ``FEATURES`` is at 0x080, which no locked run reads, and the full block reads 0 there.
-     - the eight locked runs on the derivative; run ``mono_features`` on both products (``make mono-features``)
+     - the eight locked runs on the derivative; part mono_features of run ``mono_function``, on both products in ``make mono-features``
    * - D4, the planned lead of about 1.0 ns lay below the hold end of its own window
      - Cycles A and B balance at 0.72 to 0.99 ns, while hold at the memory inputs with their largest hold figures needs about 1.03 to 1.13 ns, so about 150 short paths a lane would need buffers at 1.0 ns.
      - low
@@ -266,7 +266,7 @@ The monochrome derivative's plan was read by two reviewers independently, in one
      - ``second_tables`` is monochrome with ``COMPONENT0`` = 0x31 and writes only tables 1 and 3, which 1.3 decodes and the derivative refuses.
      - low
      - The trace covers the monochrome cases that select only tables 0 and 2, and the wrong-table runs cover the rest.
-     - ``make mono-trace`` (28 cases, 151,376 beats); runs ``mono_refused`` and ``mono_tables``
+     - ``make mono-trace`` (28 cases and a replay after a core reset, 152,444 beats); the parts mono_refused and mono_tables of run ``mono_function``
    * - D8, the size estimate and the RAM access figures were stated on a narrower basis than the runs use
      - The plan's 14,600 cells exclude buffers, while synthesis with buffers was expected near 17,150, and the Liberty tables' clock-to-output reaches 5.44 ns for the 256-word RAM and 6.69 ns for the 512-word one.
      - low
