@@ -67,6 +67,22 @@ jdec_lane_eco,setup_slack_ns,1.05998
 jdec_lane_eco,synth_cells,19256
 jdec_lane_eco,timed_endpoints,23384
 jdec_lane_eco,wire_length_um,1.42991e+06
+jdec_lane_mono,bench_lane_busy_cycles,90656
+jdec_lane_mono,bench_sparse_dense_ratio,1.011
+jdec_lane_mono,bench_symbols_per_block,44.27
+jdec_lane_mono,bench_workload_cycles,23964
+jdec_lane_mono,cell_area_um2,385645
+jdec_lane_mono,core_area_um2,1.13186e+06
+jdec_lane_mono,die_area_um2,1.18323e+06
+jdec_lane_mono,excepted_endpoints,0
+jdec_lane_mono,exceptions,2
+jdec_lane_mono,hold_slack_ns,0.068342
+jdec_lane_mono,period_ns,8
+jdec_lane_mono,power_mw,13.0443
+jdec_lane_mono,setup_slack_ns,0.419492
+jdec_lane_mono,synth_cells,17480
+jdec_lane_mono,timed_endpoints,20144
+jdec_lane_mono,wire_length_um,1.32807e+06
 jdec_lane_r12,bench_lane_busy_cycles,90656
 jdec_lane_r12,bench_sparse_dense_ratio,1.011
 jdec_lane_r12,bench_symbols_per_block,44.27
@@ -99,6 +115,24 @@ jdec_lane_r13,setup_slack_ns,0.32277
 jdec_lane_r13,synth_cells,20079
 jdec_lane_r13,timed_endpoints,23576
 jdec_lane_r13,wire_length_um,1.51447e+06
+jdec_mono,bench_lane_busy_cycles,90656
+jdec_mono,bench_sparse_dense_ratio,1.011
+jdec_mono,bench_symbols_per_block,44.27
+jdec_mono,bench_workload_cycles,23964
+jdec_mono,cell_area_um2,630286
+jdec_mono,core_area_um2,6.82906e+06
+jdec_mono,die_area_um2,7.07069e+06
+jdec_mono,excepted_endpoints,12
+jdec_mono,exceptions,6
+jdec_mono,hold_slack_ns,0.117205
+jdec_mono,max_delays_ns,8
+jdec_mono,period_ns,8
+jdec_mono,power_mw,94.963
+jdec_mono,setup_slack_ns,0.088874
+jdec_mono,synth_cells,26793
+jdec_mono,throughput_ratio,1.05736
+jdec_mono,timed_endpoints,34572
+jdec_mono,wire_length_um,3.18764e+06
 jdec_r11,bench_lane_busy_cycles,90656
 jdec_r11,bench_sparse_dense_ratio,1.011
 jdec_r11,bench_symbols_per_block,44.27
