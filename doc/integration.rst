@@ -474,3 +474,65 @@ The figures are sign-off's (``lane-r13-r1``, ``top-r13-r1``), against the releas
      - 0.991 to 1.032 ns at the banks
 
 The top's banks hang on a clock branch of their own and lead the top's registers by 0.99 to 1.03 ns at the slow corner in the final database (0.95 ns when the tree was built), so a flat timing of the banks' paths must use the top's own tree. The lane's memories lead its registers by 1.30 ns, within the speed grade's window of 1.15 to 1.70 ns.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the monochrome derivative beside the full block (the specification, section Release 1.4). Its top is ``jdec_mono`` and its lane ``jdec_lane_mono``, with the ports, clocks, resets, register access latency and port budgets of 1.3 at 125 MHz and 62.5 MHz, and its views carry these names, so that both products can sit in one library. It is not a drop-in for the full block: the outlines are smaller, the lane is 1,497.72 x 790.02 um and the top 3,066.48 x 2,305.8 um, and the lane's pins and the top's west and east pins keep their 1.3 order along the shorter edges. Its views are in ``build/handoff/mono`` (``make handoff-mono``), in folders ``jdec_lane_mono`` and ``jdec_mono``.
+
+Software tells the products apart by ``FEATURES`` at 0x080, which reads 1 on the derivative and 0 on the full block. A driver must not select DC or AC table 1 in a Huffman scan on the derivative, whose ``START`` it then refuses with SLVERR, and after an arithmetic scan it must write tables 0 and 2 again before the next Huffman scan (the interface, section Two resident tables). ``VERSION`` reads 0x00010001 on both.
+
+The supply feed follows the same rules as 1.3 at the new sizes. The top's TopMetal2 straps run every 60 um from y = 42.68 um (VSS) and 72.68 um (VDD) and end at the west and east edges, except between y = 812.70 and 1,493.10 um, where the spine's signal pins stand, so sign-off feeds each net at 52 points of the ring. The north-row lanes are placed R0 at y = 1,493.10 um and the south-row lanes MX at y = 22.68 um. The lane's feed points, where the top's straps cross its TopMetal1 straps, are generated from the routed layouts by ``make mono-supply`` (247 VDD and 260 VSS points for the MX lanes, which the lane's sign-off reads). The R0 set has as many points and was not run.
+
+The figures are sign-off's (``lane-mono-s3``, ``top-mono-s3``), against the 1.3 release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 lane
+     - Derivative lane
+     - 1.3 top
+     - Derivative top
+   * - die (um)
+     - 1,570.2 x 842.94
+     - 1,497.72 x 790.02
+     - 3,211.44 x 2,411.64
+     - 3,066.48 x 2,305.8
+   * - power on the workload, typical corner (mW)
+     - 14.03
+     - 13.04
+     - 100.04 with its lanes
+     - 94.96 with its lanes
+   * - cell area (um2)
+     - 443,554
+     - 385,650
+     - 632,740
+     - 630,286
+   * - setup slack, slow corner (ns)
+     - +0.323
+     - +0.419
+     - +0.134
+     - +0.089
+   * - hold slack (ns)
+     - +0.059
+     - +0.068
+     - +0.113
+     - +0.117
+   * - hold buffers, share of the cell area
+     - 0.47%
+     - 0.50%
+     - 3.23%
+     - 2.37%
+   * - static drop (limit 1.5% a level)
+     - 0.041%
+     - 0.035%
+     - 0.797%
+     - 0.766%
+   * - memory clock lead, slow corner
+     - 1.302 to 1.307 ns
+     - 1.159 to 1.163 ns
+     - 0.991 to 1.032 ns at the banks
+     - 0.924 to 0.975 ns at the banks
+
+The lane's memories lead its registers by 1.16 ns at the slow corner, within the derivative's window of 0.65 to 1.80 ns, and the top's banks by 0.92 to 0.98 ns on their own branch, as in 1.3.
