@@ -831,3 +831,91 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 632,740 of cells
      - release_1_3.rst
+   * - ``lane-mono-p1``
+     - a6237a4
+     - jdec_lane_mono
+     - placement; memory lead window read from the placed paths
+     - +0.641
+     - 0
+     - not run
+     - not run
+     - not run
+     - 630,998 with memories
+     - mono_build.rst
+   * - ``lane-mono-b1``
+     - a6237a4, two lead buffers
+     - jdec_lane_mono
+     - final, lead 1.297 to 1.301 ns
+     - +0.346
+     - 0
+     - +0.108 (fast)
+     - 0
+     - 0
+     - not run
+     - mono_build.rst
+   * - ``lane-mono-b2``, ``lane-mono-s1``
+     - a6237a4
+     - jdec_lane_mono
+     - final, lead 1.156 to 1.160 ns; sign-off 28 checks pass, mutants (24 of 30) and record fail, 13.04 mW
+     - +0.391
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 385,650 of cells
+     - mono_build.rst
+   * - ``top-mono-b1``
+     - a6237a4
+     - jdec_mono
+     - final, bank lead 0.929 to 0.969 ns
+     - +0.133
+     - 0
+     - +0.118 (fast)
+     - 0
+     - 0
+     - not run
+     - mono_build.rst
+   * - ``lane-mono-s2``
+     - 7ce754f
+     - jdec_lane_mono
+     - sign-off with --record; design fails (15 bench runs, a file written), mutants pass
+     - +0.391
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 385,650 of cells
+     - mono_build.rst
+   * - ``top-mono-s1``, ``top-mono-s2``
+     - 7ce754f
+     - jdec_mono
+     - sign-off, stopped at the bench change and in DRC; mutants 25 of 30
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - mono_build.rst
+   * - ``lane-mono-b3``, ``lane-mono-s3``
+     - c1bcb1f, bench a30b870
+     - jdec_lane_mono
+     - final, port diode back on core_rst_n; sign-off with --record, SIGNOFF PASS (29 checks, extra DRC rules included), 13.04 mW
+     - +0.419
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 385,645 of cells
+     - mono_build.rst
+   * - ``top-mono-b2``, ``top-mono-s3``
+     - c1bcb1f, bench a30b870
+     - jdec_mono
+     - final on the rebuilt lane; sign-off with --record, 29 checks pass (extra DRC rules included), mutants 25 of 30 fail, 94.96 mW with its lanes
+     - +0.089
+     - 0
+     - +0.117 (fast)
+     - 0
+     - 0
+     - 630,286 of cells
+     - mono_build.rst
