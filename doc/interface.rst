@@ -418,7 +418,7 @@ Collisions and ordering
    * - ``START`` while ``BUSY`` or while not ``READY``
      - ignored, SLVERR
    * - on the derivative, a Huffman ``START`` whose components in use select table 1 of either kind
-     - not performed, SLVERR, nothing cleared or started
+     - not performed, SLVERR, nothing cleared or started; ``CLEAR_DONE``, ``CLEAR_ERROR`` and ``SNAPSHOT`` in the same write are performed, as with a ``START`` refused while ``BUSY``
    * - on the derivative, a ``HUFF_CODE`` or ``HUFF_SYMBOL`` write to table 1 or 3 while idle
      - ignored, OKAY
    * - a write with ``wstrb`` other than 4'b1111
