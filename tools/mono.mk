@@ -107,11 +107,7 @@ define mono_faults
 			*) bench="$(MONO_BENCH) +test=$$run";; \
 		esac; \
 		$(call mono_sim,$$copy,$$lists,$$define,$$copy,$$bench --no-assert); \
-		line=$$(grep -m1 "^BENCH" $$copy/sim.log); \
-		case "$$line" in \
-			"BENCH FAIL"*"$$expected"*) echo "$$name: caught by $$run, $$(echo "$$line" | cut -c1-200)";; \
-			*) echo "$$name: missed by $$run, $${line:-no closing line}"; missed=$$((missed + 1));; \
-		esac; \
+		$(call fault_verdict,$$copy,$$run); \
 	done < $(1); \
 	echo "mono: $$((total - missed)) of $$total faults caught"; \
 	test $$missed -eq 0 -a $$total -gt 0

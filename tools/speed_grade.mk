@@ -76,11 +76,7 @@ define speed_grade_faults
 		$(call fault_copy,$(1),$$copy,$$file,$$fault,$$name) || exit 1; \
 		$(call speed_grade_sim,$$copy,$$copy,jdec_$${bench}_tb,+reference=$(SPEED_GRADE_TRACE) \
 			+scan=$(SPEED_GRADE_SCAN)/ --no-assert $(4)); \
-		line=$$(grep -m1 "^BENCH" $$copy/sim.log); \
-		case "$$line" in \
-			"BENCH FAIL"*"$$expected"*) echo "$$name: caught by $$bench, $$(echo "$$line" | cut -c1-200)";; \
-			*) echo "$$name: missed by $$bench, $${line:-no closing line}"; missed=$$((missed + 1));; \
-		esac; \
+		$(call fault_verdict,$$copy,$$bench); \
 	done < $(2); \
 	echo "speed grade: $$((total - missed)) of $$total faults caught"; \
 	test $$missed -eq 0 -a $$total -gt 0
