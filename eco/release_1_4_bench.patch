@@ -1,5 +1,5 @@
 diff --git a/tb/jdec_tb.sv b/tb/jdec_tb.sv
-index 33c39a4..07af71a 100644
+index 33c39a4..ef7afd9 100644
 --- a/tb/jdec_tb.sv
 +++ b/tb/jdec_tb.sv
 @@ -50,6 +50,7 @@ module jdec_tb;
@@ -105,7 +105,7 @@ index 33c39a4..07af71a 100644
    endtask
  
    task automatic test_error_report();
-@@ -1705,6 +1728,228 @@ module jdec_tb;
+@@ -1705,6 +1728,425 @@ module jdec_tb;
      $display("core reset sweep: %0d of 6 resets took the error block's beat 15 in their first cycles", taken);
    endtask
  
@@ -264,27 +264,178 @@ index 33c39a4..07af71a 100644
 +    finish_scan(1'b1);
 +  endtask
 +
-+  // Table 2 of the case moves up by 64 symbols: every offset grows by 64 and every symbol word moves by 16 words.
-+  // It decodes the same and no longer reads the symbols that an arithmetic scan overwrites, so only the
-+  // invalidation at the arithmetic START keeps it from decoding afterwards.
-+  task automatic shift_ac_table();
++  // AC table 0 of the case moves up by the given number of symbols: every offset grows by it and the symbols are
++  // packed into words again from their new places, with a word more where the last one overflows. The table decodes
++  // the same.
++  task automatic shift_ac_table(input int shift);
 +    logic [11:0] address;
++    logic [7:0] symbols [256];
++    int words;
++    int word;
++    int first_word;
++    int last_write;
++    for (int i = 0; i < 256; i++) begin
++      symbols[i] = 8'h00;
++    end
++    words = 0;
++    last_write = -1;
 +    for (int i = 0; i < axil_count; i++) begin
 +      address = axil_words[i][43:32];
 +      if (address >= REG_HUFF_CODE + 12'h080 && address < REG_HUFF_CODE + 12'h0C0) begin
-+        axil_words[i][31:24] = axil_words[i][31:24] + 8'd64;
++        axil_words[i][31:24] = axil_words[i][31:24] + 8'(shift);
 +      end else if (address >= REG_HUFF_SYMBOL + 12'h200 && address < REG_HUFF_SYMBOL + 12'h300) begin
-+        axil_words[i][43:32] = address + 12'h040;
++        if (address != REG_HUFF_SYMBOL + 12'h200 + 12'(4 * words) || 4 * words + 4 + shift > 256) begin
++          fail("AC table 0 of the case cannot be moved");
++        end
++        for (int b = 0; b < 4; b++) begin
++          symbols[4 * words + b + shift] = axil_words[i][8 * b +: 8];
++        end
++        words = words + 1;
++        last_write = i;
++      end
++    end
++
++    first_word = shift / 4;
++    if ((4 * words - 1 + shift) / 4 - first_word + 1 > words) begin
++      if (axil_count >= AXIL_DEPTH) begin
++        fail("the case is larger than the bench's arrays");
++      end
++      for (int i = axil_count; i > last_write + 1; i--) begin
++        axil_words[i] = axil_words[i - 1];
++      end
++      axil_words[last_write + 1][43:32] = REG_HUFF_SYMBOL + 12'h200;
++      axil_count = axil_count + 1;
++    end
++    word = first_word;
++    for (int i = 0; i < axil_count; i++) begin
++      address = axil_words[i][43:32];
++      if (address >= REG_HUFF_SYMBOL + 12'h200 && address < REG_HUFF_SYMBOL + 12'h300) begin
++        axil_words[i] = {REG_HUFF_SYMBOL + 12'h200 + 12'(4 * word), symbols[4 * word + 3], symbols[4 * word + 2],
++                         symbols[4 * word + 1], symbols[4 * word]};
++        word = word + 1;
 +      end
 +    end
 +  endtask
 +
-+  // After the arithmetic scan a scan without table writes ends every interval at its first symbol, and
-+  // mono_d1_reload, which writes table 0 alone, at its first AC code.
++  // the case's configuration and DC table 0
++  task automatic program_dc_table();
++    logic [11:0] address;
++    for (int i = 0; i < axil_count; i++) begin
++      address = axil_words[i][43:32];
++      if (address < REG_HUFF_CODE + 12'h040 || (address >= REG_HUFF_SYMBOL && address < REG_HUFF_SYMBOL + 12'h100)) begin
++        write_check(address, axil_words[i][31:0], OKAY);
++      end
++    end
++    check_registers({"after programming ", case_name, " with DC table 0 alone"});
++  endtask
++
++  // The case's intervals are sent the given number of times in one scan, with the restart markers numbered on. Each
++  // interval starts from cleared statistics and predictions, so every copy gives the same blocks and busy cycles.
++  task automatic repeat_intervals(input int times);
++    logic [7:0] bytes [$];
++    logic [7:0] stream [$];
++    logic [39:0] beat;
++    int intervals;
++    int marker;
++    int index;
++    int restart_write;
++    int mcu_write;
++    if (flags_expected != 0 || times * stream_count + 1 > STREAM_DEPTH || times * expect_count > EXPECT_DEPTH) begin
++      fail("the case cannot be repeated");
++    end
++    for (int i = 0; i < stream_count; i++) begin
++      for (int b = 0; b < 4; b++) begin
++        if (stream_beats[i][32 + b]) begin
++          bytes.push_back(stream_beats[i][8 * b +: 8]);
++        end
++      end
++    end
++    if (bytes.size() < 2 || bytes[bytes.size() - 2] != 8'hFF || bytes[bytes.size() - 1] != 8'hD9) begin
++      fail("the case's stream does not end with EOI");
++    end
++    void'(bytes.pop_back());
++    void'(bytes.pop_back());
++
++    // only the last copy ends with EOI
++    intervals = 1;
++    marker = 0;
++    for (int copy = 0; copy < times; copy++) begin
++      index = 0;
++      while (index < bytes.size()) begin
++        stream.push_back(bytes[index]);
++        if (bytes[index] == 8'hFF && index + 1 < bytes.size() && bytes[index + 1][7:3] == 5'b11010) begin
++          stream.push_back({5'b11010, 3'(marker)});
++          marker = marker + 1;
++          intervals = intervals + 1;
++          index = index + 1;
++        end
++        index = index + 1;
++      end
++      stream.push_back(8'hFF);
++      if (copy < times - 1) begin
++        stream.push_back({5'b11010, 3'(marker)});
++        marker = marker + 1;
++        intervals = intervals + 1;
++      end else begin
++        stream.push_back(8'hD9);
++      end
++    end
++    if (intervals != times * interval_count) begin
++      fail("the case's stream does not hold one marker between intervals");
++    end
++    stream_count = (stream.size() + 3) / 4;
++    for (int i = 0; i < stream_count; i++) begin
++      beat = {3'b000, i == stream_count - 1, 36'h0};
++      for (int b = 0; b < 4 && 4 * i + b < stream.size(); b++) begin
++        beat[32 + b] = 1'b1;
++        beat[8 * b +: 8] = stream[4 * i + b];
++      end
++      stream_beats[i] = beat;
++    end
++
++    // as many MCUs more, all in whole intervals
++    restart_write = -1;
++    mcu_write = -1;
++    for (int i = 0; i < axil_count; i++) begin
++      if (axil_words[i][43:32] == REG_RESTART_INTERVAL) begin
++        restart_write = i;
++      end else if (axil_words[i][43:32] == REG_MCU_COUNT) begin
++        mcu_write = i;
++      end
++    end
++    if (restart_write < 0 || mcu_write < 0 || axil_words[restart_write][15:0] == 16'd0
++        || axil_words[mcu_write][19:0] % axil_words[restart_write][15:0] != 0) begin
++      fail("the case's last interval is not a whole one");
++    end
++    axil_words[mcu_write][19:0] = axil_words[mcu_write][19:0] * times;
++    for (int i = expect_count; i < times * expect_count; i++) begin
++      expect_beats[i] = expect_beats[i % expect_count];
++    end
++    expect_count = times * expect_count;
++    block_count = times * block_count;
++    busy_expected = times * busy_expected;
++    interval_count = times * interval_count;
++    count_error_blocks();
++  endtask
++
++  // A scan that is to reach every lane shows a fault of one lane only if that lane decoded part of it.
++  task automatic check_every_lane(input string what);
++    logic [31:0] data;
++    for (int lane = 0; lane < 4; lane++) begin
++      read_check(REG_LANE_BUSY0 + 12'(4 * lane), data);
++      if (data == 0) begin
++        fail($sformatf("lane %0d decoded nothing in %s", lane, what));
++      end
++    end
++  endtask
++
++  // After the arithmetic scan a scan without table writes ends every interval at its first symbol, and a scan that
++  // writes table 0 alone at its first AC code. AC table 0 of mono_d1_huffman moves up by 64 symbols, beyond the
++  // words that the arithmetic scan overwrites, so only the invalidation keeps it from decoding afterwards.
 +  task automatic test_mono_reload();
 +    power_on(1'b0);
 +    load_case("mono_d1_huffman");
-+    shift_ac_table();
++    shift_ac_table(64);
 +    program_case(1'b1);
 +    start_scan(15, 15, 2'b01);
 +    finish_scan(1'b1);
@@ -299,12 +450,56 @@ index 33c39a4..07af71a 100644
 +    count_error_blocks();
 +    start_scan(15, 15, 2'b10);
 +    finish_scan(1'b1);
++
++    // Intervals that end at once keep going to lanes 0 and 1. The one-block intervals of ri1, sent without gaps,
++    // reach every lane.
++    load_case("ri1");
++    program_case(1'b0);
++    flags_expected = ERROR_CODE;
++    busy_expected = 2 * interval_count;
++    count_error_blocks();
++    start_scan(0, 0, 2'b10);
++    finish_scan(1'b1);
++    check_every_lane("ri1 without tables");
++
++    // the DC symbol and the first AC code counted in each interval
++    load_case("ri1");
++    program_dc_table();
++    flags_expected = ERROR_CODE;
++    busy_expected = 4 * interval_count;
++    count_error_blocks();
++    start_scan(0, 0, 2'b10);
++    finish_scan(1'b1);
++    check_every_lane("ri1 with DC table 0 alone");
 +    expect_error_blocks = 1'b0;
 +
 +    run_scan("mono_d1_reload", 15, 15, 2'b10);
 +    run_scan("mono_d1_full", 15, 15, 2'b01);
 +    run_scan("mono_arith", 15, 15, 2'b01);
 +    run_scan("mono_huffman", 15, 15, 2'b01);
++  endtask
++
++  // Every lane decodes EOB and ZRL from each byte of a symbol word, and resumes an arithmetic interval after it waited
++  // for a free slot.
++  task automatic test_mono_lanes();
++    power_on(1'b0);
++    for (int shift = 0; shift < 4; shift++) begin
++      load_case("code_lengths");
++      shift_ac_table(shift);
++      program_case(1'b1);
++      start_scan(15, 15, 2'b01);
++      finish_scan(1'b1);
++      check_every_lane($sformatf("code_lengths with AC table 0 moved by %0d symbols", shift));
++    end
++
++    // The top reorders 128 blocks, so a lane waits for a free slot only in a longer scan whose coefficient port is
++    // slower than the lanes. The QM decoder then holds a statistics read across the wait.
++    load_case("arith8");
++    repeat_intervals(4);
++    program_case(1'b1);
++    start_scan(20, 95, 2'b01);
++    finish_scan(1'b1);
++    check_every_lane("arith8 sent four times");
 +  endtask
 +
 +  // Each part runs from a power-on reset of its own. Both pins fall together a drive delay after a core edge and
@@ -317,7 +512,7 @@ index 33c39a4..07af71a 100644
 +    ctrl_rst_n = 1'b0;
 +  endtask
 +
-+  // mono_features, mono_registers, mono_refused, mono_tables and mono_reload in one run
++  // mono_features, mono_registers, mono_refused, mono_tables, mono_reload and mono_lanes in one run
 +  task automatic test_mono_function();
 +    $display("part mono_features");
 +    test_mono_features();
@@ -329,12 +524,14 @@ index 33c39a4..07af71a 100644
 +    test_mono_tables();
 +    next_part("mono_reload");
 +    test_mono_reload();
++    next_part("mono_lanes");
++    test_mono_lanes();
 +  endtask
 +
    initial begin
      core_cycle = 0;
      core_rst_n = 1'b0;
-@@ -1774,7 +2019,7 @@ module jdec_tb;
+@@ -1774,7 +2216,7 @@ module jdec_tb;
      // The design's assertions are judged only once the power-on reset has acted, since the start state may be random.
      // A random start runs with both resets released until they are asserted together.
      $assertoff;
@@ -343,7 +540,7 @@ index 33c39a4..07af71a 100644
        core_rst_n = 1'b1;
        ctrl_rst_n = 1'b1;
      end
-@@ -1818,10 +2063,18 @@ module jdec_tb;
+@@ -1818,10 +2260,19 @@ module jdec_tb;
        end
        "three_comp": test_three_comp();
        "slots_full": test_slots_full();
@@ -361,6 +558,7 @@ index 33c39a4..07af71a 100644
 +      "mono_refused": test_mono_refused();
 +      "mono_tables": test_mono_tables();
 +      "mono_reload": test_mono_reload();
++      "mono_lanes": test_mono_lanes();
        default: fail("unknown test");
      endcase
      if (plan_count > 0) begin

@@ -1,5 +1,10 @@
 // included in the body of a bench module, which declares STREAM_DEPTH, AXIL_IDLE_CYCLES, AXIL_SKEW and its own fail task
 
+// the full block unless JDEC_TOP names another top
+`ifndef JDEC_TOP
+`define JDEC_TOP jdec
+`endif
+
 localparam real PERIOD = 8.695;
 localparam real DRIVE_DELAY = 1.0;
 localparam int POWER_ON_CYCLES = 16;
@@ -67,7 +72,7 @@ logic s_axil_rready;
 logic irq;
 logic [8:0] scan_out;
 
-jdec dut (
+`JDEC_TOP dut (
   .core_clk(core_clk),
   .ctrl_clk(ctrl_clk),
   .core_rst_n(core_rst_n),
