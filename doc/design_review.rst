@@ -236,7 +236,7 @@ The monochrome derivative's plan was read by two reviewers independently, in one
      - The statistics fill words 0 to 159, which on the 256-word RAM are table 0 and symbols 0 to 63 of table 2. A host that reloads tables 0 and 1 after an arithmetic scan leaves table 2 holding statistics bytes, and the next Huffman scan gives wrong coefficients, possibly without a flag.
      - high
      - The interface names tables 0 and 2 for the derivative, and an accepted arithmetic ``START`` makes the decision entries of tables 0 and 2 invalid in every lane, so a missed reload ends in ``CODE`` error blocks.
-     - cases ``mono_d1_huffman``, ``mono_d1_arith``, ``mono_d1_reload``, ``mono_d1_full``; part mono_reload of run ``mono_function``; five seeded faults of the invalidation
+     - cases ``mono_d1_huffman``, ``mono_d1_arith``, ``mono_d1_reload``, ``mono_d1_full``; part mono_reload of run ``mono_function``, in which every lane decodes after the arithmetic scan; nine seeded faults of the invalidation, four of them one lane each
    * - D2, a scan that selects table 1 decodes with table 0 and gives wrong data without an error
      - The 1.3 RTL with two tables drops writes to tables 1 and 3 and ignores the table bit on selection. A check at the component write cannot work, because arithmetic scans use the same bits and the mode may be written afterwards.
      - high
