@@ -126,3 +126,12 @@ Release 1.3 patch
 .. code-block:: sh
 
    make r13-sources
+
+Release 1.4 patches
+===================
+
+The monochrome derivative is a second product, not an ECO, but it is derived from the 1.3 sources in the same way. ``release_1_4.patch`` renames the lane and the top (``jdec_lane_mono.sv``, ``jdec_mono.sv``), adds the 256-word table RAM wrapper and changes the lane configuration, the Huffman decoder, the core register file and the AXI4-Lite register file (the specification's Release 1.4 section). ``release_1_4_bench.patch`` applies to the 1.1 bench and adds the derivative's runs (``tests/mono/README.rst``). The build copies ``build/r13/src`` to ``build/mono/src``, applies both patches there and writes the file lists ``jdec_lane_mono.f`` and ``jdec_mono.f``, which the derivative's design files and synthesis read. Synthesis follows the RTL's patch only, so a change to the bench's patch does not rebuild a layout.
+
+.. code-block:: sh
+
+   make mono-sources
