@@ -130,7 +130,7 @@ include flow/unit_sizes.mk
 # their builds are also compared file by file.
 CI := $(BUILD)/ci
 LANE_EQUIV_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
-MONO_EQUIV_LIBS := $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_256x32) \
+MONO_EQUIV_LIBS := $(abspath $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_256x32) \
 	$(call SRAM_SLOW,2P_512x16)
 
 ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early ci-checks
