@@ -919,3 +919,36 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 630,286 of cells
      - mono_build.rst
+   * - ``lane-mono-f4``, ``top-mono-f4``
+     - 50c50d0
+     - jdec_lane_mono, jdec_mono
+     - sign-off lock, design, bench, coverage and mutants only; mutants 29 of 30 (lane) and 28 of 30 (top)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mono_build.rst
+   * - ``lane-mono-s4``
+     - b36312d (databases of c1bcb1f)
+     - jdec_lane_mono
+     - sign-off, SIGNOFF PASS (30 checks, record included)
+     - +0.419
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 385,645 of cells
+     - mono_build.rst
+   * - ``top-mono-s4``
+     - b36312d (databases of c1bcb1f)
+     - jdec_mono
+     - sign-off, SIGNOFF PASS (31 checks, record included), 94.96 mW with its lanes
+     - +0.089
+     - 0
+     - +0.117 (fast)
+     - 0
+     - 0
+     - 630,286 of cells
+     - mono_build.rst

@@ -117,6 +117,13 @@ The top's sign-off on the rebuilt databases (``top-mono-s3``, ``--record``, with
 
 The static drop is 0.766% at the top (VDD, in the spine beside the banks) and 0.035% in the lane. At 125 MHz the top draws 94.96 mW with its lanes against 100.04 mW for 1.3, and 42.79 mW of its own (clock pins 12.01 mW, memories 18.20 mW); a lane draws 13.04 mW (clock tree 2.91 mW, register clock pins 4.69 mW, memories 2.69 mW).
 
+The bench then gained tests for the three new survivors (50c50d0): part ``mono_lanes`` puts EOB and ZRL in every byte position and sends arith8's intervals four times behind a held output, and ``mono_reload`` makes every lane decode after the arithmetic scan. The function groups then passed at both levels (``lane-mono-f4``: 29 of 30 drawn and 18 of 20 control mutants; ``top-mono-f4``: 28 of 30 and 19 of 20, whose survivors are those of 1.3), and full runs on the same databases (``lane-mono-s4``, ``top-mono-s4``) passed every check, ``record`` included.
+
+.. code-block:: text
+
+   SIGNOFF PASS jdec_lane_mono: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS jdec_mono: 31 passed; not applicable: frozen, rebuilt, faults
+
 Own checks
 ----------
 
