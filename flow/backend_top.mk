@@ -26,6 +26,12 @@ $(BUILD)/jdec/6_final.odb: $(BUILD)/jdec/final.stamp
 # in $(BUILD) and the ECO's in $(BUILD)/eco
 TOP_MEMORY := RM_IHPSG13_1P_512x64_c2_bm_bist
 
+# The lane's LEF is written beside its Liberty views, so a top built alone finds a rule for it.
+%/jdec_lane/abstract/jdec_lane.lef: %/jdec_lane/abstract/jdec_lane_slow.lib
+	test -f $@
+%/jdec_lane/abstract/jdec_lane_mono.lef: %/jdec_lane/abstract/jdec_lane_mono_slow.lib
+	test -f $@
+
 .SECONDEXPANSION:
 %/jdec/klayout.lyt: $(PLATFORM)/sg13g2.lyt $$*/jdec_lane/abstract/$$(LANE_MODULE).lef
 	mkdir -p $(dir $@)

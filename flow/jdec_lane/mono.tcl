@@ -21,7 +21,8 @@ set die_height 790.02
 # 0.9 ns or more. The memory outputs need 0.208 ns (the table RAM into cycle B), and setup into the table RAM
 # (cycle A) reaches zero at 1.841 ns.
 # Two lead buffers gave a lead of 1.30 ns in the first build (lane-mono-b1), with cycle A at +0.346 ns and cycle
-# B at +1.160 ns after routing, while the rest of the lane kept +0.521 ns. One buffer moves about 0.15 ns from
-# cycle B to cycle A.
+# B at +1.160 ns after routing, while the rest of the lane kept +0.521 ns. With one buffer (lane-mono-b2) the
+# lead fell to 1.16 ns and cycle B to +0.866 ns, but cycle A stayed at +0.356 ns, because its worst path
+# launches in the bit window on the same clock tree that the buffer moves.
 set memory_lead {0.65 1.80}
 set lead_buffers 1
