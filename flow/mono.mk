@@ -87,13 +87,15 @@ $(MONO)/%: TOP_MODULE = jdec_mono
 $(MONO)/%: LANE_MEMORIES = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
 # supply feed points of both levels, generated from the routed layouts into the sign-off configurations' includes
-# The lane's are those of the south row, placed MX.
+# The lane has one set for each row of lanes: R0 in the north row, MX in the south row.
 mono-supply: $(MONO_TOP)/6_final.def $(MONO_LANE)/6_final.def flow/lib/supply_points.py
 	python3 flow/lib/supply_points.py --top $(MONO_TOP)/6_final.def --lane $(MONO_LANE)/6_final.def --level lane \
-		--orientation MX > signoff/jdec_lane_mono.supply.toml
+		--orientation R0 > signoff/jdec_lane_mono.supply_r0.toml
+	python3 flow/lib/supply_points.py --top $(MONO_TOP)/6_final.def --lane $(MONO_LANE)/6_final.def --level lane \
+		--orientation MX > signoff/jdec_lane_mono.supply_mx.toml
 	python3 flow/lib/supply_points.py --top $(MONO_TOP)/6_final.def --lane $(MONO_LANE)/6_final.def --level top \
 		> signoff/jdec_mono.supply.toml
-	git diff --stat -- signoff/jdec_lane_mono.supply.toml signoff/jdec_mono.supply.toml
+	git diff --stat -- signoff/jdec_lane_mono.supply_r0.toml signoff/jdec_lane_mono.supply_mx.toml signoff/jdec_mono.supply.toml
 
 .PHONY: mono-supply
 

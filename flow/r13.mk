@@ -167,3 +167,13 @@ released-check: lane-final top-final eco-lane eco-top r11-top r12-lane r12-top r
 		echo "released: $$(grep -vc "^#" $(CURDIR)/$(RELEASED_SUMS)) files of releases 1.0 to 1.3 identical to the release build"
 
 .PHONY: compare-released released-sums released-check
+
+# the 1.3 lane's supply feed points, one set for each row of lanes, generated from the routed layouts
+r13-supply: $(R13_TOP)/6_final.def $(R13_LANE)/6_final.def flow/lib/supply_points.py
+	for orientation in R0 MX; do \
+		python3 flow/lib/supply_points.py --top $(R13_TOP)/6_final.def --lane $(R13_LANE)/6_final.def --level lane \
+			--orientation $$orientation > signoff/jdec_lane_r13.supply_$$(echo $$orientation | tr A-Z a-z).toml || exit 1; \
+	done
+	git diff --stat -- signoff/jdec_lane_r13.supply_r0.toml signoff/jdec_lane_r13.supply_mx.toml
+
+.PHONY: r13-supply

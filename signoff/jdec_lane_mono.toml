@@ -1,7 +1,12 @@
 # the supply feed points are generated from the routed layouts (make mono-supply)
-include = ["signoff/jdec_lane_mono.limits.toml", "signoff/jdec_lane_mono.supply.toml"]
+# The lanes of the north row (R0) and the south row (MX) are fed at different points. The sign-off takes the set
+# with the larger static drop, and -D feed=r0 runs the other.
+include = ["signoff/jdec_lane_mono.limits.toml", "signoff/jdec_lane_mono.supply_$feed.toml"]
 design = "designs/jdec_lane_mono.json"
 patience = 2
+
+[vars]
+feed = "mx"
 
 [files]
 synth = "build/mono/jdec_lane/synth/jdec_lane_mono.v"
