@@ -1,5 +1,5 @@
 diff --git a/tb/jdec_tb.sv b/tb/jdec_tb.sv
-index 33c39a4..ef7afd9 100644
+index 33c39a4..eb566a4 100644
 --- a/tb/jdec_tb.sv
 +++ b/tb/jdec_tb.sv
 @@ -50,6 +50,7 @@ module jdec_tb;
@@ -105,7 +105,7 @@ index 33c39a4..ef7afd9 100644
    endtask
  
    task automatic test_error_report();
-@@ -1705,6 +1728,425 @@ module jdec_tb;
+@@ -1705,6 +1728,434 @@ module jdec_tb;
      $display("core reset sweep: %0d of 6 resets took the error block's beat 15 in their first cycles", taken);
    endtask
  
@@ -502,6 +502,13 @@ index 33c39a4..ef7afd9 100644
 +    check_every_lane("arith8 sent four times");
 +  endtask
 +
++  // Three components on tables 0 and 2, each with its own DC prediction, in intervals that reach every lane.
++  task automatic test_mono_three_comp();
++    power_on(1'b0);
++    run_scan("mono_three_comp", 15, 15, 2'b11);
++    check_every_lane("mono_three_comp");
++  endtask
++
 +  // Each part runs from a power-on reset of its own. Both pins fall together a drive delay after a core edge and
 +  // stay low until the part's power_on releases them, as at time zero.
 +  task automatic next_part(input string part);
@@ -512,7 +519,7 @@ index 33c39a4..ef7afd9 100644
 +    ctrl_rst_n = 1'b0;
 +  endtask
 +
-+  // mono_features, mono_registers, mono_refused, mono_tables, mono_reload and mono_lanes in one run
++  // mono_features, mono_registers, mono_refused, mono_tables, mono_reload, mono_lanes and mono_three_comp in one run
 +  task automatic test_mono_function();
 +    $display("part mono_features");
 +    test_mono_features();
@@ -526,12 +533,14 @@ index 33c39a4..ef7afd9 100644
 +    test_mono_reload();
 +    next_part("mono_lanes");
 +    test_mono_lanes();
++    next_part("mono_three_comp");
++    test_mono_three_comp();
 +  endtask
 +
    initial begin
      core_cycle = 0;
      core_rst_n = 1'b0;
-@@ -1774,7 +2216,7 @@ module jdec_tb;
+@@ -1774,7 +2225,7 @@ module jdec_tb;
      // The design's assertions are judged only once the power-on reset has acted, since the start state may be random.
      // A random start runs with both resets released until they are asserted together.
      $assertoff;
@@ -540,7 +549,7 @@ index 33c39a4..ef7afd9 100644
        core_rst_n = 1'b1;
        ctrl_rst_n = 1'b1;
      end
-@@ -1818,10 +2260,19 @@ module jdec_tb;
+@@ -1818,10 +2269,20 @@ module jdec_tb;
        end
        "three_comp": test_three_comp();
        "slots_full": test_slots_full();
@@ -559,6 +568,7 @@ index 33c39a4..ef7afd9 100644
 +      "mono_tables": test_mono_tables();
 +      "mono_reload": test_mono_reload();
 +      "mono_lanes": test_mono_lanes();
++      "mono_three_comp": test_mono_three_comp();
        default: fail("unknown test");
      endcase
      if (plan_count > 0) begin

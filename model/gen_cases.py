@@ -601,12 +601,38 @@ def mono_tables13():
     return case
 
 
+def shared_prediction_differs(scan):
+    # a single dc predictor for all components would decode some block of every component differently
+    differs = set()
+    for interval in scan.intervals():
+        previous = None
+        own = [0, 0, 0]
+        for block in interval:
+            component = scan.components[block]
+            dc = scan.blocks[block][0]
+            if previous is not None and previous != own[component]:
+                differs.add(component)
+            previous = dc
+            own[component] = dc
+    return differs == set(range(len(scan.layout)))
+
+
+def mono_three_comp():
+    planes = colour_planes(128, 64, 391, 16)
+    quantizers = [images.graded_quantizer(3, 1), images.graded_quantizer(4, 2), images.graded_quantizer(4, 2)]
+    blocks = images.interleave(planes, 8, quantizers, [(2, 2), (1, 1), (1, 1)])
+    scan = Scan(8, [4, 1, 1], blocks, 3)
+    assert shared_prediction_differs(scan)
+    return Case('mono_three_comp', scan, optimal_tables(scan))
+
+
 MONO_SEQUENCES = [
     [mono_huffman],
     [mono_arith],
     [mono_d1_huffman, mono_d1_arith, mono_d1_reload, mono_d1_full],
     [mono_table1_before, mono_table1_after, mono_table1_unused],
     [mono_tables13],
+    [mono_three_comp],
 ]
 
 

@@ -46,6 +46,7 @@ module jdec_mono_trace_tb;
     run_scan("mono_d1_full", 10, 20, -1, 0, 0);
     run_scan("mono_table1_unused", 20, 20, -1, 0, 0);
     run_scan("mono_tables13", 30, 20, -1, 0, 0);
+    run_scan("mono_three_comp", 0, 30, -1, 0, 0);
 
     // abandoned by a core reset, then run again in full
     run_scan("mono_huffman", 0, 0, -1, 0, 300);
