@@ -34,6 +34,11 @@ if {[info exists ::env(KIT_UPDATE)]} {
     set rcx_rules $platform/rcx_patterns.rules
 }
 
+# a level's own layer capacitance, fitted to its extraction, in place of the kit's
+if {[info exists layer_rc_script]} {
+    set rc_script $layer_rc_script
+}
+
 # technology and cells
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
