@@ -145,13 +145,14 @@ proc lane_pin_diodes {} {
 # In shift mode the reset pins are tester inputs with no hold budget, and ctrl_rst_n reaches the first stage
 # of its synchronizer 0.11 ns short of hold at the slow corner. The functional constraints cut hold from
 # both pins, and that cut stays in force while hold is repaired under the shift constraints, so each first
-# stage gets six buffers here. Four were enough for the top's own budgets, but timed flat, where the port
-# budgets count from the lanes' earlier registers too, they left the fast corner 0.011 ns short. Setup
-# repair would take the buffers out again, since it sees only the functional bound on the pins, so they
-# are kept as they are.
+# stage gets six buffers here, or as many as the speed grade sets. Four were enough for the top's own
+# budgets, but timed flat, where the port budgets count from the lanes' earlier registers too, they left the
+# fast corner 0.011 ns short. Setup repair would take the buffers out again, since it sees only the
+# functional bound on the pins, so they are kept as they are.
 proc reset_capture_delay {} {
+    set stages [expr {[info exists ::reset_capture_stages] ? $::reset_capture_stages : 6}]
     foreach pin [get_pins -of_objects [get_cells u_reset.u_*_sync.capture_n*] -filter "name == D"] {
-        for {set stage 0} {$stage < 6} {incr stage} {
+        for {set stage 0} {$stage < $stages} {incr stage} {
             insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -buffer_name reset_hold -net_name reset_hold
         }
     }

@@ -30,6 +30,17 @@ if {[info exists ::env(FIX_EXTRACTED)]} {
     repair_design
     repair_timing -hold -hold_margin 0.1
 }
+
+# shift mode hold on the extracted wires, to the margin that the level sets
+# The route stage reads the shift constraints with ideal clocks, so hold from the zero tester budget at the
+# inputs is first seen here.
+if {[info exists fix_shift_hold_margin]} {
+    read_sdc $shift_sdc
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $fix_shift_hold_margin
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+}
 detailed_placement
 check_placement
 
