@@ -99,15 +99,12 @@ mono-supply: $(MONO_TOP)/6_final.def $(MONO_LANE)/6_final.def flow/lib/supply_po
 
 .PHONY: mono-supply
 
-# sign-off of both derivative levels, the lane first, whose report the top's levels check reads
-# These are full runs without the release bars, which wait for the outline goals of the derivative's limits.
-mono_signoff = signoff run signoff/$(1).toml -j $(THREADS)
-
+# release sign-off of both derivative levels, the lane first, whose report the top's levels check reads
 signoff-lane-mono: mono-lane signoff-top-r13
-	$(call mono_signoff,jdec_lane_mono)
+	$(call signoff_run,jdec_lane_mono)
 
 signoff-top-mono: mono-top signoff-lane-mono
-	$(call mono_signoff,jdec_mono)
+	$(call signoff_run,jdec_mono)
 
 .PHONY: signoff-lane-mono signoff-top-mono
 
@@ -166,3 +163,19 @@ handoff-mono: mono-lane mono-top $(MONO_SDCS)
 	ls -l $(HANDOFF)/mono/*
 
 .PHONY: handoff-mono
+
+# the derivative top's layer capacitance, fitted to the extraction of a routed top
+# The committed fit comes from a top routed on the kit's layer RC. A fit to a top routed on the fitted figures
+# comes out within a few percent of them.
+MONO_LAYER_RC := $(BUILD)/checks/mono/layer_rc
+
+mono-layer-rc: $(MONO_TOP)/5_3_fix.odb
+	mkdir -p $(MONO_LAYER_RC)
+	BLOCK=jdec RESULTS=$(MONO_TOP) THREADS=$(THREADS) LAYER_RC_STAGE=5_2_route LAYER_RC_SPEF=5_3_fix_start \
+		LAYER_RC_OUT=$(MONO_LAYER_RC)/top $(MONO_ENV) $(PNR) -exit flow/lib/layer_rc.tcl > $(MONO_LAYER_RC)/top.log 2>&1
+	python3 flow/lib/layer_rc_fit.py --lengths $(MONO_LAYER_RC)/top.lengths --caps $(MONO_LAYER_RC)/top.caps \
+		--kit-rc $(KIT_UPDATE)/setRC.tcl --source "the routed derivative top (5_2_route, make mono-layer-rc)" \
+		> $(MONO_LAYER_RC)/mono_layer_rc.tcl
+	diff flow/jdec/mono_layer_rc.tcl $(MONO_LAYER_RC)/mono_layer_rc.tcl || true
+
+.PHONY: mono-layer-rc
