@@ -119,20 +119,20 @@ jdec_mono,bench_lane_busy_cycles,90656
 jdec_mono,bench_sparse_dense_ratio,1.011
 jdec_mono,bench_symbols_per_block,44.27
 jdec_mono,bench_workload_cycles,23964
-jdec_mono,cell_area_um2,630286
+jdec_mono,cell_area_um2,658052
 jdec_mono,core_area_um2,6.82906e+06
 jdec_mono,die_area_um2,7.07069e+06
 jdec_mono,excepted_endpoints,12
 jdec_mono,exceptions,6
-jdec_mono,hold_slack_ns,0.117205
+jdec_mono,hold_slack_ns,0.15413
 jdec_mono,max_delays_ns,8
 jdec_mono,period_ns,8
-jdec_mono,power_mw,94.963
-jdec_mono,setup_slack_ns,0.088874
+jdec_mono,power_mw,95.3933
+jdec_mono,setup_slack_ns,0.248519
 jdec_mono,synth_cells,26793
 jdec_mono,throughput_ratio,1.05736
-jdec_mono,timed_endpoints,34572
-jdec_mono,wire_length_um,3.18764e+06
+jdec_mono,timed_endpoints,34576
+jdec_mono,wire_length_um,3.24338e+06
 jdec_r11,bench_lane_busy_cycles,90656
 jdec_r11,bench_sparse_dense_ratio,1.011
 jdec_r11,bench_symbols_per_block,44.27
