@@ -986,9 +986,11 @@ The 256-word table RAM answers 1.25 ns sooner, so cycle B (the table RAM into th
      - +0.641 ns
      - 1.841 ns
 
-No memory input falls short of hold at any lead of 0.9 ns or more, at either corner, so the window's lower end comes from the hold of the interval buffer's inputs and its upper end from cycle A. The window is 0.65 to 1.80 ns, and every stage report checks it. The plan's estimate of a lower end near 1.0 to 1.1 ns rested on the memories' largest hold figures with the shortest clock-to-output, which the placed minimum paths do not reach. Two lead buffers, as in 1.2, gave a lead of 1.30 ns in the first build, with cycle A at +0.346 ns and cycle B at +1.160 ns after routing. One buffer gives 1.16 ns and moves 0.29 ns from cycle B, while cycle A stays at +0.356 ns, because its worst path (the bit window's shift into the table RAM address) is limited by its own logic and not by the lead. The lane uses one buffer, and its memory inputs need no hold buffer of their own (hold buffers are 0.50% of the lane's cell area).
+No memory input falls short of hold at any lead of 0.9 ns or more, at either corner, so the window's lower end comes from the hold of the interval buffer's inputs and its upper end from cycle A. The window is 0.65 to 1.80 ns, and every stage report checks it. The plan's estimate of a lower end near 1.0 to 1.1 ns rested on the memories' largest hold figures with the shortest clock-to-output, which the placed minimum paths do not reach. Two lead buffers, as in 1.2, gave a lead of 1.30 ns in the first build, with cycle A at +0.346 ns and cycle B at +1.160 ns after routing. One buffer gives 1.16 ns and takes 0.29 ns from cycle B, while cycle A stays at +0.356 ns, because its worst path (the bit window's shift into the table RAM address) is limited by its own logic and not by the lead. The lane uses one buffer, and its memory inputs need no hold buffer of their own (hold buffers are 0.50% of the lane's cell area).
 
-The top keeps the 1.3 bank branch and its 0.9 ns target, and the banks lead its registers by 0.92 to 0.98 ns in the final database. Its worst path in 1.3, the write data through a lane queue's head select into the banks, was measured first in the new outline: +1.001 ns placed, +0.789 ns after the tree, -0.741 ns on 12 endpoints after detailed routing, and +0.133 ns after the fix stage on extracted wires, as in 1.3. The top built again on the final lane's views keeps it as its worst path, at +0.110 ns in the flow and +0.089 ns in sign-off.
+The top keeps the 1.3 bank branch and its 0.9 ns target. Its worst path in 1.3, the write data through a lane queue's head select into the banks, was measured first in the new outline: +1.001 ns placed, +0.789 ns after the tree, -0.741 ns on 12 endpoints after detailed routing, and +0.133 ns after the fix stage on extracted wires, as in 1.3. Detailed routing made these nets shorter than their global routes, but the kit's layer RC gives Metal1 no capacitance and Metal5 0.094 fF/um, where the top's extraction gives 0.146 and 0.170 fF/um, so repair on global routes saw the long nets from the queue heads to the banks at about half their capacitance. The derivative top therefore estimates its wires with layer capacitances fitted to its own extraction, and the path keeps +0.752 ns in the flow after routing without the fix stage's help.
+
+The heavier clock wires delay the register tree, and the east banks lead the registers by 0.796 ns after the tree and by 0.81 to 0.86 ns in the final database, so the top's window is 0.75 to 1.3 ns. The later control tree also moves hold at the inputs in shift mode, whose tester budget is zero, so the fix stage repairs shift-mode hold on the extracted wires to 0.15 ns, and each reset synchronizer's first stage has eight hold buffers instead of six.
 
 RTL freeze
 ~~~~~~~~~~

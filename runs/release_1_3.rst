@@ -58,6 +58,8 @@ Runs ``lane-r13-r1`` and ``top-r13-r1``, ``signoff run --release``, ``signoff/pe
 
 The release runs leave out the kit's extra DRC rules above 10,000 cells. They passed on the same GDS in the non-release runs ``lane-r13-rec`` (the lane) and ``top-r13-rec`` (the top, 2,402 s, the lanes as black boxes), which also wrote the 1.3 rows of ``runs/signoff.csv``.
 
+The lane's static drop in ``lane-r13-r1`` was run with the feed points of the south row's MX lanes only (280 VDD and 294 VSS points), although its configuration said that both sets had been run. The north row's R0 set was first run during release 1.4 (``lane-r13-ir-r0``, on a rebuild of the 1.3 lane): 0.040833% (0.490 mV) on VSS against 0.04075% (0.489 mV) with the MX set, both far within 1.5%. The configuration now takes the R0 set, and the release sign-off was not run again for it (``runs/mono_closure.rst``, section Lane feed sets).
+
 Own checks
 ----------
 
