@@ -266,7 +266,7 @@ The monochrome derivative's plan was read by two reviewers independently, in one
      - ``second_tables`` is monochrome with ``COMPONENT0`` = 0x31 and writes only tables 1 and 3, which 1.3 decodes and the derivative refuses.
      - low
      - The trace covers the monochrome cases that select only tables 0 and 2, and the wrong-table runs cover the rest.
-     - ``make mono-trace`` (28 cases and a replay after a core reset, 152,444 beats); the parts mono_refused and mono_tables of run ``mono_function``
+     - ``make mono-trace`` (29 cases and a replay after a core reset, 155,516 beats); the parts mono_refused and mono_tables of run ``mono_function``
    * - D8, the size estimate and the RAM access figures were stated on a narrower basis than the runs use
      - The plan's 14,600 cells exclude buffers, while synthesis with buffers was expected near 17,150, and the Liberty tables' clock-to-output reaches 5.44 ns for the 256-word RAM and 6.69 ns for the 512-word one.
      - low

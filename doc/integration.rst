@@ -478,13 +478,18 @@ The top's banks hang on a clock branch of their own and lead the top's registers
 Release 1.4
 -----------
 
-Release 1.4 adds the monochrome derivative beside the full block (the specification, section Release 1.4). Its top is ``jdec_mono`` and its lane ``jdec_lane_mono``, with the ports, clocks, resets, register access latency and port budgets of 1.3 at 125 MHz and 62.5 MHz, and its views carry these names, so that both products can sit in one library. It is not a drop-in for the full block: the outlines are smaller, the lane is 1,497.72 x 790.02 um and the top 3,066.48 x 2,305.8 um, and the lane's pins and the top's west and east pins keep their 1.3 order along the shorter edges. Its views are in ``build/handoff/mono`` (``make handoff-mono``), in folders ``jdec_lane_mono`` and ``jdec_mono``.
+Release 1.4 adds the monochrome derivative beside the full block (the specification, section Release 1.4). Its top is ``jdec_mono`` and its lane ``jdec_lane_mono``, with the ports, clocks, resets, register access latency and port budgets of 1.3 at 125 MHz and 62.5 MHz, and its views carry these names, so that both products can sit in one library. Its views are in ``build/handoff/mono`` (``make handoff-mono``), in folders ``jdec_lane_mono`` and ``jdec_mono``: GDS, LEF of the lane, Liberty at the slow, typical and fast corners, netlist, parasitics at each corner and SDC by mode.
 
-Software tells the products apart by ``FEATURES`` at 0x080, which reads 1 on the derivative and 0 on the full block. A driver must not select DC or AC table 1 in a Huffman scan on the derivative, whose ``START`` it then refuses with SLVERR, and after an arithmetic scan it must write tables 0 and 2 again before the next Huffman scan (the interface, section Two resident tables). ``VERSION`` reads 0x00010001 on both.
+It is not a drop-in for the full block. An integrator must take the following into account:
 
-The supply feed follows the same rules as 1.3 at the new sizes. The top's TopMetal2 straps run every 60 um from y = 42.68 um (VSS) and 72.68 um (VDD) and end at the west and east edges, except between y = 812.70 and 1,493.10 um, where the spine's signal pins stand, so sign-off feeds each net at 52 points of the ring. The north-row lanes are placed R0 at y = 1,493.10 um and the south-row lanes MX at y = 22.68 um. The lane's feed points, where the top's straps cross its TopMetal1 straps, are generated from the routed layouts by ``make mono-supply`` (247 VDD and 260 VSS points for the MX lanes, which the lane's sign-off reads). The R0 set has as many points and was not run.
+- The outlines are smaller: the lane is 1,497.72 x 790.02 um and the top 3,066.48 x 2,305.8 um (1.3: 1,570.2 x 842.94 and 3,211.44 x 2,411.64 um).
+- The top's pins keep their 1.3 sides, order, layer (Metal3) and 2.94 um pitch, but sit 52.92 um lower with the shorter spine. The 170 west pins run from y = 903.00 to 1,399.86 um and the 70 east pins from y = 1,050.00 to 1,252.86 um (1.3: 955.92 to 1,452.78 and 1,102.92 to 1,305.78 um). The lanes' 202 pins stay on their south edges on Metal4, from x = 40.02 to 1,075.86 um.
+- Software tells the products apart by ``FEATURES`` at 0x080, which reads 1 on the derivative and 0 on the full block. ``VERSION`` reads 0x00010001 on both.
+- A driver must not select DC or AC table 1 in a Huffman scan on the derivative, whose ``START`` it then refuses with SLVERR and starts nothing. Writes to tables 1 and 3 end in OKAY and are dropped. After an arithmetic scan it must write tables 0 and 2 again before the next Huffman scan, because an accepted arithmetic ``START`` makes them invalid (the interface, section Two resident tables).
 
-The figures are sign-off's (``lane-mono-s3``, ``top-mono-s3``), against the 1.3 release runs.
+The supply feed follows the same rules as 1.3 at the new sizes. The top's TopMetal2 straps run every 60 um from y = 42.68 um (VSS) and 72.68 um (VDD) and end at the west and east edges, except between y = 812.70 and 1,493.10 um, where the spine's signal pins stand, so sign-off feeds each net at 52 points of the ring. The north-row lanes are placed R0 at y = 1,493.10 um and the south-row lanes MX at y = 22.68 um. The lane's feed points, where the top's straps cross its TopMetal1 straps, are generated from the routed layouts by ``make mono-supply``, one set for each row (247 VDD and 260 VSS points each). Both sets were run, and the lane's sign-off takes the MX set, which gives the larger drop (0.0350% against 0.0349% on VSS).
+
+The figures are those of the release runs (``lane-mono-r1``, ``top-mono-r2``), against the 1.3 release runs.
 
 .. list-table::
    :header-rows: 1
@@ -503,36 +508,37 @@ The figures are sign-off's (``lane-mono-s3``, ``top-mono-s3``), against the 1.3 
      - 14.03
      - 13.04
      - 100.04 with its lanes
-     - 94.96 with its lanes
+     - 95.39 with its lanes
    * - cell area (um2)
      - 443,554
-     - 385,650
+     - 385,645
      - 632,740
-     - 630,286
+     - 658,052
    * - setup slack, slow corner (ns)
      - +0.323
      - +0.419
      - +0.134
-     - +0.089
+     - +0.249
    * - hold slack (ns)
      - +0.059
      - +0.068
      - +0.113
-     - +0.117
+     - +0.154
    * - hold buffers, share of the cell area
      - 0.47%
      - 0.50%
      - 3.23%
-     - 2.37%
+     - 6.59%
    * - static drop (limit 1.5% a level)
      - 0.041%
      - 0.035%
      - 0.797%
-     - 0.766%
+     - 0.775%
    * - memory clock lead, slow corner
      - 1.302 to 1.307 ns
      - 1.159 to 1.163 ns
      - 0.991 to 1.032 ns at the banks
-     - 0.924 to 0.975 ns at the banks
+     - 0.819 to 0.864 ns at the banks
 
-The lane's memories lead its registers by 1.16 ns at the slow corner, within the derivative's window of 0.65 to 1.80 ns, and the top's banks by 0.92 to 0.98 ns on their own branch, as in 1.3.
+The lane's memories lead its registers by 1.16 ns at the slow corner, within the derivative's window of 0.65 to 1.80 ns, and the top's banks by 0.82 to 0.86 ns on their own branch, within the top's window of 0.75 to 1.3 ns. The top's cell area is 4% above 1.3's, mostly hold buffers from the repair of shift-mode hold at the inputs (``runs/mono_closure.rst``).
+

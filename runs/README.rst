@@ -952,3 +952,157 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 630,286 of cells
      - mono_build.rst
+   * - ``lane-mono-b4``
+     - 074dce5
+     - jdec_lane_mono
+     - final from an empty build folder, byte-identical to ``lane-mono-b3``
+     - +0.380
+     - 0
+     - +0.110 (fast)
+     - 0
+     - 0
+     - not run
+     - mono_closure.rst
+   * - ``top-mono-b3``
+     - 074dce5
+     - jdec_mono
+     - final from an empty build folder; write data into the banks +0.781 on global routes, -0.131 on 7 endpoints extracted
+     - +0.128
+     - 0
+     - +0.119 (fast)
+     - 0
+     - 0
+     - not run
+     - mono_closure.rst
+   * - ``top-mono-b4``, ``top-mono-q1``
+     - b45e72e with the lead window of 0b6225b
+     - jdec_mono
+     - final with the fitted layer RC; sign-off slack and electrical: setup +0.470, hold +0.042 (shift, fast); flat hold -0.023 (shift, fast)
+     - +0.440
+     - 0
+     - +0.118 (fast)
+     - 0
+     - 0
+     - not run
+     - mono_closure.rst
+   * - ``top-mono-b5``, ``top-mono-q2``
+     - b45e72e, steps toward 0b6225b
+     - jdec_mono
+     - final, shift-mode hold repaired on extracted wires to 0.1; sign-off setup +0.470, hold +0.072; flat hold +0.008
+     - +0.440
+     - 0
+     - +0.118 (fast)
+     - 0
+     - 0
+     - not run
+     - mono_closure.rst
+   * - ``top-mono-b6``
+     - b45e72e, steps toward 0b6225b
+     - jdec_mono
+     - final, to 0.15; flat hold -0.006 on ``ctrl_rst_n`` (shift, fast)
+     - +0.447
+     - 0
+     - +0.156 (fast)
+     - 0
+     - 0
+     - not run
+     - mono_closure.rst
+   * - ``top-mono-b7``
+     - 0b6225b
+     - jdec_mono
+     - final, eight reset pin hold buffers; flat timing passes
+     - +0.192
+     - 0
+     - +0.155 (fast)
+     - 0
+     - 0
+     - not run
+     - mono_closure.rst
+   * - ``lane-mono-ir-r0``, ``lane-mono-ir-mx``
+     - 468f31d
+     - jdec_lane_mono
+     - sign-off power and ir only, each feed set: 0.034917% and 0.035% (VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mono_closure.rst
+   * - ``lane-r13-ir-r0``, ``lane-r13-ir-mx``
+     - 468f31d
+     - jdec_lane_r13
+     - sign-off power and ir only on a rebuild of the 1.3 lane: 0.040833% and 0.04075% (VSS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mono_closure.rst, release_1_3.rst
+   * - ``lane-mono-rec``
+     - d63df9a
+     - jdec_lane_mono
+     - sign-off with --record on the working build, SIGNOFF PASS (29 checks, 862 DRC rules with the extra rules)
+     - +0.419
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 385,645 of cells
+     - release_1_4.rst
+   * - ``top-mono-rec1``
+     - d63df9a
+     - jdec_mono
+     - sign-off with --record on the working build: figures written; DRC and LVS failed, the lane's report not yet written
+     - +0.249
+     - 0
+     - +0.154 (fast)
+     - 0
+     - not run
+     - 658,052 of cells
+     - release_1_4.rst
+   * - ``top-mono-rec2``
+     - 4186041
+     - jdec_mono
+     - TOP_REC_ROW
+     - +0.249
+     - 0
+     - +0.154 (fast)
+     - 0
+     - 0
+     - 658,052 of cells
+     - release_1_4.rst
+   * - ``lane-mono-r1``
+     - d63df9a, fresh clone
+     - jdec_lane_mono
+     - release sign-off, SIGNOFF PASS (30 checks), 13.04 mW, 0.035%
+     - +0.419
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 385,645 of cells
+     - release_1_4.rst
+   * - ``top-mono-r1``
+     - d63df9a, fresh clone
+     - jdec_mono
+     - release sign-off, 30 checks pass, record fails on the cell area (658,052 against 630,286 recorded), 95.39 mW
+     - +0.249
+     - 0
+     - +0.154 (fast)
+     - 0
+     - 0
+     - 658,052 of cells
+     - release_1_4.rst
+   * - ``top-mono-r2``
+     - 4186041, the same clone and files
+     - jdec_mono
+     - release sign-off, SIGNOFF PASS (31 checks), 95.39 mW with its lanes, 0.775%
+     - +0.249
+     - 0
+     - +0.154 (fast)
+     - 0
+     - 0
+     - 658,052 of cells
+     - release_1_4.rst
