@@ -1065,7 +1065,7 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
    * - ``top-mono-rec2``
      - 4186041
      - jdec_mono
-     - TOP_REC_ROW
+     - sign-off with --record on the working build, SIGNOFF PASS (30 checks, 862 DRC rules with the extra rules)
      - +0.249
      - 0
      - +0.154 (fast)

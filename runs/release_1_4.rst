@@ -62,7 +62,7 @@ Runs ``lane-mono-r1`` and ``top-mono-r2``, ``signoff run --release``, ``signoff/
 
 The bench's 11 runs, ``mono_function`` with its new part mono_three_comp among them, passed on the RTL and on both routed netlists in both runs.
 
-The release runs leave out the kit's extra DRC rules above 10,000 cells (590 rules ran on the lane). They ran on the same GDS in the non-release runs ``lane-mono-rec`` (862 rules, SIGNOFF PASS, 29 passed) and ``top-mono-rec2`` (TOP_REC), which wrote the 1.4 rows of ``runs/signoff.csv``. The working build's DEFs, netlists and GDS of both levels are byte-identical to the clone's. The first top run, ``top-mono-rec1``, started before the lane's run had written its report, so its DRC and LVS could not read the lane's and failed (``macro.report: there is no file build/signoff/jdec_lane_mono/report.json``). Its other 28 checks passed, and its figures are those written to ``runs/signoff.csv``.
+The release runs leave out the kit's extra DRC rules above 10,000 cells (590 rules ran on the lane). They ran on the same GDS in the non-release runs ``lane-mono-rec`` (862 rules, SIGNOFF PASS, 29 passed) and ``top-mono-rec2`` (862 rules, the lanes as black boxes, SIGNOFF PASS, 30 passed, the DRC verdict after 2,299 s), which wrote the 1.4 rows of ``runs/signoff.csv``. The working build's DEFs, netlists and GDS of both levels are byte-identical to the clone's. The first top run, ``top-mono-rec1``, started before the lane's run had written its report, so its DRC and LVS could not read the lane's and failed (``macro.report: there is no file build/signoff/jdec_lane_mono/report.json``). Its other 28 checks passed, and its figures are those written to ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -134,5 +134,10 @@ Not run or listed
 - ``m_axis_tready`` still reaches the ``block_out`` flops.
 - The derivative's own runs do not start the lanes from a random state.
 - The lane is not proven equal to 1.3 at its own level, because the two table RAMs' pins differ.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of 880f977 with an empty ``HOME`` ran ``make ci THREADS=8``, which now also plays mono_three_comp in the derivative's function runs, and passed: ``ci: 7 passed, 0 failed`` in 1,151 s (19.2 minutes), beside the non-release sign-off run of the top on the same machine.
 
 The release commit is the one that adds the README's Release 1.4 section. The commits after d63df9a change only documents and run records, among them ``runs/signoff.csv``. The closing lines of every step are in ``runs/excerpts/release_1_4_rebuild.txt``.
