@@ -373,6 +373,43 @@ Release 1.4 adds a second product, the monochrome derivative ``jdec_mono``, besi
 
 The three registers are updated in the cycle after the block's beat 15 is taken, together with ``BLOCKS_OUT``, and read through the control bridge like ``BLOCKS_OUT``, so a read returns one consistent value of each register. ``START`` clears them with the other scan counters, and a core reset clears them. A control reset alone leaves them unchanged. A scan has fewer than 2^20 blocks, so ``ERROR_BLOCKS`` never wraps.
 
+Extra mask
+~~~~~~~~~~
+
+Release 1.5 is made as two layouts of release 1.3: a base, whose behaviour at the ports and registers is exactly that of 1.3 and which reads ``VERSION`` 0x00010001, and a metal-only revision of the base, which adds one register bit and reads ``VERSION`` 0x00010002 (register map 1.2). Everything else in this section is about the revision.
+
+``SCAN_MODE`` bit 4 is ``EXTRA_MASK``. It is in the core domain, read-write, and reads back as written. A core reset clears it, and a control reset alone leaves it unchanged. A write to ``SCAN_MODE`` while ``BUSY`` is refused with SLVERR and changes none of its bits, as in release 1.3. Bits 31:5 read 0 and ignore writes.
+
+While ``EXTRA_MASK`` is 1, a condition that sets ``ERROR_FLAGS.EXTRA`` still sets that flag, but it does not set ``STATUS.ERROR``, so no error interrupt follows from it. The bit is taken in the cycle in which the condition is met. Only the setting of ``ERROR`` is masked. An ``ERROR`` that is already set stays set until ``CLEAR_ERROR``, a ``START`` clears ``ERROR_FLAGS`` and leaves ``ERROR`` as it is, and every other flag sets ``ERROR`` as before, whatever the mask. A host that accepts scans ending with an empty interval before EOI or with bytes after the last interval sets the bit and still reads the cause in ``ERROR_FLAGS``. With ``EXTRA_MASK`` at 0 the revision behaves as release 1.3, apart from ``VERSION``.
+
+The following outcomes are those that a bench checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Outcome
+   * - ``EXTRA_MASK`` 0, a scan with a superfluous restart marker before EOI
+     - ``ERROR_FLAGS`` 0x20, ``ERROR`` set, ``irq`` high with ``IRQ_ENABLE`` bit 1, coefficients as in release 1.3
+   * - ``EXTRA_MASK`` 1, the same scan
+     - ``ERROR_FLAGS`` 0x20, ``ERROR`` clear, ``irq`` low, the same coefficients
+   * - ``EXTRA_MASK`` 0 or 1, bytes after the last interval
+     - as the two rows above
+   * - ``EXTRA_MASK`` 0, an EXTRA scan, then ``START`` of a clean scan without ``CLEAR_ERROR``
+     - ``ERROR`` and ``irq`` stay set across the ``START`` and the clean scan, ``ERROR_FLAGS`` reads 0 after the ``START``
+   * - ``EXTRA_MASK`` 1, an EXTRA scan, then a clean scan
+     - ``ERROR`` and ``irq`` stay clear before and after the ``START``
+   * - ``EXTRA_MASK`` 1, a scan with a CODE error and an EXTRA tail
+     - ``ERROR_FLAGS`` 0x21, ``ERROR`` set
+   * - write 0x1F to ``SCAN_MODE`` while idle, read back
+     - 0x1F; a write of 0x10 while ``BUSY`` gets SLVERR and the bit keeps its value
+   * - ``EXTRA_MASK`` 1, control reset alone
+     - ``SCAN_MODE`` still reads bit 4 set after the reset
+   * - ``EXTRA_MASK`` 1, core reset alone
+     - ``SCAN_MODE`` reads 0 after the reset
+   * - read ``VERSION`` after power-on reset
+     - 0x00010002 on the revision, 0x00010001 on the base
+
 Huffman tables
 --------------
 
