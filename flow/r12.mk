@@ -85,6 +85,16 @@ r12-top-place: $(R12_TOP)/2_place.odb
 r12-top: $(R12_TOP)/6_final.gds $(R12_TOP)/6_final.png
 .PHONY: r12-top-place r12-top
 
+# the 1.2 lane's supply feed points, one set for each row of lanes, generated from the routed layouts
+r12-supply: $(R12_TOP)/6_final.def $(R12_LANE)/6_final.def flow/lib/supply_points.py
+	for orientation in R0 MX; do \
+		python3 flow/lib/supply_points.py --top $(R12_TOP)/6_final.def --lane $(R12_LANE)/6_final.def --level lane \
+			--orientation $$orientation > signoff/jdec_lane_r12.supply_$$(echo $$orientation | tr A-Z a-z).toml || exit 1; \
+	done
+	git diff --stat -- signoff/jdec_lane_r12.supply_r0.toml signoff/jdec_lane_r12.supply_mx.toml
+
+.PHONY: r12-supply
+
 # sign-off of both 1.2 levels, the lane first, whose report the top's levels check reads
 signoff-lane-r12: r12-lane signoff-top-r11
 	$(call signoff_run,jdec_lane_r12)

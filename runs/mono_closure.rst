@@ -139,7 +139,7 @@ The lanes of the north row are placed R0 and those of the south row MX, and the 
      - 0.03%, 0.36 mV
      - 0.04075%, 0.489 mV
 
-The derivative's lane is signed off with the MX set, which gives the larger drop. The 1.3 lane was signed off in its release run with the MX set only, and its configuration said that both sets had been run and MX gave the larger drop. The R0 set gives 0.001 mV more. The 1.3 configuration now generates both sets (``make r13-supply``, which reproduces the MX set of the release exactly) and takes R0. The 1.3 release sign-off was not run again for it. The 1.2 lane's configuration carries the same statement, and no R0 run of the 1.2 lane is on record.
+The derivative's lane is signed off with the MX set, which gives the larger drop. The 1.3 lane was signed off in its release run with the MX set only, and its configuration said that both sets had been run and MX gave the larger drop. The R0 set gives 0.001 mV more. The 1.3 configuration now generates both sets (``make r13-supply``, which reproduces the MX set of the release exactly) and takes R0. The 1.3 release sign-off was not run again for it. The 1.2 lane's configuration carried the same statement, and no R0 run of the 1.2 lane was on record. Both sets have since been run on it (Release 1.2, section Lane feed sets).
 
 Not run
 -------

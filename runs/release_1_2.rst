@@ -56,6 +56,32 @@ Every run had ``signoff/pending`` empty and the release bars. The routed DEF, ne
      - 97.7% and 94.6%, 29 of 30 and 19 of 20
      - 98.8% and 96.7%, 29 of 30 and 19 of 20
 
+Lane feed sets
+--------------
+
+The lanes of the north row are placed R0 and those of the south row MX, and the top's straps cross them at different heights. ``lane-r12-r1`` fed the lane at the MX crossings only (280 VDD and 294 VSS points), although its configuration said that both sets had been run. ``make r12-supply`` now writes both sets from the routed 1.2 layouts, and its MX set equals the points of the release run exactly. Both were run afterwards with ``--only power,ir``, each with its own ``--out``, on the 1.2 layouts of the 1.4 release rebuild, whose checksums equal the released sums. Power came out at 12.872 mW in both, as in the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Set
+     - Points (VDD, VSS)
+     - VDD
+     - VSS
+   * - ``lane-r12-ir-r0``
+     - R0, north row
+     - 280, 273
+     - 0.029167%, 0.35 mV
+     - 0.032833%, 0.394 mV
+   * - ``lane-r12-ir-mx``
+     - MX, south row
+     - 280, 294
+     - 0.029167%, 0.35 mV
+     - 0.032667%, 0.392 mV
+
+R0 gives 0.002 mV more on VSS, and both sets lie far within 1.5%. The configuration keeps MX as its default, so that the release rebuild repeats the signed-off run, and takes R0 with ``-D feed=r0``. The release sign-off was not run again with R0.
+
 Own checks
 ----------
 

@@ -1,7 +1,7 @@
 Release 1.3 rebuild
 ===================
 
-Commit b088e77 was cloned afresh into ``/work/r13final`` with an empty build folder, beside the locked limits, and built with pinned threads:
+Commit b088e77 was built in a fresh clone with an empty build folder, beside the locked limits, and with pinned threads:
 
 .. code-block:: sh
 

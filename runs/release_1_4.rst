@@ -1,7 +1,7 @@
 Release 1.4 rebuild
 ===================
 
-Commit d63df9a was cloned afresh into ``/work/r14final`` with an empty build folder, beside the locked limits, and built with pinned threads:
+Commit d63df9a was built in a fresh clone with an empty build folder, beside the locked limits, and with pinned threads:
 
 .. code-block:: sh
 
