@@ -116,6 +116,9 @@ include flow/r11.mk
 include flow/r12.mk
 include flow/r13.mk
 include flow/mono.mk
+include flow/r15.mk
+include tools/r15.mk
+include flow/r15_metal.mk
 include tools/equiv_rtl.mk
 include tools/gating.mk
 include tools/speed_grade.mk
