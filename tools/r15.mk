@@ -1,4 +1,5 @@
-# the 1.5 revision's own runs of the patched bench, with the locked runs, and the locked runs on the 1.3 sources
+# the 1.5 revision's own runs of the patched bench, with the locked runs, the locked runs on the 1.3 sources and
+# the seeded faults
 # Included after flow/r13.mk and flow/r15.mk, whose source folders it reads.
 
 R15_TESTS ?= $(BUILD)/r15_tests
@@ -35,4 +36,29 @@ r15-bench: $(R15_SOURCES)/rtl/jdec.f
 r15-bench-base: $(R13_SOURCES)/rtl/jdec.f
 	$(call r15_runs,$(R13_SOURCES),$(R15_BASE_BENCH),$(R15_LOCKED_RUNS),$(R15_TESTS)/base,r15 base bench)
 
-.PHONY: r15-bench r15-bench-base
+# Each fault of the list, a one-line change to a copy of the revision's sources, must make its run end in a
+# BENCH FAIL that holds the named text. The RTL's own assertions are left out, so that the bench alone must see the
+# fault. A line that does not apply is counted apart and fails the target as well.
+R15_FAULT_LIST ?= tests/r15/faults.txt
+
+r15-faults: $(R15_SOURCES)/rtl/jdec.f
+	rm -rf $(R15_TESTS)/faults
+	mkdir -p $(R15_TESTS)/faults
+	@missed=0; broken=0; total=0; \
+	while IFS='|' read -r name run file fault expected; do \
+		case "$$name" in ""|\#*) continue;; esac; \
+		copy=$(R15_TESTS)/faults/$$name; total=$$((total + 1)); \
+		case "$$expected" in ""|*"|"*) \
+			echo "$$name: not applied, the line does not hold five fields"; broken=$$((broken + 1)); continue;; \
+		esac; \
+		if ! report=$$( ( $(call fault_copy,$(R15_SOURCES),$$copy,$$file,$$fault,$$name) ) 2>&1 ); then \
+			echo "$$name: not applied, $${report#$$name: }"; broken=$$((broken + 1)); continue; \
+		fi; \
+		extra=; test $$run = reset_both && extra="$(R15_RANDOM_START)"; \
+		$(call r15_sim,$$copy,$$copy,$(R15_BENCH) +test=$$run $$extra --no-assert); \
+		$(call fault_verdict,$$copy,$$run); \
+	done < $(R15_FAULT_LIST); \
+	echo "r15 faults: $$((total - missed - broken)) of $$total caught, $$missed missed, $$broken not applied"; \
+	test $$missed -eq 0 -a $$broken -eq 0 -a $$total -gt 0
+
+.PHONY: r15-bench r15-bench-base r15-faults
