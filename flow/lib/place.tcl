@@ -15,6 +15,11 @@ if {[info procs clock_estimate] ne ""} {
 # placement
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 
+# spare clusters of a base for metal-only revisions
+if {[info exists spare_reach]} {
+    source flow/lib/spares.tcl
+}
+
 # chains by place
 source flow/$block/scan_chains.tcl
 if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
@@ -29,6 +34,11 @@ if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
     }
     write_verilog $results/2_1_global.equiv.v
     exit
+}
+
+# masters that the router needs a free site beside, where the level names them
+if {[info exists padded_masters]} {
+    set_placement_padding -masters $padded_masters -left 1 -right 1
 }
 
 estimate_parasitics -placement
