@@ -322,6 +322,93 @@ for {set index 0} {$index < $target_chains} {incr index} {
 }
 pass "chains of $lengths cells"
 
+# spare clusters of a base: complete, kept, tied, in the chains, and within reach of every cell
+if {[info exists spare_reach]} {
+    set clusters {}
+    set types {}
+    foreach inst [$block_db getInsts] {
+        if {![regexp {^(spare[0-9]+)_(.*)$} [$inst getName] -> cluster role]} {
+            continue
+        }
+        dict lappend clusters $cluster $inst
+        dict incr types [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && ![string match flop_* $role] && ![string match tie* $role]} {
+                if {$net ne "NULL"} {
+                    fault "spare [$inst getName] output $pin is connected"
+                }
+            } elseif {[$iterm isInputSignal] && ![string match flop_* $role]} {
+                if {$net eq "NULL" || ![string match spare*_low* [$net getName]]} {
+                    fault "spare [$inst getName] input $pin is not on a tie net"
+                }
+            }
+        }
+        if {[string match flop_* $role]} {
+            set clock [string range $role 5 end]
+            if {[scan_clock_root $inst] ne $clock} {
+                fault "spare [$inst getName] is not clocked from $clock"
+            }
+            if {![string match spare*_low* [[[$inst findITerm D] getNet] getName]]} {
+                fault "spare [$inst getName] data input is not tied"
+            }
+            set scan_input [[$inst findITerm SCD] getNet]
+            if {$scan_input eq "NULL" || [string match spare*_low* [$scan_input getName]]} {
+                fault "spare [$inst getName] is not in a chain"
+            }
+        } elseif {![string match tie* $role] && ![$inst isDoNotTouch]} {
+            fault "spare [$inst getName] is not kept from repair"
+        }
+    }
+    set centres {}
+    dict for {cluster cells} $clusters {
+        set roles [lmap inst $cells {string range [$inst getName] [string length $cluster]+1 end}]
+        foreach role {inv0 inv1 nand0 nand1 nor0 nor1 aoi oai mux buf flop_core_clk diode0 diode1 diode2} {
+            if {$role ni $roles} {
+                fault "spare cluster $cluster lacks $role"
+            }
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach inst $cells {
+            lassign [inst_box $inst] x0 y0 x1 y1
+            set sx [expr {$sx + ($x0 + $x1) / 2}]
+            set sy [expr {$sy + ($y0 + $y1) / 2}]
+        }
+        lappend centres [list [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]]
+    }
+    set farthest 0.0
+    set farthest_cell ""
+    foreach inst [$block_db getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare* [$inst getName]]} {
+            continue
+        }
+        lassign [inst_box $inst] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        set nearest 1e30
+        foreach centre $centres {
+            set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+    }
+    set counts [join [lmap {master count} [lsort -stride 2 -index 0 $types] {list $master $count}] ", "]
+    pass "[dict size $clusters] spare clusters: $counts"
+    if {$farthest > $spare_target} {
+        fault [format "cell %s is %.1f um from the nearest spare cluster, beyond %.0f um" $farthest_cell $farthest $spare_target]
+    } else {
+        pass [format "every cell within %.1f um of a spare cluster (farthest %s)" $farthest $farthest_cell]
+    }
+}
+
 puts "targets: $faults faults"
 if {$faults > 0} {
     exit 1
