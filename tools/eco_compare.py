@@ -36,6 +36,7 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--constant', action='append', default=[])
     parser.add_argument('--ignore', action='append', default=[])
+    parser.add_argument('--cloned-gates', action='store_true')
     arguments = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs in its working folder
@@ -50,15 +51,18 @@ def main():
     threads = os.environ.get('THREADS', '4')
 
     # paired registers and one sweep over the points, so that every point that differs is named
+    # eqcheck pairs copies of clock gates only in its candidate, so a golden that holds them goes second.
+    order = ['candidate', 'golden'] if arguments.cloned_gates else ['golden', 'candidate']
+    clones = 'cloned_gates: allow\n' if arguments.cloned_gates else ''
     job = f"""input_paths:
-  - ['in/golden.v', 'in/boxes.v']
-  - ['in/candidate.v', 'in/boxes.v']
+  - ['in/{order[0]}.v', 'in/boxes.v']
+  - ['in/{order[1]}.v', 'in/boxes.v']
 verilog_design1_top: '{arguments.top}'
 verilog_design2_top: '{arguments.top}'
 liberty_files: ['{os.path.realpath(arguments.liberty)}']
 mode: strict
 registers: paired
-search: points
+{clones}search: points
 control_rule: off
 constants: {{{constants}}}
 ignored_cells: [{ignored}]
@@ -99,7 +103,9 @@ budget_wall_s: 600
         # the reason lists every point, the diagnosis only the first few hundred with their values
         reason = report['reasons'][0]
         diagnosis = report['diagnosis']
-        if (diagnosis['undecided'] or diagnosis['unmatched'] or diagnosis['open'] or diagnosis['notes']
+        unmatched = [entry for entry in diagnosis['unmatched']
+                     if not (arguments.cloned_gates and entry['cause'].startswith('gate:'))]
+        if (diagnosis['undecided'] or unmatched or diagnosis['open'] or diagnosis['notes']
                 or len(reason['objects']) != reason['objects_count']
                 or diagnosis['failing_found'] != reason['objects_count']
                 or not all(item.startswith('differs ') for item in reason['objects'])):
@@ -111,7 +117,8 @@ budget_wall_s: 600
         if not {point(entry['candidate']) for entry in diagnosis['failing']} <= set(map(point, names)):
             fail('the diagnosis names points that the reason does not')
 
-    counts = next(design for design in report['designs'] if design['role'] == 'candidate')['compare_points']
+    counts = next(design for design in report['designs']
+                  if design['role'] == order[1])['compare_points']
     with open(os.path.join(work, 'points.txt'), 'w') as out:
         out.write(f'points ports {counts["top_outputs"]}\n')
         out.write(f'points register_pins {counts["sequential_inputs"]}\n')
