@@ -33,8 +33,18 @@ $(R15_LANE)/synth/jdec_lane.v: $(R13_LANE)/synth/jdec_lane.v
 
 $(eval $(call release_lane_stages,$(R15),$(R15_LANE_FLOW),$(R15_ENV)))
 
-$(R15_LANE)/abstract/jdec_lane_slow.lib: $(R15_LANE)/6_final.odb flow/lib/abstract.tcl
-	$(call lane_views,$(R15_LANE),6_final,$(ECO_ENV) SPEED_GRADE=r15)
+# global placement only, for CI: the database, and a netlist without the scan outputs for the equivalence check
+$(R15_LANE)/2_1_global.odb: $(R15_LANE)/1_floorplan.odb flow/lib/place.tcl flow/lib/gate.tcl flow/lib/spares.tcl \
+	flow/jdec_lane/r15.tcl
+	BLOCK=jdec_lane RESULTS=$(R15_LANE) THREADS=$(THREADS) PLACE_UNTIL=global $(R15_ENV) \
+	$(PNR) -exit flow/lib/place.tcl > $(R15_LANE)/global.log 2>&1 || (tail -40 $(R15_LANE)/global.log; exit 1)
+	grep -E "^(gate|scan|spares)" $(R15_LANE)/global.log
+	! grep -hE "STA-[0-9]+.*(not found|does nothing)" $(R15_LANE)/floorplan.log $(R15_LANE)/global.log
+
+# views from the final lane, or from its global placement for CI's early sign-off of the revision's top
+R15_LANE_VIEW_STAGE ?= 6_final
+$(R15_LANE)/abstract/jdec_lane_slow.lib: $(R15_LANE)/$(R15_LANE_VIEW_STAGE).odb flow/lib/abstract.tcl
+	$(call lane_views,$(R15_LANE),$(R15_LANE_VIEW_STAGE),$(ECO_ENV) SPEED_GRADE=r15)
 
 r15-lane-place: $(R15_LANE)/2_place.odb
 r15-lane: $(R15_LANE)/6_final.gds $(R15_LANE)/6_final.png $(R15_LANE)/abstract/jdec_lane_slow.lib
@@ -86,3 +96,32 @@ signoff-top-r15: r15-top signoff-lane-r15
 	$(call signoff_run,jdec_r15)
 
 .PHONY: signoff-lane-r15 signoff-top-r15
+
+# flat timing of both base levels
+flat-timing-r15: $(R15_TOP)/6_final.odb $(R15_LANE)/abstract/jdec_lane_slow.lib
+	$(call flat_timing,$(R15),$(FLAT)/r15,$(ECO_ENV) FLAT_FUNC_SDC=constraints/jdec_r13.func.sdc)
+
+.PHONY: flat-timing-r15
+
+# the project's own checks on the base databases, the spare clusters among the targets
+R15_CHECKS := $(BUILD)/checks/r15
+
+own-checks-r15: r15-lane r15-top
+	$(MAKE) -j1 flat-timing-r15
+	$(call final_targets,$(R15),$(FINAL_CHECKS)/r15,$(ECO_ENV) SPEED_GRADE=r15 TARGETS_FROZEN_DEF=$(R13)/$$block/6_final.def)
+	$(MAKE) -j1 scan-check-lane scan-check-top CHECKS=$(R15_CHECKS) SCAN_LANE_NETLIST=$(R15_LANE)/6_final.v \
+		SCAN_TOP_NETLIST=$(R15_TOP)/6_final.v SCAN_TOP_LANE_NETLIST=$(R15_LANE)/6_final.v
+	$(MAKE) -j1 xprop-check-lane xprop-check-top xprop-check-top-netlist throughput-check CHECKS=$(R15_CHECKS) \
+		DESIGN_FILE=designs/jdec_r13.json LANE_SOURCES="$(shell cat $(R12_SOURCES)/rtl/jdec_lane.f)" \
+		XPROP_LANE_NETLIST=$(R15_LANE)/6_final.v XPROP_TOP_NETLIST=$(R15_TOP)/6_final.v \
+		XPROP_TOP_LANE_NETLIST=$(R15_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(R15_TOP)/6_final.v \
+		THROUGHPUT_LANE_NETLIST=$(R15_LANE)/6_final.v
+
+.PHONY: own-checks-r15
+
+# power by group and unit of both base levels at 125 MHz
+power-groups-r15: signoff-top-r15
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_lane_r15 POWER_GOAL=19.38
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r15
+
+.PHONY: power-groups-r15

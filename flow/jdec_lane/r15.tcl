@@ -7,9 +7,11 @@ source flow/jdec_lane/r13.tcl
 set padded_masters {sg13g2_and2_1}
 
 # spare clusters
-# The smallest grid over the lane's cells (1,530 x 809 um) that leaves no cell more than 180 um from a grid
-# point is 3 by 7, 270 x 219 um. Points over the memories move to the nearest cell, and a cluster is added at
-# any cell still beyond 180 um.
-set spare_reach 180.0
+# Every cell must end within 180 um of a cluster. Legalization and repair move cells and clusters by up to about
+# 10 um from where global placement put them, so clusters are placed for 170 um: on the smallest grid over the
+# lane's cells that leaves no cell farther than that from a grid point, with points over the memories moved to
+# the nearest cell, and one more cluster at any cell or pin still beyond reach.
+set spare_reach 170.0
+set spare_target 180.0
 set spare_clocks {core_clk}
 set spare_sites {}

@@ -41,6 +41,19 @@ if {[info exists fix_shift_hold_margin]} {
     read_sdc $func_sdc
     set_propagated_clock [all_clocks]
 }
+
+# shift mode hold at the ports that the level names, on the extracted wires
+# The tester budget at the inputs is zero, and flat timing can read a port's hold a few picoseconds from it.
+# Those ports alone are asked to arrive earlier by the margin, so repair pads their paths and no others.
+if {[info exists fix_shift_hold_ports]} {
+    lassign $fix_shift_hold_ports pattern margin
+    read_sdc $shift_sdc
+    set_propagated_clock [all_clocks]
+    set_input_delay {*}$::core_outside -min [expr {-$margin}] -add_delay [get_ports $pattern -filter "direction == input"]
+    repair_timing -hold -hold_margin 0.0
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+}
 detailed_placement
 check_placement
 

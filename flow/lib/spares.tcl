@@ -1,6 +1,7 @@
 # spare clusters for metal-only revisions
 # Run after global placement and before the chains are stitched, so that the spare flops join the chains and
-# the clock trees. The level sets spare_reach, spare_clocks and spare_sites.
+# the clock trees. The level sets spare_reach, spare_clocks and spare_sites, and may set spare_tie_loads and
+# spare_diodes.
 
 # cluster contents: role, master, input pins
 set spare_gates {
@@ -19,9 +20,19 @@ set spare_flop_master sg13g2_sdfrbpq_2
 set spare_tie_master sg13g2_tielo
 set spare_diode_master sg13g2_antennanp
 
+# the gate types by role, for the further gates of a named site's cluster
+set spare_types {}
+foreach {role master pins} $spare_gates {
+    dict set spare_types [regsub {[0-9]+$} $role {}] [list $master $pins]
+}
+
 # Each tie net carries seven spare inputs and a diode, inside the kit's fanout limit of eight.
-set spare_tie_loads 7
-set spare_diodes 3
+if {![info exists spare_tie_loads]} {
+    set spare_tie_loads 7
+}
+if {![info exists spare_diodes]} {
+    set spare_diodes 3
+}
 
 proc spare_is_logic {inst} {
     set master [$inst getMaster]
@@ -93,7 +104,7 @@ proc spare_place {inst x y} {
 
 # one cluster: the gates, the flops of the given clocks, the tie cells and the diodes, laid out in short rows
 # from (x, y) on, for the legalizer to settle among the placed cells
-proc spare_cluster {index x y clocks} {
+proc spare_cluster {index x y clocks extra} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set prefix [format "spare%02d" $index]
@@ -104,7 +115,11 @@ proc spare_cluster {index x y clocks} {
     set inputs {}
     set created {}
 
-    foreach {role master pins} $::spare_gates {
+    set gates $::spare_gates
+    foreach role $extra {
+        lappend gates $role {*}[dict get $::spare_types [regsub {[0-9]+$} $role {}]]
+    }
+    foreach {role master pins} $gates {
         set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$role]
         foreach pin $pins {
             lappend inputs [$inst findITerm $pin]
@@ -199,7 +214,7 @@ set grid_count [llength $anchors]
 
 # clusters where late changes land: at the middle of the named logic, with the clocks given
 foreach site $spare_sites {
-    lassign $site pattern clocks
+    lassign $site pattern clocks extra
     set sx 0.0
     set sy 0.0
     set count 0
@@ -214,14 +229,34 @@ foreach site $spare_sites {
         error "spares: no cell matches $pattern"
     }
     lassign [spare_nearest $points [expr {$sx / $count}] [expr {$sy / $count}]] point
-    lappend anchors [list [lindex $point 0] [lindex $point 1] $clocks $pattern]
+    lappend anchors [list [lindex $point 0] [lindex $point 1] $clocks $pattern $extra]
 }
 
 # more clusters at the farthest cells until every cell is within reach
+# Repair puts a buffer at each signal pin of the block later on, so the pins count as cells here. Cells that
+# global placement left beyond reach of the grid's area lie in channels between blocks, and legalization takes
+# them into the rows of the logic, so they do not count. The final targets check every cell.
+set reach_points {}
+foreach point $points {
+    lassign $point px py
+    if {$px > $area_x0 - $spare_reach && $px < $area_x1 + $spare_reach &&
+        $py > $area_y0 - $spare_reach && $py < $area_y1 + $spare_reach} {
+        lappend reach_points $point
+    }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+        lappend reach_points [list [microns $x] [microns $y] $bterm]
+    }
+}
 while {1} {
     set farthest {}
     set farthest_distance 0.0
-    foreach point $points {
+    foreach point $reach_points {
         lassign $point px py
         set nearest 1e30
         foreach anchor $anchors {
@@ -247,10 +282,10 @@ set index 0
 set map [open $results/spares.txt w]
 puts $map "cluster x y clocks placed_for"
 foreach anchor $anchors {
-    lassign $anchor x y clocks reason
+    lassign $anchor x y clocks reason extra
     set x [snap_down [expr {max($core_x0, min($x, $core_x1 - 30.0))}]]
     set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height) * $row_height}]
-    set cells [spare_cluster $index $x $y $clocks]
+    set cells [spare_cluster $index $x $y $clocks $extra]
     foreach inst $cells {
         if {![string match *_flop_* [$inst getName]]} {
             lappend spare_cells [$inst getName]
