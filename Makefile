@@ -128,46 +128,46 @@ include flow/drc.mk
 include flow/unit_sizes.mk
 
 # continuous integration
-# CI runs the function of the newest full-block release and of the derivative, and the derivative lane's flow to
-# global placement. The earlier releases' function runs are part of their sign-off runs in make signoff, where
-# their builds are also compared file by file.
+# CI runs the function of the newest full-block version (the 1.5 revision) and of the derivative, and the 1.5 base
+# lane's flow to global placement. The earlier releases' function runs are part of their sign-off runs in make
+# signoff, where their builds are also compared file by file.
 CI := $(BUILD)/ci
 LANE_EQUIV_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
-MONO_EQUIV_LIBS := $(abspath $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_256x32) \
-	$(call SRAM_SLOW,2P_512x16)
+BASE_EQUIV_LIBS := $(abspath $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib) $(call SRAM_SLOW,2P_512x32) \
+	$(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
 
 ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early ci-checks
 	@echo "ci: 7 passed, 0 failed"
 
-ci-checks: $(MONO_LANE)/2_1_global.odb
-	$(MAKE) xprop-check-lane xprop-check-top scan-check-lane $(MONO_CHECK_NAMES) DESIGN_FILE=designs/jdec_mono.json \
-		LANE_SOURCES="$(shell cat $(MONO_SOURCES)/rtl/jdec_lane_mono.f)" SCAN_LANE_NETLIST=$(MONO_LANE)/2_1_global.v \
-		XPROP_LANE_NETLIST=$(MONO_LANE)/2_1_global.v
+ci-checks: $(R15_LANE)/2_1_global.odb
+	$(MAKE) xprop-check-lane xprop-check-top scan-check-lane DESIGN_FILE=designs/jdec_r15_metal.json \
+		LANE_SOURCES="$(shell cat $(R12_SOURCES)/rtl/jdec_lane.f)" SCAN_LANE_NETLIST=$(R15_LANE)/2_1_global.v \
+		XPROP_LANE_NETLIST=$(R15_LANE)/2_1_global.v
 
 ci-cases:
 	python3 model/check_cases.py
 
-# the 1.3 and derivative configurations are timed at the updated kit's corners, so the kit update is made first
+# the revision and the derivative are timed at the updated kit's corners, so the kit update is made first
 ci-function:
-	$(MAKE) r13-sources mono-sources $(KIT_UPDATE)/banned_twins.txt
-	signoff run signoff/jdec_r13.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r13.function
+	$(MAKE) r15-sources mono-sources $(KIT_UPDATE)/banned_twins.txt
+	signoff run signoff/jdec_r15_metal.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r15_metal.function
 	signoff run signoff/jdec_lane_mono.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane_mono.function
 	signoff run signoff/jdec_mono.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_mono.function
 
-ci-flow: $(MONO_LANE)/2_1_global.odb
+ci-flow: $(R15_LANE)/2_1_global.odb
 
-ci-targets: $(MONO_LANE)/2_1_global.odb
+ci-targets: $(R15_LANE)/2_1_global.odb
 	mkdir -p $(CI)
-	BLOCK=jdec_lane RESULTS=$(MONO_LANE) THREADS=$(THREADS) TARGETS_DB=$< $(MONO_ENV) \
+	BLOCK=jdec_lane RESULTS=$(R15_LANE) THREADS=$(THREADS) TARGETS_DB=$< $(R15_ENV) \
 	$(PNR) -exit flow/lib/targets.tcl > $(CI)/targets.log 2>&1 || (grep targets: $(CI)/targets.log; exit 1)
 	grep targets: $(CI)/targets.log
 
-ci-equiv: $(MONO_LANE)/2_1_global.odb
-	$(EQUIV_RUN) jdec_lane_mono $(MONO_SOURCES)/rtl/jdec_lane_mono.f $(MONO_LANE)/2_1_global.equiv.v $(MONO_LANE)/synth/stages \
-		$(CI)/equiv "$(MONO_EQUIV_LIBS)" ""
+ci-equiv: $(R15_LANE)/2_1_global.odb
+	$(EQUIV_RUN) jdec_lane $(R12_SOURCES)/rtl/jdec_lane.f $(R15_LANE)/2_1_global.equiv.v $(R13_LANE)/synth/stages \
+		$(CI)/equiv "$(BASE_EQUIV_LIBS)" "HUFF_TABLES=4"
 
-# the top is synthesized against views of the lane at global placement
-ci-early: $(MONO_LANE)/2_1_global.odb
-	signoff run signoff/jdec_lane_mono.toml --early $(MONO_LANE)/2_1_global.def -j $(THREADS) --out $(CI)/jdec_lane_mono.early
-	$(MAKE) $(MONO_TOP)/synth/jdec_mono.v MONO_LANE_VIEW_STAGE=2_1_global
-	signoff run signoff/jdec_mono.toml --early $(MONO_TOP)/synth/jdec_mono.v -j $(THREADS) --out $(CI)/jdec_mono.early
+# the revision's top is synthesized against views of the base lane at global placement
+ci-early: $(R15_LANE)/2_1_global.odb
+	signoff run signoff/jdec_lane_r15.toml --early $(R15_LANE)/2_1_global.def -j $(THREADS) --out $(CI)/jdec_lane_r15.early
+	$(MAKE) $(R15_METAL_TOP)/synth/jdec.v R15_LANE_VIEW_STAGE=2_1_global
+	signoff run signoff/jdec_r15_metal.toml --early $(R15_METAL_TOP)/synth/jdec.v -j $(THREADS) --out $(CI)/jdec_r15_metal.early
