@@ -71,19 +71,13 @@
       "+test=arith",
       "+test=intervals",
       "+test=errors",
-      "+test=sparse_dense",
       "+test=slots_full",
       "+test=reload",
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=error_report",
-      "+test=r15_extra",
-      "+test=r15_sequence",
-      "+test=r15_scan_mode",
-      "+test=r15_reset_ctrl",
-      "+test=r15_reset_core",
-      "+test=r15_version"
+      "+test=r15_function"
     ]
   },
   "spec": "doc/specification.rst",

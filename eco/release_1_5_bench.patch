@@ -91,7 +91,7 @@
      output_armed = 1'b0;
      hold_total = 0;
    endtask
-@@ -1705,6 +1716,236 @@
+@@ -1705,6 +1716,261 @@
      $display("core reset sweep: %0d of 6 resets took the error block's beat 15 in their first cycles", taken);
    endtask
  
@@ -325,10 +325,35 @@
 +    $display("VERSION reads 0x%08h", VERSION_VALUE);
 +  endtask
 +
++  // Every part after the first starts from a power-on reset of both pins. They fall together a drive delay after a
++  // core edge and stay low until the power_on of the part releases them, as at time zero.
++  task automatic next_part(input string part);
++    $display("part %s", part);
++    @(posedge core_clk);
++    #(DRIVE_DELAY);
++    core_rst_n = 1'b0;
++    ctrl_rst_n = 1'b0;
++  endtask
++
++  task automatic test_r15_function();
++    $display("part r15_extra");
++    test_r15_extra();
++    next_part("r15_sequence");
++    test_r15_sequence();
++    next_part("r15_scan_mode");
++    test_r15_scan_mode();
++    next_part("r15_reset_ctrl");
++    test_r15_reset_ctrl();
++    next_part("r15_reset_core");
++    test_r15_reset_core();
++    next_part("r15_version");
++    test_r15_version();
++  endtask
++
    initial begin
      core_cycle = 0;
      core_rst_n = 1'b0;
-@@ -1715,6 +1956,7 @@
+@@ -1715,6 +1981,7 @@
      ctrl_since_rise = 1000;
      checks_enabled = 1'b0;
      stream_enable = 1'b0;
@@ -336,10 +361,11 @@
      stream_valid = 1'b0;
      stream_sent = 0;
      stream_taken = 0;
-@@ -1822,6 +2064,12 @@
+@@ -1822,6 +2089,13 @@
        "reset_ctrl": test_reset_ctrl();
        "reset_both": test_reset_both();
        "error_report": test_error_report();
++      "r15_function": test_r15_function();
 +      "r15_extra": test_r15_extra();
 +      "r15_sequence": test_r15_sequence();
 +      "r15_scan_mode": test_r15_scan_mode();
