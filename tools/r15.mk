@@ -1,5 +1,5 @@
-# the 1.5 revision's own runs of the patched bench, with the locked runs, the locked runs on the 1.3 sources and
-# the seeded faults
+# the 1.5 revision's own runs of the patched bench, the run that plays them all in one simulation as sign-off does,
+# the locked runs, the locked runs on the 1.3 sources and the seeded faults
 # Included after flow/r13.mk and flow/r15.mk, whose source folders it reads.
 
 R15_TESTS ?= $(BUILD)/r15_tests
@@ -11,6 +11,7 @@ R15_THREADS ?= 1
 R15_SECONDS ?= 300
 R15_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+7
 R15_RUNS ?= r15_extra r15_sequence r15_scan_mode r15_reset_ctrl r15_reset_core r15_version
+R15_FUNCTION_RUN := r15_function
 R15_LOCKED_RUNS := workload three_comp arith intervals errors sparse_dense slots_full reload reset_core reset_ctrl \
 	reset_both error_report
 
@@ -31,7 +32,8 @@ define r15_runs
 endef
 
 r15-bench: $(R15_SOURCES)/rtl/jdec.f
-	$(call r15_runs,$(R15_RTL),$(R15_BENCH),$(R15_RUNS) $(R15_LOCKED_RUNS),$(R15_TESTS)/revision,r15 bench)
+	$(call r15_runs,$(R15_RTL),$(R15_BENCH),$(R15_RUNS) $(R15_FUNCTION_RUN) $(R15_LOCKED_RUNS),\
+		$(R15_TESTS)/revision,r15 bench)
 
 r15-bench-base: $(R13_SOURCES)/rtl/jdec.f
 	$(call r15_runs,$(R13_SOURCES),$(R15_BASE_BENCH),$(R15_LOCKED_RUNS),$(R15_TESTS)/base,r15 base bench)
