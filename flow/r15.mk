@@ -89,7 +89,7 @@ r15-supply: $(R15_TOP)/6_final.def $(R15_LANE)/6_final.def flow/lib/supply_point
 .PHONY: r15-supply
 
 # sign-off of both base levels, the lane first, whose report the top's levels check reads
-signoff-lane-r15: r15-lane signoff-top-r13
+signoff-lane-r15: r15-lane signoff-top-mono
 	$(call signoff_run,jdec_lane_r15)
 
 signoff-top-r15: r15-top signoff-lane-r15
@@ -125,3 +125,12 @@ power-groups-r15: signoff-top-r15
 	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r15
 
 .PHONY: power-groups-r15
+
+# pictures of both base levels with the spare cells marked
+$(R15)/%/6_final_spares.png: $(R15)/%/6_final.gds flow/lib/eco_picture.py
+	klayout -zz -rd gds=$< -rd final_def=$(R15)/$*/6_final.def -rd mark='spare[0-9]+_' -rd png=$@ \
+		-r flow/lib/eco_picture.py > $(R15)/$*/picture_spares.log 2>&1 || (tail -5 $(R15)/$*/picture_spares.log; exit 1)
+	grep "^picture" $(R15)/$*/picture_spares.log
+
+r15-pictures: $(R15_LANE)/6_final_spares.png $(R15_TOP)/6_final_spares.png
+.PHONY: r15-pictures

@@ -8,7 +8,8 @@ R15_METAL_LIBS := $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call SR
 	$(R15_LANE)/abstract/jdec_lane_slow.lib
 
 # synthesis of the revision, as the 1.3 top is synthesized, on the base lane's views
-$(R15_METAL_TOP)/synth.stamp: $(R15_SOURCES)/rtl/jdec.f $(R15_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
+# Synthesis follows the RTL's patch and the 1.3 sources, not the bench's patch.
+$(R15_METAL_TOP)/synth.stamp: $(R15_SOURCES)/rtl/jdec.f $(R15_PATCH) $(R13_SOURCES)/sources.stamp $(KIT_UPDATE)/banned_twins.txt \
 	$(R15_LANE)/abstract/jdec_lane_slow.lib constraints/jdec_r13.func.sdc tools/synth.tcl FORCE
 	$(stamp)
 $(R15_METAL_TOP)/synth/jdec.v: $(R15_METAL_TOP)/synth.stamp
@@ -70,3 +71,10 @@ r15-metal-checks: r15-metal
 		> $(R15_METAL)/signoff_frozen_equiv.log 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL)|^figures|^SIGNOFF" $(R15_METAL)/signoff_frozen_equiv.log; exit $$status
 .PHONY: r15-metal-checks
+
+# the revision's picture with the spare cells that it uses marked
+$(R15_METAL_TOP)/6_final_marked.png: $(R15_METAL_TOP)/6_final.gds flow/lib/eco_picture.py
+	klayout -zz -rd gds=$< -rd final_def=$(R15_METAL_TOP)/6_final.def \
+		-rd mark="($$(awk '$$1 == "cell" {print $$2}' $(R15_METAL_TOP)/metal_eco.rpt | paste -sd '|'))$$" -rd png=$@ \
+		-r flow/lib/eco_picture.py > $(R15_METAL_TOP)/picture_marked.log 2>&1 || (tail -5 $(R15_METAL_TOP)/picture_marked.log; exit 1)
+	grep "^picture" $(R15_METAL_TOP)/picture_marked.log

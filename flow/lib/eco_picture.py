@@ -1,5 +1,7 @@
-# layout picture of an ECO from its GDS, with the cells that the start lacks marked
+# layout picture of an ECO from its GDS, with the cells that the start lacks marked, or those whose names match
+# a pattern
 # run as: klayout -zz -rd gds=TOP.gds -rd final_def=TOP.def -rd start_def=START.def -rd png=OUT.png -r eco_picture.py
+# or with -rd mark=REGEX in place of start_def
 import re
 
 import pya
@@ -15,10 +17,13 @@ def components(path):
     return found
 
 
-start = components(start_def)
 final = components(final_def)
-added = [(x, y) for name, (master, x, y) in final.items()
-         if name not in start and not master.startswith('sg13g2_fill')]
+if 'mark' in globals():
+    added = [(x, y) for name, (master, x, y) in final.items() if re.match(mark, name)]
+else:
+    start = components(start_def)
+    added = [(x, y) for name, (master, x, y) in final.items()
+             if name not in start and not master.startswith('sg13g2_fill')]
 
 view = pya.LayoutView()
 view.load_layout(gds, 0)
