@@ -272,3 +272,43 @@ The monochrome derivative's plan was read by two reviewers independently, in one
      - low
      - Both figures are restated in the specification. The first synthesis gives 17,483 cells with buffers and 16,378 without.
      - the size table of the specification's Release 1.4 section
+
+Release 1.5
+-----------
+
+The plan for the spare-cell base and its metal-only revision was read once, against the requirements, the interface and specification of 1.3, the register files' and scanner's RTL, the routing scripts, the locked bench and cases, and the sign-off command's notes on frozen layouts and spares. The lanes' indifference to ``SCAN_MODE`` bit 4, ``irq`` formed only from ``STATUS.ERROR``, a superfluous restart marker setting only ``EXTRA``, the locked bench's 0xF mask on ``SCAN_MODE``, the reset and ``BUSY`` outcomes against the bench, spare flops through the flow, and the clusters' count, area and power against the limits gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1, a metal-only change cannot repair antennas
+     - The route stage repairs antennas only by adding diode cells (150 beyond the lane pins in the 1.0 top, 27 in the first round of the kit-update lane ECO). A revision's new input nets run up to about 180 um from a cluster to gates tied locally in the base, the frozen placement and base layers forbid a new diode, and the kit's DRC has no waiver.
+     - high
+     - Every cluster holds three diodes, one on each of its first three tie nets. A revision moves a diode of the cluster onto each new input net, or jumps to an upper layer next to the sink.
+     - antenna and DRC checks of the revision; the ECO record in runs/
+   * - M2, the revision's flop was not within reach of its register
+     - ``EXTRA_MASK`` must be a ``core_clk`` flop on the core reset beside ``u_core_regs``, but the plan gave the register-file clusters ``ctrl_clk`` flops only, so the flop, its multiplexer and inverters would come from a cluster up to 180 um away and hang long branches on nets whose drivers cannot be resized.
+     - medium
+     - The clusters at ``u_core_regs`` and ``u_axil_regs`` hold a flop of each clock, and every other cluster a ``core_clk`` flop.
+     - the spare map of the base (runs/); the revision's timing
+   * - M3, an incremental route moves nets that the revision cannot repair
+     - Incremental global routing with the touched wires destroyed, then detailed routing, also moves neighbours and clock trunks. The 1.3 margins are small (flat setup +0.068 ns, flat shift hold +0.045 ns, top hold +0.113 ns), and no cell may be added or resized.
+     - medium
+     - Only the changed nets are routed and every other net is held as it was. The nets rerouted are exactly the changed ones, and flat timing is run on the revision.
+     - the revision's frozen figures (``nets_rerouted``); flat timing of the revision
+   * - M4, masking ``ERROR`` on every cycle changes 1.3's behaviour
+     - 1.3 keeps ``STATUS.ERROR`` across a ``START`` until ``CLEAR_ERROR``. Forming ``ERROR`` from the flags and the mask would drop an ``EXTRA``-only error at the next ``START`` even with the bit clear, and the locked bench would not see it, because ``extra_tail`` is the last scan of its run.
+     - low
+     - The bit is read when ``EXTRA`` is set and masks only the set term of ``ERROR``.
+     - the revision's cases: ``EXTRA`` with the bit clear, then a clean scan, with ``STATUS.ERROR`` and ``irq`` checked before and after ``START``, and the same with the bit set
+   * - M5, ``VERSION`` needs gates, not two rewired constants
+     - ``VERSION`` is a case item of the control register file's read multiplexer, and bits 0 and 1 share their logic with ``ID``, ``IRQ_ENABLE`` and ``STATUS``, so synthesis leaves no tie net to move. The new value needs about four gates and a select net that exists only if synthesis kept it.
+     - low
+     - The specification counts these gates from the 1.3 netlist and names the nets that they need.
+     - the revision's ``VERSION`` check on its netlist; the ECO record

@@ -542,3 +542,12 @@ The figures are those of the release runs (``lane-mono-r1``, ``top-mono-r2``), a
 
 The lane's memories lead its registers by 1.16 ns at the slow corner, within the derivative's window of 0.65 to 1.80 ns, and the top's banks by 0.82 to 0.86 ns on their own branch, within the top's window of 0.75 to 1.3 ns. The top's cell area is 4% above 1.3's, mostly hold buffers from the repair of shift-mode hold at the inputs (``runs/mono_closure.rst``).
 
+
+Release 1.5
+-----------
+
+Release 1.5's base is release 1.3 with spare clusters in both levels (the specification, section Release 1.5). Its function, ports, registers, clocks, resets, port budgets, outlines, pins, pin order and supply feed are those of 1.3, so the base takes the place of 1.3 without change to a parent. Both levels were placed and routed again, so an integrator takes every view of both levels again. The hand-off views of the base and of the metal-only revision are made in part 2 of the release, with a list of the masks that the revision changes.
+
+The spare cells are named ``spareNN_ROLE`` in both levels and must be kept by any later flow step that removes unloaded logic. Their inputs are tied low through the nets ``spareNN_lowK``. The spare flops are scan flops in the chains, so the chains are longer than in 1.3: 481 or 482 flops in each of a lane's eight chains, and 657 or 658 top flops ahead of the four lanes' segments in chains 0 to 7 of the top (2,581 or 2,586 flops from ``scan_in`` to ``scan_out``), with 148 in chain 8. The chain order is that of the routed netlist, and a revision keeps every chain as it is.
+
+The revision reads ``VERSION`` 0x00010002 and adds ``SCAN_MODE`` bit 4 (the interface, section Extra mask). Software that writes ``SCAN_MODE`` with bit 4 set on the base or on 1.3 sees it read back as 0 there, and an EXTRA condition raises ``STATUS.ERROR`` as before.

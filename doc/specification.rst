@@ -1001,3 +1001,136 @@ How the release is made
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative has design files, functional constraints (``constraints/jdec_lane_mono.func.sdc`` and ``constraints/jdec_mono.func.sdc``, with the 1.3 figures) and sign-off configurations of its own, and shares the shift constraints. Its flow settings are in ``flow/LEVEL/mono.tcl``, which start from those of 1.3, and its stages in ``flow/mono.mk``. The flow takes the derivative's module names from one suffix (``DESIGN_SUFFIX``). The supply feed points of both levels are generated from the routed layouts (``flow/lib/supply_points.py``) into files that the sign-off configurations include. The bench is the locked bench with the release 1.1 patch and ``eco/release_1_4_bench.patch``, which adds the derivative's runs (``tests/mono/README.rst``).
+
+Release 1.5: spare-cell base and metal-only revision
+----------------------------------------------------
+
+A block in production is changed late by its metal masks alone, which needs spare cells in the base layers. Release 1.5 has two layouts of the full block at 125 MHz. The base is release 1.3 with spare clusters designed into both levels. The revision is a metal-only change of the base's top that adds ``SCAN_MODE`` bit 4 and reads ``VERSION`` 0x00010002 (see `Extra mask` in the interface). Both keep the 1.3 module names, ports, pins and pin order, outlines, floorplans, clocks, modes, port budgets, corners and limits, and the revision runs on the base lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sign-off configuration
+     - RTL
+   * - base lane, placed four times
+     - ``signoff/jdec_lane_r15.toml``
+     - 1.3
+   * - base top
+     - ``signoff/jdec_r15.toml``
+     - 1.3
+   * - revision of the top, on the base lane
+     - ``signoff/jdec_r15_metal.toml``
+     - 1.3 with ``eco/release_1_5.patch``
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds cells that the 1.3 netlists already use and that the kit update allows. The gates cover the usual late fixes: an inversion, a gating term or a select in a read or set path, and a buffer for a long branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count in a cluster
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+   * - two-input NAND
+     - ``sg13g2_nand2_2``
+     - 2
+   * - two-input NOR
+     - ``sg13g2_nor2_2``
+     - 2
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 1, or 2 at the top's register files
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - two-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 1, or 3 at the top's register files
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_2``
+     - 1, or 2 at the top's register files
+   * - tie low
+     - ``sg13g2_tielo``
+     - one for each tie net
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 3 in the lane, 5 in the top
+
+Every spare input is tied low. A metal-only change cannot add a diode, so each tie net carries a diode that a revision moves onto a new input net (finding M1). A lane tie net carries seven inputs and a diode, within the kit's fanout limit of eight, so a lane cluster has three tie nets and three diodes. A top tie net carries five inputs and a diode, and a top cluster five diodes, because the first revision brought four new input nets to one cluster. Gate outputs are left open. The gates, ties, diodes and tie nets are marked ``dont_touch`` so that repair neither removes nor resizes them. The flops are left free, because the clock tree builder refuses a ``dont_touch`` sink. A spare flop is a sink of its clock's tree, is reset by the reset net that most registers of that clock share (the domain's synchronized reset), takes ``scan_en`` and sits in the scan chains by place like any other register, with its data input tied. A revision therefore changes no tree sink and no chain, and uses the flop through its data input and output only. Names follow the cluster: ``spareNN_nand0``, ``spareNN_flop_core_clk``, tie nets ``spareNN_lowK``.
+
+Every cell must end within 180 um of a cluster, so that a revision's new net from a cluster to a gate runs no farther than the plan allows. Clusters are placed at global placement, and legalization and repair move cells and clusters by up to about 10 um afterwards, so they are placed for 170 um. The grid is the smallest regular one over the middle 99% of the level's cells whose squares have a half diagonal of at most 170 um, and each point is moved to the nearest cell. Where a memory or a block leaves a gap, or a pin lies beyond reach (repair puts a buffer at each pin later), a further cluster goes at the farthest cell or pin until all are within 170 um. The top adds clusters at the middle of ``u_core_regs`` and ``u_axil_regs`` (each with a flop of each clock, finding M2, three multiplexers and two AOI21), ``u_bridge``, ``u_scanner`` and ``u_reassembly``, where late changes land.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells' extent
+     - Grid
+     - Clusters
+     - Spare cells
+     - Share of the 1.3 synthesis
+     - Farthest cell, final
+   * - lane
+     - 1,503 x 765 um
+     - 3 by 7
+     - 27 (21 on the grid, 6 for reach)
+     - 459
+     - 2.3% of 20,079
+     - 179.7 um
+   * - top
+     - 3,079 x 654 um
+     - 3 by 12
+     - 48 (36 on the grid, 5 at named logic, 7 for reach)
+     - 1,020
+     - 3.9% of 26,294
+     - 174.2 um
+
+The plan's estimate of about 20 clusters a lane and 30 in the top, or 1.5% of the cells, took the standard-cell areas as compact. The top's cells fill a strip of the full die width and 654 um height, which no grid of fewer than 36 points covers within 170 um, and the memories and pins of both levels need further clusters, so the counts are set by the reach and not by the 1.5% figure. A cluster takes about 207 um2 in the lane and 232 um2 in the top (about 360 um2 at the register files), so the spares add 5,585 um2 (1.2%) to the lane's cell area and 11,398 um2 (1.8%) to the top's. No spare input toggles, and the spare flops' clock load is their only power.
+
+The base flow
+~~~~~~~~~~~~~
+
+The base is placed and routed again from the 1.3 synthesized netlists through the 1.3 flow (``flow/LEVEL/r15.tcl`` starts from the 1.3 settings). The one added step, ``flow/lib/spares.tcl``, runs after global placement and before the chains are stitched, and the legalizer settles the clusters among the placed cells. The top estimates wires with layer capacitances fitted to its own extraction (``flow/jdec/r15_layer_rc.tcl``, ``make r15-layer-rc``), as the 1.4 top does, because the kit's layer RC gives Metal1 no capacitance and Metal5 about half of what extraction gives, and the 1.3 top's write data into the banks closed only by repair on the routed wires. Shift-mode hold is repaired where flat timing needs it, as in 1.3, and not on every path of the top as in 1.4.
+
+The base is proven equal to the 1.3 RTL by sign-off's ``rtl`` and ``equiv`` checks against the 1.3 netlists, and builds to the same files from a fresh clone, because the revision is made against it.
+
+The revision's function
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/release_1_5.patch`` changes two units of the 1.3 top. The lanes do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - core register file
+     - ``extra_mask``, a ``core_clk`` register on the core reset with its own load (a ``SCAN_MODE`` write accepted while idle), read as bit 4 of ``SCAN_MODE``; the set term of ``scan_error`` takes ``err_extra`` only while ``extra_mask`` is 0
+   * - AXI4-Lite register file
+     - ``VERSION`` reads 0x00010002
+
+The rest of ``SCAN_MODE`` is loaded on the configuration clock gate. ``extra_mask`` is on the free-running clock with a multiplexer on its input instead, because a spare flop is a sink of the ungated tree and a revision may not move a sink onto a gated branch. The mask acts on the set term alone, so ``STATUS.ERROR`` stays as sticky as in 1.3 (finding M4).
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+A revision is a scripted stage on the base top's routed database (``flow/r15_metal.mk``). The patched RTL is synthesized as the 1.3 top is, and that netlist is the reference of the ``equiv`` check. Each endpoint whose function changed is found with the comparison of the 1.1 planner and patched at one pin of the logic that feeds only it, by a function of at most four existing nets built from the spare gate types and proved before use. The new register takes the spare flop of the cluster at ``u_core_regs``. Gates come from the nearest cluster that holds a free one, and a diode of the cluster is moved onto each new input net while diodes last. No cell is added, removed, moved or resized.
+
+Only the changed nets are routed. In a scratch session from the base's DEF every other net becomes special wiring with its shapes, so that the routers take it as fixed, and no clock net may change (finding M3). The routed nets are written into the base's DEF, which must stay byte-identical in every cell, pin, via and unchanged net. Where held wiring closes a spare cell's pins, the plan passes over that cell.
+
+The first revision needs seven cells on this base (``runs/release_1_5_revision.rst``): the spare flop and a multiplexer for ``extra_mask`` and its load, a multiplexer for bit 4 of the read data, a multiplexer in the set term of ``STATUS.ERROR``, and three gates for ``VERSION``. ``VERSION``'s constant bits 0 and 1 are folded into the read multiplexer of ``u_axil_regs`` together with ``ID``, ``IRQ_ENABLE`` and ``STATUS``, so bit 0 takes a NAND2 and bit 1 an AOI21 with an inverter, on existing nets of that multiplexer, and no new select net is needed (finding M5). Six come from the clusters at the register files and the bridge, and the multiplexer of the mask from a grid cluster 146 um from the one at ``u_core_regs``.
+
+How the release is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The base has design files and constraints of 1.3 and sign-off configurations of its own, and its flow settings are in ``flow/LEVEL/r15.tcl`` (``make r15-lane r15-top``). The revision is made by ``make r15-metal`` and checked by ``make r15-metal-checks`` (frozen layout and equivalence). The revision's function is checked by ``make r15-bench`` and ``make r15-faults`` and by its sign-off configuration's bench, coverage and mutants. Release 1.5's part 2 closes the revision and releases both layouts from a fresh clone.
+

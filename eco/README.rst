@@ -135,3 +135,12 @@ The monochrome derivative is a second product, not an ECO, but it is derived fro
 .. code-block:: sh
 
    make mono-sources
+
+Release 1.5 patches
+===================
+
+``release_1_5.patch`` holds the revision's RTL change against the 1.3 sources: ``EXTRA_MASK`` in the core register file, a ``core_clk`` register with its own load, its read as bit 4 of ``SCAN_MODE`` and its mask on the set term of ``STATUS.ERROR``, and ``VERSION`` 0x00010002 in the AXI4-Lite register file (the specification's Release 1.5 section). ``release_1_5_bench.patch`` applies to the 1.3 bench and adds the revision's runs (``tests/r15/README.rst``). The build copies ``build/r13/src`` to ``build/r15/src`` and applies both there. The base layout is built from the 1.3 netlists and reads neither patch; the revision's synthesis and its metal-only ECO read the patched sources.
+
+.. code-block:: sh
+
+   make r15-sources

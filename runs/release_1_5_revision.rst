@@ -1,0 +1,95 @@
+Release 1.5 revision: a first metal-only ECO on the base top
+=============================================================
+
+The revision adds ``SCAN_MODE`` bit 4 (``EXTRA_MASK``) and reads ``VERSION`` 0x00010002 (``eco/release_1_5.patch``). It was made as a scripted stage on the base top's routed database, to judge the method before closure: ``make r15-metal-checks THREADS=4`` (``flow/r15_metal.mk``), on the base of ``runs/release_1_5_base.rst``. The patched RTL passes the revision's runs, their combined run and the locked runs on RTL (``make r15-bench``, 19 of 19), and the 14 seeded faults of the new logic are caught (``make r15-faults``).
+
+Method
+------
+
+1. The patched RTL is synthesized as the 1.3 top is, on the base lane's views. This netlist is the revision's reference for equivalence.
+2. ``flow/lib/metal_eco_plan.py`` compares it with the base netlist endpoint by endpoint, with the comparison of the 1.1 planner (``flow/lib/eco_cones.py``). Each changed endpoint is patched at one pin of the logic that feeds only it, by a function of at most four existing nets built from spare gate types alone, and each patch is proved by a solver. The new register takes the spare flop of the cluster at ``u_core_regs``, which keeps its clock, reset, scan enable and scan input. Each gate comes from the nearest cluster that holds a free one, and a diode of the cluster is moved from its tie net onto each new input net while diodes last.
+3. ``flow/lib/metal_eco.tcl`` reads the base's DEF in a scratch session, connects the planned pins, and turns every other net into special wiring with its shapes, so that both routers take them as fixed. It refuses a change to any clock net (1,843 on this base, none changed). It routes the changed nets alone. Where held wiring leaves no way into a spare cell, that cell is listed and the plan runs again without it (``spare36_mux`` was passed over this way).
+4. ``flow/lib/metal_eco_splice.py`` writes the routed nets into the base's DEF, and fails unless the cells, pins, special nets, vias and every unchanged net are byte-identical to the base.
+5. ``flow/lib/metal_eco_finish.tcl`` extracts the result and times the new paths at every corner in both modes.
+
+Result (``top-r15-eco2``)
+-------------------------
+
+Four endpoints changed (``u_axil_regs.r_data[0]`` and ``r_data[1]`` for ``VERSION``, ``u_bridge.rdata_held[4]`` for the read of bit 4, ``u_core_regs.scan_error`` for the mask), and one register is new (``u_core_regs.extra_mask``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Type
+     - Cluster and place (um)
+     - Function
+   * - ``spare36_flop_core_clk``
+     - sg13g2_sdfrbpq_2
+     - ``u_core_regs``, 312.00, 1,130.22
+     - ``extra_mask``
+   * - ``spare36_mux2``
+     - sg13g2_mux2_1
+     - ``u_core_regs``, 319.20, 1,122.66
+     - load of ``extra_mask``
+   * - ``spare36_mux1``
+     - sg13g2_mux2_1
+     - ``u_core_regs``, 314.40, 1,122.66
+     - bit 4 of the read data, at ``_26416_/A1``
+   * - ``spare13_mux``
+     - sg13g2_mux2_1
+     - grid, 432.96, 1,209.60
+     - ``err_extra`` masked into ``scan_error``
+   * - ``spare37_nand0``
+     - sg13g2_nand2_2
+     - ``u_axil_regs``, 62.88, 1,179.36
+     - ``VERSION`` bit 0
+   * - ``spare38_aoi``, ``spare38_inv0``
+     - sg13g2_a21oi_1, sg13g2_inv_2
+     - ``u_bridge``, 160.32, 1,198.26 and 144.00, 1,194.48
+     - ``VERSION`` bit 1
+
+``VERSION`` took a NAND2 for bit 0 and an AOI21 with an inverter for bit 1, three gates against the plan's estimate of about four (finding M5). They read existing nets of the read multiplexer (``_05319_`` and ``u_axil_regs.busy_sample`` for bit 0, ``_05316_``, ``_05307_`` and ``net16007`` for bit 1), so no new select net was needed.
+
+35 nets were routed: 12 existing signal nets that gained or lost a pin, 6 new nets and the 17 tie nets of the four clusters. The longest are ``_05489_`` (379.9 um), ``scan_chain3_267`` (the output of ``extra_mask``, 299.4 um), ``_05573_`` (215.0 um), ``u_dispatcher.err_extra`` (208.4 um) and ``eco15_net_6`` (200.1 um), and the tie nets 25 to 57 um. The list is ``build/r15/metal/jdec/metal_eco.rpt``. The router left no violation.
+
+Antennas: 15 diodes were moved onto new input nets. Two nets at ``spare36`` got none, because the cluster's five were used (``net14430``, 140.2 um, and ``eco15_net_5``, 17.3 um). OpenROAD's antenna check finds no violation on the 35 nets. The strict deck on the GDS was not run.
+
+New paths, extracted, with the base lane's views (worst of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - functional, slow
+     - +1.936 ns (``u_bridge.access_address[9]`` to ``rdata_held[4]``)
+     - +0.724 ns
+   * - functional, fast
+     - +5.503 ns
+     - +0.222 ns (``extra_mask`` into the next scan flop)
+   * - shift, slow and fast
+     - +40.2 ns and more
+     - +0.222 ns
+
+Sign-off of the frozen layout and equivalence, with keep = base_layers, placement, clock_tree, ports, pins, pin_order and outline, and no ``except``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 42 s
+   PASS  frozen       7 of 7 items passed, 71 s
+   SIGNOFF PARTIAL jdec_r15_metal (not signed off): 2 passed
+   frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 35
+
+``runs/top_r15_metal_marked.png`` shows the seven cells in red.
+
+The first try and what it changed in the base
+---------------------------------------------
+
+The first run of the stage (``top-r15-eco1``) was made on an earlier base whose clusters held one multiplexer and one AOI21 each and three diodes. It passed frozen and equivalence with eight cells, but two of its three multiplexers came from clusters 120 um and 280 um from ``u_core_regs``, which made the net of ``extra_mask`` 542 um long, and each cluster that it used left one new input net without a diode. Base wiring also covered the input pins of ``spare37_aoi``, which the plan had to pass over. The base was changed before its sign-off: the register files' clusters now hold three multiplexers and two AOI21, a cluster sits at ``u_bridge``, and every top cluster holds five diodes. On the final base the revision takes seven cells, the net of ``extra_mask`` is 299 um, and two nets still go without a diode.
+
+Not done in this part
+---------------------
+
+The revision's full sign-off, flat timing with the base lane, the layer-by-layer comparison of the base and revision GDS and the strict antenna deck are part 2. The planner calls the Z3 solver from the machine's path. Keeping Metal2 clear over the spare inputs in the base, so that held wiring cannot close a pin, was not tried.
