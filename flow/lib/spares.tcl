@@ -297,6 +297,7 @@ foreach anchor $anchors {
 close $map
 set_dont_touch [get_cells $spare_cells]
 set_dont_touch [get_nets spare*_low*]
+global_connect
 puts "spares: grid of $grid_rows by $grid_columns over [format "%.0f x %.0f" $area_width $area_height] um"
 puts "spares: $index clusters ($grid_count on the grid, [expr {$index - $grid_count}] at named logic or for reach),\
     [llength [get_cells spare*]] cells, farthest cell [format %.1f $farthest_distance] um from a cluster"
