@@ -1106,3 +1106,146 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 658,052 of cells
      - release_1_4.rst
+   * - ``lane-r15-b1``
+     - before c3fa0cf
+     - jdec_lane (1.5 base)
+     - final; 20 clusters on a 250 um core grid; routed clean
+     - +0.306
+     - 0
+     - +0.104 (fast)
+     - 0
+     - 0
+     - not measured
+     - release_1_5_base.rst
+   * - ``lane-r15-s1``
+     - before c3fa0cf
+     - jdec_lane (1.5 base)
+     - sign-off of lane-r15-b1 stopped: a tie net named as its tie cell stopped the netlist reader
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - release_1_5_base.rst
+   * - ``lane-r15-b2``
+     - before c3fa0cf
+     - jdec_lane (1.5 base)
+     - detailed route stopped after 12 minutes of retries on six Metal1 markers at sg13g2_and2_1
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 6
+     - not reached
+     - release_1_5_base.rst
+   * - ``lane-r15-b3``, ``lane-r15-s2``
+     - before c3fa0cf
+     - jdec_lane (1.5 base)
+     - final with sg13g2_and2_1 padded, 21 clusters; sign-off passed every check but record (no row yet)
+     - +0.315
+     - 0
+     - +0.053 (fast)
+     - 0
+     - 0
+     - 451,280 of cells
+     - release_1_5_base.rst
+   * - ``lane-r15-b4``, ``lane-r15-b5``
+     - before 3883806
+     - jdec_lane (1.5 base)
+     - final; targets fail, a cell 189.9 um and then 188.9 um from a cluster
+     - +0.174 in the flow (b5)
+     - 0
+     - +0.110 (fast) in the flow (b5)
+     - 0
+     - 0
+     - not read
+     - release_1_5_base.rst
+   * - ``top-r15-b1`` to ``top-r15-b3``
+     - before c3fa0cf
+     - jdec (1.5 base)
+     - placement; 56, 63 and 41 clusters as the grid rule changed; b3 final on the 1.3 top's fitted layer RC, +0.353 in the flow
+     - +0.353 in the flow
+     - 0
+     - +0.113 (fast) in the flow
+     - 0
+     - 0
+     - not read
+     - release_1_5_base.rst
+   * - ``top-r15-b4``, ``top-r15-b5``
+     - before 3883806
+     - jdec (1.5 base)
+     - clock tree and global route stopped: bank lead 0.797 ns and then 0.709 ns below the window on the top's own fitted layer RC
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - not read
+     - release_1_5_base.rst
+   * - ``top-r15-b6`` to ``top-r15-b8``
+     - before 3883806
+     - jdec (1.5 base)
+     - final; flat shift hold -0.014 ns at ctrl_rst_n, then +0.001 ns at the AXI4-Lite inputs after the register-file clusters grew
+     - +0.152 to +0.326 in the flow
+     - 0
+     - +0.113 (fast) in the flow
+     - 0
+     - 0
+     - not read
+     - release_1_5_base.rst
+   * - ``lane-r15-b6``, ``lane-r15-s3``
+     - 3883806
+     - jdec_lane (1.5 base)
+     - sign-off with --record, SIGNOFF PASS (30 checks), 14.27 mW, 0.0384%
+     - +0.256
+     - 0
+     - +0.062 (fast)
+     - 0
+     - 0
+     - 455,142 of cells
+     - release_1_5_base.rst
+   * - ``lane-r15-ir-mx``
+     - 3883806
+     - jdec_lane (1.5 base)
+     - power and ir with the MX feed set: VDD 0.038417%, VSS 0.037333%, as with R0
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1_5_base.rst
+   * - ``top-r15-b9``, ``top-r15-s1``
+     - 3883806
+     - jdec (1.5 base)
+     - sign-off with --record, SIGNOFF PASS (31 checks, the kit's extra DRC rules among them), 101.18 mW with its lanes, 0.811%
+     - +0.294
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 651,016 of cells
+     - release_1_5_base.rst
+   * - ``top-r15-eco1``
+     - before 6c3370d
+     - jdec (1.5 revision)
+     - metal-only ECO on an earlier base: 8 spare cells, frozen and equiv pass; multiplexers 120 and 280 um away, a new input net per cluster without a diode
+     - +1.820 on the new paths
+     - 0
+     - +0.272 (fast) on the new paths
+     - 0
+     - 0
+     - no cell changed
+     - release_1_5_revision.rst
+   * - ``top-r15-eco2``
+     - 6c3370d
+     - jdec (1.5 revision)
+     - metal-only ECO on the final base: 7 spare cells, 35 nets routed; frozen (0 cells added, removed, resized or moved) and equiv pass
+     - +1.936 on the new paths
+     - 0
+     - +0.222 (fast) on the new paths
+     - 0
+     - 0
+     - no cell changed
+     - release_1_5_revision.rst

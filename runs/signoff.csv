@@ -115,6 +115,22 @@ jdec_lane_r13,setup_slack_ns,0.32277
 jdec_lane_r13,synth_cells,20079
 jdec_lane_r13,timed_endpoints,23576
 jdec_lane_r13,wire_length_um,1.51447e+06
+jdec_lane_r15,bench_lane_busy_cycles,90656
+jdec_lane_r15,bench_sparse_dense_ratio,1.011
+jdec_lane_r15,bench_symbols_per_block,44.27
+jdec_lane_r15,bench_workload_cycles,23964
+jdec_lane_r15,cell_area_um2,455142
+jdec_lane_r15,core_area_um2,1.26937e+06
+jdec_lane_r15,die_area_um2,1.32358e+06
+jdec_lane_r15,excepted_endpoints,0
+jdec_lane_r15,exceptions,2
+jdec_lane_r15,hold_slack_ns,0.06166
+jdec_lane_r15,period_ns,8
+jdec_lane_r15,power_mw,14.2741
+jdec_lane_r15,setup_slack_ns,0.256154
+jdec_lane_r15,synth_cells,20079
+jdec_lane_r15,timed_endpoints,23684
+jdec_lane_r15,wire_length_um,1.55579e+06
 jdec_mono,bench_lane_busy_cycles,90656
 jdec_mono,bench_sparse_dense_ratio,1.011
 jdec_mono,bench_symbols_per_block,44.27
@@ -187,3 +203,21 @@ jdec_r13,synth_cells,26294
 jdec_r13,throughput_ratio,1.05736
 jdec_r13,timed_endpoints,34582
 jdec_r13,wire_length_um,3.30306e+06
+jdec_r15,bench_lane_busy_cycles,90656
+jdec_r15,bench_sparse_dense_ratio,1.011
+jdec_r15,bench_symbols_per_block,44.27
+jdec_r15,bench_workload_cycles,23964
+jdec_r15,cell_area_um2,651016
+jdec_r15,core_area_um2,7.49183e+06
+jdec_r15,die_area_um2,7.74484e+06
+jdec_r15,excepted_endpoints,12
+jdec_r15,exceptions,6
+jdec_r15,hold_slack_ns,0.111998
+jdec_r15,max_delays_ns,8
+jdec_r15,period_ns,8
+jdec_r15,power_mw,101.183
+jdec_r15,setup_slack_ns,0.294464
+jdec_r15,synth_cells,26294
+jdec_r15,throughput_ratio,1.05736
+jdec_r15,timed_endpoints,34778
+jdec_r15,wire_length_um,3.38501e+06
