@@ -134,6 +134,8 @@ The top's write data into the banks, +0.134 ns in the 1.3 sign-off, keeps +0.427
 Own checks
 ----------
 
-``make own-checks-r15 THREADS=4`` passed on the final databases: flat timing at the three corners in both modes (functional setup +0.186 ns, shift hold +0.058 ns), the targets with the spare counts and reach above, scan shift through 8 lane chains (3,852 flops with the 27 spare flops) and 9 top chains (5,409 flops), four-state on the RTL and netlists of both levels, and the workload on the netlists (ratio 1.057).
+``make own-checks-r15 THREADS=4`` passed on the final databases: flat timing at the three corners in both modes (functional setup +0.186 ns, shift hold +0.058 ns), the targets with the spare counts and reach above, scan shift through 8 lane chains (3,852 flops with the 27 spare flops) and 9 top chains (5,409 flops), four-state on the RTL and netlists of both levels, and the workload on the netlists (ratio 1.057). ``make power-groups`` on the two sign-off runs gives the top 44.09 mW of its own (43.93 in 1.3) and the lane 14.27 mW, 5.11 mW under its goal.
 
-Not run or not checked: the kit's density rules (no fill), the strict antenna deck on the GDS, and a release run from a fresh clone, which is part 2. The rebuild of the base from a fresh clone to the same files is not yet shown.
+A fresh clone of commit 408f8da, built with ``make r15-lane r15-top THREADS=8`` into an empty build folder, gave the same 16 files as the signed-off build (DEF, netlist, GDS and parasitics of both levels, the lane's LEF and its three timing views).
+
+Not run or not checked: the kit's density rules (no fill), the strict antenna deck on the GDS, and the release runs with ``--release``, which are part 2.

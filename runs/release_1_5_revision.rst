@@ -3,6 +3,8 @@ Release 1.5 revision: a first metal-only ECO on the base top
 
 The revision adds ``SCAN_MODE`` bit 4 (``EXTRA_MASK``) and reads ``VERSION`` 0x00010002 (``eco/release_1_5.patch``). It was made as a scripted stage on the base top's routed database, to judge the method before closure: ``make r15-metal-checks THREADS=4`` (``flow/r15_metal.mk``), on the base of ``runs/release_1_5_base.rst``. The patched RTL passes the revision's runs, their combined run and the locked runs on RTL (``make r15-bench``, 19 of 19), and the 14 seeded faults of the new logic are caught (``make r15-faults``).
 
+The revision's sign-off configuration plays eleven locked runs (``sparse_dense`` stays in ``make r15-bench``, because a bench holds twelve runs at most) and ``r15_function``, which plays the six revision parts in one simulation. ``signoff run signoff/jdec_r15_metal.toml --only lock,design,bench,coverage,mutants`` passed: the runs take 10.95 s of simulation together, coverage reaches 98.9% of lines and 97.0% of branches, with no line or branch of ``jdec_core_regs`` missed, and the mutants are caught 28 of 30 drawn (two more proved equal) and 19 of 20 in control logic. No drawn mutant fell in the new logic, and the three survivors are those of 1.3 (``tb/README.rst``).
+
 Method
 ------
 
