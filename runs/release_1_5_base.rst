@@ -62,7 +62,7 @@ The first metal-only revision on an earlier base (``top-r15-eco1``) needed three
 Spare map
 ---------
 
-The clusters are listed with their places in ``build/r15/LEVEL/spares.txt``, and ``runs/lane_r15_spares.png`` and ``runs/top_r15_spares.png`` show them in red (``make r15-pictures``). The lane has 21 clusters on a 3 by 7 grid and six more at the memories' edges and the pins. The top has 36 on a 3 by 12 grid over the spine, five at the named logic and seven for reach, two of which sit in the channel between the lane columns, 160 um and 210 um from the spine, where global placement had put cells that legalization later moved. They serve no logic.
+The sign-off and check lines are in ``runs/excerpts/release_1_5_base.txt``. The clusters are listed with their places in ``build/r15/LEVEL/spares.txt``, and ``runs/lane_r15_spares.png`` and ``runs/top_r15_spares.png`` show them in red (``make r15-pictures``). The lane has 21 clusters on a 3 by 7 grid and six more at the memories' edges and the pins. The top has 36 on a 3 by 12 grid over the spine, five at the named logic and seven for reach, two of which sit in the channel between the lane columns, 160 um and 210 um from the spine, where global placement had put cells that legalization later moved. They serve no logic.
 
 .. code-block:: text
 
