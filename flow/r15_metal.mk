@@ -78,3 +78,9 @@ $(R15_METAL_TOP)/6_final_marked.png: $(R15_METAL_TOP)/6_final.gds flow/lib/eco_p
 		-rd mark="($$(awk '$$1 == "cell" {print $$2}' $(R15_METAL_TOP)/metal_eco.rpt | paste -sd '|'))$$" -rd png=$@ \
 		-r flow/lib/eco_picture.py > $(R15_METAL_TOP)/picture_marked.log 2>&1 || (tail -5 $(R15_METAL_TOP)/picture_marked.log; exit 1)
 	grep "^picture" $(R15_METAL_TOP)/picture_marked.log
+
+# flat timing of the revision with the base lane
+flat-timing-r15-metal: $(R15_METAL_TOP)/6_final.odb | $(R15_METAL)/jdec_lane
+	$(call flat_timing,$(R15_METAL),$(FLAT)/r15_metal,$(ECO_ENV) FLAT_FUNC_SDC=constraints/jdec_r13.func.sdc)
+
+.PHONY: flat-timing-r15-metal

@@ -84,6 +84,8 @@ Sign-off of the frozen layout and equivalence, with keep = base_layers, placemen
    SIGNOFF PARTIAL jdec_r15_metal (not signed off): 2 passed
    frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 35
 
+Flat timing of the revision with the base lane (``make flat-timing-r15-metal``) passes at the three corners in both modes: functional setup +0.186 ns and hold +0.081 ns, shift hold +0.057 ns, against +0.186 ns, +0.081 ns and +0.058 ns on the base (finding M3).
+
 ``runs/top_r15_metal_marked.png`` shows the seven cells in red.
 
 The first try and what it changed in the base
@@ -94,4 +96,4 @@ The first run of the stage (``top-r15-eco1``) was made on an earlier base whose 
 Not done in this part
 ---------------------
 
-The revision's full sign-off, flat timing with the base lane, the layer-by-layer comparison of the base and revision GDS and the strict antenna deck are part 2. The planner calls the Z3 solver from the machine's path. Keeping Metal2 clear over the spare inputs in the base, so that held wiring cannot close a pin, was not tried.
+The revision's full sign-off, the layer-by-layer comparison of the base and revision GDS and the strict antenna deck are part 2. The planner calls the Z3 solver from the machine's path. Keeping Metal2 clear over the spare inputs in the base, so that held wiring cannot close a pin, was not tried.
