@@ -11,7 +11,7 @@ Method
 1. The patched RTL is synthesized as the 1.3 top is, on the base lane's views. This netlist is the revision's reference for equivalence.
 2. ``flow/lib/metal_eco_plan.py`` compares it with the base netlist endpoint by endpoint, with the comparison of the 1.1 planner (``flow/lib/eco_cones.py``). Each changed endpoint is patched at one pin of the logic that feeds only it, by a function of at most four existing nets built from spare gate types alone, and each patch is proved by a solver. The new register takes the spare flop of the cluster at ``u_core_regs``, which keeps its clock, reset, scan enable and scan input. Each gate comes from the nearest cluster that holds a free one, and a diode of the cluster is moved from its tie net onto each new input net while diodes last.
 3. ``flow/lib/metal_eco.tcl`` reads the base's DEF in a scratch session, connects the planned pins, and turns every other net into special wiring with its shapes, so that both routers take them as fixed. It refuses a change to any clock net (1,843 on this base, none changed). It routes the changed nets alone. Where held wiring leaves no way into a spare cell, that cell is listed and the plan runs again without it (``spare36_mux`` was passed over this way).
-4. ``flow/lib/metal_eco_splice.py`` writes the routed nets into the base's DEF, and fails unless the cells, pins, special nets, vias and every unchanged net are byte-identical to the base.
+4. ``flow/lib/metal_eco_splice.py`` writes the routed nets into the base's DEF, and fails unless the cells, pins, special nets, vias and every unchanged net are byte-identical to the base. It was seen to fail on a copy of the scratch DEF with one spare buffer moved by a site (``the routed DEF's COMPONENTS differ from the base's``).
 5. ``flow/lib/metal_eco_finish.tcl`` extracts the result and times the new paths at every corner in both modes.
 
 Result (``top-r15-eco2``)
