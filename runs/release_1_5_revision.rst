@@ -55,7 +55,7 @@ Four endpoints changed (``u_axil_regs.r_data[0]`` and ``r_data[1]`` for ``VERSIO
 
 35 nets were routed: 12 existing signal nets that gained or lost a pin, 6 new nets and the 17 tie nets of the four clusters. The longest are ``_05489_`` (379.9 um), ``scan_chain3_267`` (the output of ``extra_mask``, 299.4 um), ``_05573_`` (215.0 um), ``u_dispatcher.err_extra`` (208.4 um) and ``eco15_net_6`` (200.1 um), and the tie nets 25 to 57 um. The list is ``build/r15/metal/jdec/metal_eco.rpt``. The router left no violation.
 
-Antennas: 15 diodes were moved onto new input nets. Two nets at ``spare36`` got none, because the cluster's five were used (``net14430``, 140.2 um, and ``eco15_net_5``, 17.3 um). OpenROAD's antenna check finds no violation on the 35 nets. The strict deck on the GDS was not run.
+Antennas: 15 diodes were moved onto new input nets. Two nets at ``spare36`` got none, because the cluster's five were used (``net14430``, 140.2 um, and ``eco15_net_5``, 17.3 um). OpenROAD's antenna check finds no violation on the 35 nets. The kit's antenna deck, made stricter by hand for a run outside the repository so that a diode joined only through a higher metal does not count (the method of the sign-off command's closing notes), found no marker in the revision's whole GDS, lanes included (1,208 s).
 
 New paths, extracted, with the base lane's views (worst of each):
 
@@ -96,4 +96,4 @@ The first run of the stage (``top-r15-eco1``) was made on an earlier base whose 
 Not done in this part
 ---------------------
 
-The revision's full sign-off, the layer-by-layer comparison of the base and revision GDS and the strict antenna deck are part 2. The planner calls the Z3 solver from the machine's path. Keeping Metal2 clear over the spare inputs in the base, so that held wiring cannot close a pin, was not tried.
+The revision's full sign-off and the layer-by-layer comparison of the base and revision GDS are part 2. The planner calls the Z3 solver from the machine's path. Keeping Metal2 clear over the spare inputs in the base, so that held wiring cannot close a pin, was not tried.
