@@ -138,4 +138,6 @@ Own checks
 
 A fresh clone of commit 408f8da, built with ``make r15-lane r15-top THREADS=8`` into an empty build folder, gave the same 16 files as the signed-off build (DEF, netlist, GDS and parasitics of both levels, the lane's LEF and its three timing views).
 
-Not run or not checked: the kit's density rules (no fill), the strict antenna deck on the GDS, and the release runs with ``--release``, which are part 2.
+A stricter copy of the kit's antenna deck, made by hand for a run outside the repository so that a diode joined only through a higher metal does not count, found no marker in the base top's whole GDS, lanes included (1,167 s).
+
+Not run or not checked: the kit's density rules (no fill), and the release runs with ``--release``, which are part 2.
