@@ -64,3 +64,16 @@ r15-faults: $(R15_SOURCES)/rtl/jdec.f
 	test $$missed -eq 0 -a $$broken -eq 0 -a $$total -gt 0
 
 .PHONY: r15-bench r15-bench-base r15-faults
+
+# the combined run on the revision's routed netlist with the base lane's netlist in all four places
+R15_NETLIST_SECONDS ?= 1800
+
+r15-function-netlist: $(R15)/metal/jdec/6_final.v $(R15_LANE)/6_final.v $(R15_SOURCES)/rtl/jdec.f
+	mkdir -p $(R15_TESTS)/netlist
+	start=$$(date +%s); timeout $(R15_NETLIST_SECONDS) $(SIM) sim -nospecify $(TOP_MODELS) $(R15_LANE)/6_final.v \
+		$(R15)/metal/jdec/6_final.v $(R15_BENCH) +test=$(R15_FUNCTION_RUN) --threads $(THREADS) \
+		> $(R15_TESTS)/netlist/sim.log 2>&1; echo "r15: exit $$? after $$(( $$(date +%s) - start )) s" >> $(R15_TESTS)/netlist/sim.log
+	@echo "$(R15_FUNCTION_RUN) on the routed netlists: $$(grep -m1 "^BENCH" $(R15_TESTS)/netlist/sim.log || echo no closing line), $$(tail -1 $(R15_TESTS)/netlist/sim.log)"
+	@grep -q "^BENCH PASS" $(R15_TESTS)/netlist/sim.log
+
+.PHONY: r15-function-netlist
