@@ -51,13 +51,14 @@ lane-synth: $(BUILD)/jdec_lane/synth/jdec_lane.v
 lane-floorplan: $(BUILD)/jdec_lane/1_floorplan.odb
 lane-place: $(BUILD)/jdec_lane/2_place.odb
 
-# lane views for the top, from the routed lane
-# $(call lane_views,results folder,stage,environment): one session a corner, the LEF with the slow one
-define lane_views
+# lane views for the top, from the routed lane, and a top's own views for a parent
+# $(call block_views,block,results folder,stage,environment): one session a corner, the LEF with the slow one
+define block_views
 	for corner in slow typ fast; do \
-	BLOCK=jdec_lane RESULTS=$(1) THREADS=$(THREADS) ABSTRACT_STAGE=$(2) ABSTRACT_CORNER=$$corner CORNERS=$$corner $(3) \
-	$(PNR) -exit flow/lib/abstract.tcl > $(1)/abstract_$$corner.log 2>&1 || exit 1; done
+	BLOCK=$(1) RESULTS=$(2) THREADS=$(THREADS) ABSTRACT_STAGE=$(3) ABSTRACT_CORNER=$$corner CORNERS=$$corner $(4) \
+	$(PNR) -exit flow/lib/abstract.tcl > $(2)/abstract_$$corner.log 2>&1 || exit 1; done
 endef
+lane_views = $(call block_views,jdec_lane,$(1),$(2),$(3))
 
 LANE_VIEW_STAGE ?= 6_final
 $(LANE_VIEWS)/jdec_lane_slow.lib: $(BUILD)/jdec_lane/$(LANE_VIEW_STAGE).odb flow/lib/abstract.tcl

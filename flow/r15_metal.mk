@@ -31,7 +31,8 @@ $(R15_METAL)/jdec_lane/abstract/jdec_lane.lef $(R15_METAL)/jdec_lane/6_final.gds
 # The plan finds the changed endpoints, their patches on spare gates, and the clusters that take them. Where
 # the route leaves violations at spare cells that held wires block, the plan passes over those cells and both
 # run again, four times at most.
-R15_METAL_ENV := $(R15_ENV) METAL_ECO_BASE=$(R15_TOP)/6_final.def METAL_ECO_EDITS=$(R15_METAL_TOP)/metal_eco_edits.tcl
+R15_METAL_ENV := $(R15_ENV) METAL_ECO_BASE=$(R15_TOP)/6_final.def METAL_ECO_EDITS=$(R15_METAL_TOP)/metal_eco_edits.tcl \
+	METAL_ECO_SPARES=$(R15_TOP)/spares.txt
 
 $(R15_METAL_TOP)/route.stamp: $(R15_METAL_TOP)/synth/jdec.v $(R15_TOP)/6_final.odb $(R15_TOP)/spares.txt \
 	flow/lib/metal_eco_plan.py flow/lib/eco_cones.py tools/eco_compare.py flow/lib/metal_eco.tcl flow/lib/routing.tcl \
@@ -57,7 +58,7 @@ $(R15_METAL_TOP)/6_final.def: $(R15_METAL_TOP)/metal_eco_routed.def flow/lib/met
 	python3 flow/lib/metal_eco_splice.py $(R15_TOP)/6_final.def $< $(R15_METAL_TOP)/metal_eco_nets.txt $@
 
 # the revision's database, netlist and extraction, with the new paths' timing and the changed nets' antennas
-$(R15_METAL_TOP)/final.stamp: $(R15_METAL_TOP)/6_final.def flow/lib/metal_eco_finish.tcl $(R15_TOP_FLOW) FORCE
+$(R15_METAL_TOP)/final.stamp: $(R15_METAL_TOP)/6_final.def $(R15_TOP)/spares.txt flow/lib/metal_eco_finish.tcl $(R15_TOP_FLOW) FORCE
 	$(stamp)
 $(R15_METAL_TOP)/6_final.odb: $(R15_METAL_TOP)/final.stamp | $(R15_METAL)/jdec_lane
 	$(call layout_in,jdec,metal_eco_finish,$(R15_METAL_TOP),$(R15_METAL_ENV))
@@ -84,3 +85,100 @@ flat-timing-r15-metal: $(R15_METAL_TOP)/6_final.odb | $(R15_METAL)/jdec_lane
 	$(call flat_timing,$(R15_METAL),$(FLAT)/r15_metal,$(ECO_ENV) FLAT_FUNC_SDC=constraints/jdec_r13.func.sdc)
 
 .PHONY: flat-timing-r15-metal
+
+# the project's own checks on the revision with the base lane
+# The revision adds no cell, so its hold buffers are the base's. The targets' spare checks hold for a base only.
+R15_METAL_CHECKS := $(BUILD)/checks/r15_metal
+
+own-checks-r15-metal: r15-metal
+	$(MAKE) -j1 flat-timing-r15-metal
+	$(MAKE) -j1 scan-check-top CHECKS=$(R15_METAL_CHECKS) SCAN_TOP_NETLIST=$(R15_METAL_TOP)/6_final.v \
+		SCAN_TOP_LANE_NETLIST=$(R15_LANE)/6_final.v
+	$(MAKE) -j1 xprop-check-top xprop-check-top-netlist throughput-check r15-function-netlist CHECKS=$(R15_METAL_CHECKS) \
+		DESIGN_FILE=designs/jdec_r15_metal.json XPROP_TOP_NETLIST=$(R15_METAL_TOP)/6_final.v \
+		XPROP_TOP_LANE_NETLIST=$(R15_LANE)/6_final.v THROUGHPUT_TOP_NETLIST=$(R15_METAL_TOP)/6_final.v \
+		THROUGHPUT_LANE_NETLIST=$(R15_LANE)/6_final.v
+
+.PHONY: own-checks-r15-metal
+
+# hand-off SDCs of the base levels and the revision: the speed grade's functional constraints and the shared shift ones
+$(R15_LANE)/6_final.func.sdc: $(R15_LANE)/6_final.odb constraints/jdec_lane_r13.func.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(R15_LANE),jdec_lane,func,$(ECO_ENV),constraints/jdec_lane_r13.func.sdc)
+$(R15_LANE)/6_final.shift.sdc: $(R15_LANE)/6_final.odb constraints/jdec_lane.shift.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$(R15_LANE),jdec_lane,shift,$(ECO_ENV))
+$(R15_TOP)/6_final.func.sdc $(R15_METAL_TOP)/6_final.func.sdc: %/6_final.func.sdc: %/6_final.odb \
+	$(R15_LANE)/abstract/jdec_lane_slow.lib constraints/jdec_r13.func.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$*,jdec,func,$(ECO_ENV) SDC_LANE_VIEWS=$(R15_LANE)/abstract,constraints/jdec_r13.func.sdc)
+$(R15_TOP)/6_final.shift.sdc $(R15_METAL_TOP)/6_final.shift.sdc: %/6_final.shift.sdc: %/6_final.odb \
+	$(R15_LANE)/abstract/jdec_lane_slow.lib constraints/jdec.shift.sdc flow/lib/handoff_sdc.tcl $(SDC_HELPER)
+	$(call handoff_sdc,$*,jdec,shift,$(ECO_ENV) SDC_LANE_VIEWS=$(R15_LANE)/abstract)
+
+# each top's own views for a parent, the base's and the revision's
+$(R15_TOP)/abstract/jdec_slow.lib: $(R15_TOP)/6_final.odb $(R15_LANE)/abstract/jdec_lane_slow.lib flow/lib/abstract.tcl
+	$(call block_views,jdec,$(R15_TOP),6_final,$(R15_ENV))
+$(R15_METAL_TOP)/abstract/jdec_slow.lib: $(R15_METAL_TOP)/6_final.odb $(R15_LANE)/abstract/jdec_lane_slow.lib \
+	flow/lib/abstract.tcl | $(R15_METAL)/jdec_lane
+	$(call block_views,jdec,$(R15_METAL_TOP),6_final,$(R15_METAL_ENV))
+
+R15_SDCS := $(foreach level,$(R15_LANE) $(R15_TOP) $(R15_METAL_TOP),$(foreach mode,func shift,$(level)/6_final.$(mode).sdc))
+R15_TOP_VIEWS := $(R15_TOP)/abstract/jdec_slow.lib $(R15_METAL_TOP)/abstract/jdec_slow.lib
+
+# a top's abstract beside its other views
+# $(call top_views,results folder,hand-off level folder)
+define top_views
+	cp $(1)/abstract/jdec.lef $(1)/abstract/jdec_slow.lib $(1)/abstract/jdec_typ.lib $(1)/abstract/jdec_fast.lib $(2)
+endef
+
+# the base's two levels, and the revision's top with its ECO reports, each read back
+# The revision's top links the base lane's views, which it places unchanged.
+handoff-r15: r15-lane r15-top r15-metal $(R15_SDCS) $(R15_TOP_VIEWS) r15-masks
+	$(call handoff_views,$(R15),$(HANDOFF)/r15)
+	$(call top_views,$(R15_TOP),$(HANDOFF)/r15/jdec)
+	rm -rf $(HANDOFF)/r15_metal
+	$(call handoff_level,$(R15_METAL),$(HANDOFF)/r15_metal,jdec)
+	$(call top_views,$(R15_METAL_TOP),$(HANDOFF)/r15_metal/jdec)
+	cp $(R15_METAL_TOP)/metal_eco.rpt $(R15_METAL_TOP)/spare_inventory.txt $(R15_METAL)/mask_list.txt $(HANDOFF)/r15_metal
+	$(call read_views,$(HANDOFF)/r15,$(HANDOFF_LOGS)/r15,jdec_lane jdec,$(ECO_ENV),r13)
+	$(call read_views,$(HANDOFF)/r15_metal,$(HANDOFF_LOGS)/r15_metal,jdec,$(ECO_ENV) VIEW_LANE=$(HANDOFF)/r15/jdec_lane,r13)
+	for views in $(HANDOFF)/r15 $(HANDOFF)/r15_metal; do \
+		VIEWS=$$views VIEW_LEVEL=jdec THREADS=$(THREADS) $(PNR) -exit flow/lib/read_abstract.tcl \
+			> $(HANDOFF_LOGS)/$$(basename $$views)_abstract.log 2>&1; \
+		grep "^views:" $(HANDOFF_LOGS)/$$(basename $$views)_abstract.log; \
+		grep -q "^views: PASS" $(HANDOFF_LOGS)/$$(basename $$views)_abstract.log || exit 1; \
+	done
+	ls -l $(HANDOFF)/r15/* $(HANDOFF)/r15_metal $(HANDOFF)/r15_metal/jdec
+
+.PHONY: handoff-r15
+
+# sign-off of the revision after the base's, the base lane's report being the one that its levels check reads,
+# and its power by group
+signoff-top-r15-metal: r15-metal signoff-top-r15
+	$(call signoff_run,jdec_r15_metal)
+
+power-groups-r15-metal: signoff-top-r15-metal
+	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_r15_metal
+
+.PHONY: signoff-top-r15-metal power-groups-r15-metal
+
+# the 1.5 layouts of this build against another build folder, file by file
+R15_LEVELS := r15/jdec_lane r15/jdec r15/metal/jdec
+
+compare-r15:
+	@test -n "$(REFERENCE_BUILD)" || (echo "compare: name the other build folder in REFERENCE_BUILD"; exit 1)
+	flow/lib/compare_builds.sh $(BUILD) $(REFERENCE_BUILD) $(R15_LEVELS)
+
+.PHONY: compare-r15
+
+# the masks that the revision orders: the base and revision GDS, each the whole top with its lanes, compared by
+# layer and datatype
+# The kit's memory cells hold shapes on 235/4, which its layer table does not name. The pair is allowed only
+# if it stays identical.
+$(R15_METAL)/mask_list.txt: $(R15_TOP)/6_final.gds $(R15_METAL_TOP)/6_final.gds flow/lib/mask_list.py
+	klayout -zz -rd base=$(R15_TOP)/6_final.gds -rd revision=$(R15_METAL_TOP)/6_final.gds -rd report=$@.new \
+		-rd unnamed=235/4 -r flow/lib/mask_list.py > $(R15_METAL)/mask_list.log 2>&1 || \
+		(grep "^masks" $(R15_METAL)/mask_list.log; rm -f $@.new; exit 1)
+	mv $@.new $@
+	grep "^masks" $@
+
+r15-masks: $(R15_METAL)/mask_list.txt
+.PHONY: r15-masks

@@ -18,6 +18,7 @@ import math
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 from collections import defaultdict
@@ -35,6 +36,7 @@ MOST_INPUTS = 4
 MOST_GATES = 3
 CONE_DEPTH = 8
 UNPROTECTED = 100.0
+SOLVER_SECONDS = 600
 
 # spare gate types: pins in order and their function on truth tables
 GATE_TYPES = {
@@ -223,12 +225,18 @@ def solve(lines, names):
     text = [f'(declare-const {v} Bool)' for v in variables] + lines + ['(check-sat)']
     if variables:
         text.append(f'(get-value ({" ".join(variables)}))')
-    result = subprocess.run(['z3', '-in', '-smt2'], input='\n'.join(text), capture_output=True, text=True)
+    try:
+        result = subprocess.run(['z3', '-in', '-smt2', f'-T:{SOLVER_SECONDS}'], input='\n'.join(text),
+                                capture_output=True, text=True, timeout=SOLVER_SECONDS + 60)
+    except FileNotFoundError:
+        fail('the Z3 solver (z3) is not on the path, and the patches cannot be proved without it')
+    except subprocess.TimeoutExpired:
+        fail(f'Z3 gave no verdict within {SOLVER_SECONDS} s, so a patch is unproved')
     verdict = result.stdout.split('\n', 1)[0].strip()
     if verdict == 'unsat':
         return None
     if verdict != 'sat':
-        fail(f'the solver gave no answer: {(result.stdout + result.stderr)[:300]}')
+        fail(f'Z3 gave no verdict ({(result.stdout + result.stderr).strip()[:300] or "no output"}), so a patch is unproved')
     values = dict(re.findall(r'\((p\d+) (true|false)\)', result.stdout))
     return {key: values[variable] == 'true' for key, variable in names.items() if variable in values}
 
@@ -330,6 +338,8 @@ def main():
     work = os.path.join(os.path.dirname(os.path.abspath(arguments.out)), 'metal_eco_compare')
     os.makedirs(work, exist_ok=True)
 
+    if shutil.which('z3') is None:
+        fail('the Z3 solver (z3) is not on the path, and the patches cannot be proved without it')
     cells = read_liberty(arguments.liberty)
     check_gate_types(cells)
     lane_outputs = set(re.findall(r'output\s+(?:logic\s+)?(?:\[[^\]]*\]\s*)?(\w+)',
