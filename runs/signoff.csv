@@ -221,3 +221,20 @@ jdec_r15,synth_cells,26294
 jdec_r15,throughput_ratio,1.05736
 jdec_r15,timed_endpoints,34778
 jdec_r15,wire_length_um,3.38501e+06
+jdec_r15_metal,bench_lane_busy_cycles,90656
+jdec_r15_metal,bench_symbols_per_block,44.27
+jdec_r15_metal,bench_workload_cycles,23964
+jdec_r15_metal,cell_area_um2,651016
+jdec_r15_metal,core_area_um2,7.49183e+06
+jdec_r15_metal,die_area_um2,7.74484e+06
+jdec_r15_metal,excepted_endpoints,12
+jdec_r15_metal,exceptions,6
+jdec_r15_metal,hold_slack_ns,0.111998
+jdec_r15_metal,max_delays_ns,8
+jdec_r15_metal,period_ns,8
+jdec_r15_metal,power_mw,101.184
+jdec_r15_metal,setup_slack_ns,0.294463
+jdec_r15_metal,synth_cells,26730
+jdec_r15_metal,throughput_ratio,1.05736
+jdec_r15_metal,timed_endpoints,34780
+jdec_r15_metal,wire_length_um,3.3865e+06
