@@ -312,3 +312,35 @@ The plan for the spare-cell base and its metal-only revision was read once, agai
      - low
      - The specification counts these gates from the 1.3 netlist and names the nets that they need.
      - the revision's ``VERSION`` check on its netlist; the ECO record
+
+The records of part 1 were then read against the release's needs. These findings come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M6, the stricter antenna result cannot be repeated
+     - The copy of the kit's antenna deck that judges every net by the limits without a diode was made and run by hand outside the repository, so no rebuild repeats the result that the records give for M1.
+     - medium
+     - ``make r15-antenna`` derives the stricter deck from the kit's own at run time, fails when a change of the derivation finds nothing to change, and runs it on the three final GDS. It fails on any marker and on a missing GDS or report, and prints the highest ratio.
+     - ``make r15-antenna`` in the release run, and its run on a revision copy with a spare diode left off
+   * - M7, new input nets of the revision without a spare diode
+     - The five diodes of ``spare36`` went to the longest of its new input nets, so ``net14430`` (140.2 um) and ``eco15_net_5`` (17.3 um) have none, and so has ``eco15_net_3`` (19.3 um, between the AOI21 and the inverter of ``spare38``), with nothing but the router's own check to judge them.
+     - low
+     - The revision stage writes the router's checker's ratios of every changed net without a diode, layer by layer against the required ratio. The largest share is 1.7% (``net14430``, Metal3, 3.35 of 200), so no diode is moved in from a farther cluster, which would add its own wire to the net.
+     - ``metal_eco.rpt`` of the revision; ``make r15-antenna`` on the revision's GDS
+   * - M8, the planner's solver was not named
+     - The planner proves each patch with Z3 from the machine's path, and the tools' list does not name it, so a machine without it would fail with a traceback.
+     - low
+     - Z3 and its version stand in the tools' list. The planner stops with a plain message when Z3 is absent or gives no verdict within 600 s.
+     - a planner run with Z3 off the path, and one with a solver that answers unknown (``runs/release_1_5.rst``)
+   * - M9, the spares left after the revision were not written down
+     - A later revision needs to know which spare cells and diodes this one used and which cells held wiring closed (as ``spare36_mux`` was), and only the planner's log said so.
+     - low
+     - The revision stage writes the spare inventory of every cluster (free cells by type, free flops, free diodes and closed cells), and the hand-off carries it.
+     - ``spare_inventory.txt`` of the revision, in its hand-off
