@@ -190,3 +190,25 @@ drc-extra-jdec_r15 drc-extra-jdec_r15_metal: signoff-lane-r15
 
 r15-drc-extra: drc-extra-jdec_lane_r15 drc-extra-jdec_r15 drc-extra-jdec_r15_metal
 .PHONY: r15-drc-extra
+
+# antennas of the three 1.5 layouts under a stricter copy of the kit's deck, derived at run time into the build
+# folder: a net is judged by the limits without a diode, and a layer counts only while the net reaches no
+# diffusion at that layer's own connectivity, as when the layer is etched
+R15_ANTENNA := $(BUILD)/checks/r15_antenna
+R15_ANTENNA_LAYOUTS := jdec_lane:$(R15_LANE) jdec:$(R15_TOP) jdec:$(R15_METAL_TOP)
+ANTENNA_THREADS ?= $(THREADS)
+
+r15-antenna: $(R15_LANE)/6_final.gds $(R15_TOP)/6_final.gds $(R15_METAL_TOP)/6_final.gds flow/lib/antenna_strict.py \
+	flow/lib/antenna_run.py
+	mkdir -p $(R15_ANTENNA)
+	failed=0; \
+	for layout in $(R15_ANTENNA_LAYOUTS); do \
+		folder=$${layout#*:}; \
+		name=$$(echo $${folder#$(BUILD)/} | tr / _); \
+		python3 flow/lib/antenna_run.py $$folder/6_final.gds $${layout%%:*} $(R15_ANTENNA)/$$name $(ANTENNA_THREADS) \
+			> $(R15_ANTENNA)/$$name.log 2>&1 || failed=1; \
+		grep "^antenna: \(FAIL\|0 markers\)" $(R15_ANTENNA)/$$name.log || { echo "antenna: no verdict for $$folder"; failed=1; }; \
+	done; \
+	test $$failed = 0
+
+.PHONY: r15-antenna
