@@ -34,6 +34,10 @@ $(R15_METAL)/jdec_lane/abstract/jdec_lane.lef $(R15_METAL)/jdec_lane/6_final.gds
 R15_METAL_ENV := $(R15_ENV) METAL_ECO_BASE=$(R15_TOP)/6_final.def METAL_ECO_EDITS=$(R15_METAL_TOP)/metal_eco_edits.tcl \
 	METAL_ECO_SPARES=$(R15_TOP)/spares.txt
 
+# the base top's spare map, written by its placement
+$(R15_TOP)/spares.txt: $(R15_TOP)/2_place.odb
+	@test -f $@
+
 $(R15_METAL_TOP)/route.stamp: $(R15_METAL_TOP)/synth/jdec.v $(R15_TOP)/6_final.odb $(R15_TOP)/spares.txt \
 	flow/lib/metal_eco_plan.py flow/lib/eco_cones.py tools/eco_compare.py flow/lib/metal_eco.tcl flow/lib/routing.tcl \
 	$(R15_TOP_FLOW) FORCE

@@ -55,7 +55,7 @@ Four endpoints changed (``u_axil_regs.r_data[0]`` and ``r_data[1]`` for ``VERSIO
 
 35 nets were routed: 12 existing signal nets that gained or lost a pin, 6 new nets and the 17 tie nets of the four clusters. The longest are ``_05489_`` (379.9 um), ``scan_chain3_267`` (the output of ``extra_mask``, 299.4 um), ``_05573_`` (215.0 um), ``u_dispatcher.err_extra`` (208.4 um) and ``eco15_net_6`` (200.1 um), and the tie nets 25 to 57 um. The list is ``build/r15/metal/jdec/metal_eco.rpt``. The router left no violation.
 
-Antennas: 15 diodes were moved onto new input nets. Two nets at ``spare36`` got none, because the cluster's five were used (``net14430``, 140.2 um, and ``eco15_net_5``, 17.3 um). OpenROAD's antenna check finds no violation on the 35 nets. The kit's antenna deck, made stricter by hand for a run outside the repository so that a diode joined only through a higher metal does not count (the method of the sign-off command's closing notes), found no marker in the revision's whole GDS, lanes included (1,208 s).
+Antennas: 15 diodes were moved onto new input nets. Two nets at ``spare36`` got none, because the cluster's five were used (``net14430``, 140.2 um, and ``eco15_net_5``, 17.3 um), and neither did ``eco15_net_3`` (19.3 um), which joins the AOI21 and the inverter of ``spare38`` and so does not reach the cluster from afar. OpenROAD's antenna check finds no violation on the 35 nets. The kit's antenna deck, made stricter by hand for a run outside the repository so that a diode joined only through a higher metal does not count (the method of the sign-off command's closing notes), found no marker in the revision's whole GDS, lanes included (1,208 s).
 
 New paths, extracted, with the base lane's views (worst of each):
 
@@ -93,7 +93,91 @@ The first try and what it changed in the base
 
 The first run of the stage (``top-r15-eco1``) was made on an earlier base whose clusters held one multiplexer and one AOI21 each and three diodes. It passed frozen and equivalence with eight cells, but two of its three multiplexers came from clusters 120 um and 280 um from ``u_core_regs``, which made the net of ``extra_mask`` 542 um long, and each cluster that it used left one new input net without a diode. Base wiring also covered the input pins of ``spare37_aoi``, which the plan had to pass over. The base was changed before its sign-off: the register files' clusters now hold three multiplexers and two AOI21, a cluster sits at ``u_bridge``, and every top cluster holds five diodes. On the final base the revision takes seven cells, the net of ``extra_mask`` is 299 um, and two nets still go without a diode.
 
-Not done in this part
----------------------
+Full sign-off in the working build (``top-r15-metal-s1``)
+--------------------------------------------------------
 
-The revision's full sign-off and the layer-by-layer comparison of the base and revision GDS are part 2. The planner calls the Z3 solver from the machine's path. Keeping Metal2 clear over the spare inputs in the base, so that held wiring cannot close a pin, was not tried.
+The stage was run again with the planner's solver check and the finish stage's new reports (commit 13b9c2b). The DEF, netlist and extractions came out byte-identical to those of ``top-r15-eco2``. ``signoff run signoff/jdec_r15_metal.toml --record -j 8`` then passed every check at the first attempt, with ``[frozen]`` keeping base_layers, placement, clock_tree, ports, pins, pin_order and outline and no ``except``. No closure fix was needed, because the new paths keep more than 1.9 ns of setup and 0.2 ns of hold and the top's worst paths are those of the base. It wrote the revision's rows of ``runs/signoff.csv`` (commit 42d6522).
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 277 s
+   PASS  ir           2 of 2 items passed, 756 s
+   PASS  lvs          11 of 11 items passed, 946 s
+   PASS  drc          3 of 3 items passed, 2549 s
+   SIGNOFF PASS jdec_r15_metal: 31 passed; not applicable: rebuilt, faults, record
+   setup 0.29446 ns, u_reassembly.capture_bank[0]$_DFF_PN0_/Q to u_reassembly.u_out.port[7]$_DFFE_PN0P_/D
+   drop/VDD 0.81125 % (at most 1.5), 9.74 mV at rebuffer12951 (2138.95, 1198.54)
+   deck: ran 862 KLayout rules
+   equiv: 5374 of 5374 registers' next states proved equal to the synthesised netlist
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base top (``top-r15-s1``)
+     - Revision (``top-r15-metal-s1``)
+   * - setup, slow corner
+     - +0.294 ns
+     - +0.294 ns
+   * - hold
+     - +0.112 ns
+     - +0.112 ns
+   * - power at 125 MHz, typical corner, with the lanes
+     - 101.18 mW (44.09 mW of its own)
+     - 101.18 mW (44.09 mW of its own, ``make power-groups-r15-metal``)
+   * - static drop, VDD
+     - 0.811%
+     - 0.811%
+   * - cells at synthesis
+     - 26,294
+     - 26,730 (the patched RTL's own synthesis, the reference of ``equiv``)
+   * - nets rerouted, cells added, removed, moved, resized
+     - 
+     - 35, 0, 0, 0, 0
+
+The own checks of the revision (``make own-checks-r15-metal``) pass: flat timing with the base lane at every corner and mode (functional setup +0.186 ns, hold +0.081 ns at the fast corner, shift hold +0.057 ns), the scan shift through the nine chains, with the flop of ``extra_mask`` in chain 3, four-state after reset on the revision's RTL and routed netlist (9 control outputs known for 1,200 cycles), the throughput ratio 1.057 on the routed netlists, and ``r15_function`` on the routed netlists (BENCH PASS). The revision adds no cell, so its hold buffers are the base's (4.21% of the cell area). The targets' spare checks hold for a base only (every spare input tied), so they are not run on the revision.
+
+The new input nets without a diode were judged by the router's checker (``check_antennas -verbose``), whose report the finish stage now reads layer by layer. The largest share of a required ratio is 1.7%:
+
+.. code-block:: text
+
+   antenna eco15_net_3 without diode Metal2 cumulative 1.43 limit 200.00 (0.7%) at spare38_inv0/A
+   antenna eco15_net_3 without diode Metal3 cumulative 8.30 limit 13240.00 (0.1%) at spare38_inv0/A
+   antenna eco15_net_5 without diode Metal2 cumulative 1.59 limit 200.00 (0.8%) at spare36_flop_core_clk/D
+   antenna eco15_net_5 without diode Metal3 cumulative 10.34 limit 20162.00 (0.1%) at spare36_flop_core_clk/D
+   antenna net14430 without diode Metal1 cumulative 0.97 limit 200.00 (0.5%) at _26900_/B
+   antenna net14430 without diode Metal2 cumulative 2.71 limit 200.00 (1.4%) at spare36_mux2/A0
+   antenna net14430 without diode Metal3 cumulative 3.35 limit 200.00 (1.7%) at spare36_mux2/A0
+   antenna net14430 without diode Metal4 cumulative 75.20 limit 14172.00 (0.5%) at _26900_/B
+
+``net14430`` climbs to Metal4 within a few um of ``spare36_mux2`` and runs there, where the required ratio counts the driver's diffusion. A diode from the next cluster with one free (``spare39`` or ``spare12``, about 200 um away) would add more wire to the net than it saves, so none was moved (finding M7). The net ``_05320_`` lost its last pin and keeps no wire.
+
+The spare inventory that the revision leaves (``spare_inventory.txt``): 48 clusters with 95 inverters, 95 NAND2, 96 NOR2, 49 AOI21, 48 OAI21, 48 multiplexers, 48 buffers, 49 flops and 225 diodes free, and one cell, ``spare36_mux``, closed by held wiring. The register-file clusters are the emptiest:
+
+.. code-block:: text
+
+   cluster  x       y        inv_2 nand2_2 nor2_2 a21oi_1 o21ai_1 mux2_1 buf_2 flops                       diodes closed
+   spare13  425.76  1205.82  2     2       2      1       1       0      1     flop_core_clk               2      -
+   spare36  305.76  1122.66  2     2       2      2       1       0      1     flop_ctrl_clk               0      spare36_mux
+   spare37  62.40   1183.14  2     1       2      2       1       3      1     flop_core_clk,flop_ctrl_clk 2      -
+   spare38  143.52  1198.26  1     2       2      0       1       1       1     flop_core_clk               1      -
+
+The planner now stops with a plain message when Z3 is missing or gives no verdict (finding M8). Run with Z3 off the path, and again with a stand-in ``z3`` that answers ``unknown``, it ended with exit 1 and:
+
+.. code-block:: text
+
+   metal_eco_plan: the Z3 solver (z3) is not on the path, and the patches cannot be proved without it
+   metal_eco_plan: Z3 gave no verdict (unknown), so a patch is unproved
+
+The mask list (``make r15-masks``, ``flow/lib/mask_list.py``) compares the base and revision GDS, each the whole top with its lanes, layer by layer and datatype by datatype, cell by cell from the top, and names each pair from the kit's layer table. Nine drawing layers changed, Metal1 to Metal5 and Via1 to Via4; TopVia1, TopMetal1 and everything below Metal1 are identical, as are the pin and text datatypes. The kit's memory cells hold 552 shapes on 235/4, which its layer table does not name; the target allows that pair only if it is identical. On a scratch copy of the revision with one Activ box added in the top cell, the script failed as it must (exit 1):
+
+.. code-block:: text
+
+   Activ       drawing   1/0      changed       17160558   17160559
+   masks: FAIL Activ.drawing 1/0 changed, which a metal-only revision must leave identical
+
+Not done
+--------
+
+Keeping Metal2 clear over the spare inputs in the base, so that held wiring cannot close a pin, was not tried. The density rules were not run, because the layouts hold no fill.
