@@ -48,6 +48,8 @@ $(R15_LANE)/abstract/jdec_lane_slow.lib: $(R15_LANE)/$(R15_LANE_VIEW_STAGE).odb 
 
 r15-lane-place: $(R15_LANE)/2_place.odb
 r15-lane: $(R15_LANE)/6_final.gds $(R15_LANE)/6_final.png $(R15_LANE)/abstract/jdec_lane_slow.lib
+$(R15_LANE)/6_final.v: $(R15_LANE)/6_final.odb
+	@test -f $@
 .PHONY: r15-lane-place r15-lane
 
 # base top, from the 1.3 top's netlist, on the base lane's views

@@ -67,6 +67,9 @@ $(R15_METAL_TOP)/final.stamp: $(R15_METAL_TOP)/6_final.def $(R15_TOP)/spares.txt
 $(R15_METAL_TOP)/6_final.odb: $(R15_METAL_TOP)/final.stamp | $(R15_METAL)/jdec_lane
 	$(call layout_in,jdec,metal_eco_finish,$(R15_METAL_TOP),$(R15_METAL_ENV))
 
+$(R15_METAL_TOP)/6_final.v: $(R15_METAL_TOP)/6_final.odb
+	@test -f $@
+
 r15-metal: $(R15_METAL_TOP)/6_final.gds $(R15_METAL_TOP)/6_final.png
 .PHONY: r15-metal
 
