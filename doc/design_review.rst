@@ -313,7 +313,7 @@ The plan for the spare-cell base and its metal-only revision was read once, agai
      - The specification counts these gates from the 1.3 netlist and names the nets that they need.
      - the revision's ``VERSION`` check on its netlist; the ECO record
 
-The records of part 1 were then read against the release's needs. These findings come from that reading.
+The run records of the signed-off base and of the first revision were then read against what the release needs. These findings come from that reading.
 
 .. list-table::
    :header-rows: 1

@@ -546,7 +546,63 @@ The lane's memories lead its registers by 1.16 ns at the slow corner, within the
 Release 1.5
 -----------
 
-Release 1.5's base is release 1.3 with spare clusters in both levels (the specification, section Release 1.5). Its function, ports, registers, clocks, resets, port budgets, outlines, pins, pin order and supply feed are those of 1.3, so the base takes the place of 1.3 without change to a parent. Both levels were placed and routed again, so an integrator takes every view of both levels again. The hand-off views of the base and of the metal-only revision are made in part 2 of the release, with a list of the masks that the revision changes.
+Release 1.5 has two layouts of the full block at 125 MHz (the specification, section Release 1.5). The base is release 1.3 with spare clusters in both levels. Its function, ports, registers, clocks, resets, port budgets, outlines, pins, pin order and supply feed are those of 1.3, so the base takes the place of 1.3 without change to a parent. Both levels were placed and routed again, so an integrator takes every view of both levels again, from ``build/handoff/r15`` (``make handoff-r15``): GDS, netlist, parasitics at each corner and SDC by mode of ``jdec_lane`` and ``jdec``, the lane's LEF and Liberty at the slow, typical and fast corners, and the top's own LEF and Liberty for a parent that places the block as a macro.
+
+The revision is a metal-only change of the base's top, on the base lane, which it places unchanged. An integrator takes again only the top's metal masks and views, from ``build/handoff/r15_metal``: the GDS, netlist, parasitics, SDCs, LEF and Liberty of ``jdec``, with three reports beside them. ``mask_list.txt`` lists the GDS layers that changed, Metal1 to Metal5 and Via1 to Via4, so those nine masks are ordered and every other mask of the base is used again, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them. ``metal_eco.rpt`` lists the seven spare cells used with their places and the 35 nets rerouted with their lengths, and ``spare_inventory.txt`` the spare cells and diodes left for a later revision. The lane's views stay those of the base. The top's LEF holds the same lines as the base's, in another order (the supply pins come first), because the outline, pins and obstructions did not change. Its Liberty is written from the revision's own extraction, so its tables differ from the base's in the last digits.
+
+The figures are those of the release runs (``lane-r15-r1``, ``top-r15-r1``, ``top-r15-metal-r1``), against the 1.3 release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 lane
+     - 1.5 lane
+     - 1.3 top
+     - 1.5 base top
+     - 1.5 revision
+   * - setup slack, slow corner, 8.0 ns (ns)
+     - +0.323
+     - +0.256
+     - +0.134
+     - +0.294
+     - +0.294
+   * - hold slack (ns)
+     - +0.059
+     - +0.062
+     - +0.113
+     - +0.112
+     - +0.112
+   * - power on the workload, typical corner (mW)
+     - 14.03
+     - 14.27
+     - 100.04 with its lanes
+     - 101.18 with its lanes
+     - 101.18 with its lanes
+   * - static drop (limit 1.5% a level)
+     - 0.041%
+     - 0.038%
+     - 0.797%
+     - 0.811%
+     - 0.811%
+   * - cell area (um2)
+     - 
+     - 455,142
+     - 
+     - 651,016
+     - 651,016
+   * - scan flops, chains
+     - 3,825 in 8
+     - 3,852 in 8
+     - 
+     - 5,409 in 9
+     - 5,409 in 9
+   * - ``VERSION``
+     - 0x00010001
+     - 
+     - 0x00010001
+     - 0x00010001
+     - 0x00010002
 
 The spare cells are named ``spareNN_ROLE`` in both levels and must be kept by any later flow step that removes unloaded logic. Their inputs are tied low through the nets ``spareNN_lowK``. The spare flops are scan flops in the chains, so the chains are longer than in 1.3: 481 or 482 flops in each of a lane's eight chains, and 657 or 658 top flops ahead of the four lanes' segments in chains 0 to 7 of the top (2,581 or 2,586 flops from ``scan_in`` to ``scan_out``), with 148 in chain 8. The chain order is that of the routed netlist, and a revision keeps every chain as it is.
 

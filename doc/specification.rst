@@ -1132,5 +1132,11 @@ The first revision needs seven cells on this base (``runs/release_1_5_revision.r
 How the release is made
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The base has design files and constraints of 1.3 and sign-off configurations of its own, and its flow settings are in ``flow/LEVEL/r15.tcl`` (``make r15-lane r15-top``). The revision is made by ``make r15-metal`` and checked by ``make r15-metal-checks`` (frozen layout and equivalence). The revision's function is checked by ``make r15-bench`` and ``make r15-faults`` and by its sign-off configuration's bench, coverage and mutants. Release 1.5's part 2 closes the revision and releases both layouts from a fresh clone.
+The base has design files and constraints of 1.3 and sign-off configurations of its own, and its flow settings are in ``flow/LEVEL/r15.tcl`` (``make r15-lane r15-top``). The revision is made by ``make r15-metal``, which also writes the nets rerouted, the spare cells used, the antenna ratios of new nets without a diode and the spare inventory left (``eco/README.rst``), and signed off by ``signoff/jdec_r15_metal.toml`` (``make signoff-top-r15-metal``). The revision's function is checked by ``make r15-bench`` and ``make r15-faults``, by its sign-off configuration's bench, coverage and mutants, and on its routed netlists by ``make own-checks-r15-metal``. Three checks cover what a metal-only revision needs beyond sign-off:
+
+- ``make r15-masks`` compares the base and revision GDS, each the whole top with its lanes, layer by layer and datatype by datatype, and fails unless every changed layer lies within Metal1 to TopMetal1 and their vias. The changed layers are the masks that the revision orders.
+- ``make r15-antenna`` runs a stricter copy of the kit's antenna deck, derived at run time, on the three final GDS. A layer's area counts against a gate only while the net reaches no diffusion at that layer's own connectivity, because the layer is etched before the higher layers that join the net to its driver, and every net is judged by the limits without a diode (finding M1).
+- ``make r15-drc-extra`` runs the kit's extra DRC rules on the three layouts, which a release run leaves out above 10,000 cells.
+
+Both layouts are released together from one fresh clone, and their hand-off views are made by ``make handoff-r15``.
 

@@ -140,4 +140,4 @@ A fresh clone of commit 408f8da, built with ``make r15-lane r15-top THREADS=8`` 
 
 A stricter copy of the kit's antenna deck, made by hand for a run outside the repository so that a diode joined only through a higher metal does not count, found no marker in the base top's whole GDS, lanes included (1,167 s).
 
-Not run or not checked: the kit's density rules (no fill), and the release runs with ``--release``, which are part 2.
+Not run or not checked: the kit's density rules (no fill). The release runs with ``--release``, from a fresh clone whose base came out byte-identical to this one, and the antenna check by ``make r15-antenna`` are in ``runs/release_1_5.rst``.
