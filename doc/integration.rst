@@ -548,7 +548,7 @@ Release 1.5
 
 Release 1.5 has two layouts of the full block at 125 MHz (the specification, section Release 1.5). The base is release 1.3 with spare clusters in both levels. Its function, ports, registers, clocks, resets, port budgets, outlines, pins, pin order and supply feed are those of 1.3, so the base takes the place of 1.3 without change to a parent. Both levels were placed and routed again, so an integrator takes every view of both levels again, from ``build/handoff/r15`` (``make handoff-r15``): GDS, netlist, parasitics at each corner and SDC by mode of ``jdec_lane`` and ``jdec``, the lane's LEF and Liberty at the slow, typical and fast corners, and the top's own LEF and Liberty for a parent that places the block as a macro.
 
-The revision is a metal-only change of the base's top, on the base lane, which it places unchanged. An integrator takes again only the top's metal masks and views, from ``build/handoff/r15_metal``: the GDS, netlist, parasitics, SDCs, LEF and Liberty of ``jdec``, with three reports beside them. ``mask_list.txt`` lists the GDS layers that changed, Metal1 to Metal5 and Via1 to Via4, so those nine masks are ordered and every other mask of the base is used again, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them. ``metal_eco.rpt`` lists the seven spare cells used with their places and the 35 nets rerouted with their lengths, and ``spare_inventory.txt`` the spare cells and diodes left for a later revision. The lane's views stay those of the base. The top's LEF holds the same lines as the base's, in another order (the supply pins come first), because the outline, pins and obstructions did not change. Its Liberty is written from the revision's own extraction, so its tables differ from the base's in the last digits.
+The revision is a metal-only change of the base's top, on the base lane, which it places unchanged. An integrator takes again only the top's metal masks and views, from ``build/handoff/r15_metal``: the GDS, netlist, parasitics, SDCs, LEF and Liberty of ``jdec``, with the ECO note (``eco_note.rst``, from ``eco/release_1_5_note.rst``) and three reports beside them. ``mask_list.txt`` lists the GDS layers that changed, Metal1 to Metal5 and Via1 to Via4, so those nine masks are ordered and every other mask of the base is used again, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them. ``metal_eco.rpt`` lists the seven spare cells used with their places and the 35 nets rerouted with their lengths, and ``spare_inventory.txt`` the spare cells and diodes left for a later revision. The lane's views stay those of the base. The top's LEF holds the same lines as the base's, in another order (the supply pins come first), because the outline, pins and obstructions did not change. Its Liberty is written from the revision's own extraction, so its tables differ from the base's in the last digits.
 
 The figures are those of the release runs (``lane-r15-r1``, ``top-r15-r1``, ``top-r15-metal-r1``), against the 1.3 release runs.
 

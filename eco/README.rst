@@ -148,18 +148,4 @@ Release 1.5 patches
 The metal-only stage
 ====================
 
-``make r15-metal`` takes the patched RTL into the base top's routed database. Synthesis of the patched sources gives the reference. The planner (``flow/lib/metal_eco_plan.py``) compares every endpoint of that netlist with the base's, maps each changed cone onto free spare gates of the nearest cluster, moves the cluster's spare diodes onto the new input nets that come from farthest, and proves each patch with the Z3 solver. ``flow/lib/metal_eco.tcl`` routes only the changed nets, with every other net held as special wiring in a scratch session, and ``flow/lib/metal_eco_splice.py`` puts those nets into the base's DEF. A spare cell whose pins the held wiring closes is written to ``metal_eco_blocked.txt``, and the planner passes over it in the next of at most four rounds. The finish stage (``flow/lib/metal_eco_finish.tcl``) writes the database, netlist and extraction, and three reports:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``metal_eco.rpt``
-     - the nets rerouted with their lengths, the spare cells used with their masters and places, the setup and hold of every new path at both corners and in both modes, the antenna violations on the changed nets, and the checker's ratios, layer by layer, of each changed net without a diode
-   * - ``spare_inventory.txt``
-     - for each cluster, the free gates by master, the free flops by clock, the free diodes and the cells that held wiring closed
-   * - ``mask_list.txt`` (``make r15-masks``)
-     - each GDS layer and datatype of the whole top with its lanes, changed or identical, with its shape counts in base and revision, and the masks to order
-
-A later revision is made by the same stage on this revision's database: a new patch against the revision's sources, the revision's ``6_final.def`` and netlist as the start in place of the base's, the base's ``spares.txt`` for the clusters, and the closed cells of ``spare_inventory.txt`` in the avoid file. The planner counts a gate as free only when all its inputs are on tie nets and its outputs drive nothing, so the cells that this revision used are passed over without a list. The frozen check of that revision must then start from the base's database, so that it still proves that no base layer changed.
+``make r15-metal`` takes the patched RTL into the base top's routed database by rewiring spare cells. The stage, its reports and how a later revision is made with it are described in ``release_1_5_note.rst``, the revision's ECO note, which the hand-off carries.

@@ -136,15 +136,16 @@ define top_views
 	cp $(1)/abstract/jdec.lef $(1)/abstract/jdec_slow.lib $(1)/abstract/jdec_typ.lib $(1)/abstract/jdec_fast.lib $(2)
 endef
 
-# the base's two levels, and the revision's top with its ECO reports, each read back
+# the base's two levels, and the revision's top with its ECO note and reports, each read back
 # The revision's top links the base lane's views, which it places unchanged.
-handoff-r15: r15-lane r15-top r15-metal $(R15_SDCS) $(R15_TOP_VIEWS) r15-masks
+handoff-r15: r15-lane r15-top r15-metal $(R15_SDCS) $(R15_TOP_VIEWS) r15-masks eco/release_1_5_note.rst
 	$(call handoff_views,$(R15),$(HANDOFF)/r15)
 	$(call top_views,$(R15_TOP),$(HANDOFF)/r15/jdec)
 	rm -rf $(HANDOFF)/r15_metal
 	$(call handoff_level,$(R15_METAL),$(HANDOFF)/r15_metal,jdec)
 	$(call top_views,$(R15_METAL_TOP),$(HANDOFF)/r15_metal/jdec)
 	cp $(R15_METAL_TOP)/metal_eco.rpt $(R15_METAL_TOP)/spare_inventory.txt $(R15_METAL)/mask_list.txt $(HANDOFF)/r15_metal
+	cp eco/release_1_5_note.rst $(HANDOFF)/r15_metal/eco_note.rst
 	$(call read_views,$(HANDOFF)/r15,$(HANDOFF_LOGS)/r15,jdec_lane jdec,$(ECO_ENV),r13)
 	$(call read_views,$(HANDOFF)/r15_metal,$(HANDOFF_LOGS)/r15_metal,jdec,$(ECO_ENV) VIEW_LANE=$(HANDOFF)/r15/jdec_lane,r13)
 	for views in $(HANDOFF)/r15 $(HANDOFF)/r15_metal; do \
