@@ -328,7 +328,7 @@ The run records of the signed-off base and of the first revision were then read 
      - The copy of the kit's antenna deck that judges every net by the limits without a diode was made and run by hand outside the repository, so no rebuild repeats the result that the records give for M1.
      - medium
      - ``make r15-antenna`` derives the stricter deck from the kit's own at run time, fails when a change of the derivation finds nothing to change, and runs it on the three final GDS. It fails on any marker and on a missing GDS or report, and prints the highest ratio.
-     - ``make r15-antenna`` in the release run, and its run on a revision copy with a spare diode left off
+     - ``make r15-antenna`` in the release build, and its run on a revision copy with a spare diode left off and its net lengthened (``runs/release_1_5.rst``)
    * - M7, new input nets of the revision without a spare diode
      - The five diodes of ``spare36`` went to the longest of its new input nets, so ``net14430`` (140.2 um) and ``eco15_net_5`` (17.3 um) have none, and so has ``eco15_net_3`` (19.3 um, between the AOI21 and the inverter of ``spare38``), with nothing but the router's own check to judge them.
      - low

@@ -1249,3 +1249,58 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - no cell changed
      - release_1_5_revision.rst
+   * - ``top-r15-metal-s1``
+     - 13b9c2b
+     - jdec (1.5 revision)
+     - full sign-off with --record, SIGNOFF PASS (31 checks, the kit's extra DRC rules among them), frozen with no except, 35 nets rerouted, 101.18 mW with its lanes, 0.811%
+     - +0.294
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 651,016 of cells
+     - release_1_5_revision.rst
+   * - ``lane-r15-r1``
+     - 9776e77
+     - jdec_lane (1.5 base)
+     - release sign-off from a fresh clone, SIGNOFF PASS (31 checks), 14.27 mW, 0.038%; files identical to ``lane-r15-s3``'s
+     - +0.256
+     - 0
+     - +0.062 (shift, fast)
+     - 0
+     - 0
+     - 455,142 of cells
+     - release_1_5.rst
+   * - ``top-r15-r1``
+     - 9776e77
+     - jdec (1.5 base)
+     - release sign-off from a fresh clone, SIGNOFF PASS (32 checks), 101.18 mW with its lanes, 0.811%; files identical to ``top-r15-s1``'s
+     - +0.294
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 651,016 of cells
+     - release_1_5.rst
+   * - ``top-r15-metal-r1``
+     - 9776e77
+     - jdec (1.5 revision)
+     - release sign-off from a fresh clone, SIGNOFF PASS (32 checks), frozen with no except, 35 nets rerouted; files identical to ``top-r15-metal-s1``'s
+     - +0.294
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 651,016 of cells
+     - release_1_5.rst
+   * - ``drc-r15-lane``, ``drc-r15-top``, ``drc-r15-metal``
+     - 9776e77
+     - the three 1.5 layouts
+     - the kit's extra DRC rules in the release clone (``make r15-drc-extra``)
+     - 
+     - 
+     - 
+     - 
+     - 0, 0, 0 (862 rules each)
+     - 
+     - release_1_5.rst

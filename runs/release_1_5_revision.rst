@@ -94,7 +94,7 @@ The first try and what it changed in the base
 The first run of the stage (``top-r15-eco1``) was made on an earlier base whose clusters held one multiplexer and one AOI21 each and three diodes. It passed frozen and equivalence with eight cells, but two of its three multiplexers came from clusters 120 um and 280 um from ``u_core_regs``, which made the net of ``extra_mask`` 542 um long, and each cluster that it used left one new input net without a diode. Base wiring also covered the input pins of ``spare37_aoi``, which the plan had to pass over. The base was changed before its sign-off: the register files' clusters now hold three multiplexers and two AOI21, a cluster sits at ``u_bridge``, and every top cluster holds five diodes. On the final base the revision takes seven cells, the net of ``extra_mask`` is 299 um, and two nets still go without a diode.
 
 Full sign-off in the working build (``top-r15-metal-s1``)
---------------------------------------------------------
+---------------------------------------------------------
 
 The stage was run again with the planner's solver check and the finish stage's new reports (commit 13b9c2b). The DEF, netlist and extractions came out byte-identical to those of ``top-r15-eco2``. ``signoff run signoff/jdec_r15_metal.toml --record -j 8`` then passed every check at the first attempt, with ``[frozen]`` keeping base_layers, placement, clock_tree, ports, pins, pin_order and outline and no ``except``. No closure fix was needed, because the new paths keep more than 1.9 ns of setup and 0.2 ns of hold and the top's worst paths are those of the base. It wrote the revision's rows of ``runs/signoff.csv`` (commit 42d6522).
 
