@@ -193,7 +193,7 @@ The stricter antenna deck (``make r15-antenna``) judges every net by the kit's l
      - 198.2, the same gate
      - 1,381 s
 
-The target was seen to fail on a scratch copy of the revision with ``spare36_diode2`` left off ``_05573_`` and that net lengthened by a 150 um Metal3 stub: ``antenna: FAIL 10 markers (Ant.b_Metal3 2, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2), highest ratio 232.5 (Metal3 cumulative, limit 200.0)``, on the two multiplexer inputs of that net. Leaving the diode off alone raises the net's ratio from 16.8 to 99.6, below the limit, so the stub was needed to make the cut fail. The kit's own deck passes the same copy, because the net reaches its driver's diffusion through Metal4. Its derivation was seen to fail on a copy of the kit's deck whose diode line had changed (``the diode flag edit matches 0 times``).
+The target's runner, as committed, was seen to fail on a scratch copy of the revision with ``spare36_diode2`` left off ``_05573_`` and that net lengthened by a 150 um Metal3 stub (exit 1 after 1,205 s on 8 threads): ``antenna: FAIL 10 markers (Ant.b_Metal3 2, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2), highest ratio 232.5 (Metal3 cumulative, limit 200.0)``, on the two multiplexer inputs of that net. Leaving the diode off alone raises the net's ratio from 16.8 to 99.6, below the limit, so the stub was needed to make the cut fail. The kit's own deck passes the same copy, because the net reaches its driver's diffusion through Metal4. Its derivation was seen to fail on a copy of the kit's deck whose diode line had changed (``the diode flag edit matches 0 times``).
 
 The revision leaves 95 inverters, 95 NAND2, 96 NOR2, 49 AOI21, 48 OAI21, 48 multiplexers, 48 buffers, 49 flops and 225 diodes free in its 48 clusters, and ``spare36_mux`` closed by held wiring (``spare_inventory.txt``).
 
@@ -216,4 +216,4 @@ Continuous integration
 
 ``.ci/run`` in a fresh clone of e527469 with an empty ``HOME`` ran ``make ci THREADS=8`` and passed: ``ci: 7 passed, 0 failed`` in 1,213 s (20.2 minutes), beside the two top runs of the extra DRC rules.
 
-The release commit is the one that adds the README's Release 1.5 section. The commits after 9776e77 change documents and run records, and the released sums with the rule that reads them (cf5b7c3), which now take in the 22 files of the 1.5 layouts from this build (108 files in all). The closing lines of every step are in ``runs/excerpts/release_1_5_rebuild.txt``.
+The release commit is the one that adds the README's Release 1.5 section. The commits after 9776e77 change documents and run records, the released sums with the rule that reads them (cf5b7c3), which now take in the 22 files of the 1.5 layouts from this build (108 files in all), and the hand-off recipe, which gained the ECO note (8c822a2) and was run again in the clone as above. The closing lines of every step are in ``runs/excerpts/release_1_5_rebuild.txt``.
