@@ -27,10 +27,28 @@ $(R15_METAL)/jdec_lane/abstract/jdec_lane.lef $(R15_METAL)/jdec_lane/6_final.gds
 	$(R15_LANE)/6_final.gds | $(R15_METAL)/jdec_lane
 	@test -f $@
 
-# the plan, and the changed nets routed around the held wiring of all others
+# $(call metal_eco_route,block,base folder,revision folder,new netlist,prefix,environment): the plan and the
+# changed nets routed around the held wiring of all others
 # The plan finds the changed endpoints, their patches on spare gates, and the clusters that take them. Where
 # the route leaves violations at spare cells that held wires block, the plan passes over those cells and both
 # run again, four times at most.
+define metal_eco_route
+	rm -f $(3)/metal_eco_blocked.txt
+	for round in 1 2 3 4; do \
+		THREADS=$(THREADS) python3 flow/lib/metal_eco_plan.py $(4) $(2)/6_final.v $(2)/6_final.def $(2)/spares.txt \
+			$(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(3)/metal_eco_edits.tcl $(3)/metal_eco_plan.txt \
+			--prefix $(5) --inserted 'scan_in*,scan_out*' --avoid $(3)/metal_eco_blocked.txt \
+			> $(3)/metal_eco_plan.log 2>&1 || { tail -20 $(3)/metal_eco_plan.log; exit 1; }; \
+		grep -E "^(passed|changed|new|cell|patch|metal_eco_plan: [0-9])" $(3)/metal_eco_plan.log; \
+		BLOCK=$(1) RESULTS=$(3) THREADS=$(THREADS) $(6) \
+			$(PNR) -exit flow/lib/metal_eco.tcl > $(3)/metal_eco.log 2>&1 && break; \
+		grep -E "^eco|metal eco" $(3)/metal_eco.log; \
+		test -s $(3)/metal_eco_blocked.txt && test $$round -lt 4 || exit 1; \
+	done
+	grep -E "^eco" $(3)/metal_eco.log
+endef
+
+# the plan and the route of the revision
 R15_METAL_ENV := $(R15_ENV) METAL_ECO_BASE=$(R15_TOP)/6_final.def METAL_ECO_EDITS=$(R15_METAL_TOP)/metal_eco_edits.tcl \
 	METAL_ECO_SPARES=$(R15_TOP)/spares.txt
 
@@ -43,20 +61,7 @@ $(R15_METAL_TOP)/route.stamp: $(R15_METAL_TOP)/synth/jdec.v $(R15_TOP)/6_final.o
 	$(R15_TOP_FLOW) FORCE
 	$(stamp)
 $(R15_METAL_TOP)/metal_eco_routed.def: $(R15_METAL_TOP)/route.stamp | $(R15_METAL)/jdec_lane
-	rm -f $(R15_METAL_TOP)/metal_eco_blocked.txt
-	for round in 1 2 3 4; do \
-		THREADS=$(THREADS) python3 flow/lib/metal_eco_plan.py $(R15_METAL_TOP)/synth/jdec.v $(R15_TOP)/6_final.v \
-			$(R15_TOP)/6_final.def $(R15_TOP)/spares.txt $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-			$(R15_METAL_TOP)/metal_eco_edits.tcl $(R15_METAL_TOP)/metal_eco_plan.txt --prefix eco15 \
-			--inserted 'scan_in*,scan_out*' --avoid $(R15_METAL_TOP)/metal_eco_blocked.txt \
-			> $(R15_METAL_TOP)/metal_eco_plan.log 2>&1 || { tail -20 $(R15_METAL_TOP)/metal_eco_plan.log; exit 1; }; \
-		grep -E "^(passed|changed|new|cell|patch|metal_eco_plan: [0-9])" $(R15_METAL_TOP)/metal_eco_plan.log; \
-		BLOCK=jdec RESULTS=$(R15_METAL_TOP) THREADS=$(THREADS) $(R15_METAL_ENV) \
-			$(PNR) -exit flow/lib/metal_eco.tcl > $(R15_METAL_TOP)/metal_eco.log 2>&1 && break; \
-		grep -E "^eco|metal eco" $(R15_METAL_TOP)/metal_eco.log; \
-		test -s $(R15_METAL_TOP)/metal_eco_blocked.txt && test $$round -lt 4 || exit 1; \
-	done
-	grep -E "^eco" $(R15_METAL_TOP)/metal_eco.log
+	$(call metal_eco_route,jdec,$(R15_TOP),$(R15_METAL_TOP),$(R15_METAL_TOP)/synth/jdec.v,eco15,$(R15_METAL_ENV))
 
 $(R15_METAL_TOP)/6_final.def: $(R15_METAL_TOP)/metal_eco_routed.def flow/lib/metal_eco_splice.py
 	python3 flow/lib/metal_eco_splice.py $(R15_TOP)/6_final.def $< $(R15_METAL_TOP)/metal_eco_nets.txt $@

@@ -304,7 +304,7 @@ class Design:
     blackbox_outputs = {}
 
     def blackbox_output(self, master, pin):
-        return pin.split('[')[0] in self.blackbox_outputs.get(master, set())
+        return box_output(master, pin.split('[')[0])
 
     def kind(self, name):
         master = self.instances[name][0]
@@ -406,6 +406,13 @@ class Design:
         return {net: value_of(net) for net in nets}
 
 
+def box_output(master, pin):
+    """Whether a macro's pin drives: the memories' read data, and the outputs listed for a block."""
+    if master.startswith('RM_IHPSG13_'):
+        return pin in ('A_DOUT', 'B_DOUT')
+    return pin in Design.blackbox_outputs.get(master, set())
+
+
 def write_boxes(path, designs):
     """Empty modules for the macros, with the pins that the netlists connect."""
     ports = defaultdict(dict)
@@ -422,7 +429,7 @@ def write_boxes(path, designs):
             for base, bits in sorted(ports[master].items()):
                 if None in bits and len(bits) > 1:
                     raise SystemExit(f'eco_cones: {master}/{base} is connected both as a bit and as a bus')
-                direction = 'output' if base in Design.blackbox_outputs.get(master, set()) else 'input'
+                direction = 'output' if box_output(master, base) else 'input'
                 span = '' if bits == {None} else f'[{max(bits)}:0] '
                 out.write(f'  {direction} {span}{base};\n')
             out.write('endmodule\n')
@@ -459,7 +466,7 @@ def write_start_copy(path, start_path, new, start, names):
         out.write(text[:end] + '\n'.join(lines) + '\n' + text[end:])
 
 
-def differing_endpoints(new, start, new_path, start_path, liberty_path, work, keys):
+def differing_endpoints(new, start, new_path, start_path, liberty_path, work, keys, cloned=False):
     """The given endpoints of the new netlist whose functions differ from the start's, by the equivalence
     check with registers paired by name and scan held off."""
     os.makedirs(work, exist_ok=True)
@@ -473,7 +480,8 @@ def differing_endpoints(new, start, new_path, start_path, liberty_path, work, ke
                        if design.kind(name) == 'physical'})
     command = [sys.executable, 'tools/eco_compare.py', os.path.join(work, 'start.v'), new_path,
                os.path.join(work, 'boxes.v'), liberty_path, os.path.join(work, 'run'), '--top', top,
-               '--constant', 'scan_en=0'] + [f'--ignore={master}' for master in physical]
+               '--constant', 'scan_en=0'] + (['--cloned-gates'] if cloned else []) + \
+        [f'--ignore={master}' for master in physical]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         raise SystemExit(f'eco_cones: the equivalence check gave no answer for every endpoint '
@@ -531,10 +539,7 @@ def main():
     new_path, start_path, def_path, liberty_path, out_path, report_path = arguments
     random.seed(11)
     cells = read_liberty(liberty_path)
-    Design.blackbox_outputs = {
-        'jdec_lane': set(),
-        'RM_IHPSG13_1P_512x64_c2_bm_bist': {'A_DOUT'},
-    }
+    Design.blackbox_outputs = {'jdec_lane': set()}
     start_netlist = read_netlist(start_path)
     new_netlist = read_netlist(new_path)
     lane_outputs = set()
@@ -560,7 +565,11 @@ def main():
                 added.append(key)
             else:
                 raise SystemExit(f'eco_cones: {key} has no counterpart in the start')
-    missing = [key for key in start_points if key not in new_points and key[0] == 'register']
+    # The clock tree builder copies clock gates of large groups (NAME_copyN). A copy has the original's
+    # function, and the equivalence check pairs it with the original.
+    cloned = {key for key in start_points if key[0] == 'register' and key not in new_points
+              and re.fullmatch(r'(.+)_copy\d+', key[1]) and (key[0], key[1].rsplit('_copy', 1)[0], key[2]) in new_points}
+    missing = [key for key in start_points if key not in new_points and key[0] == 'register' and key not in cloned]
     if missing:
         raise SystemExit(f'eco_cones: {len(missing)} endpoints of the start are gone, such as {missing[:3]}')
     shared = [key for key in new_points if key in start_points]
@@ -573,7 +582,7 @@ def main():
             if new_values[new_points[key]] != start_values[start_points[key]]:
                 differs.add(key)
     proved = differing_endpoints(new, start, new_path, start_path, liberty_path,
-                                 os.path.join(os.path.dirname(out_path), 'eco_compare'), shared)
+                                 os.path.join(os.path.dirname(out_path), 'eco_compare'), shared, bool(cloned))
     if differs - proved:
         raise SystemExit(f'eco_cones: random values show {len(differs - proved)} endpoints to differ that the '
                          f'equivalence check passes, such as {sorted(differs - proved)[0]}')

@@ -344,7 +344,7 @@ def main():
     check_gate_types(cells)
     lane_outputs = set(re.findall(r'output\s+(?:logic\s+)?(?:\[[^\]]*\]\s*)?(\w+)',
                                   open('rtl/lane/jdec_lane.sv').read()))
-    Design.blackbox_outputs = {'jdec_lane': lane_outputs, 'RM_IHPSG13_1P_512x64_c2_bm_bist': {'A_DOUT'}}
+    Design.blackbox_outputs = {'jdec_lane': lane_outputs}
     start_netlist = read_netlist(arguments.start)
     new_netlist = read_netlist(arguments.new)
     start = Design(start_netlist, cells)
@@ -427,8 +427,9 @@ def main():
     write_boxes(os.path.join(work, 'boxes.v'), [new, start])
     physical = sorted({master for design in (new, start) for name, (master, _) in design.instances.items()
                        if design.kind(name) == 'physical'})
+    top = re.search(r'\bmodule\s+(\w+)', open(arguments.new).read()).group(1)
     command = [sys.executable, 'tools/eco_compare.py', os.path.join(work, 'start.v'), arguments.new,
-               os.path.join(work, 'boxes.v'), arguments.liberty, os.path.join(work, 'run'), '--top', 'jdec',
+               os.path.join(work, 'boxes.v'), arguments.liberty, os.path.join(work, 'run'), '--top', top,
                '--constant', 'scan_en=0', '--cloned-gates'] + [f'--ignore={master}' for master in physical]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
