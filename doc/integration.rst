@@ -179,7 +179,7 @@ In the functional mode ``scan_en`` and ``test_mode`` are held low, and in the sh
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. ``core_rst_n`` must stay low for at least 6 ``core_clk`` cycles (52.2 ns) and ``ctrl_rst_n`` for at least 4 ``ctrl_clk`` cycles (69.6 ns), with the clocks running. Either may be asserted alone. A core reset aborts the scan, and the bank clear that follows it takes 512 core cycles before ``STATUS.READY`` rises. A control reset alone lets a running scan finish. The sequences are given in the specification, section Resets.
+Each reset pin is sampled by its own domain's clock, and the internal reset is asserted as well as released on a clock edge (specification, section Resets), so both clocks must run while a pin is low. The ports, ``irq``, the AXI4-Lite readies and valids, ``s_axis_tready`` and ``m_axis_tvalid`` among them, are undefined from power-up until the third edge that samples the pin low. ``core_rst_n`` must stay low for at least 6 ``core_clk`` cycles (52.2 ns) and ``ctrl_rst_n`` for at least 4 ``ctrl_clk`` cycles (69.6 ns), with the clocks running. Either may be asserted alone. A core reset aborts the scan, and the bank clear that follows it takes 512 core cycles before ``STATUS.READY`` rises. A control reset alone lets a running scan finish. The sequences are given in the specification, section Resets.
 
 Scan
 ----
@@ -420,7 +420,7 @@ Release 1.3
 
 Release 1.3 is the 125 MHz speed grade of release 1.2 (the specification, section Release 1.3). ``core_clk`` runs at 125 MHz (8.0 ns) and ``ctrl_clk`` at 62.5 MHz (16.0 ns), from the same source with rising edges aligned, and scan shift stays at 20 MHz. Function, ports, registers, resets, the port budgets in nanoseconds and the supply feed are those of 1.2. The lane's outline, pins and pin order are those of the 1.2 lane, and the top's those of the 1.2 top, so 1.3 takes the place of 1.2 without change to a parent. Both levels were built again, so an integrator takes again every view of both levels, all in ``build/handoff/r13``. The functional hand-off SDCs are at 8.0 and 16.0 ns, and the shift ones are those of 1.2.
 
-Register accesses take the same number of control cycles as in 1.2, because the control bridge is unchanged. The asynchronous resets must stay low for the same numbers of cycles, which at the faster clocks are 48.0 ns for ``core_rst_n`` (6 core cycles) and 64.0 ns for ``ctrl_rst_n`` (4 control cycles), and each reset pin is bounded by one core period, 8.0 ns, to its synchronizer. A finished block that is next in order still leaves within 6 core cycles. The beats, ``m_axis_tuser`` and ``m_axis_tlast`` leave in the order of 1.2, and the cycle in which a beat is offered can differ from 1.2 by a few cycles. ``VERSION`` reads 0x00010001, so software cannot tell the speed grades apart by their registers.
+Register accesses take the same number of control cycles as in 1.2, because the control bridge is unchanged. The reset pins must stay low for the same numbers of cycles, which at the faster clocks are 48.0 ns for ``core_rst_n`` (6 core cycles) and 64.0 ns for ``ctrl_rst_n`` (4 control cycles), and each reset pin is bounded by one core period, 8.0 ns, to its synchronizer. A finished block that is next in order still leaves within 6 core cycles. The beats, ``m_axis_tuser`` and ``m_axis_tlast`` leave in the order of 1.2, and the cycle in which a beat is offered can differ from 1.2 by a few cycles. ``VERSION`` reads 0x00010001, so software cannot tell the speed grades apart by their registers.
 
 The figures are sign-off's (``lane-r13-r1``, ``top-r13-r1``), against the release 1.2 runs.
 

@@ -172,7 +172,7 @@ Scan data stream
 
 The host starts a scan by writing ``CONTROL.START`` and then sends the entropy-coded segment of exactly one scan as one AXI4-Stream packet. The packet starts with the first byte after the SOS header and ends with ``tlast``. Bytes are taken in order from byte 0 to byte 3 of each beat, and a byte whose ``tkeep`` bit is low is skipped. A beat with ``tkeep`` all low is accepted and carries no data.
 
-``s_axis_tready`` is low while no scan has been started, while the core domain is in reset or clearing the reorder banks, and whenever the lane that takes the current interval has no free interval-buffer word.
+``s_axis_tready`` is low from reset, and from the acceptance of ``tlast``, until the next ``START``. It is also low while the core domain is in reset or clearing the reorder banks, and whenever the lane that takes the current interval has no free interval-buffer word.
 
 Markers are recognized in the stream as follows.
 
@@ -198,16 +198,16 @@ Markers are recognized in the stream as follows.
      - unexpected marker
      - both bytes are dropped and ``ERROR_FLAGS.MARKER`` is set
 
-A marker may straddle two beats. A scan whose packet ends with ``tlast`` before EOI is truncated: every block not yet decoded leaves as an error block and ``ERROR_FLAGS.TRUNCATED`` is set. ``TRUNCATED`` is set by a missing EOI even when every interval was received, and also by an EOI that comes before the last interval, whose missing intervals then leave as error blocks.
+A marker may straddle two beats. A scan whose packet ends with ``tlast`` before EOI is truncated, and ``ERROR_FLAGS.TRUNCATED`` is set. The interval that the packet's end cuts is decoded from the data that arrived, a Huffman one up to its ``SHORT`` error and an arithmetic one reading zeros past the cut, so only ``TRUNCATED`` marks an arithmetic cut. Every interval not received leaves as error blocks. ``TRUNCATED`` is set by a missing EOI even when every interval was received, and also by an EOI that comes before the last interval, whose missing intervals then leave as error blocks.
 
 Restart intervals
 -----------------
 
 Let B be the sum of the blocks per MCU of the scan's components, N = ``MCU_COUNT`` x B the scan's blocks and S = ``RESTART_INTERVAL`` x B the blocks of a full interval (S = N when ``RESTART_INTERVAL`` is 0). Interval i (from 0) holds min(S, N - iS) blocks, numbered from iS, and the scan has ceil(N / S) intervals. Block numbers are 20 bits wide, so N must be below 1,048,576. Interval i is followed by RST(i mod 8), except the last.
 
-When the scanner meets RSTm after interval i with m different from i mod 8, the (m - i) mod 8 markers in between were lost. Interval i keeps the data that was sent, the following (m - i) mod 8 intervals are completed as error blocks, and ``ERROR_FLAGS.RESTART`` is set. Data after the scan's last interval is discarded and sets ``ERROR_FLAGS.EXTRA``, and so does an empty interval there (an RST marker followed directly by EOI or by the end of the packet).
+When the scanner meets RSTm after interval i with m different from i mod 8, the (m - i) mod 8 markers in between were lost. Interval i keeps the data that was sent, the following (m - i) mod 8 intervals are completed as error blocks, and ``ERROR_FLAGS.RESTART`` is set. Data after the scan's last interval is discarded and sets ``ERROR_FLAGS.EXTRA``. An RST marker after the last interval sets ``EXTRA``, and ``RESTART`` too when its index is not the one that would follow that interval. A lost count that reaches past the last interval sets ``RESTART`` and ``EXTRA``.
 
-A lane decodes exactly the blocks of its interval. Data left in the interval after its last block is ignored. In a Huffman interval a symbol that needs bits past the interval's last byte is an error (``ERROR_FLAGS.SHORT``), as is a code that matches no table entry, a coefficient index beyond 63 or a magnitude category above the precision's limit (``ERROR_FLAGS.CODE``). The block that holds the error and every later block of the interval leave as error blocks. An arithmetic-coded interval reads zeros past its end, as the QM decoder does at a marker, and raises no ``SHORT`` error.
+A lane decodes exactly the blocks of its interval. Data left in the interval after its last block is ignored. The precision limits a magnitude category to 11 for a DC difference and 10 for an AC coefficient at 8 bits, and to 15 and 14 at 12 bits. In a Huffman interval a symbol that needs bits past the interval's last byte, also one whose bits left match no code, is an error (``ERROR_FLAGS.SHORT``), because the decoder needs up to 16 bits to find that no code matches. A code that matches no table entry within the data, a coefficient index beyond 63 or a category above the limit is an error too (``ERROR_FLAGS.CODE``). A ZRL that reaches coefficient 63 ends the block. In an arithmetic interval, a magnitude whose Sz = \|V\| - 1 needs more bits than that limit, or a zero run past coefficient 63, stops the interval with ``CODE``. An arithmetic-coded interval reads zeros past its end, as the QM decoder does at a marker, and raises no ``SHORT`` error. The block that holds the error and every later block of the interval leave as error blocks.
 
 Coefficient stream
 ------------------
@@ -221,7 +221,7 @@ Exactly N blocks leave for each started scan, whatever errors occur.
 Registers
 ---------
 
-The register file is on ``ctrl_clk``. Registers in the core domain are reached through the control bridge, which takes a few control cycles and serializes accesses. Every access completes with a response: a register not listed reads 0 and ignores writes, with OKAY. Registers are 32-bit words, so address bits 1:0 are ignored, and responses are OKAY or SLVERR, so bit 0 of ``bresp`` and ``rresp`` is always 0.
+The register file is on ``ctrl_clk``. Registers in the core domain are reached through the control bridge, which takes a few control cycles and serializes accesses. Every access completes with a response: a register not listed reads 0 and ignores writes, with OKAY. Bits outside a register's fields read 0 and ignore writes. A write to a read-only register is ignored and a read of a write-only register returns 0, both with OKAY. Registers are 32-bit words, so address bits 1:0 are ignored, and responses are OKAY or SLVERR, so bit 0 of ``bresp`` and ``rresp`` is always 0.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,7 @@ The register file is on ``ctrl_clk``. Registers in the core domain are reached t
 
 ``STATUS.DONE`` and ``STATUS.ERROR`` are held in the core domain until the host clears them through ``CONTROL``, and the register file samples them in every control cycle. ``DONE`` is set when the scan's packet has ended (``tlast`` accepted) and its last coefficient beat has been taken. ``ERROR`` is set with any bit of ``ERROR_FLAGS``, which keeps each cause until ``CLEAR_ERROR``. ``irq`` is high while (``DONE`` and ``IRQ_ENABLE`` bit 0) or (``ERROR`` and ``IRQ_ENABLE`` bit 1).
 
-``START`` clears ``ERROR_FLAGS``, ``BLOCKS_OUT``, ``SCAN_CYCLES`` and the busy counters, sets ``BUSY`` and opens the stream port. ``SNAPSHOT`` copies the live busy counters into ``LANE_BUSY0`` to ``LANE_BUSY3``; the end of a scan does the same.
+``START`` clears ``ERROR_FLAGS``, ``BLOCKS_OUT``, ``SCAN_CYCLES`` and the live busy counters, sets ``BUSY`` and opens the stream port. ``SNAPSHOT`` copies the live busy counters into ``LANE_BUSY0`` to ``LANE_BUSY3``, and so does the end of a scan. ``LANE_BUSY0`` to ``LANE_BUSY3`` keep the last snapshot until the next one.
 
 Error report
 ~~~~~~~~~~~~
@@ -546,7 +546,7 @@ Lane ports
    * - ``cfg_we``
      - in
      - 1
-     - configuration write; on the derivative also an accepted arithmetic ``START``, as a write to ``CONTROL``
+     - a performed write to ``SCAN_MODE``, ``MCU_COUNT``, ``RESTART_INTERVAL``, ``COMPONENT0`` to ``COMPONENT2``, ``ARITH_COND``, ``HUFF_CODE`` or ``HUFF_SYMBOL``, with its word address on ``cfg_addr``, and on the derivative also an accepted arithmetic ``START``, as a write to ``CONTROL``
    * - ``cfg_addr``
      - in
      - 10
@@ -610,4 +610,4 @@ Lane ports
 
 The dispatcher holds 512 word credits and 16 descriptor credits for each lane after reset. It spends one word credit for each word it sends and one descriptor credit for each interval. A lane returns a word credit when it has read the word from its interval buffer and a descriptor credit when it has finished the interval and flushed its remaining words.
 
-A lane drains the written positions of a finished block in natural order, one a cycle. A block that has no written position drains as one coefficient, position 0, value 0. The lane holds 4 gather credits after reset and spends one for each group of four positions (4j to 4j + 3) in which it sends a coefficient; the top returns one when that group's word leaves its queue for a bank.
+A lane drains the written positions of a finished block in natural order, one a cycle. Position 0 is written in every block that is not an error block, whatever its value. A block that has no written position drains as one coefficient, position 0, value 0. The lane holds 4 gather credits after reset and spends one for each group of four positions (4j to 4j + 3) in which it sends a coefficient; the top returns one when that group's word leaves its queue for a bank.

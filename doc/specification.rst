@@ -119,13 +119,13 @@ The register file forwards an access to a core-domain register as a request (wri
    :header-rows: 1
 
    * - Access
-     - ``BVALID`` or ``RVALID`` after the edge that accepts the address (and the data)
+     - ``BVALID`` or ``RVALID`` rises at this control edge after the edge that accepts the address (and the data)
    * - local register (``ID``, ``IRQ_ENABLE``, ``STATUS``)
-     - 1 control cycle
+     - first
    * - core-domain register
-     - 2 control cycles
+     - second
    * - refused (``wstrb`` not 4'b1111, or the core domain in reset)
-     - 1 control cycle, SLVERR
+     - first, with SLVERR
 
 Accesses are carried one at a time. A new write address is accepted only after the previous write's response has been taken, so core-domain writes reach the core at least four control cycles (eight core cycles) apart, and a lane sees consecutive ``cfg_`` writes at least that far apart.
 
@@ -230,7 +230,7 @@ A symbol takes exactly two cycles.
 - Cycle A compares the top 16 window bits with every length of the current table, picks the shortest match, shifts the window by its length and sends the symbol's address to the table RAM. This is the one-cycle loop of the design, in which the stored shift, the window shifter, the comparators and the one-hot length close within one cycle.
 - Cycle B takes the 16-bit entry from the table RAM, stores its size as the next window shift, decides whether the block ends, captures the magnitude bits and chooses the next table between two candidates (AC of this component, DC of the next) prepared before the RAM answers.
 
-The halfword of the RAM word is known from cycle A, and the entry carries its size and run pre-decoded, so after the RAM output cycle B holds only a halfword select and the end-of-block test. A third stage, overlapped with the next symbol, checks the symbol, forms the signed value and hands the item to the coefficient writer. A code that matches no length, a run past coefficient 63, an AC size of 0 other than EOB and ZRL, or a category above the precision's limit stops the interval with a ``CODE`` error, and a code or magnitude that reaches past the interval's data with a ``SHORT`` error.
+The halfword of the RAM word is known from cycle A, and the entry carries its size and run pre-decoded, so after the RAM output cycle B holds only a halfword select and the end-of-block test. A third stage, overlapped with the next symbol, checks the symbol, forms the signed value and hands the item to the coefficient writer. A code that matches no length, a run past coefficient 63, an AC size of 0 other than EOB and ZRL, or a category above the precision's limit stops the interval with a ``CODE`` error, and a code or magnitude that reaches past the interval's data with a ``SHORT`` error. Past the data the window reads one bits, which no code matches, so a code that matches no length once the window has reached past the data is ``SHORT`` as well.
 
 QM decoder
 ~~~~~~~~~~
