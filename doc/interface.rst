@@ -440,7 +440,7 @@ Two resident tables
 
 The monochrome derivative (``FEATURES.TWO_TABLES`` set) holds only DC table 0 (t = 0) and AC table 0 (t = 2). A ``HUFF_CODE`` or ``HUFF_SYMBOL`` write to table 1 or 3 is ignored with OKAY, and gets SLVERR while ``BUSY`` like every table write. A ``START`` of a Huffman scan (``SCAN_MODE`` bit 0 clear) in which a component in use, ``COMPONENT0`` to ``COMPONENTn`` for n = ``SCAN_MODE[3:2]``, has bit 4 or bit 5 set is not performed: it ends in SLVERR, ``BUSY`` stays low, no register is cleared and no stream beat is accepted. The check reads the registers as they stand at the ``START``, so the order in which ``SCAN_MODE`` and the components were written does not matter, and components above ``SCAN_MODE[3:2]`` are not checked. Arithmetic scans use bits 4 and 5 for their conditioning tables and are never refused for them.
 
-The derivative's table RAM has 256 words. The symbols of table t sit at word 128 (t / 2) + i / 2, and the statistics of an arithmetic scan fill words 0 to 159 as on the full block, which are all the symbols of table 0 and symbols 0 to 63 of table 2. An arithmetic scan therefore overwrites tables 0 and 2, and every accepted arithmetic ``START`` also makes the decision entries of tables 0 and 2 invalid in every lane. A Huffman scan that follows must write both tables again, decision entries and symbols. Without the reload every code matches no entry, and each interval ends at its first symbol in error blocks with ``ERROR_FLAGS.CODE``. A reload of table 0 alone leaves table 2 invalid, so each interval ends at its first AC code.
+The derivative's table RAM has 256 words. The symbols of table t sit at word 128 (t / 2) + i / 2, and the statistics of an arithmetic scan fill words 0 to 159 as on the full block, which are all the symbols of table 0 and symbols 0 to 63 of table 2. An arithmetic scan therefore overwrites tables 0 and 2, and every accepted arithmetic ``START`` also makes the decision entries of tables 0 and 2 invalid in every lane. A Huffman scan that follows must write both tables again, decision entries and symbols. Without the reload every code matches no entry, and each interval ends at its first symbol in error blocks, with ``ERROR_FLAGS.CODE``, or with ``SHORT`` where fewer than 16 bits of the interval are left there (see `Restart intervals`_). A reload of table 0 alone leaves table 2 invalid, so each interval ends at its first AC code.
 
 Collisions and ordering
 -----------------------

@@ -12,7 +12,7 @@ import images
 import qm
 from case_files import write_case
 from jdec_model import decode_case, TableState, UnknownSymbol, CODE, SHORT, RESTART, TRUNCATED, EXTRA
-from jpeg_tables import (STANDARD_DC_LUMINANCE, STANDARD_DC_CHROMINANCE,
+from jpeg_tables import (ZIGZAG, STANDARD_DC_LUMINANCE, STANDARD_DC_CHROMINANCE,
                          STANDARD_AC_LUMINANCE, STANDARD_AC_CHROMINANCE)
 from scan import (Scan, pack_beats, decision_writes, symbol_writes, SCAN_MODE, COMPONENT, HUFF_CODE,
                   HUFF_SYMBOL)
@@ -696,6 +696,117 @@ def with_extra_mask(make):
 R15_PAIRS = [(make, with_extra_mask(make)) for make in (r15_empty_interval, r15_extra_bytes, r15_clean, r15_code_extra)]
 
 
+def coded_block(dc, *ac):
+    # ac: (zigzag index, value) pairs
+    coefficients = [0] * 64
+    coefficients[0] = dc
+    for k, value in ac:
+        coefficients[ZIGZAG[k]] = value
+    return coefficients
+
+
+def segment_bits(segment):
+    bits = ''
+    index = 0
+    while index < len(segment):
+        bits += format(segment[index], '08b')
+        index += 2 if segment[index] == 0xFF else 1
+    return bits
+
+
+def stuffed(bits):
+    data = bytearray()
+    for start in range(0, len(bits), 8):
+        byte = int(bits[start:start + 8], 2)
+        data += bytes([byte, 0x00]) if byte == 0xFF else bytes([byte])
+    return bytes(data)
+
+
+# the last interval of a cut case, whole
+R16_TAIL = [coded_block(12, (1, 3), (4, -2)), coded_block(10, (2, 1))]
+
+
+def cut_case(name, blocks, flags, cuts):
+    # cuts: (block, item, bits of the item kept, bits put after them, the bits left behind the last whole item)
+    scan = Scan(8, [1], blocks + R16_TAIL, 2)
+    positions = []
+    case = Case(name, scan, standard_tables(), positions=positions)
+    error_blocks = []
+    for block, item, kept, tail, left in cuts:
+        interval = block // 2
+        start = [position[2] for position in positions if position[1] == block][item]
+        bits = segment_bits(case.segments[interval])[:start + kept] + tail
+        assert len(bits) % 8 == 0 and bits[start:] == left, (name, block, bits[start:])
+        case.segments[interval] = stuffed(bits)
+        error_blocks += range(block, interval_of(scan, interval)[-1] + 1)
+    case.beats = pack_beats(assemble(case.segments))
+    case.expect_errors(flags, error_blocks)
+    return case
+
+
+def r16_empty_first():
+    # interval 0 is empty, interval 1 holds DC +5 and EOB
+    scan = Scan(8, [1], [coded_block(5), coded_block(5)], 1)
+    case = Case('r16_empty_first', scan, standard_tables())
+    case.segments[0] = b''
+    case.beats = pack_beats(assemble(case.segments))
+    assert case.beats == [(0, 0xF, 0xBF96D0FF), (1, 0x3, 0x0000D9FF)]
+    case.expect_errors(SHORT, [0])
+    return case
+
+
+# intervals of two blocks on the Annex K tables 0 and 2: the first ends inside block 0 at an AC symbol and the
+# second inside block 3 at its DC symbol, each at a byte boundary
+def r16_left_none():
+    blocks = [coded_block(20), coded_block(3), coded_block(1), coded_block(4)]
+    return cut_case('r16_left_none', blocks, SHORT, [(0, 1, 0, '', ''), (3, 0, 0, '', '')])
+
+
+def r16_left_1():
+    blocks = [coded_block(9), coded_block(3), coded_block(16, (1, 1)), coded_block(56)]
+    return cut_case('r16_left_1', blocks, SHORT, [(0, 1, 1, '', '1'), (3, 0, 1, '', '1')])
+
+
+def r16_left_11():
+    blocks = [coded_block(5, (2, 1)), coded_block(3), coded_block(0), coded_block(20)]
+    return cut_case('r16_left_11', blocks, SHORT, [(0, 1, 2, '', '11'), (3, 0, 2, '', '11')])
+
+
+def r16_left_0():
+    blocks = [coded_block(9, (1, 1)), coded_block(3), coded_block(16, (1, 1)), coded_block(16)]
+    return cut_case('r16_left_0', blocks, SHORT, [(0, 1, 1, '', '0'), (3, 0, 1, '', '0')])
+
+
+def r16_left_10():
+    blocks = [coded_block(5), coded_block(3), coded_block(0), coded_block(5)]
+    return cut_case('r16_left_10', blocks, SHORT, [(0, 1, 2, '', '10'), (3, 0, 2, '', '10')])
+
+
+def r16_magnitude():
+    # the codes are whole and their magnitude bits run past the data: AC 0x05 and DC category 5
+    blocks = [coded_block(0, (1, 20)), coded_block(3), coded_block(9), coded_block(29)]
+    return cut_case('r16_magnitude', blocks, SHORT, [(0, 1, 6, '', '110101'), (3, 0, 5, '', '11010')])
+
+
+def r16_code_16():
+    # exactly 16 bits of data match no code: sixteen ones for AC, nine ones and seven zeros for DC
+    blocks = [coded_block(20), coded_block(3), coded_block(1), coded_block(4)]
+    return cut_case('r16_code_16', blocks, CODE, [(0, 1, 0, '1' * 16, '1' * 16),
+                                                  (3, 0, 0, '1' * 9 + '0' * 7, '1' * 9 + '0' * 7)])
+
+
+def r16_short_15():
+    # the same no-match with one bit fewer of data
+    blocks = [coded_block(2, (1, 2)), coded_block(3), coded_block(2), coded_block(4)]
+    return cut_case('r16_short_15', blocks, SHORT, [(0, 2, 0, '1' * 15, '1' * 15),
+                                                    (3, 0, 0, '1' * 9 + '0' * 6, '1' * 9 + '0' * 6)])
+
+
+# release 1.6: the end of a Huffman interval, each case also played on the derivative
+R16_CASES = [r16_empty_first, r16_left_none, r16_left_1, r16_left_11, r16_left_0, r16_left_10, r16_magnitude,
+             r16_code_16, r16_short_15]
+
+
 def describe(name, result, figures):
     if result.refused:
         return '%-18s START refused' % name
@@ -759,6 +870,15 @@ def main():
                 continue
             result, figures = case.finish(arguments.out)
             print(describe(case.name, result, figures))
+
+    for make in R16_CASES:
+        if arguments.only and make.__name__ not in arguments.only:
+            continue
+        case = make()
+        if not same_outcome(case.decode(True), case.decode()):
+            raise SystemExit('%s: the derivative decodes the scan differently' % case.name)
+        result, figures = case.finish(arguments.out)
+        print(describe(case.name, result, figures))
     with open(os.path.join(arguments.out, 'README.rst'), 'w') as handle:
         handle.write('The files in this folder are generated by model/gen_cases.py; '
                      'rerun it from the project root with ``python3 model/gen_cases.py --out tests/cases``. '

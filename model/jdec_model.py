@@ -270,6 +270,10 @@ class HuffmanLane:
                 if symbol is None:
                     raise UnknownSymbol('symbol %d of table %d is not known' % (index, table))
                 return symbol
+
+        # a window that reached past the data was padded with ones, so the code may have been cut off
+        if self.reader.position + 16 > self.reader.total:
+            raise DecodeError(SHORT)
         raise DecodeError(CODE)
 
     def block(self, component, prediction):
