@@ -120,6 +120,8 @@ include flow/mono.mk
 include flow/r15.mk
 include tools/r15.mk
 include flow/r15_metal.mk
+include flow/r16.mk
+include tools/r16.mk
 include tools/equiv_rtl.mk
 include tools/gating.mk
 include tools/speed_grade.mk
@@ -129,8 +131,8 @@ include flow/drc.mk
 include flow/unit_sizes.mk
 
 # continuous integration
-# CI runs the function of the newest full-block version (the 1.5 revision) and of the derivative, and the 1.5 base
-# lane's flow to global placement. The earlier releases' function runs are part of their sign-off runs in make
+# CI runs the function of the newest version of both products (release 1.6), and the 1.5 base lane's flow to
+# global placement, on which the 1.6 lane is a metal-only revision. The earlier releases' function runs are part of their sign-off runs in make
 # signoff, where their builds are also compared file by file.
 CI := $(BUILD)/ci
 LANE_EQUIV_LIBS := $(SLOW_CELLS) $(call SRAM_SLOW,2P_512x32) $(call SRAM_SLOW,1P_512x32) $(call SRAM_SLOW,2P_512x16)
@@ -141,19 +143,20 @@ ci: ci-cases ci-function ci-flow ci-targets ci-equiv ci-early ci-checks
 	@echo "ci: 7 passed, 0 failed"
 
 ci-checks: $(R15_LANE)/2_1_global.odb
-	$(MAKE) xprop-check-lane xprop-check-top scan-check-lane DESIGN_FILE=designs/jdec_r15_metal.json \
+	$(MAKE) r16-sources
+	$(MAKE) xprop-check-lane xprop-check-top scan-check-lane DESIGN_FILE=designs/jdec_r16.json \
 		LANE_SOURCES="$(shell cat $(R12_SOURCES)/rtl/jdec_lane.f)" SCAN_LANE_NETLIST=$(R15_LANE)/2_1_global.v \
 		XPROP_LANE_NETLIST=$(R15_LANE)/2_1_global.v
 
 ci-cases:
 	python3 model/check_cases.py
 
-# the revision and the derivative are timed at the updated kit's corners, so the kit update is made first
+# both products are timed at the updated kit's corners, so the kit update is made first
 ci-function:
-	$(MAKE) r15-sources mono-sources $(KIT_UPDATE)/banned_twins.txt
-	signoff run signoff/jdec_r15_metal.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r15_metal.function
-	signoff run signoff/jdec_lane_mono.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane_mono.function
-	signoff run signoff/jdec_mono.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_mono.function
+	$(MAKE) r16-sources $(KIT_UPDATE)/banned_twins.txt
+	signoff run signoff/jdec_r16.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_r16.function
+	signoff run signoff/jdec_lane_mono_r16.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_lane_mono_r16.function
+	signoff run signoff/jdec_mono_r16.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/jdec_mono_r16.function
 
 ci-flow: $(R15_LANE)/2_1_global.odb
 

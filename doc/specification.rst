@@ -1140,3 +1140,49 @@ The base has design files and constraints of 1.3 and sign-off configurations of 
 
 Both layouts are released together from one fresh clone, and their hand-off views are made by ``make handoff-r15``.
 
+
+Release 1.6: SHORT at the end of a Huffman interval
+---------------------------------------------------
+
+Release 1.6 changes one rule of the lane's Huffman decoder in both products. Past an interval's last byte the bit window reads one bits, and no code of a valid table is all ones, so a symbol whose bits left at the end of the data can start no code meets a no-match there. Such a symbol is ``SHORT``, as one that needs bits past the data is, and a no-match found within the data stays ``CODE`` (see `Restart intervals` in the interface). In cycle C the window's over-run flag, taken in cycle B after the shift of the code, now comes before the no-match. Nothing else at the ports or registers changes, and ``VERSION`` and ``FEATURES`` read as before. ``eco/release_1_6.patch`` changes ``jdec_huff_decoder`` alone and applies to the 1.5 revision's sources and to the derivative's.
+
+Each product takes the change as an ECO on its released lane, and its released top places the new lane unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Sign-off configuration
+     - Made from
+   * - full block's lane, placed four times
+     - ``signoff/jdec_lane_r16.toml``
+     - the 1.5 base lane, metal only
+   * - full block's top
+     - ``signoff/jdec_r16.toml``
+     - the 1.5 revision's top, unchanged
+   * - derivative's lane, placed four times
+     - ``signoff/jdec_lane_mono_r16.toml``
+     - the 1.4 lane, functional ECO
+   * - derivative's top
+     - ``signoff/jdec_mono_r16.toml``
+     - the 1.4 top, unchanged
+
+The full block's lane
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.5 base lane holds spare clusters, so the change is made in the metal masks alone by the metal-only stage of release 1.5, run on the lane (``make r16-lane``). Only the data input of ``dec_short`` changes function. The plan patches it at one input of the gate that feeds it, with a spare multiplexer that passes 0 there while the over-run flag is set, and moves a diode of the cluster onto each of the three input nets. Six nets are routed again, three of them tie nets. The lane keeps every cell, its clock tree, pins and outline, and changes Metal1 to Metal5 and Via1 to Via4.
+
+The derivative's lane
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.4 lane has no spare cells, so the change is a functional ECO on its routed database with the planner of release 1.1 (``make r16-mono-lane``). The new fan-in cone of ``dec_short`` is copied from the 1.6 lane's synthesis down to the registers, memories and ports that both netlists share, 83 cells in all, and placed in free sites beside the cells that it reads with every start cell held. Two gates of the old cone that drive nothing afterwards are removed. The cone's inputs load three nets of the start beyond the kit's fanout limit of 8, so the design rules are then repaired on the extracted wires, which adds three buffers and sizes up four. Timing is not repaired, because the start met it with room. The clock tree, pins and outline are kept, and only the nets of new and changed cells are routed again.
+
+The tops
+~~~~~~~~
+
+Neither top changes. A top's DEF is taken over as the file of its release (``make r16-top r16-mono-top``) once the new lane's LEF is seen to hold the same lines as the old, and its GDS merges the new lane. The top is signed off again on the lane's new timing views and sign-off report, and its own checks run on both new netlists.
+
+How the release is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make r16-sources`` writes the 1.6 sources of both products, with the bench patches of ``tests/r16/README.rst``. ``make signoff`` builds and signs off the four layouts (``make signoff-top-mono-r16`` runs the four sign-offs in order) and runs ``make own-checks-r16 own-checks-r16-mono``, ``make r16-bench r16-mono-bench r16-before r16-faults``, the masks of the full block (``make r16-masks``) and the stricter antenna deck on the four GDS (``make r16-antenna``). ``make handoff-r16`` writes both products' views with the ECO note ``eco/release_1_6_note.rst``.

@@ -149,3 +149,14 @@ The metal-only stage
 ====================
 
 ``make r15-metal`` takes the patched RTL into the base top's routed database by rewiring spare cells. The stage, its reports and how a later revision is made with it are described in ``release_1_5_note.rst``, the revision's ECO note, which the hand-off carries.
+
+Release 1.6 patches
+===================
+
+``release_1_6.patch`` holds the mended ``SHORT`` rule of the lane's Huffman decoder (the specification's Release 1.6 section). It changes ``rtl/lane/jdec_huff_decoder.sv`` alone and applies both to the 1.5 revision's sources and to the derivative's. ``release_1_6_bench.patch`` applies to the 1.5 revision's bench and ``release_1_6_mono_bench.patch`` to the derivative's, and both add the run ``huff_short`` (``tests/r16/README.rst``). The build copies ``build/r15/src`` to ``build/r16/src`` and ``build/mono/src`` to ``build/r16/mono/src``, and applies the RTL patch and the product's bench patch to each.
+
+.. code-block:: sh
+
+   make r16-sources
+
+The full block's lane takes the change through the metal-only stage of release 1.5 on the 1.5 base lane (``make r16-lane``), and the derivative's lane through the functional ECO of release 1.1 on the 1.4 lane (``make r16-mono-lane``). The cells, nets and masks of both are in ``release_1_6_note.rst``, the release's ECO note, which the hand-off carries.

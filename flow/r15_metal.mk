@@ -186,12 +186,17 @@ compare-r15:
 # layer and datatype
 # The kit's memory cells hold shapes on 235/4, which its layer table does not name. The pair is allowed only
 # if it stays identical.
-$(R15_METAL)/mask_list.txt: $(R15_TOP)/6_final.gds $(R15_METAL_TOP)/6_final.gds flow/lib/mask_list.py
-	klayout -zz -rd base=$(R15_TOP)/6_final.gds -rd revision=$(R15_METAL_TOP)/6_final.gds -rd report=$@.new \
-		-rd unnamed=235/4 -r flow/lib/mask_list.py > $(R15_METAL)/mask_list.log 2>&1 || \
-		(grep "^masks" $(R15_METAL)/mask_list.log; rm -f $@.new; exit 1)
+# $(call mask_list,base GDS,revision GDS): the list as the target, with the log beside it
+define mask_list
+	klayout -zz -rd base=$(1) -rd revision=$(2) -rd report=$@.new \
+		-rd unnamed=235/4 -r flow/lib/mask_list.py > $(basename $@).log 2>&1 || \
+		(grep "^masks" $(basename $@).log; rm -f $@.new; exit 1)
 	mv $@.new $@
 	grep "^masks" $@
+endef
+
+$(R15_METAL)/mask_list.txt: $(R15_TOP)/6_final.gds $(R15_METAL_TOP)/6_final.gds flow/lib/mask_list.py
+	$(call mask_list,$(R15_TOP)/6_final.gds,$(R15_METAL_TOP)/6_final.gds)
 
 r15-masks: $(R15_METAL)/mask_list.txt
 .PHONY: r15-masks
@@ -211,17 +216,22 @@ R15_ANTENNA := $(BUILD)/checks/r15_antenna
 R15_ANTENNA_LAYOUTS := jdec_lane:$(R15_LANE) jdec:$(R15_TOP) jdec:$(R15_METAL_TOP)
 ANTENNA_THREADS ?= $(THREADS)
 
-r15-antenna: $(R15_LANE)/6_final.gds $(R15_TOP)/6_final.gds $(R15_METAL_TOP)/6_final.gds flow/lib/antenna_strict.py \
-	flow/lib/antenna_run.py
-	mkdir -p $(R15_ANTENNA)
+# $(call strict_antenna,layouts as module:folder,report folder): the stricter deck on each layout's GDS
+define strict_antenna
+	mkdir -p $(2)
 	failed=0; \
-	for layout in $(R15_ANTENNA_LAYOUTS); do \
+	for layout in $(1); do \
 		folder=$${layout#*:}; \
 		name=$$(echo $${folder#$(BUILD)/} | tr / _); \
-		python3 flow/lib/antenna_run.py $$folder/6_final.gds $${layout%%:*} $(R15_ANTENNA)/$$name $(ANTENNA_THREADS) \
-			> $(R15_ANTENNA)/$$name.log 2>&1 || failed=1; \
-		grep "^antenna: \(FAIL\|0 markers\)" $(R15_ANTENNA)/$$name.log || { echo "antenna: no verdict for $$folder"; failed=1; }; \
+		python3 flow/lib/antenna_run.py $$folder/6_final.gds $${layout%%:*} $(2)/$$name $(ANTENNA_THREADS) \
+			> $(2)/$$name.log 2>&1 || failed=1; \
+		grep "^antenna: \(FAIL\|0 markers\)" $(2)/$$name.log || { echo "antenna: no verdict for $$folder"; failed=1; }; \
 	done; \
 	test $$failed = 0
+endef
+
+r15-antenna: $(R15_LANE)/6_final.gds $(R15_TOP)/6_final.gds $(R15_METAL_TOP)/6_final.gds flow/lib/antenna_strict.py \
+	flow/lib/antenna_run.py
+	$(call strict_antenna,$(R15_ANTENNA_LAYOUTS),$(R15_ANTENNA))
 
 .PHONY: r15-antenna

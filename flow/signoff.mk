@@ -13,7 +13,8 @@ signoff_run = signoff run signoff/$(1).toml --release -j $(THREADS)
 signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-r11 signoff-top-r12 power-groups-r12 own-checks \
 	own-checks-eco own-checks-r11 own-checks-r12 signoff-top-r13 power-groups-r13 own-checks-r13 signoff-top-mono \
 	own-checks-mono power-groups-mono signoff-top-r15 own-checks-r15 power-groups-r15 r15-bench r15-faults signoff-top-r15-metal \
-	own-checks-r15-metal power-groups-r15-metal r15-masks r15-drc-extra r15-antenna released-check
+	own-checks-r15-metal power-groups-r15-metal r15-masks r15-drc-extra r15-antenna signoff-top-mono-r16 own-checks-r16 \
+	own-checks-r16-mono power-groups-r16 r16-bench r16-mono-bench r16-before r16-faults r16-masks r16-antenna released-check
 
 signoff-lane: lane-final
 	$(call signoff_run,jdec_lane)

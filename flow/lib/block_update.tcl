@@ -1,0 +1,17 @@
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+
+# The parent's routed layout stays as it was, and the blocks that it places come in on their new views. Their
+# outlines and pins must not change, so the DEF is read on the new views unchanged.
+read_def $results/6_final.def
+write_db $results/6_final.odb
+write_verilog $results/6_final.v
+load_parasitic_model
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+uplevel #0 [list source flow/$block/clock.tcl]
+
+# extracted timing, each corner at its own RC
+extract_corners $results 6_final
+report_corners 6_final
