@@ -108,7 +108,7 @@ endef
 
 # release 1.0, the 1.1 top, whose lane is the ECO's, both levels of releases 1.2 and 1.3, the derivative, and the
 # 1.5 base with its revision
-handoff: handoff-r10 handoff-r11 handoff-r12 handoff-r13 handoff-mono handoff-r15
+handoff: handoff-r10 handoff-r11 handoff-r12 handoff-r13 handoff-mono handoff-r15 handoff-r16
 
 R10_SDCS := $(foreach levels,$(BUILD) $(ECO),$(foreach level,jdec_lane jdec,$(foreach mode,func shift, \
 	$(levels)/$(level)/6_final.$(mode).sdc)))

@@ -48,10 +48,14 @@ $(R11)/jdec_lane/abstract/jdec_lane.lef $(R11)/jdec_lane/6_final.gds: $(ECO)/jde
 
 $(R11_TOP)/edits.stamp: $(R11_TOP)/synth/jdec.v $(ECO)/jdec/6_final.odb flow/lib/eco_cones.py tools/eco_compare.py FORCE
 	$(stamp)
+# $(call eco_plan,new netlist,start folder,prefix): the functional ECO's edits as the target, and its plan beside them
+define eco_plan
+	python3 flow/lib/eco_cones.py $(1) $(2)/6_final.v $(2)/6_final.def $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$@ $(dir $@)eco_plan.txt --prefix $(3) --inserted 'scan_in*,scan_out*'
+endef
+
 $(R11_TOP)/eco_edits.tcl: $(R11_TOP)/edits.stamp | $(R11)/jdec_lane
-	python3 flow/lib/eco_cones.py $(R11_TOP)/synth/jdec.v $(ECO)/jdec/6_final.v $(ECO)/jdec/6_final.def \
-		$(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@ $(R11_TOP)/eco_plan.txt \
-		--prefix eco11 --inserted 'scan_in*,scan_out*'
+	$(call eco_plan,$(R11_TOP)/synth/jdec.v,$(ECO)/jdec,eco11)
 
 $(R11_TOP)/eco.stamp: $(R11_TOP)/eco_edits.tcl flow/lib/eco_function.tcl flow/lib/eco_edit.tcl flow/lib/routing.tcl \
 	$(TOP_FLOW) FORCE

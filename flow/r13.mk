@@ -144,9 +144,9 @@ handoff-r13: handoff-r12 r13-lane r13-top $(R13_SDCS)
 
 .PHONY: handoff-r13
 
-# the released levels, 1.0 to 1.5, of this build against another build folder, file by file
+# the released levels, 1.0 to 1.6, of this build against another build folder, file by file
 RELEASED_LEVELS := jdec_lane jdec eco/jdec_lane eco/jdec r11/jdec r12/jdec_lane r12/jdec r13/jdec_lane r13/jdec \
-	mono/jdec_lane mono/jdec r15/jdec_lane r15/jdec r15/metal/jdec
+	mono/jdec_lane mono/jdec r15/jdec_lane r15/jdec r15/metal/jdec r16/jdec_lane r16/jdec r16/mono/jdec_lane r16/mono/jdec
 
 compare-released:
 	@test -n "$(REFERENCE_BUILD)" || (echo "compare: name the other build folder in REFERENCE_BUILD"; exit 1)
@@ -155,7 +155,7 @@ compare-released:
 # the released levels' files against their SHA-256 sums, written from a release build by make released-sums
 RELEASED_SUMS := runs/released_files.sha256
 # A lane's views carry the derivative's module name in its folder.
-released_views = $(addprefix abstract/jdec_lane$(if $(filter mono/%,$(1)),_mono),.lef _slow.lib _typ.lib _fast.lib)
+released_views = $(addprefix abstract/jdec_lane$(if $(findstring mono/,$(1)),_mono),.lef _slow.lib _typ.lib _fast.lib)
 released_files = $(foreach level,$(RELEASED_LEVELS),$(addprefix $(level)/,6_final.def 6_final.v 6_final_slow.spef \
 	6_final_typ.spef 6_final_fast.spef 6_final.gds $(if $(filter %jdec_lane,$(level)),$(call released_views,$(level)))))
 
@@ -165,9 +165,9 @@ released-sums:
 		cd $(REFERENCE_BUILD) && sha256sum $(released_files)) > $(RELEASED_SUMS)
 
 released-check: lane-final top-final eco-lane eco-top r11-top r12-lane r12-top r13-lane r13-top mono-lane mono-top \
-	r15-lane r15-top r15-metal
+	r15-lane r15-top r15-metal r16-lane r16-top r16-mono-lane r16-mono-top
 	cd $(BUILD) && grep -v "^#" $(CURDIR)/$(RELEASED_SUMS) | sha256sum --quiet -c - && \
-		echo "released: $$(grep -vc "^#" $(CURDIR)/$(RELEASED_SUMS)) files of releases 1.0 to 1.5 identical to the release builds"
+		echo "released: $$(grep -vc "^#" $(CURDIR)/$(RELEASED_SUMS)) files of releases 1.0 to 1.6 identical to the release builds"
 
 .PHONY: compare-released released-sums released-check
 

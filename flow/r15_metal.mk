@@ -67,7 +67,7 @@ $(R15_METAL_TOP)/6_final.def: $(R15_METAL_TOP)/metal_eco_routed.def flow/lib/met
 	python3 flow/lib/metal_eco_splice.py $(R15_TOP)/6_final.def $< $(R15_METAL_TOP)/metal_eco_nets.txt $@
 
 # the revision's database, netlist and extraction, with the new paths' timing and the changed nets' antennas
-$(R15_METAL_TOP)/final.stamp: $(R15_METAL_TOP)/6_final.def $(R15_TOP)/spares.txt flow/lib/metal_eco_finish.tcl $(R15_TOP_FLOW) FORCE
+$(R15_METAL_TOP)/final.stamp: $(R15_METAL_TOP)/6_final.def $(R15_TOP)/spares.txt flow/lib/metal_eco_finish.tcl flow/lib/final_def.tcl $(R15_TOP_FLOW) FORCE
 	$(stamp)
 $(R15_METAL_TOP)/6_final.odb: $(R15_METAL_TOP)/final.stamp | $(R15_METAL)/jdec_lane
 	$(call layout_in,jdec,metal_eco_finish,$(R15_METAL_TOP),$(R15_METAL_ENV))
@@ -86,11 +86,16 @@ r15-metal-checks: r15-metal
 .PHONY: r15-metal-checks
 
 # the revision's picture with the spare cells that it uses marked
+# $(call metal_eco_picture,level folder): the picture as the target, with the spare cells of metal_eco.rpt marked
+define metal_eco_picture
+	klayout -zz -rd gds=$(1)/6_final.gds -rd final_def=$(1)/6_final.def \
+		-rd mark="($$(awk '$$1 == "cell" {print $$2}' $(1)/metal_eco.rpt | paste -sd '|'))$$" -rd png=$@ \
+		-r flow/lib/eco_picture.py > $(1)/picture_marked.log 2>&1 || (tail -5 $(1)/picture_marked.log; exit 1)
+	grep "^picture" $(1)/picture_marked.log
+endef
+
 $(R15_METAL_TOP)/6_final_marked.png: $(R15_METAL_TOP)/6_final.gds flow/lib/eco_picture.py
-	klayout -zz -rd gds=$< -rd final_def=$(R15_METAL_TOP)/6_final.def \
-		-rd mark="($$(awk '$$1 == "cell" {print $$2}' $(R15_METAL_TOP)/metal_eco.rpt | paste -sd '|'))$$" -rd png=$@ \
-		-r flow/lib/eco_picture.py > $(R15_METAL_TOP)/picture_marked.log 2>&1 || (tail -5 $(R15_METAL_TOP)/picture_marked.log; exit 1)
-	grep "^picture" $(R15_METAL_TOP)/picture_marked.log
+	$(call metal_eco_picture,$(R15_METAL_TOP))
 
 # flat timing of the revision with the base lane
 flat-timing-r15-metal: $(R15_METAL_TOP)/6_final.odb | $(R15_METAL)/jdec_lane

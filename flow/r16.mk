@@ -64,7 +64,7 @@ $(R16_LANE)/6_final.def: $(R16_LANE)/metal_eco_routed.def flow/lib/metal_eco_spl
 	python3 flow/lib/metal_eco_splice.py $(R15_LANE)/6_final.def $< $(R16_LANE)/metal_eco_nets.txt $@
 
 # the revision's database, netlist and extraction, with the new paths' timing and the changed nets' antennas
-$(R16_LANE)/final.stamp: $(R16_LANE)/6_final.def $(R15_LANE)/spares.txt flow/lib/metal_eco_finish.tcl $(R15_LANE_FLOW) FORCE
+$(R16_LANE)/final.stamp: $(R16_LANE)/6_final.def $(R15_LANE)/spares.txt flow/lib/metal_eco_finish.tcl flow/lib/final_def.tcl $(R15_LANE_FLOW) FORCE
 	$(stamp)
 $(R16_LANE)/6_final.odb: $(R16_LANE)/final.stamp
 	$(call layout_in,jdec_lane,metal_eco_finish,$(R16_LANE),$(R16_LANE_ENV))
@@ -99,9 +99,7 @@ $(R16_MONO_LANE)/edits.stamp: $(R16_MONO_LANE)/synth/jdec_lane_mono.v $(MONO_LAN
 	tools/eco_compare.py FORCE
 	$(stamp)
 $(R16_MONO_LANE)/eco_edits.tcl: $(R16_MONO_LANE)/edits.stamp
-	python3 flow/lib/eco_cones.py $(R16_MONO_LANE)/synth/jdec_lane_mono.v $(MONO_LANE)/6_final.v $(MONO_LANE)/6_final.def \
-		$(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $@ $(R16_MONO_LANE)/eco_plan.txt \
-		--prefix eco16 --inserted 'scan_in*,scan_out*'
+	$(call eco_plan,$(R16_MONO_LANE)/synth/jdec_lane_mono.v,$(MONO_LANE),eco16)
 
 $(R16_MONO_LANE)/eco.stamp: $(R16_MONO_LANE)/eco_edits.tcl flow/lib/eco_function.tcl flow/lib/eco_edit.tcl flow/lib/routing.tcl \
 	$(MONO_LANE_FLOW) FORCE
@@ -147,10 +145,10 @@ define block_update
 	echo "block update: the lane's LEF holds the same lines, $$(diff $(1) $(2) | grep -c '^>') antenna lines aside"
 	mkdir -p $(4)
 	cp $(3)/6_final.def $(4)/6_final.def
-	$(call layout_in,jdec,block_update,$(4),$(5))
+	$(call layout_in,jdec,final_def,$(4),$(5))
 endef
 
-$(R16_TOP)/update.stamp: $(R15_METAL_TOP)/6_final.def $(R16_LANE)/abstract/jdec_lane_slow.lib flow/lib/block_update.tcl \
+$(R16_TOP)/update.stamp: $(R15_METAL_TOP)/6_final.def $(R16_LANE)/abstract/jdec_lane_slow.lib flow/lib/final_def.tcl \
 	$(R15_TOP_FLOW) FORCE
 	$(stamp)
 $(R16_TOP)/6_final.odb: SHELL := /bin/bash
@@ -158,7 +156,7 @@ $(R16_TOP)/6_final.odb: $(R16_TOP)/update.stamp
 	$(call block_update,$(R15_LANE)/abstract/jdec_lane.lef,$(R16_LANE)/abstract/jdec_lane.lef,$(R15_METAL_TOP),$(R16_TOP),$(R15_ENV))
 
 $(R16_MONO_TOP)/update.stamp: $(MONO_TOP)/6_final.def $(R16_MONO_LANE)/abstract/jdec_lane_mono_slow.lib \
-	flow/lib/block_update.tcl $(MONO_TOP_FLOW) FORCE
+	flow/lib/final_def.tcl $(MONO_TOP_FLOW) FORCE
 	$(stamp)
 $(R16_MONO_TOP)/6_final.odb: SHELL := /bin/bash
 $(R16_MONO_TOP)/6_final.odb: $(R16_MONO_TOP)/update.stamp
@@ -316,3 +314,24 @@ power-groups-r16: signoff-top-mono-r16
 	$(MAKE) power-groups POWER_RUN=$(BUILD)/signoff/jdec_mono_r16
 
 .PHONY: power-groups-r16
+
+# the two 1.6 lanes with the cells of their ECO marked: the spare cell that the full block's lane uses, and the
+# cells that the derivative's lane gained
+$(R16_LANE)/6_final_marked.png: $(R16_LANE)/6_final.gds flow/lib/eco_picture.py
+	$(call metal_eco_picture,$(R16_LANE))
+$(R16_MONO_LANE)/6_final_marked.png: $(R16_MONO_LANE)/6_final.gds flow/lib/eco_picture.py
+	klayout -zz -rd gds=$< -rd final_def=$(R16_MONO_LANE)/6_final.def -rd start_def=$(MONO_LANE)/6_final.def -rd png=$@ \
+		-r flow/lib/eco_picture.py > $(R16_MONO_LANE)/picture_marked.log 2>&1 || (tail -5 $(R16_MONO_LANE)/picture_marked.log; exit 1)
+	grep "^picture" $(R16_MONO_LANE)/picture_marked.log
+
+r16-pictures: $(R16_LANE)/6_final_marked.png $(R16_MONO_LANE)/6_final_marked.png
+.PHONY: r16-pictures
+
+# the 1.6 layouts of this build against another build folder, file by file
+R16_LEVELS := r16/jdec_lane r16/jdec r16/mono/jdec_lane r16/mono/jdec
+
+compare-r16:
+	@test -n "$(REFERENCE_BUILD)" || (echo "compare: name the other build folder in REFERENCE_BUILD"; exit 1)
+	flow/lib/compare_builds.sh $(BUILD) $(REFERENCE_BUILD) $(R16_LEVELS)
+
+.PHONY: compare-r16

@@ -1,20 +1,6 @@
-source flow/lib/common.tcl
-source flow/lib/report.tcl
-
-# the spliced layout, saved as the stage's database and netlist
-read_def $results/6_final.def
-write_db $results/6_final.odb
-write_verilog $results/6_final.v
-load_parasitic_model
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-uplevel #0 [list source flow/$block/clock.tcl]
+# the spliced layout, saved as the stage's database and netlist, and timed at every corner
+source flow/lib/final_def.tcl
 set design [ord::get_db_block]
-
-# extracted timing, each corner at its own RC
-extract_corners $results 6_final
-report_corners 6_final
 
 set report [open $results/metal_eco.rpt w]
 

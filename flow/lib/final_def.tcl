@@ -1,8 +1,8 @@
+# the final database of a layout given as a DEF in the results folder: a metal-only revision's spliced DEF, or a
+# parent's DEF taken over unchanged on new views of the blocks that it places
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 
-# The parent's routed layout stays as it was, and the blocks that it places come in on their new views. Their
-# outlines and pins must not change, so the DEF is read on the new views unchanged.
 read_def $results/6_final.def
 write_db $results/6_final.odb
 write_verilog $results/6_final.v
