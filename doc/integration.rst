@@ -607,3 +607,15 @@ The figures are those of the release runs (``lane-r15-r1``, ``top-r15-r1``, ``to
 The spare cells are named ``spareNN_ROLE`` in both levels and must be kept by any later flow step that removes unloaded logic. Their inputs are tied low through the nets ``spareNN_lowK``. The spare flops are scan flops in the chains, so the chains are longer than in 1.3: 481 or 482 flops in each of a lane's eight chains, and 657 or 658 top flops ahead of the four lanes' segments in chains 0 to 7 of the top (2,581 or 2,586 flops from ``scan_in`` to ``scan_out``), with 148 in chain 8. The chain order is that of the routed netlist, and a revision keeps every chain as it is.
 
 The revision reads ``VERSION`` 0x00010002 and adds ``SCAN_MODE`` bit 4 (the interface, section Extra mask). Software that writes ``SCAN_MODE`` with bit 4 set on the base or on 1.3 sees it read back as 0 there, and an EXTRA condition raises ``STATUS.ERROR`` as before.
+
+Release 1.6
+-----------
+
+Release 1.6 changes one rule of the lane's Huffman decoder in both products (the specification, section Release 1.6): a code that matches no entry once the interval's data has ended raises ``SHORT``, not ``CODE``. Ports, registers, ``VERSION``, ``FEATURES``, clocks, resets, port budgets, outlines, pins, pin order and supply feed are those of the release that each product takes it from, so software cannot tell 1.6 apart by its registers.
+
+Each product's top is its released layout, unchanged, with the new lane in its four places. An integrator takes again the lane's views and every GDS, and keeps the top's netlist, parasitics and SDCs, which are those of 1.5 and 1.4 but for the lane's timing views. ``make handoff-r16`` writes both products' views, with the ECO note (``eco_note.rst``, from ``eco/release_1_6_note.rst``) and its reports beside them.
+
+- ``build/handoff/r16``: the full block, ``jdec_lane`` and ``jdec``, with the top's own LEF and Liberty. The lane is a metal-only change of the 1.5 base lane, so only Metal1 to Metal5 and Via1 to Via4 are ordered again (``mask_list_lane.txt`` for the lane alone, ``mask_list.txt`` for the top with its lanes). ``metal_eco.rpt`` gives the spare cell used and the six nets rerouted, and ``spare_inventory.txt`` the spares left.
+- ``build/handoff/r16_mono``: the derivative, ``jdec_lane_mono`` and ``jdec_mono``. Its lane gained 86 cells and lost 2 in a functional ECO, so every mask of the lane is new. ``eco_plan.txt`` and ``eco_removed.txt`` list the cells.
+
+The lane's LEF keeps the outline, pins and obstructions of its release. On the derivative the antenna figure of ``scan_in[1]`` at Via4 fell from 0.80 to 0.60, because the lane's wiring to that pin was routed again. The scan chains keep their order and length.
