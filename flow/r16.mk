@@ -155,6 +155,9 @@ $(R16_TOP)/6_final.odb: SHELL := /bin/bash
 $(R16_TOP)/6_final.odb: $(R16_TOP)/update.stamp
 	$(call block_update,$(R15_LANE)/abstract/jdec_lane.lef,$(R16_LANE)/abstract/jdec_lane.lef,$(R15_METAL_TOP),$(R16_TOP),$(R15_ENV))
 
+$(MONO_TOP)/6_final.def: $(MONO_TOP)/6_final.odb
+	@test -f $@
+
 $(R16_MONO_TOP)/update.stamp: $(MONO_TOP)/6_final.def $(R16_MONO_LANE)/abstract/jdec_lane_mono_slow.lib \
 	flow/lib/final_def.tcl $(MONO_TOP_FLOW) FORCE
 	$(stamp)
