@@ -142,7 +142,7 @@ R16_MONO_TOP := $(R16_MONO)/jdec
 define block_update
 	diff <(grep -v ANTENNA $(1) | sort) <(grep -v ANTENNA $(2) | sort) > /dev/null || \
 		(echo "block update: the lane's outline, pins or obstructions changed, so the top must be placed again"; exit 1)
-	echo "block update: the lane's LEF holds the same lines, $$(diff $(1) $(2) | grep -c '^>') antenna lines aside"
+	echo "block update: the lane's LEF holds the same lines, $$(diff <(grep ANTENNA $(1) | sort) <(grep ANTENNA $(2) | sort) | grep -c '^>') antenna lines aside"
 	mkdir -p $(4)
 	cp $(3)/6_final.def $(4)/6_final.def
 	$(call layout_in,jdec,final_def,$(4),$(5))

@@ -83,6 +83,22 @@ jdec_lane_mono,setup_slack_ns,0.419492
 jdec_lane_mono,synth_cells,17480
 jdec_lane_mono,timed_endpoints,20144
 jdec_lane_mono,wire_length_um,1.32807e+06
+jdec_lane_mono_r16,bench_lane_busy_cycles,90656
+jdec_lane_mono_r16,bench_sparse_dense_ratio,1.011
+jdec_lane_mono_r16,bench_symbols_per_block,44.27
+jdec_lane_mono_r16,bench_workload_cycles,23964
+jdec_lane_mono_r16,cell_area_um2,386297
+jdec_lane_mono_r16,core_area_um2,1.13186e+06
+jdec_lane_mono_r16,die_area_um2,1.18323e+06
+jdec_lane_mono_r16,excepted_endpoints,0
+jdec_lane_mono_r16,exceptions,2
+jdec_lane_mono_r16,hold_slack_ns,0.066404
+jdec_lane_mono_r16,period_ns,8
+jdec_lane_mono_r16,power_mw,13.06
+jdec_lane_mono_r16,setup_slack_ns,0.357214
+jdec_lane_mono_r16,synth_cells,17487
+jdec_lane_mono_r16,timed_endpoints,20144
+jdec_lane_mono_r16,wire_length_um,1.33133e+06
 jdec_lane_r12,bench_lane_busy_cycles,90656
 jdec_lane_r12,bench_sparse_dense_ratio,1.011
 jdec_lane_r12,bench_symbols_per_block,44.27
@@ -131,6 +147,21 @@ jdec_lane_r15,setup_slack_ns,0.256154
 jdec_lane_r15,synth_cells,20079
 jdec_lane_r15,timed_endpoints,23684
 jdec_lane_r15,wire_length_um,1.55579e+06
+jdec_lane_r16,bench_lane_busy_cycles,90656
+jdec_lane_r16,bench_symbols_per_block,44.27
+jdec_lane_r16,bench_workload_cycles,23964
+jdec_lane_r16,cell_area_um2,455142
+jdec_lane_r16,core_area_um2,1.26937e+06
+jdec_lane_r16,die_area_um2,1.32358e+06
+jdec_lane_r16,excepted_endpoints,0
+jdec_lane_r16,exceptions,2
+jdec_lane_r16,hold_slack_ns,0.063404
+jdec_lane_r16,period_ns,8
+jdec_lane_r16,power_mw,14.276
+jdec_lane_r16,setup_slack_ns,0.256094
+jdec_lane_r16,synth_cells,20148
+jdec_lane_r16,timed_endpoints,23684
+jdec_lane_r16,wire_length_um,1.55655e+06
 jdec_mono,bench_lane_busy_cycles,90656
 jdec_mono,bench_sparse_dense_ratio,1.011
 jdec_mono,bench_symbols_per_block,44.27
@@ -149,6 +180,24 @@ jdec_mono,synth_cells,26793
 jdec_mono,throughput_ratio,1.05736
 jdec_mono,timed_endpoints,34576
 jdec_mono,wire_length_um,3.24338e+06
+jdec_mono_r16,bench_lane_busy_cycles,90656
+jdec_mono_r16,bench_sparse_dense_ratio,1.011
+jdec_mono_r16,bench_symbols_per_block,44.27
+jdec_mono_r16,bench_workload_cycles,23964
+jdec_mono_r16,cell_area_um2,658052
+jdec_mono_r16,core_area_um2,6.82906e+06
+jdec_mono_r16,die_area_um2,7.07069e+06
+jdec_mono_r16,excepted_endpoints,12
+jdec_mono_r16,exceptions,6
+jdec_mono_r16,hold_slack_ns,0.15413
+jdec_mono_r16,max_delays_ns,8
+jdec_mono_r16,period_ns,8
+jdec_mono_r16,power_mw,95.4561
+jdec_mono_r16,setup_slack_ns,0.248519
+jdec_mono_r16,synth_cells,26793
+jdec_mono_r16,throughput_ratio,1.05736
+jdec_mono_r16,timed_endpoints,34576
+jdec_mono_r16,wire_length_um,3.24338e+06
 jdec_r11,bench_lane_busy_cycles,90656
 jdec_r11,bench_sparse_dense_ratio,1.011
 jdec_r11,bench_symbols_per_block,44.27
@@ -238,3 +287,20 @@ jdec_r15_metal,synth_cells,26730
 jdec_r15_metal,throughput_ratio,1.05736
 jdec_r15_metal,timed_endpoints,34780
 jdec_r15_metal,wire_length_um,3.3865e+06
+jdec_r16,bench_lane_busy_cycles,90656
+jdec_r16,bench_symbols_per_block,44.27
+jdec_r16,bench_workload_cycles,23964
+jdec_r16,cell_area_um2,651016
+jdec_r16,core_area_um2,7.49183e+06
+jdec_r16,die_area_um2,7.74484e+06
+jdec_r16,excepted_endpoints,12
+jdec_r16,exceptions,6
+jdec_r16,hold_slack_ns,0.111998
+jdec_r16,max_delays_ns,8
+jdec_r16,period_ns,8
+jdec_r16,power_mw,101.191
+jdec_r16,setup_slack_ns,0.294463
+jdec_r16,synth_cells,26730
+jdec_r16,throughput_ratio,1.05736
+jdec_r16,timed_endpoints,34780
+jdec_r16,wire_length_um,3.3865e+06

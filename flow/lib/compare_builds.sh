@@ -12,7 +12,7 @@ differ=""
 for level in "$@"; do
     files="6_final.def 6_final.v 6_final_slow.spef 6_final_typ.spef 6_final_fast.spef 6_final.gds"
     case $level in
-        mono/*jdec_lane) files="$files abstract/jdec_lane_mono.lef abstract/jdec_lane_mono_slow.lib abstract/jdec_lane_mono_typ.lib abstract/jdec_lane_mono_fast.lib" ;;
+        *mono/*jdec_lane) files="$files abstract/jdec_lane_mono.lef abstract/jdec_lane_mono_slow.lib abstract/jdec_lane_mono_typ.lib abstract/jdec_lane_mono_fast.lib" ;;
         *jdec_lane) files="$files abstract/jdec_lane.lef abstract/jdec_lane_slow.lib abstract/jdec_lane_typ.lib abstract/jdec_lane_fast.lib" ;;
     esac
     for file in $files; do
