@@ -91,9 +91,9 @@ R16_NETLIST_SECONDS ?= 1800
 # $(call r16_netlist_run,models,lane netlist,top netlist,bench,run,run folder)
 define r16_netlist_run
 	mkdir -p $(6)
-	start=$$(date +%s); timeout $(R16_NETLIST_SECONDS) $(SIM) sim -nospecify $(1) $(2) $(3) $(4) +test=$(5) \
+	start=$$(date +%s); timeout $(R16_NETLIST_SECONDS) $(SIM) sim -nospecify $(1) $(2) $(3) $(4) +test=$(strip $(5)) \
 		--threads $(THREADS) > $(6)/sim.log 2>&1; echo "r16: exit $$? after $$(( $$(date +%s) - start )) s" >> $(6)/sim.log
-	@echo "$(5) on the routed netlists: $$(grep -m1 "^BENCH" $(6)/sim.log || echo no closing line), $$(tail -1 $(6)/sim.log)"
+	@echo "$(strip $(5)) on the routed netlists: $$(grep -m1 "^BENCH" $(6)/sim.log || echo no closing line), $$(tail -1 $(6)/sim.log)"
 	@grep -q "^BENCH PASS" $(6)/sim.log
 endef
 
