@@ -303,8 +303,7 @@ handoff-r16: r16-lane r16-top r16-mono-lane r16-mono-top $(R16_SDCS) $(R16_TOP)/
 	VIEWS=$(HANDOFF)/r16 VIEW_LEVEL=jdec THREADS=$(THREADS) $(PNR) -exit flow/lib/read_abstract.tcl \
 		> $(HANDOFF_LOGS)/r16_abstract.log 2>&1; grep "^views:" $(HANDOFF_LOGS)/r16_abstract.log; \
 		grep -q "^views: PASS" $(HANDOFF_LOGS)/r16_abstract.log
-	$(call read_views,$(HANDOFF)/r16_mono,$(HANDOFF_LOGS)/r16_mono,jdec_lane_mono jdec_mono,$(MONO_VIEW_ENV),mono,\
-		$(MONO_LANE_MACROS),$(MONO_TOP_MACROS))
+	$(call read_views,$(HANDOFF)/r16_mono,$(HANDOFF_LOGS)/r16_mono,jdec_lane_mono jdec_mono,$(MONO_VIEW_ENV),mono,$(MONO_LANE_MACROS),$(MONO_TOP_MACROS))
 	ls -l $(HANDOFF)/r16/* $(HANDOFF)/r16_mono/*
 
 .PHONY: handoff-r16
