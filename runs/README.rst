@@ -1304,3 +1304,135 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0, 0, 0 (862 rules each)
      - 
      - release_1_5.rst
+   * - ``lane-r16-eco1``
+     - ccb1c10
+     - jdec_lane (1.6, full block)
+     - metal-only ECO on the 1.5 base lane: rounds 1 and 2 passed over ``spare10_mux`` and ``spare11_mux`` (pins closed by held Metal2), round 3 ``spare09_mux``; 6 nets routed, frozen and equiv pass
+     - +1.857 on the new path
+     - 0
+     - +0.536 (fast) on the new path
+     - 0
+     - 0
+     - no cell changed
+     - release_1_6.rst
+   * - ``lane-mono-r16-eco1``
+     - before ccb1c10
+     - jdec_lane_mono (1.6)
+     - functional ECO on the 1.4 lane: 83 cone cells added, 2 removed, 121 nets routed
+     - +0.317 (flow)
+     - 0
+     - +0.110 (flow, fast)
+     - 0
+     - 0
+     - 385,645 to 386,267 of cells
+     - release_1_6.rst
+   * - ``lane-mono-r16-s1``
+     - before ccb1c10
+     - jdec_lane_mono (1.6)
+     - sign-off with --record, stopped by hand after electrical failed: fanout 11 and 10 over the limit of 8 on three nets that the cone loaded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_6.rst
+   * - ``lane-mono-r16-eco2``
+     - ccb1c10
+     - jdec_lane_mono (1.6)
+     - the ECO with a design-rule repair on extracted wires: 3 buffers added, 4 sized up, 14 nets routed
+     - +0.317 (flow)
+     - 0
+     - +0.110 (flow, fast)
+     - 0
+     - 0
+     - 386,297 of cells
+     - release_1_6.rst
+   * - ``lane-r16-s1``
+     - ccb1c10
+     - jdec_lane (1.6, full block)
+     - sign-off with --record, SIGNOFF PASS (30 checks, the kit's extra DRC rules among them), 14.28 mW, 0.038%
+     - +0.256
+     - 0
+     - +0.063 (shift, fast)
+     - 0
+     - 0
+     - 455,142 of cells
+     - release_1_6.rst
+   * - ``lane-mono-r16-s2``
+     - ccb1c10
+     - jdec_lane_mono (1.6)
+     - sign-off with --record, SIGNOFF PASS (30 checks, extra DRC rules included), frozen with 2 removed cells excepted, 13.06 mW, 0.035%
+     - +0.357
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 386,297 of cells
+     - release_1_6.rst
+   * - ``top-r16-s1``
+     - ccb1c10
+     - jdec (1.6, full block)
+     - sign-off with --record on the 1.6 lane, SIGNOFF PASS (30 checks, extra DRC rules included), 101.19 mW with its lanes, 0.811%
+     - +0.294
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 651,016 of cells
+     - release_1_6.rst
+   * - ``top-mono-r16-s1``
+     - ccb1c10
+     - jdec_mono (1.6)
+     - sign-off with --record on the 1.6 lane, SIGNOFF PASS (30 checks, extra DRC rules included), 95.46 mW with its lanes, 0.775%
+     - +0.249
+     - 0
+     - +0.154 (fast)
+     - 0
+     - 0
+     - 658,052 of cells
+     - release_1_6.rst
+   * - ``lane-r16-r1``
+     - cdeda95
+     - jdec_lane (1.6, full block)
+     - release sign-off from a fresh clone, SIGNOFF PASS (31 checks); files identical to ``lane-r16-s1``'s
+     - +0.256
+     - 0
+     - +0.063 (shift, fast)
+     - 0
+     - 0
+     - 455,142 of cells
+     - release_1_6.rst
+   * - ``lane-mono-r16-r1``
+     - cdeda95
+     - jdec_lane_mono (1.6)
+     - release sign-off from a fresh clone, SIGNOFF PASS (31 checks); files identical to ``lane-mono-r16-s2``'s
+     - +0.357
+     - 0
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 386,297 of cells
+     - release_1_6.rst
+   * - ``top-r16-r1``
+     - 653acb7
+     - jdec (1.6, full block)
+     - release sign-off from a fresh clone, SIGNOFF PASS (31 checks); files identical to ``top-r16-s1``'s
+     - +0.294
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 651,016 of cells
+     - release_1_6.rst
+   * - ``top-mono-r16-r1``
+     - 653acb7
+     - jdec_mono (1.6)
+     - release sign-off from a fresh clone, SIGNOFF PASS (31 checks); files identical to ``top-mono-r16-s1``'s
+     - +0.249
+     - 0
+     - +0.154 (fast)
+     - 0
+     - 0
+     - 658,052 of cells
+     - release_1_6.rst
