@@ -62,6 +62,10 @@ $(R15_TOP)/synth/jdec.v: $(R13_TOP)/synth/jdec.v
 
 $(eval $(call release_top_stages,$(R15),$(R15_TOP_FLOW),$(R15_ENV)))
 
+# the top's netlist is copied, not synthesized against the lane's views, so its floorplan waits for them and its
+# stamp holds them: every stage of the top reads them from $(R15_LANE)/abstract
+$(R15_TOP)/floorplan.stamp: $(R15_LANE)/abstract/jdec_lane.lef $(R15_LANE)/abstract/jdec_lane_slow.lib
+
 r15-top-place: $(R15_TOP)/2_place.odb
 r15-top: $(R15_TOP)/6_final.gds $(R15_TOP)/6_final.png
 .PHONY: r15-top-place r15-top

@@ -209,7 +209,10 @@ r15-masks: $(R15_METAL)/mask_list.txt
 # the kit's extra DRC rules on the three 1.5 layouts, which a release run leaves out above 10,000 cells
 # A top's run reads the lane's sign-off report for the lanes' verdict, so it follows the lane's sign-off; with that
 # report in place, make r15-drc-extra -o signoff-lane-r15 runs the rules alone.
-drc-extra-jdec_r15 drc-extra-jdec_r15_metal: signoff-lane-r15
+# Each run reads its layout's GDS, which it waits for.
+drc-extra-jdec_lane_r15: r15-lane
+drc-extra-jdec_r15: r15-top signoff-lane-r15
+drc-extra-jdec_r15_metal: r15-metal signoff-lane-r15
 
 r15-drc-extra: drc-extra-jdec_lane_r15 drc-extra-jdec_r15 drc-extra-jdec_r15_metal
 .PHONY: r15-drc-extra
