@@ -7,7 +7,8 @@ FINAL_CHECKS := $(BUILD)/final_checks
 	flat-timing-eco targets-final targets-eco scan-check-final scan-check-eco
 
 # release sign-off of each level, a parent after its lane, whose report the levels check reads
-# One sign-off runs at a time, for its memory. With make -j2 the ECO's layout and the own checks run beside.
+# The release sign-off runs go one at a time, for their memory. With make -j2 the later versions' layouts, the own
+# checks, the antenna runs and the runs of the extra DRC rules go beside them.
 signoff_run = signoff run signoff/$(1).toml --release -j $(THREADS)
 
 signoff: signoff-lane signoff-top signoff-lane-eco signoff-top-eco signoff-top-r11 signoff-top-r12 power-groups-r12 own-checks \

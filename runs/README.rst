@@ -1436,3 +1436,25 @@ Each row is one run of the flow from the commit named. Timing is at the slow cor
      - 0
      - 658,052 of cells
      - release_1_6.rst
+   * - ``clean-c1``
+     - af506e7
+     - all eighteen configurations, 1.0 to 1.6
+     - ``make -j2 signoff`` from an empty build folder, exit 0 in 283 minutes: eighteen release sign-off runs, SIGNOFF PASS, with the figures of ``signoff.csv``; 140 released files identical
+     - per configuration in the record
+     - 0
+     - per configuration in the record
+     - 0
+     - 0
+     - per configuration in the record
+     - clean_build.rst
+   * - ``clean-s1``
+     - af506e7
+     - all eighteen configurations, 1.0 to 1.6
+     - ``make -j2 --shuffle=20261226 signoff`` from an empty build folder, stopped after 79 minutes in the fourth sign-off run: every layout made, three release sign-off runs SIGNOFF PASS; 140 released files identical
+     - as ``clean-c1``, same files
+     - as ``clean-c1``, same files
+     - as ``clean-c1``, same files
+     - as ``clean-c1``, same files
+     - as ``clean-c1``, same files
+     - as ``clean-c1``, same files
+     - clean_build.rst
